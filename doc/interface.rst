@@ -1,0 +1,497 @@
+.. ==========================================================================
+.. interface.rst : ports, formats and behaviour at the ports
+.. ==========================================================================
+
+=========================================
+Eskilstuna-DRP interface specification
+=========================================
+
+Eskilstuna-DRP is one cluster of a network adapter's offload array. The
+cluster top, ``drp_cluster``, receives a 256-bit packet stream from the
+adapter fabric, dispatches whole packets to eight copies of the hardened
+tile ``drp_tile`` over 64-bit links, and merges the tiles' results back into
+one 256-bit stream in packet order. Configuration travels in-band on the same
+stream. This document gives everything that is seen at the ports and in the
+registers of both levels, fully enough to verify from. Byte ``k`` of a word is
+``data[8k+7:8k]``, and byte 0 is first in stream order.
+
+1 Tile
+======
+
+1.1 Ports
+---------
+
+All tile ports are synchronous to ``clk``. The table lists them by interface.
+
+================  =====  =====  ==============================================
+Port              Dir    Bits   Function
+================  =====  =====  ==============================================
+``clk``           in     1      core clock, 850 MHz
+``rst_n``         in     1      synchronous reset, active low
+``clk_en``        in     1      enable of the tile's root clock gate
+``busy``          out    1      the tile needs its clock (section 1.9)
+``cfg_error``     out    1      sticky configuration error (section 1.6)
+``in_valid``      in     1      input word valid
+``in_ready``      out    1      input word accepted
+``in_data``       in     64     input word
+``in_keep``       in     8      byte enables of the input word
+``in_last``       in     1      last word of a packet
+``in_cfg``        in     1      word belongs to a configuration packet
+``out_valid``     out    1      output word valid
+``out_ready``     in     1      output word accepted
+``out_data``      out    64     output word
+``out_keep``      out    8      byte enables of the output word
+``out_last``      out    1      last word of a result
+``out_error``     out    1      result closed with an error (only with last)
+``scan_en``       in     1      scan shift enable, test enable of clock gates
+``scan_in``       in     4      scan chain inputs
+``scan_out``      out    4      scan chain outputs
+================  =====  =====  ==============================================
+
+A transfer on either link takes place on a rising edge of ``clk`` at which
+valid, ready and ``clk_en`` are all high. While ``clk_en`` is low the tile's
+registers hold, so its outputs keep their last values and no transfer counts.
+``in_keep`` is contiguous from byte 0. Every word of a packet but the last has
+all eight bits set. ``in_cfg`` is constant over a packet.
+
+1.2 Array and word pipeline
+---------------------------
+
+The tile is an array of three rows of four elements. Element ``e`` sits in row
+``e / 4`` and column ``e % 4``. Columns 0 to 2 are byte processing elements
+(PE) and column 3 is the row's memory element (ME), so elements 3, 7 and 11
+are MEs.
+
+A word moves through the rows as a bundle of ``valid``, ``data[63:0]``,
+``keep[7:0]``, ``last``, ``index[3:0]`` and ``ret``. Each row takes its input
+bundle, applies the edits of its elements in one cycle and registers the
+result. Row 1 takes row 0's register and row 2 takes row 1's. Row 0 takes the
+return register when that holds a valid word, otherwise the word that the
+input link feeds in that cycle (section 1.4), otherwise an invalid bundle.
+Row 2's register goes to the output buffer when its ``valid`` is set and
+``ret`` is clear, and to the return register when both are set. A word taken
+from the return register leaves row 0 with ``ret`` clear, so a word passes the
+rows at most twice.
+
+``index`` is the word's position in its packet, counted from 0 and saturating
+at 15. A word fed from the link gets ``ret`` from the ``loop`` bit of the
+executing context. ``keep``, ``last`` and ``index`` never change in the array.
+
+Every valid word that is fed leaves the tile exactly once, in feed order, with
+its own ``keep`` and ``last``. The ``valid`` bit of every row, and the carry
+and flag registers of every element, are clocked in every cycle and cleared
+when there is no word or the element is masked. The data registers hold their
+value.
+
+1.3 Processing element
+----------------------
+
+Within one row, the three PEs see the same input word ``W`` and the row's
+second word ``S``, and each produces an edited copy of ``W`` with a byte mask.
+Byte ``k`` of the row's output is PE 2's byte where its mask bit ``k`` is set,
+else PE 1's, else PE 0's, else ``W``'s.
+
+A PE applies its edit when the word is valid, its mask bit in the executing
+context is set, and either ``all`` is set or ``index`` equals the word's
+index. The edit first replaces the bytes of ``W`` selected by ``s_mask`` with
+the same bytes of ``S``, then, if ``alu_merge`` is set, replaces byte
+``d_byte`` with the ALU result. The PE's byte mask is ``s_mask``, plus bit
+``d_byte`` when ``alu_merge`` is set. Where the edit is not applied the mask
+is zero.
+
+The PE configuration word is the following. Unused bits are ignored.
+
+=========  =============  ====================================================
+Bits       Field          Meaning
+=========  =============  ====================================================
+[3:0]      ``op``         ALU operation (table below)
+[6:4]      ``a_byte``     byte of ``W`` taken as operand A
+[7]        ``a_src``      0: byte ``a_byte`` of ``W``; 1: the PE's accumulator
+[9:8]      ``b_src``      0: operand register ``b_reg``; 1: byte ``b_byte`` of
+                          ``S``; 2: byte ``b_byte`` of ``W``; 3: constant 0
+[11:10]    ``b_reg``      operand register read as B
+[14:12]    ``b_byte``     byte read as B
+[17:15]    ``d_byte``     byte that receives the ALU result
+[18]       ``alu_merge``  merge the ALU result into byte ``d_byte``
+[26:19]    ``s_mask``     bytes of ``S`` merged into the word
+[27]       ``s_src``      0: ``S`` is the row's ME read word; 1: ``S`` is the
+                          operand registers, byte ``k`` = register ``k % 4``
+[31:28]    ``index``      word index that the edit applies to
+[32]       ``all``        edit every valid word
+[33]       ``reg_write``  write the ALU result to operand register ``w_reg``
+[35:34]    ``w_reg``      operand register written
+[37:36]    ``flag_sel``   flag event: 0 result zero, 1 carry out, 2 edit
+                          applied, 3 edit applied to a word with ``last``
+[41:38]    ``count``      the flag fires on this event number (0 counts as 1)
+=========  =============  ====================================================
+
+The ALU operations are these. Results are eight bits, and the carry out is
+zero except where the table gives it. ``Cin`` is the registered carry of the
+PE in the same column one row above, which belongs to the same word, and is
+zero in row 0.
+
+======  ========  =============================================
+``op``  Name      Result
+======  ========  =============================================
+0       PASSA     A
+1       ADD       A + B, carry out is bit 8 of the sum
+2       ADC       A + B + Cin, carry out is bit 8 of the sum
+3       SUB       A - B, carry out is set when A < B
+4       AND       A and B
+5       OR        A or B
+6       XOR       A xor B
+7       NOTA      not A
+8       SHL       A shifted left by B[2:0]
+9       SHR       A shifted right by B[2:0], zeros in
+10      MIN       the smaller of A and B, unsigned
+11      MAX       the larger of A and B, unsigned
+12      PASSB     B
+13-15   PASSA     A
+======  ========  =============================================
+
+When a PE applies its edit, its accumulator takes the ALU result, operand
+register ``w_reg`` takes it if ``reg_write`` is set, and its carry register
+takes the carry out. Otherwise the carry register is cleared and the
+accumulator and operand registers hold.
+
+1.4 Memory element
+------------------
+
+Each ME holds a bank of eight 64-bit words with byte write enables. Its read
+word is the row's ``S``. An access is a cycle in which the ME's mask bit is
+set, the row's input word is valid, and ``all`` is set or ``index`` equals the
+word's index. In an access with ``write`` set, the row's input word is written
+under its ``keep`` bits. The read word is the bank word at the read address
+before any write of that cycle.
+
+=========  ==============  ===================================================
+Bits       Field           Meaning
+=========  ==============  ===================================================
+[2:0]      ``mode``        address mode (table below)
+[5:3]      ``base``        base address
+[8:6]      ``stride``      step of mode STRIDE
+[9]        ``write``       write the row's input word in each access
+[10]       ``all``         every valid word is an access
+[14:11]    ``index``       word index that an access needs
+[16:15]    ``flag_sel``    flag event: 0 address wrapped, 1 FIFO or LIFO empty
+                           after the access, 2 word written, 3 access to a
+                           word with ``last``
+[20:17]    ``count``       the flag fires on this event number (0 counts as 1)
+=========  ==============  ===================================================
+
+====  ========  ===========================================================
+Mode  Name      Read and write address
+====  ========  ===========================================================
+0     FIXED     ``base``
+1     INDEX     ``(base + index) % 8``, with the word's own index
+2     STRIDE    a pointer, loaded with ``base`` on entry to the context and
+                advanced by ``stride`` (mod 8) after each access; wrapped
+                means the addition passed 7
+3     FIFO      read at the head; an access pops the head, or with
+                ``write`` pushes at the tail (a push to a full bank and a pop
+                from an empty one change nothing)
+4     LIFO      read at the top; an access pops, or with ``write`` pushes
+5     RANDOM    bits [2:0] of the ME's 16-bit LFSR, which steps every cycle
+                in which the ME's mask bit is set
+6-7   FIXED     as 0
+====  ========  ===========================================================
+
+The LFSR uses the polynomial x^16 + x^14 + x^13 + x^11 + 1, shifting left with
+the feedback into bit 0, and is loaded with ``16'hACE1 xor e`` for element
+``e`` by reset and by a start command. FIFO and LIFO pointers and counts are
+cleared by reset and by a start command.
+
+1.5 Contexts and the state-transition controller
+------------------------------------------------
+
+Each element holds ``CONTEXTS`` configuration words (8 in this design; 6 to
+12 allowed) and the state-transition controller (STC) holds one control word
+for each context. Context numbers are four bits wide.
+
+=========  ==============  ===================================================
+Bits       Field           Meaning
+=========  ==============  ===================================================
+[4:0]      ``flag_sel``    0 to 11: element flag; 12 ``in_avail``;
+                           13 ``out_free``; 14 ``in_and_out``;
+                           15 ``in_last_taken``; 16 always set; 17 to 31
+                           never set
+[8:5]      ``next_set``    next context when the flag is set
+[12:9]     ``next_clear``  next context when the flag is clear
+[24:13]    ``mask``        bit ``e`` enables element ``e``
+[25]       ``feed``        the input link may feed row 0
+[26]       ``loop``        fed words get ``ret`` set (a second pass)
+[27]       ``wait``        an input-wait context
+[28]       ``start``       a packet-start context
+=========  ==============  ===================================================
+
+The STC decides one context each cycle. The successor of the context ``C``
+that executes in cycle ``T`` is taken from ``C``'s control word with the flag
+value as registered at the end of cycle ``T - 2``. A flag raised by the
+context executing in cycle ``T`` therefore decides the context of cycle
+``T + 3``, and the contexts of ``T + 1`` and ``T + 2`` are already chosen: a
+program has two delay slots after every flag. The first context of a program
+is the entry context of its start command, and its two successors are taken
+with the flags of the cycle in which the command acts.
+
+An element flag is set at the end of a cycle in which its event occurs and the
+element's event counter reaches ``count``. The counter counts events of the
+executing context and is cleared on entry to a different context. The link
+flags are these. Each is computed so that it still holds when an action
+decided on it executes.
+
+=================  ===========================================================
+Flag               Set when
+=================  ===========================================================
+``in_avail``       the input buffer holds at least one data word beyond one
+                   for each of the two contexts already chosen whose ``feed``
+                   is set
+``out_free``       the output buffer has room for every word in the rows and
+                   the return register, and for two more
+``in_and_out``     both of the above
+``in_last_taken``  a word with ``last`` has been fed and no context with
+                   ``start`` has executed since
+=================  ===========================================================
+
+In a cycle whose executing context has ``feed`` set, the link feeds one data
+word into row 0 when the input buffer holds one, the return register is
+empty, the output buffer has room for it and every word in flight, and feeding
+is not blocked. Feeding is blocked from the cycle after a word with ``last``
+is fed until a context with ``start`` executes, so the delay slots after
+``last`` never take words of the next packet.
+
+The element's configuration register is loaded in the cycle in which a
+context is fetched, under that context's mask. Its datapath is clocked under
+the executing context's mask.
+
+1.6 Configuration
+-----------------
+
+Each word of a configuration packet (``in_cfg`` = 1) is one record. The
+loader takes one record a cycle from the head of the input buffer.
+
+=======  =============  ======================================================
+[63:60]  Record         Fields
+=======  =============  ======================================================
+0x0      NOP            none
+0x1      ELEMENT        [59:56] context, [55:52] element, [47:0] configuration
+                        word
+0x2      CONTROL        [59:56] context, [28:0] control word
+0x3      BANK           [55:52] element (an ME), [50:48] word address,
+                        [32] half (0: bytes 0 to 3, 1: bytes 4 to 7),
+                        [31:0] data
+0x4      OPREG          [55:52] element (a PE), [49:48] register, [7:0] value
+0x8      START          [59:56] entry context, [15:0] in-use set
+0x9      HALT           none
+others   none           discarded with ``cfg_error``
+=======  =============  ======================================================
+
+A tile is either halted or running. Reset leaves it halted with an empty
+in-use set. The rules on records are these.
+
+- ELEMENT and CONTROL records for a context in the in-use set, or for a
+  context of ``CONTEXTS`` or more, are discarded and set ``cfg_error``. So are
+  an ELEMENT record for an element of 12 or more, a BANK record for an element
+  that is not an ME, and an OPREG record for an element that is not a PE.
+- BANK and OPREG records are accepted only while the tile is halted. While it
+  runs they are discarded and set ``cfg_error``.
+- START and HALT are commands. A command waits until every data word fed
+  before it has left the output link and no result is open (section 1.7),
+  then acts. Each command clears ``cfg_error`` as it acts.
+- HALT stops the program and empties the in-use set.
+- START replaces the running program. It discards the chosen contexts of the
+  old program, sets the in-use set, and makes the entry context execute two
+  cycles later. A START whose entry context is not in its set, or whose set
+  names a context of ``CONTEXTS`` or more, halts the tile and sets
+  ``cfg_error``.
+- A transition to a context outside the in-use set halts the tile and sets
+  ``cfg_error``.
+- Records are discarded, never held, so a bad record cannot block the link.
+  The guard compares each record with the in-use set as registered, never with
+  a decision of the same cycle.
+
+1.7 Results
+-----------
+
+The tile returns exactly one result for each data packet. Normally a result
+is the packet's own words, edited, and ends with the word that carries
+``last``. ``out_last`` and ``out_keep`` are the word's ``last`` and ``keep``,
+and ``out_error`` is 0.
+
+A result is open from its first word until its last word leaves. Two cases
+end one otherwise.
+
+- A halted tile consumes every word of a data packet and answers it with one
+  word: ``out_data`` 0, ``out_keep`` 0, ``out_last`` 1, ``out_error`` 1.
+- When the tile halts while a data packet is partly fed, the rest of that
+  packet is consumed and discarded, and once the words in flight have left,
+  the result is closed by one word as above.
+
+A program must feed every word of every data packet. A program that waits in
+a context without ``feed`` while a packet is queued blocks its tile and,
+through the rotation, the cluster, until a reset.
+
+1.8 Reset
+---------
+
+``rst_n`` is sampled on ``clk``. While it is low the root clock gate and every
+element gate are forced on, ``in_ready``, ``out_valid`` and ``busy`` are 0,
+and the tile accepts no transfer. In the first cycle after ``rst_n`` rises the
+tile is halted, with empty buffers, ``cfg_error`` 0 and an empty in-use set,
+and it accepts a word. Context stores, control words, banks and operand
+registers keep their contents through reset, so a START resumes a program.
+
+1.9 Clocking and ``busy``
+-------------------------
+
+The tile's clock passes one root gate next to the ``clk`` pin, enabled by
+``clk_en`` or by reset. Below it, each element has a gate opened by its mask
+bit or by reset, and each bank word has a write gate. Every gate's test
+enable is ``scan_en``.
+
+``busy`` is 0 exactly when the tile is halted or its three chosen contexts
+are one wait context that chooses itself on the current flags, and the input
+and output buffers are empty, no word is in the rows or the return register,
+and the loader is idle. It is registered from the tile's next state, so it
+rises on the edge that takes a word.
+
+2 Cluster
+=========
+
+2.1 Ports
+---------
+
+================  =====  =====  ==========  ==================================
+Port              Dir    Bits   Clock       Function
+================  =====  =====  ==========  ==================================
+``clk``           in     1                  core clock, 850 MHz
+``fab_clk``       in     1                  fabric clock, 500 MHz, unrelated
+``rst_n``         in     1      async       core reset, active low
+``fab_rst_n``     in     1      async       fabric reset, active low
+``rx_valid``      in     1      fab_clk     input beat valid
+``rx_ready``      out    1      fab_clk     input beat accepted
+``rx_data``       in     256    fab_clk     input beat
+``rx_keep``       in     32     fab_clk     byte enables
+``rx_last``       in     1      fab_clk     last beat of a packet
+``tx_valid``      out    1      fab_clk     output beat valid
+``tx_ready``      in     1      fab_clk     output beat accepted
+``tx_data``       out    256    fab_clk     output beat
+``tx_keep``       out    32     fab_clk     byte enables
+``tx_last``       out    1      fab_clk     last beat of a result
+``tx_error``      out    1      fab_clk     result ends in error (with last)
+``cfg_error``     out    8      clk         each tile's ``cfg_error``
+``scan_en``       in     1                  scan shift enable
+``scan_in``       in     12                 scan chain inputs
+``scan_out``      out    12                 scan chain outputs
+================  =====  =====  ==========  ==================================
+
+Word ``j`` of a beat is ``data[64j+63:64j]`` with keep bits ``[8j+7:8j]``.
+Every beat of a packet but the last has all keep bits set. The last beat's
+keep bits are contiguous from byte 0.
+
+2.2 Packets
+-----------
+
+Every ``rx`` packet starts with a descriptor in word 0 of its first beat.
+
+========  ===========  ========================================================
+Bits      Field        Meaning
+========  ===========  ========================================================
+[63:60]   ``kind``     0 data, 1 configuration, others discarded
+[47:40]   ``tiles``    configuration: the tiles that take the packet
+[15:0]    ``length``   payload bytes; carried, not checked
+others    reserved     ignored
+========  ===========  ========================================================
+
+The words after the descriptor are the payload. A data packet goes whole to
+one tile, in the rotation 0, 1, ..., 7, 0. A configuration packet goes to
+every tile named in ``tiles`` and leaves the rotation where it is. A packet of
+another kind, or a configuration packet with no tile named, is discarded and
+gets no result. A tile receives the payload words alone, with ``in_last`` on
+the last, and ``in_cfg`` set for a configuration packet. A packet with no
+payload reaches its tile as one word with ``in_keep`` 0.
+
+2.3 Results
+-----------
+
+Each data packet gives exactly one result at ``tx``, in the order of the
+packets at ``rx``. A result is its tile's result words packed four to a beat
+in order, word ``j`` in lane ``j % 4`` of beat ``j / 4``. A word with
+``keep`` 0 still takes a lane. Lanes after the last word have keep 0.
+``tx_last`` marks the result's last beat, and ``tx_error`` on that beat is the
+last word's ``out_error``. ``tx_valid`` may drop inside a result, and a
+result longer than its tile's egress queue streams with gaps.
+
+2.4 Resets
+----------
+
+Each domain's reset pin is asserted asynchronously and released through a
+two-stage synchronizer. Each domain passes its own reset to the other by a
+request and acknowledge pair, so a pulse of one cycle on either pin resets
+both sides of both FIFOs. The FIFO pointers of both sides are cleared only
+after the fabric side has stopped reading ``tx`` and accepting ``rx``, and
+neither side leaves reset before both are cleared.
+
+A reset of either domain drops every packet in flight in the core domain,
+resets every tile (so each is halted with its stores kept), and sets both
+rotations back to tile 0. ``rx_ready`` is 0 from the reset's assertion until
+both domains are out of reset.
+
+The fabric side keeps two bits that only ``fab_rst_n`` clears:
+
+- inside an ``rx`` packet: after a core reset, the rest of an interrupted
+  ``rx`` packet, up to its ``rx_last``, is accepted and discarded;
+- inside a ``tx`` result: after a core reset, a result already started on
+  ``tx`` is closed, once ``tx_ready`` allows, by one beat with ``tx_last`` 1,
+  ``tx_error`` 1, ``tx_keep`` 0 and ``tx_data`` 0.
+
+Nothing else is sent at ``tx`` until new results arrive. ``fab_rst_n`` is
+asserted only together with the fabric's own reset of both ends of the link.
+Each tile's ``rst_n`` is the core reset, registered in its dispatch node.
+
+2.5 Clock enables and status
+----------------------------
+
+The dispatch node of each tile drives its ``clk_en``. It holds ``clk_en`` high
+while the tile's reset is asserted and for four cycles after, while the tile
+reports ``busy``, while words wait for it in its ingress queue or link
+register, while its ``out_valid`` is high, and for four cycles after any
+transfer on either of its links. ``cfg_error[i]`` is tile ``i``'s
+``cfg_error``, registered once in the core domain.
+
+2.6 Throughput
+--------------
+
+The cluster accepts one ``rx`` beat in every ``fab_clk`` cycle on the header
+rewrite workload of 64-byte frames (72-byte packets of three beats), with
+``tx_ready`` high. A packet longer than about 72 bytes passes one 64-bit tile
+link, so the rate falls for long frames. The measured rate for each frame size
+is given in the design specification.
+
+2.7 Where requests meet
+-----------------------
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+A record for a context in the in-use set       discarded, ``cfg_error`` set
+A record while a command waits                 the loader takes records in
+                                               order, so it waits behind the
+                                               command
+A data packet and a configuration packet for   stream order; the tile sees
+the same tile                                  them in ``rx`` order
+Two data packets                               different tiles, in rotation;
+                                               results in ``rx`` order
+A configuration packet while a tile's ingress  the dispatcher waits until every
+queue is full                                  named tile's queue has room
+A core reset against an ``rx`` beat            the beat is accepted and
+                                               discarded if it belongs to the
+                                               interrupted packet, else not
+                                               accepted (``rx_ready`` 0)
+A core reset against a ``tx`` beat             the closing beat of section 2.4
+A reset against a tile link transfer           the tile accepts nothing while
+                                               in reset; a word in flight is
+                                               dropped
+A bank write and read of one word in one       the read gives the old word
+cycle
+Two PEs of a row editing the same byte         PE 2 over PE 1 over PE 0
+=============================================  ================================
