@@ -1,0 +1,216 @@
+.. ==========================================================================
+.. specification.rst : design specification, floorplan and clocking
+.. ==========================================================================
+
+===================================
+Eskilstuna-DRP design specification
+===================================
+
+1 Design
+========
+
+Eskilstuna-DRP is one cluster of a network adapter's offload array. The chip
+carries eight clusters. A cluster holds eight copies of one hardened tile,
+``drp_tile``, and the top that feeds them, ``drp_cluster``. The kit is ASAP7.
+The core clock runs at 850 MHz at the SS corner (0.63 V, 100 C) and the
+fabric clock at 500 MHz.
+
+A tile is a 3 x 4 array of nine byte processing elements (PE) and three
+memory elements (ME), the 3:1 mix of the reference paper "Spatiotemporally
+parallel reconfigurable computing array architecture for multi-data stream
+processing" (section on the array organisation). Every element stores
+``CONTEXTS`` configuration words. A state-transition controller picks the
+next context every cycle from the elements' flags and a per-context
+transition table. The top receives a 256-bit packet stream, moves it into the
+core domain, dispatches whole packets to the tiles in rotation over 64-bit
+links, and merges the results back in order. Configuration travels in-band.
+
+The ports, formats and all behaviour seen at the ports are given in the
+interface specification. This document gives the structure, the pipeline,
+the floorplan, the clocking and the budgets behind it.
+
+2 Levels, clocks and modes
+==========================
+
+The names below are used by the constraints, the sign-off configurations and
+the locked limits.
+
+========================  ============  =======================================
+Item                      Name          Value
+========================  ============  =======================================
+Hardened partition        ``drp_tile``  eight instances of one design
+Top                       ``drp_cluster``  crossings, dispatch, merge, resets
+Core clock                ``clk``       1.176 ns (850 MHz), both levels
+Fabric clock              ``fab_clk``   2.000 ns (500 MHz), top only
+Functional mode           ``func``      ``scan_en`` = 0
+Scan shift mode           ``shift``     ``scan_en`` = 1, both clocks at 10 ns
+Core reset                ``rst_n``     asynchronous at the top, synchronous
+                                        at the tile
+Fabric reset              ``fab_rst_n``  asynchronous, top only
+Sizing parameter          ``CONTEXTS``  8 (6 to 12 allowed)
+========================  ============  =======================================
+
+Every register has a synchronous reset behind a two-stage reset synchronizer,
+because no ASAP7 scan flop has an asynchronous reset. Storage that only
+configuration writes (context stores, control words, banks, operand
+registers) has no reset.
+
+3 Tile
+======
+
+3.1 Context pipeline
+--------------------
+
+A context decision takes four register stages, which meets the requirement of
+at most four cycles from a raised flag to the first result under the chosen
+context. The table gives the work and the long wire of each stage.
+
+========  ============================================  ==========================
+Stage     Work                                          Long wire
+========  ============================================  ==========================
+S0        element datapath, result and flag registered  none
+S1        twelve flags and the link flags reach the     flags across both arms
+          STC, which registers the next context
+S2        the context pointer reaches every store's     pointer fanout around the
+          read mux, and each element registers its      notch
+          configuration word
+S3        first result under the new context            none
+========  ============================================  ==========================
+
+The STC and the clock root sit at the notch's inner corner, where the three
+quadrants meet, so the flag and pointer wires are at most about one bounding
+box width of Manhattan length.
+
+3.2 Link buffers
+----------------
+
+The input link is registered next to its pins and feeds an input buffer. The
+output buffer takes row 2's words and drives the output link from registers.
+The feed rule (interface specification, section 1.5) lets a word enter row 0
+only when the output buffer has room for it and for every word in flight, so
+a streaming context never waits inside a packet while ``out_ready`` is high.
+
+3.3 Clock gating
+----------------
+
+The tile's clock passes one root gate next to the ``clk`` pin. Its enable is
+``clk_en`` from the top's dispatch node, or the tile's reset. Below it sit
+one gate for each element (mask bit or reset), one for each context word of
+each store (its write enable), and one for each bank word (its write
+enable). Every gate's test enable is ``scan_en``.
+
+4 Cluster top
+=============
+
+4.1 Data flow
+-------------
+
+Two asynchronous FIFOs of eight 256-bit beats with Gray pointers carry the
+stream into the core domain and back. The dispatcher, the sixteen per-tile
+queues and the merger run in the core domain. Each tile has a dispatch node
+with the pipeline registers of its two links, its registered reset, its
+``clk_en`` logic and its ``cfg_error`` register.
+
+4.2 Throughput
+--------------
+
+The fabric carries 256 bits x 500 MHz = 128 Gbit/s, or 150.6 bits per core
+cycle. One tile link carries 64 bits x 850 MHz = 54.4 Gbit/s, and the eight
+carry 435 Gbit/s. The workload is the header rewrite on 64-byte Ethernet
+frames, the packet-rate worst case. With its descriptor a frame is 72 bytes,
+three beats and nine words, so line rate is 166.7 million packets per second,
+and each tile receives one packet every 24 fabric cycles (40.8 core cycles).
+
+A long packet passes one link, so its rate falls towards 54.4 / 128 = 42.5%
+of line rate. Line rate at 1,500 bytes would need about 860 bytes of queue per
+tile. That does not fit the top, because the architecture sends whole packets
+over one 64-bit link, and the rate for long frames is accepted as measured.
+
+5 Floorplan
+===========
+
+5.1 Tile
+--------
+
+The tile is an L: its bounding box W x H with a W/2 x H/2 notch at one
+corner. The three remaining quadrants hold rows 0, 1 and 2, so data flows
+from the input edge along one arm, through the corner quadrant, and out along
+the other arm. Nothing of the tile (cells, wires, straps) lies in the notch,
+where the top places the tile's dispatch node. All ports lie on the notch's
+two inner edges. The tile routes signals on M1 to M6. Its grid is M1 and M2
+rails with M5 and M6 straps that stop at the notch, and its supply pins are on
+M6.
+
+Utilization is 58% of the L area, measured on the routed tile as standard-cell
+area without fill, taps and decap. The outline is fixed at RTL freeze from the
+routed cell area.
+
+5.2 Cluster
+-----------
+
+The tiles sit in two rows of four with channels of 10 um. Orientations are
+chosen so that the notches of the four middle tiles meet around the centre
+and form one pocket, which holds the hub and the four middle dispatch nodes.
+The notches of the two outer tiles on each side face the centre line and form
+a side pocket with their dispatch nodes. Over a tile the top has only M7,
+which runs vertically, so every horizontal crossing uses a channel. The
+``rx`` pins sit on the bottom edge and the ``tx`` pins on the top edge, at the
+centre.
+
+5.3 Power grid
+--------------
+
+The top has M7 straps over the whole cluster that land on the tiles' M6 pins
+and on the top's own M5 and M6 straps in the pockets and channels. Wide M8 and
+M9 straps carry power only, fed from bumps on a 50 um grid that alternate VDD
+and VSS. The IR analysis takes the bumps as the only sources, each as points
+on the straps under its pad.
+
+6 Timing budgets
+================
+
+The setup uncertainty is 3% of each period (35.3 ps on ``clk``, 60 ps on
+``fab_clk``, 300 ps in shift) and the hold uncertainty is 8 ps, with 5% OCV
+derates on cells and nets. The fabric ports have 0.9 ns of outside delay on a
+2.0 ns period, so ``rx`` and ``tx`` are registered at the pocket's edge.
+
+Every tile input is registered close to its pin and every output comes from a
+register. The tile's port budgets are 0.35 ns (30% of the period) for setup
+each way, so the outside delay is 1.176 - 0.35 = 0.826 ns, and -0.04 ns for
+hold, so the levels may be offset by 40 ps without hold buffers at the
+boundary. The top's clock tree is balanced against the routed tile's timing
+views. Every crossing and asynchronous input is bounded by ``set_max_delay``
+of 1.0 ns, shorter than either period, so that no two Gray steps are in
+flight.
+
+7 Power and IR
+==============
+
+Full load is all eight tiles running the stress program, which changes
+context every cycle on random data held in the memory elements. Idle is both
+clocks running with no packets, every program started and waiting, and every
+root gate off. Two tiles busy is two tiles running the stress program,
+started by configuration, and six idle. The targets are these.
+
+===========================================  ==========================
+Target                                       Limit
+===========================================  ==========================
+Idle standard-cell power                     at most 15% of full load
+Two of eight tiles busy                      at most 40% of full load
+Flops behind clock gates                     at least 95%
+Static IR drop per rail at 1.25 x full load  at most 3%
+SLVT cells                                   at most 35%
+===========================================  ==========================
+
+Drop scales with current, so 3% at 1.25 times full-load power is 2.4% at
+full-load power. It is shared as 0.6% in the tile and 1.8% in the top,
+because the drops of the two levels add.
+
+8 Test
+======
+
+Flops are swapped for SDFH scan flops after the floorplan and stitched by
+location after global placement. The tile has four chains. At the top, the
+tile chains are joined across tiles with a lockup latch at each crossing of
+levels, fabric-domain flops get chains of their own, and no chain ends on a
+synchronizer's first stage. Every clock gate's test enable is ``scan_en``.

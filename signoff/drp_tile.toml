@@ -1,0 +1,55 @@
+# ============================================================================
+# drp_tile.toml : sign-off configuration of the tile partition
+# ============================================================================
+
+include = "signoff/drp_tile.limits.toml"
+design = "designs/drp_tile.json"
+
+[files]
+synth = "build/drp_tile/results/1_synth.v"
+def = "build/drp_tile/results/6_final.def"
+gds = "build/drp_tile/results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drp_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drp_tile/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# 0.35 ns of the period inside the tile each way, and 40 ps of hold offset
+# between the levels
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.04, 0.826]
+output_ns = [-0.04, 0.826]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.04, 4.0]
+output_ns = [-0.04, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
