@@ -35,20 +35,20 @@ the floorplan, the clocking and the budgets behind it.
 The names below are used by the constraints, the sign-off configurations and
 the locked limits.
 
-========================  ============  =======================================
-Item                      Name          Value
-========================  ============  =======================================
-Hardened partition        ``drp_tile``  eight instances of one design
-Top                       ``drp_cluster``  crossings, dispatch, merge, resets
-Core clock                ``clk``       1.176 ns (850 MHz), both levels
-Fabric clock              ``fab_clk``   2.000 ns (500 MHz), top only
-Functional mode           ``func``      ``scan_en`` = 0
-Scan shift mode           ``shift``     ``scan_en`` = 1, both clocks at 10 ns
-Core reset                ``rst_n``     asynchronous at the top, synchronous
-                                        at the tile
-Fabric reset              ``fab_rst_n``  asynchronous, top only
-Sizing parameter          ``CONTEXTS``  8 (6 to 12 allowed)
-========================  ============  =======================================
+==================  =================  ===================================
+Item                Name               Value
+==================  =================  ===================================
+Hardened partition  ``drp_tile``       eight instances of one design
+Top                 ``drp_cluster``    crossings, dispatch, merge, resets
+Core clock          ``clk``            1.176 ns (850 MHz), both levels
+Fabric clock        ``fab_clk``        2.000 ns (500 MHz), top only
+Functional mode     ``func``           ``scan_en`` = 0
+Scan shift mode     ``shift``          ``scan_en`` = 1, both clocks 10 ns
+Core reset          ``rst_n``          asynchronous at the top,
+                                       synchronous at the tile
+Fabric reset        ``fab_rst_n``      asynchronous, top only
+Sizing parameter    ``CONTEXTS``       8 (6 to 12 allowed)
+==================  =================  ===================================
 
 Every register has a synchronous reset behind a two-stage reset synchronizer,
 because no ASAP7 scan flop has an asynchronous reset. Storage that only
