@@ -433,8 +433,12 @@ neither side leaves reset before both are cleared.
 
 A reset of either domain drops every packet in flight in the core domain,
 resets every tile (so each is halted with its stores kept), and sets both
-rotations back to tile 0. ``rx_ready`` is 0 from the reset's assertion until
-both domains are out of reset.
+rotations back to tile 0. ``rx_ready`` falls at once when ``fab_rst_n`` is
+asserted, and within five ``fab_clk`` cycles when ``rst_n`` is asserted,
+because the fabric side learns of a core reset through a synchronizer. It
+stays 0 until both domains are out of reset. A beat accepted in that window
+belongs to a packet in flight, and that packet is discarded through its
+``rx_last``.
 
 The fabric side keeps two bits that only ``fab_rst_n`` clears:
 

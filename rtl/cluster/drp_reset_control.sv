@@ -1,0 +1,212 @@
+// ============================================================================
+// drp_reset_control.sv : reset handshake between the core and fabric
+// ============================================================================
+
+module drp_reset_control (
+  input  logic clk,
+  input  logic fab_clk,
+  input  logic rst_n,
+  input  logic fab_rst_n,
+
+  // Core domain
+  output logic core_reset,
+  output logic core_clear,
+
+  // Fabric domain
+  output logic fab_reset,
+  output logic fab_hold,
+  output logic fab_clear,
+  output logic fab_enable_next,
+  output logic fab_gate_n
+);
+
+  // ==========================================================================
+  // Core domain
+  // ==========================================================================
+  // The core side leads every reset sequence. It stops its own side, asks
+  // the fabric side to stop, clears its FIFO pointers once the fabric side
+  // has acknowledged, and leaves reset by dropping the request.
+
+  typedef enum logic [1:0] {
+    CORE_RUN   = 2'd0,
+    CORE_HOLD  = 2'd1,
+    CORE_CLEAR = 2'd2,
+    CORE_DONE  = 2'd3
+  } core_state_t;
+
+  core_state_t core_state;
+  core_state_t core_state_next;
+  logic        core_pin_n;
+  logic        core_pin;
+  logic        core_request;
+  logic        core_pending;
+  logic        core_start;
+  logic        core_up;
+  logic        core_reset_q;
+  logic        fab_ack;
+  logic        fab_request;
+  logic        fab_ack_synced;
+  logic        fab_request_synced;
+  logic        core_gate_unused;
+
+  drp_reset_sync u_core_pin_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_pin_n),
+    .rst_n_gate (core_gate_unused)
+  );
+
+  assign core_pin = !core_pin_n;
+
+  // Handshake synchronizers are never cleared, because a cleared stage
+  // would read as a handshake edge that the other side never made.
+  drp_sync #(
+    .WIDTH (2)
+  ) u_fab_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({fab_ack, fab_request}),
+    .q     ({fab_ack_synced, fab_request_synced})
+  );
+
+  // Sequence
+  // A pin pulse that arrives while the previous sequence is still closing is
+  // kept pending, because the core side may already have taken beats that it
+  // drops. A power-up state that is none of the four waits in CORE_DONE for
+  // the fabric side to drop its acknowledge.
+  assign core_start = core_pin || core_pending || fab_request_synced;
+
+  always_comb begin
+    core_state_next = core_state;
+    case (core_state)
+      CORE_RUN: begin
+        if (core_start) begin
+          core_state_next = CORE_HOLD;
+        end
+      end
+      CORE_HOLD: begin
+        if (fab_ack_synced) begin
+          core_state_next = CORE_CLEAR;
+        end
+      end
+      CORE_CLEAR: begin
+        if (!core_pin) begin
+          core_state_next = CORE_DONE;
+        end
+      end
+      CORE_DONE: begin
+        if (!fab_ack_synced) begin
+          if (core_start) begin
+            core_state_next = CORE_HOLD;
+          end else begin
+            core_state_next = CORE_RUN;
+          end
+        end
+      end
+      default: begin
+        core_state_next = CORE_DONE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    core_state   <= core_state_next;
+    core_pending <= (core_pending || (core_pin && (core_state == CORE_DONE))) && (core_state_next != CORE_HOLD);
+    core_request <= (core_state_next == CORE_HOLD) || (core_state_next == CORE_CLEAR);
+    core_reset_q <= core_pin || (core_state_next == CORE_HOLD) || (core_state_next == CORE_CLEAR);
+    core_up      <= !core_pin && ((core_state_next == CORE_RUN) || (core_state_next == CORE_DONE));
+  end
+
+  assign core_reset = core_reset_q;
+  assign core_clear = ((core_state == CORE_HOLD) && fab_ack_synced) || (core_state == CORE_CLEAR);
+
+  // ==========================================================================
+  // Fabric domain
+  // ==========================================================================
+  // The fabric side stops on its own pin or on the core's request, clears
+  // its FIFO pointers only once the core side has stopped too, and leaves
+  // reset when the request drops, which the core side does only after its
+  // own pointers are clear.
+
+  typedef enum logic [1:0] {
+    FAB_RUN  = 2'd0,
+    FAB_HOLD = 2'd1,
+    FAB_ACK  = 2'd2
+  } fab_state_t;
+
+  fab_state_t fab_state;
+  fab_state_t fab_state_next;
+  logic       fab_pin_n;
+  logic       fab_pin;
+  logic       fab_hold_q;
+  logic       core_request_synced;
+  logic       core_up_synced;
+  logic       core_pin_seen_n;
+  logic       core_seen_gate_unused;
+
+  drp_reset_sync u_fab_pin_sync (
+    .clk        (fab_clk),
+    .rst_n      (fab_rst_n),
+    .rst_n_sync (fab_pin_n),
+    .rst_n_gate (fab_gate_n)
+  );
+
+  assign fab_pin = !fab_pin_n;
+
+  // The core pin is also sampled here, so that rx_ready falls without
+  // waiting for the handshake. A pulse shorter than a fabric period can be
+  // missed, and the request still follows.
+  drp_reset_sync u_core_pin_seen (
+    .clk        (fab_clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_pin_seen_n),
+    .rst_n_gate (core_seen_gate_unused)
+  );
+
+  drp_sync #(
+    .WIDTH (2)
+  ) u_core_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     ({core_request, core_up}),
+    .q     ({core_request_synced, core_up_synced})
+  );
+
+  // Sequence
+  always_comb begin
+    fab_state_next = fab_state;
+    case (fab_state)
+      FAB_RUN: begin
+        if (fab_pin || core_request_synced) begin
+          fab_state_next = FAB_HOLD;
+        end
+      end
+      FAB_HOLD: begin
+        if (core_request_synced) begin
+          fab_state_next = FAB_ACK;
+        end
+      end
+      FAB_ACK: begin
+        if (!core_request_synced && !fab_pin) begin
+          fab_state_next = FAB_RUN;
+        end
+      end
+      default: begin
+        fab_state_next = FAB_HOLD;
+      end
+    endcase
+  end
+
+  always_ff @(posedge fab_clk) begin
+    fab_state   <= fab_state_next;
+    fab_request <= (fab_state_next == FAB_HOLD);
+    fab_ack     <= (fab_state_next == FAB_ACK);
+    fab_hold_q  <= (fab_state_next != FAB_RUN);
+  end
+
+  assign fab_reset       = fab_pin;
+  assign fab_hold        = fab_hold_q;
+  assign fab_clear       = ((fab_state == FAB_HOLD) && core_request_synced) || (fab_state == FAB_ACK);
+  assign fab_enable_next = (fab_state_next == FAB_RUN) && core_up_synced && core_pin_seen_n && !fab_pin;
+
+endmodule
