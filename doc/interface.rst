@@ -230,8 +230,15 @@ value as registered at the end of cycle ``T - 2``. A flag raised by the
 context executing in cycle ``T`` therefore decides the context of cycle
 ``T + 3``, and the contexts of ``T + 1`` and ``T + 2`` are already chosen: a
 program has two delay slots after every flag. The first context of a program
-is the entry context of its start command, and its two successors are taken
-with the flags of the cycle in which the command acts.
+is the entry context of its start command. Its first successor is taken with
+the flags registered at the end of the cycle in which the command acts, and
+its second with those of the cycle after.
+
+Note that the two contexts after a ``start`` context are chosen before it
+executes, so they still see ``in_last_taken`` from the packet before. A
+streaming context that exits on ``in_last_taken`` must therefore not follow a
+``start`` context directly. The programs in the programming model place one
+feeding context between them.
 
 An element flag is set at the end of a cycle in which its event occurs and the
 element's event counter reaches ``count``. The counter counts events of the
@@ -246,7 +253,9 @@ Flag               Set when
                    for each of the two contexts already chosen whose ``feed``
                    is set
 ``out_free``       the output buffer has room for every word in the rows and
-                   the return register, and for two more
+                   the return register, one word for each of the two
+                   contexts already chosen whose ``feed`` is set, and one
+                   more
 ``in_and_out``     both of the above
 ``in_last_taken``  a word with ``last`` has been fed and no context with
                    ``start`` has executed since
@@ -255,7 +264,8 @@ Flag               Set when
 In a cycle whose executing context has ``feed`` set, the link feeds one data
 word into row 0 when the input buffer holds one, the return register is
 empty, the output buffer has room for it and every word in flight, and feeding
-is not blocked. Feeding is blocked from the cycle after a word with ``last``
+is not blocked. A context without ``loop`` also waits while a word with
+``ret`` is in the rows, so a later word never overtakes a looping one. Feeding is blocked from the cycle after a word with ``last``
 is fed until a context with ``start`` executes, so the delay slots after
 ``last`` never take words of the next packet.
 
@@ -303,8 +313,9 @@ in-use set. The rules on records are these.
   cycles later. A START whose entry context is not in its set, or whose set
   names a context of ``CONTEXTS`` or more, halts the tile and sets
   ``cfg_error``.
-- A transition to a context outside the in-use set halts the tile and sets
-  ``cfg_error``.
+- A transition to a context outside the in-use set halts the tile at once
+  and sets ``cfg_error``. The context already fetched does not execute, no
+  further word is fed, and the words in the rows leave unedited.
 - Records are discarded, never held, so a bad record cannot block the link.
   The guard compares each record with the in-use set as registered, never with
   a decision of the same cycle.
@@ -333,11 +344,14 @@ through the rotation, the cluster, until a reset.
 1.8 Reset
 ---------
 
-``rst_n`` is sampled on ``clk``. While it is low the root clock gate and every
-element gate are forced on, ``in_ready``, ``out_valid`` and ``busy`` are 0,
-and the tile accepts no transfer. In the first cycle after ``rst_n`` rises the
-tile is halted, with empty buffers, ``cfg_error`` 0 and an empty in-use set,
-and it accepts a word. Context stores, control words, banks and operand
+``rst_n`` is registered next to its pin on the ungated clock, and that
+register resets the tile, so the tile's reset follows the pin by one cycle.
+The tile is in reset in every cycle after an edge at which the register holds
+0. In reset the root clock gate and every element gate are forced on,
+``in_ready``, ``out_valid`` and ``busy`` are 0, and the tile accepts no
+transfer. In the first cycle after its reset ends (the second edge after
+``rst_n`` rises) the tile is halted, with empty buffers, ``cfg_error`` 0 and
+an empty in-use set, and ``in_ready`` is 1. Context stores, control words, banks and operand
 registers keep their contents through reset, so a START resumes a program.
 
 1.9 Clocking and ``busy``
