@@ -344,10 +344,10 @@ through the rotation, the cluster, until a reset.
 1.8 Reset
 ---------
 
-``rst_n`` is registered next to its pin on the ungated clock, and that
-register resets the tile, so the tile's reset follows the pin by one cycle.
-The tile is in reset in every cycle after an edge at which the register holds
-0. In reset the root clock gate and every element gate are forced on,
+``rst_n`` is registered next to its pin on the ungated clock, in a few
+parallel registers that all load the pin, and these reset the tile, so the
+tile's reset follows the pin by one cycle. The tile is in reset in every cycle
+after an edge at which they hold 0. In reset the root clock gate and every element gate are forced on,
 ``in_ready``, ``out_valid`` and ``busy`` are 0, and the tile accepts no
 transfer. In the first cycle after its reset ends (the second edge after
 ``rst_n`` rises) the tile is halted, with empty buffers, ``cfg_error`` 0 and

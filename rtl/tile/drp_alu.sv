@@ -31,11 +31,11 @@ module drp_alu (
   logic       a_below_b;
 
   // ---------------------------------------------------------------------------
-  // Shared adder
+  // Adder for all sums
   // ---------------------------------------------------------------------------
 
-  // SUB, MIN and MAX add the complement of B, so bit 8 of the sum is set
-  // exactly when A is not below B.
+  // SUB, MIN and MAX add the complement of B plus one, and bit 8 of the
+  // sum is then set when A is not below B.
   assign subtract = (operation == OP_SUB) | (operation == OP_MIN) | (operation == OP_MAX);
   assign addend = subtract ? ~operand_b : operand_b;
   assign adder_carry = subtract | ((operation == OP_ADC) & carry_in);
@@ -64,6 +64,7 @@ module drp_alu (
     endcase
   end
 
+  // carry out select
   always_comb begin
     case (operation)
       OP_ADD:  carry_out = sum[8];

@@ -8,10 +8,10 @@ module drp_cfg_loader #(
   input  logic                clock,
   input  logic                rst_n,
 
-  // record at the head of the input buffer
+  // record at buffer head
   input  logic                record_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  // payload fields go straight to the stores
+  // payload goes to stores
   input  logic [63:0]         record,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                record_taken,
@@ -22,14 +22,14 @@ module drp_cfg_loader #(
   input  logic                link_idle,
   input  logic                transition_error,
 
-  // stores
+  // store writes
   output logic [11:0]         element_write,
   output logic [CONTEXTS-1:0] context_select,
   output logic [CONTEXTS-1:0] control_write,
   output logic [2:0]          bank_write,
   output logic [11:0]         operand_write,
 
-  // commands
+  // program commands
   output logic                start_command,
   output logic                halt_command,
   output logic [3:0]          start_entry,
@@ -63,7 +63,7 @@ module drp_cfg_loader #(
   logic [15:0] entry_wide;
 
   // ---------------------------------------------------------------------------
-  // Fields
+  // Record fields
   // ---------------------------------------------------------------------------
 
   assign kind = record[63:60];
@@ -82,10 +82,10 @@ module drp_cfg_loader #(
   end
 
   // ---------------------------------------------------------------------------
-  // Guard
+  // Record guard
   // ---------------------------------------------------------------------------
 
-  // The in-use set is the registered one, never a decision of this cycle.
+  // registered in-use set only
   assign context_free = (record_context < 4'(CONTEXTS)) & ~in_use_wide[record_context];
   assign element_exists = (record_element < 4'd12);
   assign memory_element = element_exists & (record_element[1:0] == 2'd3);
@@ -103,11 +103,10 @@ module drp_cfg_loader #(
   end
 
   // ---------------------------------------------------------------------------
-  // Commands
+  // Command gate
   // ---------------------------------------------------------------------------
 
-  // A command waits at the head of the buffer until every earlier data word
-  // has left and no result is open. Other records are never held.
+  // commands wait for idle link
   assign command = (kind == RECORD_START) | (kind == RECORD_HALT);
   assign command_acts = record_valid & command & link_idle;
   assign record_taken = record_valid & (~command | link_idle);

@@ -18,11 +18,10 @@ module drp_context_store #(
   logic [CONTEXTS-1:0][WIDTH-1:0] selected_words;
 
   // ---------------------------------------------------------------------------
-  // Words
+  // Context words
   // ---------------------------------------------------------------------------
 
-  // Each word has its own write gate and no reset, because only
-  // configuration records write it.
+  // gated words without reset
   for (genvar slot = 0; slot < CONTEXTS; slot++) begin : g_word
     logic             word_clock;
     logic [WIDTH-1:0] word;

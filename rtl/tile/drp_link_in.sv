@@ -25,7 +25,7 @@ module drp_link_in #(
   output logic        head_cfg,
   input  logic        record_taken,
 
-  // program
+  // program state
   input  logic        running,
   input  logic        execute_feed,
   input  logic        execute_loop,
@@ -44,6 +44,7 @@ module drp_link_in #(
   // feed into row 0
   output logic        feed,
   output logic [3:0]  feed_index,
+  output logic [3:0]  feed_index_next,
   output logic        feed_ret,
 
   // result closing
@@ -85,20 +86,23 @@ module drp_link_in #(
   logic                            in_avail_next;
   logic                            out_free_next;
   logic [3:0]                      index;
+  logic [3:0]                      index_next;
+  logic                            mid_packet_next;
 
   // ---------------------------------------------------------------------------
-  // Buffer
+  // Input buffer
   // ---------------------------------------------------------------------------
 
-  // Shift buffer: slot 0 is always the head, so row 0 and the loader read
-  // a register and not a mux.
+  // Slot 0 is always the head, which lets row 0 and the loader read a
+  // register instead of a mux.
   assign push = in_valid & in_ready;
   assign pop = feed | discard | record_taken;
   assign incoming = {in_cfg, in_last, in_keep, in_data};
 
   assign count_after_pop = count - {2'd0, pop};
-  assign count_next = count_after_pop + {2'd0, push};
+  assign count_next = push ? count_after_pop + 3'd1 : count_after_pop;
 
+  // Only the slot gates wait for pop and in_valid, not the slot data.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic                 slot_clock;
     logic                 shift;
@@ -106,7 +110,7 @@ module drp_link_in #(
     logic [WORD_BITS-1:0] word;
 
     if (slot < DEPTH - 1) begin : g_shift
-      assign shift = pop & (3'(slot + 1) < count);
+      assign shift = (3'(slot + 1) < count);
     end else begin : g_last
       assign shift = 1'b0;
     end
@@ -115,7 +119,7 @@ module drp_link_in #(
 
     drp_clock_gate u_gate (
       .clock       (clock),
-      .enable      (shift | fill | ~rst_n),
+      .enable      ((pop & shift) | fill | ~rst_n),
       .test_enable (test_enable),
       .gated_clock (slot_clock)
     );
@@ -135,15 +139,14 @@ module drp_link_in #(
     assign slot_data_word[slot] = ~word[WORD_BITS-1];
   end
 
-  // in_ready is registered from the next count, so it never depends on
-  // out_ready or on anything past the buffer.
+  // in_ready from buffer count
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       count <= 3'd0;
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= (count_next < 3'(DEPTH));
+      in_ready <= push ? (count_after_pop < 3'(DEPTH - 1)) : (count_after_pop < 3'(DEPTH));
     end
   end
 
@@ -154,18 +157,18 @@ module drp_link_in #(
   assign head_cfg = slots[0][73];
   assign head_data_word = head_valid & ~head_cfg;
 
-  assign input_empty_next = (count_next == 3'd0);
+  assign input_empty_next = ~push & (count_after_pop == 3'd0);
 
   // ---------------------------------------------------------------------------
   // Feeding rule
   // ---------------------------------------------------------------------------
 
-  // A word that loops must not be overtaken by a later word that does not,
-  // so a plain word waits while a looping word is in the rows.
   assign in_flight = {2'd0, row_valid[0]} + {2'd0, row_valid[1]} + {2'd0, row_valid[2]};
   assign room = ({1'b0, out_count} + {1'b0, in_flight} + 4'd1) <= 4'(OUT_DEPTH);
-  assign ret_in_rows = |(row_valid & row_ret);
   assign feed_blocked = last_taken & ~execute_start;
+
+  // plain words wait behind loops
+  assign ret_in_rows = |(row_valid & row_ret);
 
   assign feed = running
               & execute_feed
@@ -182,12 +185,27 @@ module drp_link_in #(
   // Packet state
   // ---------------------------------------------------------------------------
 
-  // A halted tile consumes data words and answers each packet with one
-  // error word, pushed after the words in flight.
+  // halted tile discards data words
   assign discard = ~running & head_data_word & ~error_pending;
   assign rows_empty = ~|row_valid & ~return_valid;
   assign error_push = error_pending & rows_empty & (out_count < 3'(OUT_DEPTH));
   assign error_pending_next = (error_pending & ~error_push) | (discard & head_last);
+
+  // word index saturating at 15
+  always_comb begin
+    index_next = index;
+    mid_packet_next = mid_packet;
+    if (feed | discard) begin
+      mid_packet_next = ~head_last;
+      if (head_last) begin
+        index_next = 4'd0;
+      end else if (index != 4'd15) begin
+        index_next = index + 4'd1;
+      end
+    end
+  end
+
+  assign feed_index_next = index_next;
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
@@ -195,16 +213,13 @@ module drp_link_in #(
       mid_packet <= 1'b0;
       error_pending <= 1'b0;
     end else begin
-      if (feed | discard) begin
-        index <= head_last ? 4'd0 : (index == 4'd15) ? index : index + 4'd1;
-        mid_packet <= ~head_last;
-      end
+      index <= index_next;
+      mid_packet <= mid_packet_next;
       error_pending <= error_pending_next;
     end
   end
 
-  // Feeding stops after a word with last until a start context executes, so
-  // the delay slots never take words of the next packet.
+  // feed block after last
   always_comb begin
     if (start_command | halt_command) begin
       last_taken_next = 1'b0;
@@ -225,8 +240,9 @@ module drp_link_in #(
   // Link flags
   // ---------------------------------------------------------------------------
 
-  // Flags describe the state after this cycle, minus one word for each
-  // chosen context that may feed, so they still hold when acted on.
+  // The flags leave out the word that arrives on the input link and the
+  // word that leaves on the output link in this cycle, which keeps both
+  // ports off the flag paths at the cost of one cycle's margin.
   always_comb begin
     lead_from_head = 3'd0;
     for (int slot = DEPTH - 1; slot >= 0; slot--) begin
@@ -253,7 +269,10 @@ module drp_link_in #(
                         + {2'd0, row_valid[0]}
                         + {2'd0, row_valid[1]}
                         + {2'd0, row_valid[2] & row_ret[2]};
-  assign out_free_next = ({1'b0, out_count_next} + {1'b0, in_flight_next} + 4'd2) <= 4'(OUT_DEPTH);
+  assign out_free_next = ({1'b0, out_count_next}
+                         + {1'b0, in_flight_next}
+                         + {2'd0, chosen_feeds_next}
+                         + 4'd1) <= 4'(OUT_DEPTH);
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin

@@ -9,7 +9,7 @@ module drp_link_out #(
   input  logic        rst_n,
   input  logic        test_enable,
 
-  // words from row 2 and the closing error word
+  // row 2 and error words
   input  logic        row_valid,
   input  logic [63:0] row_data,
   input  logic [7:0]  row_keep,
@@ -24,7 +24,7 @@ module drp_link_out #(
   output logic        out_last,
   output logic        out_error,
 
-  // occupancy
+  // buffer occupancy
   output logic [2:0]  out_count,
   output logic [2:0]  out_count_next,
   output logic        output_empty_next
@@ -37,14 +37,14 @@ module drp_link_out #(
   logic [WORD_BITS-1:0]                  incoming;
   logic                                  incoming_valid;
   logic [2:0]                            queue_count;
-  logic [2:0]                            queue_count_after_pop;
+  logic [2:0]                            queue_count_held;
+  logic [2:0]                            queue_count_taken;
   logic [2:0]                            queue_count_next;
   logic                                  queue_empty;
   logic                                  take;
+  logic                                  transfer;
   logic                                  out_load;
   logic                                  out_valid_next;
-  logic                                  queue_push;
-  logic                                  queue_pop;
   logic                                  out_clock;
   logic [WORD_BITS-1:0]                  out_word_next;
 
@@ -52,7 +52,8 @@ module drp_link_out #(
   // Incoming word
   // ---------------------------------------------------------------------------
 
-  // The two sources never meet: the error word waits for empty rows.
+  // The two sources never meet, because the error word waits for empty
+  // rows.
   assign incoming_valid = row_valid | error_push;
   assign incoming = error_push ? {1'b1, 1'b1, 8'd0, 64'd0} : {1'b0, row_last, row_keep, row_data};
 
@@ -96,31 +97,33 @@ module drp_link_out #(
   end
 
   // ---------------------------------------------------------------------------
-  // Queue
+  // Output queue
   // ---------------------------------------------------------------------------
 
-  assign queue_pop = take & ~queue_empty;
-  assign queue_push = incoming_valid & ~(take & queue_empty);
-  assign queue_count_after_pop = queue_count - {2'd0, queue_pop};
-  assign queue_count_next = queue_count_after_pop + {2'd0, queue_push};
-
+  // out_ready arrives late, with the port's input budget. Every queue
+  // update is therefore worked out for both values of take and chosen by
+  // take last, and the slot data does not wait for out_ready at all.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
     logic                 slot_clock;
     logic                 shift;
-    logic                 fill;
+    logic                 fill_held;
+    logic                 fill_taken;
+    logic                 load;
     logic [WORD_BITS-1:0] word;
 
     if (slot < QUEUE_DEPTH - 1) begin : g_shift
-      assign shift = queue_pop & (3'(slot + 1) < queue_count);
+      assign shift = (3'(slot + 1) < queue_count);
     end else begin : g_last
       assign shift = 1'b0;
     end
 
-    assign fill = queue_push & (3'(slot) == queue_count_after_pop);
+    assign fill_held = incoming_valid & (3'(slot) == queue_count);
+    assign fill_taken = incoming_valid & (3'(slot + 1) == queue_count);
+    assign load = take ? (shift | fill_taken) : fill_held;
 
     drp_clock_gate u_gate (
       .clock       (clock),
-      .enable      (shift | fill | ~rst_n),
+      .enable      (load | ~rst_n),
       .test_enable (test_enable),
       .gated_clock (slot_clock)
     );
@@ -138,19 +141,25 @@ module drp_link_out #(
     assign slots[slot] = word;
   end
 
+  // queue count per take
+  assign queue_count_held = queue_count + {2'd0, incoming_valid};
+  assign queue_count_taken = queue_empty ? 3'd0 : queue_count - {2'd0, ~incoming_valid};
+  assign queue_count_next = take ? queue_count_taken : queue_count_held;
+
+  // occupancy without this cycle's transfer
+  assign out_count_next = out_count + {2'd0, incoming_valid};
+  assign transfer = out_valid & out_ready;
+
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
       out_count <= 3'd0;
     end else begin
       queue_count <= queue_count_next;
-      out_count <= queue_count_next + {2'd0, out_valid_next};
+      out_count <= transfer ? out_count_next - 3'd1 : out_count_next;
     end
   end
 
-  // Room is judged without this cycle's transfer, so out_ready stays off
-  // the flag paths.
-  assign out_count_next = out_count + {2'd0, incoming_valid};
-  assign output_empty_next = ~out_valid_next & (queue_count_next == 3'd0);
+  assign output_empty_next = take & ~incoming_valid & queue_empty;
 
 endmodule

@@ -10,7 +10,7 @@ module drp_me #(
   input  logic                rst_n,
   input  logic                test_enable,
 
-  // configuration
+  // configuration records
   input  logic [20:0]         record_data,
   input  logic [CONTEXTS-1:0] store_write,
   input  logic [CONTEXTS-1:0] fetch_select,
@@ -21,10 +21,11 @@ module drp_me #(
   input  logic [31:0]         bank_data,
   input  logic                program_start,
 
-  // execution
+  // execution control and word
   input  logic                execute_enable,
   input  logic                context_entry,
   input  logic                entry_next,
+  input  logic [2:0]          next_index,
   input  logic                word_valid,
   input  logic [63:0]         word_data,
   input  logic [7:0]          word_keep,
@@ -88,10 +89,8 @@ module drp_me #(
   logic [2:0]  lfsr_after;
   logic [2:0]  read_address_next;
   logic [2:0]  push_address_next;
-  logic [7:0]  read_onehot;
-  logic [7:0]  push_onehot;
-  logic        index_mode;
   logic [7:0]  read_select;
+  logic [7:0]  push_select;
   logic [7:0]  memory_select;
 
   logic        write_enable;
@@ -141,7 +140,7 @@ module drp_me #(
   assign flag_count   = config_word[20:17];
 
   // ---------------------------------------------------------------------------
-  // Access
+  // Access decision
   // ---------------------------------------------------------------------------
 
   assign access = word_valid & execute_enable & (access_all | (access_index == word_index));
@@ -150,7 +149,7 @@ module drp_me #(
   assign lifo_mode = (mode == MODE_LIFO);
   assign stride_mode = (mode == MODE_STRIDE);
 
-  // A push to a full bank and a pop from an empty one change nothing.
+  // no push to full bank
   always_comb begin
     case (mode)
       MODE_FIFO: push_allowed = ~fifo_count[3];
@@ -162,7 +161,7 @@ module drp_me #(
   assign memory_write = access & write & push_allowed;
 
   // ---------------------------------------------------------------------------
-  // Pointers
+  // Address pointers
   // ---------------------------------------------------------------------------
 
   assign effective_pointer = context_entry ? base : stride_pointer;
@@ -230,9 +229,10 @@ module drp_me #(
   // Addresses of the next cycle
   // ---------------------------------------------------------------------------
 
-  // The bank selects are decoded while the context is fetched and held in
-  // registers beside the configuration word, so that only INDEX mode adds
-  // logic, a rotation by the word's index, ahead of the read mux.
+  // The bank selects are decoded while the context is fetched and held
+  // beside the configuration word. INDEX mode takes the index of the word
+  // that enters the row in the next cycle, which keeps the read mux behind
+  // a register in every mode.
   assign pointer_after = element_enable ? stride_pointer_next : stride_pointer;
   assign fifo_head_after = element_enable ? fifo_head_next : fifo_head;
   assign fifo_count_after = element_enable ? fifo_count_next[2:0] : fifo_count[2:0];
@@ -244,6 +244,7 @@ module drp_me #(
 
   always_comb begin
     case (fetched_mode)
+      MODE_INDEX:  read_address_next = fetched_base + next_index;
       MODE_STRIDE: read_address_next = entry_next ? fetched_base : pointer_after;
       MODE_FIFO:   read_address_next = fifo_head_after;
       MODE_LIFO:   read_address_next = lifo_count_after - 3'd1;
@@ -257,23 +258,14 @@ module drp_me #(
                            : lifo_count_after;
 
   always_ff @(posedge config_clock) begin
-    read_onehot <= 8'd1 << read_address_next;
-    push_onehot <= 8'd1 << push_address_next;
-    index_mode <= (fetched_mode == MODE_INDEX);
+    read_select <= 8'd1 << read_address_next;
+    push_select <= 8'd1 << push_address_next;
   end
 
-  always_comb begin
-    for (int address = 0; address < 8; address++) begin
-      read_select[address] = index_mode
-                           ? read_onehot[3'(address) - word_index[2:0]]
-                           : read_onehot[address];
-    end
-  end
-
-  assign memory_select = (fifo_mode | lifo_mode) ? push_onehot : read_select;
+  assign memory_select = (fifo_mode | lifo_mode) ? push_select : read_select;
 
   // ---------------------------------------------------------------------------
-  // Bank
+  // Bank write port
   // ---------------------------------------------------------------------------
 
   // BANK records arrive only while the tile is halted, when no access can
@@ -295,7 +287,7 @@ module drp_me #(
   );
 
   // ---------------------------------------------------------------------------
-  // Flag
+  // Flag event
   // ---------------------------------------------------------------------------
 
   always_comb begin

@@ -9,7 +9,7 @@ module drp_pe #(
   input  logic                rst_n,
   input  logic                test_enable,
 
-  // configuration
+  // configuration records
   input  logic [41:0]         record_data,
   input  logic [CONTEXTS-1:0] store_write,
   input  logic [CONTEXTS-1:0] fetch_select,
@@ -18,7 +18,7 @@ module drp_pe #(
   input  logic [1:0]          operand_number,
   input  logic [7:0]          operand_value,
 
-  // execution
+  // execution control and word
   input  logic                execute_enable,
   input  logic                context_entry,
   input  logic                word_valid,
@@ -118,7 +118,7 @@ module drp_pe #(
   assign flag_count     = config_word[41:38];
 
   // ---------------------------------------------------------------------------
-  // Operands
+  // Operand select
   // ---------------------------------------------------------------------------
 
   assign apply = word_valid & execute_enable & (edit_all | (edit_index == word_index));
@@ -146,11 +146,11 @@ module drp_pe #(
   );
 
   // ---------------------------------------------------------------------------
-  // Edit
+  // Edited bytes and mask
   // ---------------------------------------------------------------------------
 
-  // Only bytes under the mask reach the row, so each lane is either the
-  // ALU result or the second word's byte.
+  // Lanes outside the mask carry the second word's byte and never reach
+  // the row, which saves the input word's mux in every PE.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       result_lane[lane] = alu_merge & (d_byte == 3'(lane));
@@ -180,7 +180,7 @@ module drp_pe #(
     end
   end
 
-  // Operand registers have no reset, because OPREG records preload them.
+  // operand registers without reset
   for (genvar number = 0; number < 4; number++) begin : g_operand
     logic       operand_clock;
     logic       load;
@@ -232,8 +232,8 @@ module drp_pe #(
     .fire          (fire)
   );
 
-  // Carry and flag run on the ungated clock, so they clear when no word
-  // passes or the element is masked.
+  // Carry and flag run on the ungated clock, so that they clear in cycles
+  // in which the element is masked or has no word.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       carry <= 1'b0;

@@ -10,7 +10,7 @@ module drp_row #(
   input  logic                rst_n,
   input  logic                test_enable,
 
-  // configuration
+  // configuration records
   input  logic [41:0]         record_data,
   input  logic [3:0]          element_write,
   input  logic [CONTEXTS-1:0] context_select,
@@ -25,10 +25,11 @@ module drp_row #(
   input  logic [31:0]         bank_data,
   input  logic                program_start,
 
-  // execution
+  // execution control
   input  logic [3:0]          execute_mask,
   input  logic                context_entry,
   input  logic                context_entry_next,
+  input  logic [2:0]          next_index,
   input  logic [2:0]          carry_in,
   output logic [2:0]          carry_out,
   output logic [3:0]          flags,
@@ -112,6 +113,7 @@ module drp_row #(
     .execute_enable (execute_mask[3]),
     .context_entry  (context_entry),
     .entry_next     (context_entry_next),
+    .next_index     (next_index),
     .word_valid     (in_valid),
     .word_data      (in_data),
     .word_keep      (in_keep),
@@ -125,7 +127,7 @@ module drp_row #(
   // Byte merge
   // ---------------------------------------------------------------------------
 
-  // PE 2 over PE 1 over PE 0 over the input word.
+  // later PE wins each byte
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       if (edit_mask[2][lane]) begin
@@ -144,8 +146,7 @@ module drp_row #(
   // Row register
   // ---------------------------------------------------------------------------
 
-  // The valid bit is clocked every cycle; the word itself only when one
-  // arrives, so the data registers hold their value between words.
+  // valid bit on every edge
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -154,6 +155,7 @@ module drp_row #(
     end
   end
 
+  // word only when one arrives
   drp_clock_gate u_word_gate (
     .clock       (clock),
     .enable      (in_valid | ~rst_n),

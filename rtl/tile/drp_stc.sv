@@ -9,7 +9,7 @@ module drp_stc #(
   input  logic                rst_n,
   input  logic                test_enable,
 
-  // configuration
+  // configuration records
   input  logic [28:0]         record_data,
   input  logic [CONTEXTS-1:0] control_write,
   input  logic                start_command,
@@ -17,7 +17,7 @@ module drp_stc #(
   input  logic [3:0]          start_entry,
   input  logic [CONTEXTS-1:0] start_set,
 
-  // flags
+  // flags and traffic
   input  logic [11:0]         element_flags,
   input  logic [3:0]          link_flags,
   input  logic                last_taken_next,
@@ -29,11 +29,11 @@ module drp_stc #(
   output logic                transition_error,
   output logic                busy,
 
-  // fetch
+  // fetched context
   output logic [CONTEXTS-1:0] fetch_select,
   output logic [11:0]         fetch_mask,
 
-  // execute
+  // executing context
   output logic [11:0]         execute_mask,
   output logic                execute_feed,
   output logic                execute_loop,
@@ -119,11 +119,11 @@ module drp_stc #(
   end
 
   // ---------------------------------------------------------------------------
-  // Decision
+  // Next context decision
   // ---------------------------------------------------------------------------
 
-  // Everything but the flag is taken from the fetched control word early in
-  // the cycle, so the late flags pass one mux and one select to the pointer.
+  // The late flags pass one mux and one select to the pointer, as every
+  // other field comes early from the fetched control word.
   assign flag_vector = {15'd0, 1'b1, link_flags, element_flags};
   assign flag_value = flag_vector[flag_select];
 
@@ -135,13 +135,10 @@ module drp_stc #(
   assign transition_error = running & ~next_legal & ~program_change;
 
   // ---------------------------------------------------------------------------
-  // Pointers
+  // Fetch and execute registers
   // ---------------------------------------------------------------------------
 
-  // A command discards the contexts chosen by the old program. A halt on an
-  // illegal transition lets the context already fetched execute, which keeps
-  // the decision off the execute registers; it feeds nothing, because the
-  // link feeds only while running.
+  // commands drop chosen contexts
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -163,10 +160,12 @@ module drp_stc #(
     end
   end
 
-  // The fetch select is all zero while halted, so the fetched word and mask
-  // are zero then.
+  // halted fetch reads zero
   assign fetch_mask = mask;
 
+  // A halt on an illegal transition clears the execute registers too, so
+  // the context already fetched never executes. This puts the decision on
+  // their inputs as it is on the pointer's.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       execute_valid <= 1'b0;
@@ -176,7 +175,7 @@ module drp_stc #(
       execute_loop <= 1'b0;
       execute_start <= 1'b0;
       context_entry <= 1'b0;
-    end else if (program_change) begin
+    end else if (program_change | transition_error) begin
       execute_valid <= 1'b0;
       execute_mask <= 12'd0;
       execute_feed <= 1'b0;
@@ -194,17 +193,16 @@ module drp_stc #(
     end
   end
 
-  // Entry is also known a cycle ahead, for the memory elements' address
-  // registers. A command or a halt makes the next cycle execute nothing,
-  // so entry need not look at them.
+  // Entry is also needed a cycle ahead, by the address registers of the
+  // memory elements. It ignores commands and halts, after which the next
+  // cycle executes nothing.
   assign context_entry_next = running & (~execute_valid | (fetch_context != execute_context));
 
   // ---------------------------------------------------------------------------
   // Feeds of the chosen contexts
   // ---------------------------------------------------------------------------
 
-  // The input link flag counts one word for each context of the next two
-  // cycles that may feed.
+  // feeds of next two cycles
   always_comb begin
     if (start_command) begin
       execute_feed_next = 1'b0;
@@ -221,11 +219,11 @@ module drp_stc #(
   assign chosen_feeds_next = {1'b0, execute_feed_next} + {1'b0, fetch_feed_next};
 
   // ---------------------------------------------------------------------------
-  // Busy
+  // Busy status
   // ---------------------------------------------------------------------------
 
-  // With no word anywhere the next flags are known: out_free set,
-  // in_last_taken as the link has it, every other flag clear.
+  // With no word anywhere, the next flags are out_free set, in_last_taken
+  // as the link has it and every other flag clear.
   assign idle_flag = (flag_select == FLAG_OUT_FREE)
                    | (flag_select == FLAG_ALWAYS)
                    | ((flag_select == FLAG_LAST_TAKEN) & last_taken_next);

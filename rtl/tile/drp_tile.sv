@@ -34,6 +34,12 @@ module drp_tile #(
 
   logic clock;
 
+  // reset copies
+  logic       control_reset_n;
+  logic       input_reset_n;
+  logic       output_reset_n;
+  logic [2:0] row_reset_n;
+
   // input buffer head
   logic        head_valid;
   logic [63:0] head_data;
@@ -42,6 +48,10 @@ module drp_tile #(
   logic        head_cfg;
   logic        feed;
   logic [3:0]  feed_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // low bits for bank addresses
+  logic [3:0]  feed_index_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        feed_ret;
   logic        error_push;
   logic        mid_packet;
@@ -51,14 +61,14 @@ module drp_tile #(
   logic        last_taken_next;
   logic        input_empty_next;
 
-  // loader
+  // configuration loader
   logic                record_taken;
   logic [11:0]         element_write;
   logic [CONTEXTS-1:0] context_select;
   logic [CONTEXTS-1:0] control_write;
   logic [2:0]          bank_write;
   /* verilator lint_off UNUSEDSIGNAL */
-  // the bits of the MEs stay clear
+  // ME bits stay clear
   logic [11:0]         operand_write;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                start_command;
@@ -67,7 +77,7 @@ module drp_tile #(
   logic [CONTEXTS-1:0] start_set;
   logic                link_idle;
 
-  // controller
+  // transition controller
   logic                running;
   logic [CONTEXTS-1:0] in_use;
   logic                transition_error;
@@ -82,15 +92,16 @@ module drp_tile #(
   logic [1:0]          chosen_feeds_next;
   logic                traffic_idle_next;
 
-  // array
+  // array rows
   logic [3:0][63:0] row_data;
   logic [3:0][7:0]  row_keep;
   logic [3:0]       row_valid;
   logic [3:0]       row_last;
   logic [3:0][3:0]  row_index;
   logic [3:0]       row_ret;
+  logic [2:0][2:0]  next_index;
   /* verilator lint_off UNUSEDSIGNAL */
-  // row 2's carries have no row below
+  // row 2 carries unused
   logic [3:0][2:0]  row_carry;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0]      element_flags;
@@ -110,14 +121,29 @@ module drp_tile #(
   logic       output_empty_next;
 
   // ---------------------------------------------------------------------------
+  // Reset registers
+  // ---------------------------------------------------------------------------
+
+  // The tile takes its reset from these registers beside the rst_n pin,
+  // one cycle after the pin. Every copy loads the pin itself and none loads
+  // another, which keeps the copies equal in every cycle. Each copy drives
+  // one part of the tile, and its tree has a whole cycle.
+  always_ff @(posedge clk) begin
+    control_reset_n <= rst_n;
+    input_reset_n <= rst_n;
+    output_reset_n <= rst_n;
+    row_reset_n <= {3{rst_n}};
+  end
+
+  // ---------------------------------------------------------------------------
   // Root clock gate
   // ---------------------------------------------------------------------------
 
-  // Reset opens every gate, so the synchronous reset reaches every register
-  // whatever clk_en does.
+  // Reset opens every gate, which lets the synchronous reset reach every
+  // register whatever clk_en does.
   drp_clock_gate u_root_gate (
     .clock       (clk),
-    .enable      (clk_en | ~rst_n),
+    .enable      (clk_en | ~control_reset_n),
     .test_enable (scan_en),
     .gated_clock (clock)
   );
@@ -130,7 +156,7 @@ module drp_tile #(
     .OUT_DEPTH (OUT_DEPTH)
   ) u_link_in (
     .clock              (clock),
-    .rst_n              (rst_n),
+    .rst_n              (input_reset_n),
     .test_enable        (scan_en),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
@@ -158,6 +184,7 @@ module drp_tile #(
     .out_count_next     (out_count_next),
     .feed               (feed),
     .feed_index         (feed_index),
+    .feed_index_next    (feed_index_next),
     .feed_ret           (feed_ret),
     .error_push         (error_push),
     .mid_packet         (mid_packet),
@@ -182,7 +209,7 @@ module drp_tile #(
     .CONTEXTS (CONTEXTS)
   ) u_loader (
     .clock            (clock),
-    .rst_n            (rst_n),
+    .rst_n            (control_reset_n),
     .record_valid     (head_valid & head_cfg),
     .record           (head_data),
     .record_taken     (record_taken),
@@ -218,7 +245,7 @@ module drp_tile #(
     .CONTEXTS (CONTEXTS)
   ) u_stc (
     .clock              (clock),
-    .rst_n              (rst_n),
+    .rst_n              (control_reset_n),
     .test_enable        (scan_en),
     .record_data        (head_data[28:0]),
     .control_write      (control_write),
@@ -249,7 +276,7 @@ module drp_tile #(
   // Row 0 input
   // ---------------------------------------------------------------------------
 
-  // The return register goes first; a returned word leaves with ret clear.
+  // return register before the link
   assign row_valid[0] = return_valid | feed;
   assign row_data[0] = return_valid ? return_data : head_data;
   assign row_keep[0] = return_valid ? return_keep : head_keep;
@@ -258,8 +285,14 @@ module drp_tile #(
   assign row_ret[0] = ~return_valid & feed_ret;
   assign row_carry[0] = 3'd0;
 
+  // Each memory element decodes its bank address a cycle ahead, from the
+  // index of the word that enters its row in the next cycle.
+  assign next_index[0] = return_load ? row_index[3][2:0] : feed_index_next[2:0];
+  assign next_index[1] = row_index[0][2:0];
+  assign next_index[2] = row_index[1][2:0];
+
   // ---------------------------------------------------------------------------
-  // Rows
+  // Array rows
   // ---------------------------------------------------------------------------
 
   for (genvar row = 0; row < 3; row++) begin : g_row
@@ -268,7 +301,7 @@ module drp_tile #(
       .ROW      (row)
     ) u_row (
       .clock              (clock),
-      .rst_n              (rst_n),
+      .rst_n              (row_reset_n[row]),
       .test_enable        (scan_en),
       .record_data        (head_data[41:0]),
       .element_write      (element_write[4*row +: 4]),
@@ -286,6 +319,7 @@ module drp_tile #(
       .execute_mask       (execute_mask[4*row +: 4]),
       .context_entry      (context_entry),
       .context_entry_next (context_entry_next),
+      .next_index         (next_index[row]),
       .carry_in           (row_carry[row]),
       .carry_out          (row_carry[row + 1]),
       .flags              (element_flags[4*row +: 4]),
@@ -311,7 +345,7 @@ module drp_tile #(
   assign return_load = row_valid[3] & row_ret[3];
 
   always_ff @(posedge clock) begin
-    if (!rst_n) begin
+    if (!output_reset_n) begin
       return_valid <= 1'b0;
     end else begin
       return_valid <= return_load;
@@ -320,13 +354,13 @@ module drp_tile #(
 
   drp_clock_gate u_return_gate (
     .clock       (clock),
-    .enable      (return_load | ~rst_n),
+    .enable      (return_load | ~output_reset_n),
     .test_enable (scan_en),
     .gated_clock (return_clock)
   );
 
   always_ff @(posedge return_clock) begin
-    if (!rst_n) begin
+    if (!output_reset_n) begin
       return_data <= 64'd0;
       return_keep <= 8'd0;
       return_last <= 1'b0;
@@ -347,7 +381,7 @@ module drp_tile #(
     .OUT_DEPTH (OUT_DEPTH)
   ) u_link_out (
     .clock             (clock),
-    .rst_n             (rst_n),
+    .rst_n             (output_reset_n),
     .test_enable       (scan_en),
     .row_valid         (row_valid[3] & ~row_ret[3]),
     .row_data          (row_data[3]),
@@ -366,7 +400,7 @@ module drp_tile #(
   );
 
   // ---------------------------------------------------------------------------
-  // Scan
+  // Scan ports
   // ---------------------------------------------------------------------------
 
   // Chains are stitched in the layout, which rewires these ports.
