@@ -422,7 +422,8 @@ every tile named in ``tiles`` and leaves the rotation where it is. A packet of
 another kind, or a configuration packet with no tile named, is discarded and
 gets no result. A tile receives the payload words alone, with ``in_last`` on
 the last, and ``in_cfg`` set for a configuration packet. A packet with no
-payload reaches its tile as one word with ``in_keep`` 0.
+payload reaches its tile as one word with ``in_keep`` 0 and ``in_data`` 0,
+which the loader of a configuration packet reads as a NOP record.
 
 2.3 Results
 -----------
