@@ -6,9 +6,9 @@ include = "signoff/drp_tile.limits.toml"
 design = "designs/drp_tile.json"
 
 [files]
-synth = "build/drp_tile/results/1_synth.v"
-def = "build/drp_tile/results/6_final.def"
-gds = "build/drp_tile/results/6_final.gds"
+synth = "build/drp_tile/synth/drp_tile.v"
+def = "build/drp_tile/results/asap7/drp_tile/base/6_final.def"
+gds = "build/drp_tile/results/asap7/drp_tile/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,6 @@
+# ============================================================================
+# write_netlist.tcl : netlist of a stage's database
+# ============================================================================
+
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_FILE)
