@@ -313,9 +313,12 @@ in-use set. The rules on records are these.
   cycles later. A START whose entry context is not in its set, or whose set
   names a context of ``CONTEXTS`` or more, halts the tile and sets
   ``cfg_error``.
-- A transition to a context outside the in-use set halts the tile at once
-  and sets ``cfg_error``. The context already fetched does not execute, no
-  further word is fed, and the words in the rows leave unedited.
+- A transition to a context outside the in-use set halts the tile and sets
+  ``cfg_error`` at the end of the cycle in which the STC decides it. The
+  context executing in that cycle completes, so of the two delay slots after
+  the flag that chose the transition only the first executes. The context
+  already fetched does not execute, no further word is fed, and the words in
+  the rows leave unedited.
 - Records are discarded, never held, so a bad record cannot block the link.
   The guard compares each record with the in-use set as registered, never with
   a decision of the same cycle.
