@@ -466,7 +466,11 @@ The fabric side keeps two bits that only ``fab_rst_n`` clears:
   ``tx`` is closed, once ``tx_ready`` allows, by one beat with ``tx_last`` 1,
   ``tx_error`` 1, ``tx_keep`` 0 and ``tx_data`` 0.
 
-Nothing else is sent at ``tx`` until new results arrive. ``fab_rst_n`` is
+A beat presented on ``tx`` is never withdrawn. Until the fabric side learns
+of a core reset (within five ``fab_clk`` cycles), it may still present beats
+of the open result that had reached the ``tx`` FIFO before the reset. They are
+correct beats of that result, and the closing beat follows them. Nothing else
+is sent at ``tx`` until new results arrive. ``fab_rst_n`` is
 asserted only together with the fabric's own reset of both ends of the link.
 Each tile's ``rst_n`` is the core reset, registered in its dispatch node.
 
