@@ -238,7 +238,7 @@ Note that the two contexts after a ``start`` context are chosen before it
 executes, so they still see ``in_last_taken`` from the packet before. A
 streaming context that exits on ``in_last_taken`` must therefore not follow a
 ``start`` context directly. The programs in the programming model place one
-feeding context between them.
+context between them.
 
 An element flag is set at the end of a cycle in which its event occurs and the
 element's event counter reaches ``count``. The counter counts events of the
