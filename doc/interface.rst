@@ -509,10 +509,11 @@ Two data packets                               different tiles, in rotation;
                                                results in ``rx`` order
 A configuration packet while a tile's ingress  the dispatcher waits until every
 queue is full                                  named tile's queue has room
-A core reset against an ``rx`` beat            the beat is accepted and
-                                               discarded if it belongs to the
-                                               interrupted packet, else not
-                                               accepted (``rx_ready`` 0)
+A core reset against an ``rx`` beat            not accepted until both
+                                               domains are out of reset;
+                                               then the rest of the
+                                               interrupted packet is
+                                               accepted and discarded
 A core reset against a ``tx`` beat             the closing beat of section 2.4
 A reset against a tile link transfer           the tile accepts nothing while
                                                in reset; a word in flight is
