@@ -5,22 +5,12 @@
 # committed constraints, and writes the DEF that the floorplan check and the
 # early sign-off run read.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set reports  $::env(TILE_REPORTS)
+set reports $::env(TILE_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Design and libraries
 # ----------------------------------------------------------------------------
-# the releases of the kit's libraries that the flow reads
-set releases {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
-define_corners slow fast
-foreach {corner suffix} {slow SS fast FF} {
-  foreach flavour {L R SL} {
-    dict for {group release} $releases {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${suffix}_nldm_${release}.lib*]
-    }
-  }
-}
+source $::env(TILE_COMMON)/libraries.tcl
 read_db $::env(TILE_DB)
 read_sdc $::env(TILE_SDC)
 source $platform/setRC.tcl

@@ -66,14 +66,12 @@ export SCAN_CHAINS            = 4
 export POST_GLOBAL_PLACE_TCL  = $(TILE_COMMON)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
-# Port budgets follow the built tree, so the constraints are read again and
-# timing is repaired in the hook, not in the stock step.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TILE_COMMON)/post_cts.tcl
-
-# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# Kept apart, so that a change there restarts the flow at the clock tree.
+include $(TILE_FLOW_DIR)/closing.mk
