@@ -1,0 +1,150 @@
+# ============================================================================
+# pins.tcl : cluster ports on the bottom and top edges, below the pocket
+# ============================================================================
+# The fabric input comes in at the bottom edge and the fabric output leaves
+# at the top, spread over the width of the centre pocket, so that each pin's
+# wire runs straight on M7 over a middle tile into the pocket. Clocks,
+# resets and scan inputs flank the rx group; status and scan outputs flank
+# the tx group. Pins keep clear of the M7 supply straps.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer M7]
+set grid  [$block findTrackGrid $layer]
+set die   [$block getDieArea]
+set plan  [file join [file dirname [info script]] floorplan.py]
+
+set pin_length 0.600
+set clearance  0.100
+set end_gap    2.000
+
+# ----------------------------------------------------------------------------
+# Span of the centre pocket
+# ----------------------------------------------------------------------------
+set span {}
+foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n"] {
+  lassign $line name x1 y1 x2 y2
+  if {$name eq "centre"} {
+    set span [list [expr {round(($x1 + $end_gap) * $dbu)}] [expr {round(($x2 - $end_gap) * $dbu)}]]
+  }
+}
+if {![llength $span]} {
+  error "pins: floorplan.py gave no centre pocket"
+}
+
+# ----------------------------------------------------------------------------
+# Supply shapes on M7
+# ----------------------------------------------------------------------------
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Free tracks in the span
+# ----------------------------------------------------------------------------
+set half_width [expr {[$layer getWidth] / 2}]
+set pad [expr {round($clearance * $dbu)}]
+set free {}
+foreach track [$grid getGridX] {
+  if {$track < [lindex $span 0] || $track > [lindex $span 1]} continue
+  set x1 [expr {$track - $half_width - $pad}]
+  set x2 [expr {$track + $half_width + $pad}]
+  set clear 1
+  foreach strap $straps {
+    lassign $strap sx1 sx2
+    if {$sx1 < $x2 && $sx2 > $x1} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend free $track
+  }
+}
+
+# count slots spread evenly over the free tracks
+proc spread_slots {free count} {
+  set ordered [lsort -integer $free]
+  if {$count > [llength $ordered]} {
+    error "pins: $count slots asked, [llength $ordered] free tracks on M7"
+  }
+  set step [expr {$count > 1 ? ([llength $ordered] - 1) / double($count - 1) : 0}]
+  set chosen {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend chosen [lindex $ordered [expr {round($i * $step)}]]
+  }
+  return $chosen
+}
+
+proc ports_named {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found [get_ports -quiet $pattern]
+    if {![llength $found]} {
+      error "pins: no port matches $pattern"
+    }
+    foreach port $found {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# ----------------------------------------------------------------------------
+# Placing an edge
+# ----------------------------------------------------------------------------
+# The groups of one edge lie side by side in the order given, on slots taken
+# together, so the first group starts at the left end.
+proc place_edge {edge groups free pin_length} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set ports {}
+  foreach group $groups {
+    lappend ports {*}[ports_named $group]
+  }
+  set slots [spread_slots $free [llength $ports]]
+  if {$edge eq "bottom"} {
+    set y [expr {[$die yMin] / double($dbu) + $pin_length / 2}]
+  } else {
+    set y [expr {[$die yMax] / double($dbu) - $pin_length / 2}]
+  }
+  foreach port $ports slot $slots {
+    place_pin -pin_name $port -layer M7 -pin_size [list 0.032 $pin_length] \
+      -location [list [expr {$slot / double($dbu)}] $y]
+  }
+  puts [format "pins: %d on the %s edge, %.1f to %.1f um" [llength $ports] $edge \
+    [expr {[lindex $slots 0] / double($dbu)}] [expr {[lindex $slots end] / double($dbu)}]]
+  return [llength $ports]
+}
+
+# ----------------------------------------------------------------------------
+# Edges
+# ----------------------------------------------------------------------------
+set placed 0
+incr placed [place_edge bottom {
+  {scan_in[*] scan_en rst_n clk}
+  {rx_valid rx_ready rx_last rx_keep[*] rx_data[*]}
+  {fab_clk fab_rst_n}
+} $free $pin_length]
+incr placed [place_edge top {
+  {scan_out[*] cfg_error[*]}
+  {tx_valid tx_ready tx_last tx_error tx_keep[*] tx_data[*]}
+} $free $pin_length]
+
+# Every signal port must have been placed here.
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  incr ports
+}
+if {$ports != $placed} {
+  error "pins: $placed of $ports ports placed"
+}
