@@ -22,6 +22,12 @@ foreach flavour $::env(SYNTH_VT) {
     read_liberty [glob $::env(SYNTH_LIB_DIR)/asap7sc7p5t_${group}_${flavour}_SS_nldm_${release}.lib*]
   }
 }
+# Hardened blocks by their slow views, after the kit's libraries
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach view $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $view
+  }
+}
 set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -34,7 +40,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl_files
+# Hardened blocks without views yet enter as black boxes of their RTL ports
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend blackboxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$rtl_files
 
 # ----------------------------------------------------------------------------
 # Constraints and build
