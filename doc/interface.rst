@@ -452,7 +452,7 @@ neither side leaves reset before both are cleared.
 A reset of either domain drops every packet in flight in the core domain,
 resets every tile (so each is halted with its stores kept), and sets both
 rotations back to tile 0. ``rx_ready`` falls at once when ``fab_rst_n`` is
-asserted, and within five ``fab_clk`` cycles when ``rst_n`` is asserted,
+asserted, and within six ``fab_clk`` cycles when ``rst_n`` is asserted,
 because the fabric side learns of a core reset through a synchronizer. It
 stays 0 until both domains are out of reset. A beat accepted in that window
 belongs to a packet in flight, and that packet is discarded through its
@@ -467,8 +467,9 @@ The fabric side keeps two bits that only ``fab_rst_n`` clears:
   ``tx_error`` 1, ``tx_keep`` 0 and ``tx_data`` 0.
 
 A beat presented on ``tx`` is never withdrawn. Until the fabric side learns
-of a core reset (within five ``fab_clk`` cycles), it may still present beats
-of the open result that had reached the ``tx`` FIFO before the reset. They are
+of a core reset (within six ``fab_clk`` cycles), it may still present beats
+of the open result that the core side wrote into the ``tx`` FIFO before its
+reset took effect (up to three ``clk`` cycles after ``rst_n`` falls). They are
 correct beats of that result, and the closing beat follows them. Nothing else
 is sent at ``tx`` until new results arrive. ``fab_rst_n`` is
 asserted only together with the fabric's own reset of both ends of the link.

@@ -40,6 +40,7 @@ module drp_reset_control (
   logic        core_pin;
   logic        core_request;
   logic        core_pending;
+  logic        core_pending_next;
   logic        core_start;
   logic        core_up;
   logic        core_reset_q;
@@ -109,12 +110,16 @@ module drp_reset_control (
     endcase
   end
 
+  assign core_pending_next = (core_pending || (core_pin && (core_state == CORE_DONE))) && (core_state_next != CORE_HOLD);
+
+  // A pending pulse keeps core_up low, so that the fabric side does not
+  // raise rx_ready between the two sequences.
   always_ff @(posedge clk) begin
     core_state   <= core_state_next;
-    core_pending <= (core_pending || (core_pin && (core_state == CORE_DONE))) && (core_state_next != CORE_HOLD);
+    core_pending <= core_pending_next;
     core_request <= (core_state_next == CORE_HOLD) || (core_state_next == CORE_CLEAR);
     core_reset_q <= core_pin || (core_state_next == CORE_HOLD) || (core_state_next == CORE_CLEAR);
-    core_up      <= !core_pin && ((core_state_next == CORE_RUN) || (core_state_next == CORE_DONE));
+    core_up      <= !core_pin && !core_pending_next && ((core_state_next == CORE_RUN) || (core_state_next == CORE_DONE));
   end
 
   assign core_reset = core_reset_q;
@@ -123,10 +128,10 @@ module drp_reset_control (
   // ==========================================================================
   // Fabric domain
   // ==========================================================================
-  // The fabric side stops on its own pin or on the core's request, clears
-  // its FIFO pointers only once the core side has stopped too, and leaves
-  // reset when the request drops, which the core side does only after its
-  // own pointers are clear.
+  // The fabric side stops on its own pin, on the core's request or on its
+  // own sample of the core pin, clears its FIFO pointers only once the core
+  // side has stopped too, and leaves reset when the request drops, which the
+  // core side does only after its own pointers are clear.
 
   typedef enum logic [1:0] {
     FAB_RUN  = 2'd0,
@@ -142,6 +147,11 @@ module drp_reset_control (
   logic       core_request_synced;
   logic       core_up_synced;
   logic       core_pin_seen_n;
+  logic       core_pin_seen;
+  logic       core_pin_seen_q;
+  logic       core_pin_fall;
+  logic       restart;
+  logic       restart_next;
   logic       core_seen_gate_unused;
 
   drp_reset_sync u_fab_pin_sync (
@@ -154,7 +164,7 @@ module drp_reset_control (
   assign fab_pin = !fab_pin_n;
 
   // The core pin is also sampled here, so that rx_ready falls without
-  // waiting for the handshake. A pulse shorter than a fabric period can be
+  // waiting for the request. A pulse shorter than a fabric period can be
   // missed, and the request still follows.
   drp_reset_sync u_core_pin_seen (
     .clk        (fab_clk),
@@ -162,6 +172,9 @@ module drp_reset_control (
     .rst_n_sync (core_pin_seen_n),
     .rst_n_gate (core_seen_gate_unused)
   );
+
+  assign core_pin_seen = !core_pin_seen_n;
+  assign core_pin_fall = core_pin_seen && !core_pin_seen_q;
 
   drp_sync #(
     .WIDTH (2)
@@ -173,11 +186,15 @@ module drp_reset_control (
   );
 
   // Sequence
+  // A sampled core pin holds the fabric side at once and raises its own
+  // request, so rx_ready stays 0 from then until a handshake has completed.
+  // A new pin assertion seen while acknowledging starts one more sequence
+  // after this one, because the core side may already be past its clear.
   always_comb begin
     fab_state_next = fab_state;
     case (fab_state)
       FAB_RUN: begin
-        if (fab_pin || core_request_synced) begin
+        if (fab_pin || core_request_synced || core_pin_seen) begin
           fab_state_next = FAB_HOLD;
         end
       end
@@ -187,8 +204,12 @@ module drp_reset_control (
         end
       end
       FAB_ACK: begin
-        if (!core_request_synced && !fab_pin) begin
-          fab_state_next = FAB_RUN;
+        if (!core_request_synced && !fab_pin && !core_pin_seen) begin
+          if (restart) begin
+            fab_state_next = FAB_HOLD;
+          end else begin
+            fab_state_next = FAB_RUN;
+          end
         end
       end
       default: begin
@@ -197,16 +218,20 @@ module drp_reset_control (
     endcase
   end
 
+  assign restart_next = (fab_state == FAB_ACK) && (fab_state_next == FAB_ACK) && (restart || core_pin_fall);
+
   always_ff @(posedge fab_clk) begin
-    fab_state   <= fab_state_next;
-    fab_request <= (fab_state_next == FAB_HOLD);
-    fab_ack     <= (fab_state_next == FAB_ACK);
-    fab_hold_q  <= (fab_state_next != FAB_RUN);
+    fab_state       <= fab_state_next;
+    fab_request     <= (fab_state_next == FAB_HOLD);
+    fab_ack         <= (fab_state_next == FAB_ACK);
+    fab_hold_q      <= (fab_state_next != FAB_RUN);
+    core_pin_seen_q <= core_pin_seen;
+    restart         <= restart_next;
   end
 
   assign fab_reset       = fab_pin;
   assign fab_hold        = fab_hold_q;
   assign fab_clear       = ((fab_state == FAB_HOLD) && core_request_synced) || (fab_state == FAB_ACK);
-  assign fab_enable_next = (fab_state_next == FAB_RUN) && core_up_synced && core_pin_seen_n && !fab_pin;
+  assign fab_enable_next = (fab_state_next == FAB_RUN) && core_up_synced && !fab_pin;
 
 endmodule
