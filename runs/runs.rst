@@ -18,7 +18,7 @@ the one whose RTL and scripts the run read.
 Run            Level   Stage         WNS      TNS     Hold     Overflow  DRC    Area (um2)  Commit
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 tile-place-1   tile    global place  +0.038   0.000   -0.034   n/a       n/a    4,397.6     ``eb75217``
-tile-cts-1     tile    clock tree    -0.065   -0.121  -0.049   n/a       n/a    5,229.0     before ``d4cfddb``
+tile-cts-1     tile    clock tree    -0.065   -0.121  -0.049   n/a       n/a    not kept    before ``d4cfddb``
 tile-route-1   tile    routed, GDS   +0.007   0.000   +0.007   0         0      4,592.3     ``d4cfddb``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
