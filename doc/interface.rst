@@ -451,12 +451,16 @@ neither side leaves reset before both are cleared.
 
 A reset of either domain drops every packet in flight in the core domain,
 resets every tile (so each is halted with its stores kept), and sets both
-rotations back to tile 0. ``rx_ready`` falls at once when ``fab_rst_n`` is
-asserted, and within six ``fab_clk`` cycles when ``rst_n`` is asserted,
-because the fabric side learns of a core reset through a synchronizer. It
-stays 0 until both domains are out of reset. A beat accepted in that window
-belongs to a packet in flight, and that packet is discarded through its
-``rx_last``.
+rotations back to tile 0. ``rx_ready`` and ``tx_valid`` come straight from
+registers, so no path runs from a reset pin to a port. ``rx_ready`` falls
+within three ``fab_clk`` cycles when ``fab_rst_n`` is asserted, and within six
+when ``rst_n`` is asserted, because the fabric side learns of either reset
+through a synchronizer. It stays 0 until both domains are out of reset. A
+beat accepted after ``rst_n`` falls belongs to a packet in flight, and that
+packet is discarded through its ``rx_last``. Because ``fab_rst_n`` is asserted
+only with the fabric's own reset of both ends of the link, the fabric must
+neither send on ``rx`` nor take from ``tx`` from the assertion of
+``fab_rst_n`` until ``rx_ready`` has fallen.
 
 The fabric side keeps two bits that only ``fab_rst_n`` clears:
 

@@ -44,7 +44,6 @@ module drp_cluster (
   logic fab_hold;
   logic fab_clear;
   logic fab_enable_next;
-  logic fab_gate_n;
 
   drp_reset_control u_reset_control (
     .clk             (clk),
@@ -56,8 +55,7 @@ module drp_cluster (
     .fab_reset       (fab_reset),
     .fab_hold        (fab_hold),
     .fab_clear       (fab_clear),
-    .fab_enable_next (fab_enable_next),
-    .fab_gate_n      (fab_gate_n)
+    .fab_enable_next (fab_enable_next)
   );
 
   // ==========================================================================
@@ -77,7 +75,6 @@ module drp_cluster (
     .fab_reset       (fab_reset),
     .fab_hold        (fab_hold),
     .fab_enable_next (fab_enable_next),
-    .fab_gate_n      (fab_gate_n),
     .rx_valid        (rx_valid),
     .rx_ready        (rx_ready),
     .rx_data         (rx_data),
@@ -348,7 +345,6 @@ module drp_cluster (
     .fab_clk     (fab_clk),
     .fab_reset   (fab_reset),
     .fab_hold    (fab_hold),
-    .fab_gate_n  (fab_gate_n),
     .scan_en     (scan_en),
     .read_enable (tx_read_enable),
     .read_gate   (tx_read_gate),

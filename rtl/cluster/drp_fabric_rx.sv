@@ -7,7 +7,6 @@ module drp_fabric_rx (
   input  logic         fab_reset,
   input  logic         fab_hold,
   input  logic         fab_enable_next,
-  input  logic         fab_gate_n,
 
   // Fabric input
   input  logic         rx_valid,
@@ -32,10 +31,12 @@ module drp_fabric_rx (
   logic [7:0] tail_keep;
   logic [4:0] level_next;
 
-  // The fabric pin gates ready at once, which is safe because everything
-  // that the beat could touch is cleared by that same reset.
-  assign rx_ready     = ready && fab_gate_n;
-  assign accept       = rx_valid && rx_ready;
+  // Ready leaves straight from its register, so that no path runs from the
+  // reset pins to the port. It falls on the synchronized fabric reset, and
+  // a beat taken up to that edge only touches the packet bits, which the
+  // same edge clears, and the FIFO, which the handshake clears.
+  assign rx_ready     = ready;
+  assign accept       = rx_valid && ready;
   assign write_enable = accept && !discard;
 
   // Packet tracking

@@ -6,7 +6,6 @@ module drp_fabric_tx (
   input  logic         fab_clk,
   input  logic         fab_reset,
   input  logic         fab_hold,
-  input  logic         fab_gate_n,
   input  logic         scan_en,
 
   // FIFO read side
@@ -40,10 +39,11 @@ module drp_fabric_tx (
   // Load decision
   // A result left open by a core reset is closed before anything else is
   // read, and nothing is read from the FIFO while the crossing is held.
-  // The fabric pin hides the output at once. Its own reset of the link end
-  // drops what was on it.
-  assign tx_valid    = valid && fab_gate_n;
-  assign taken       = tx_valid && tx_ready;
+  // Valid leaves straight from its register and falls on the synchronized
+  // fabric reset. Up to that edge the beat on tx stays whole and may be
+  // taken, and the fabric's own reset of the link end drops it after that.
+  assign tx_valid    = valid;
+  assign taken       = valid && tx_ready;
   assign output_free = !valid || taken;
   assign need_close  = open && (close_owed || fab_hold);
   assign load_fifo   = output_free && !fab_hold && !need_close && !read_empty;

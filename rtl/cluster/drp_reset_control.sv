@@ -16,8 +16,7 @@ module drp_reset_control (
   output logic fab_reset,
   output logic fab_hold,
   output logic fab_clear,
-  output logic fab_enable_next,
-  output logic fab_gate_n
+  output logic fab_enable_next
 );
 
   // ==========================================================================
@@ -48,13 +47,11 @@ module drp_reset_control (
   logic        fab_request;
   logic        fab_ack_synced;
   logic        fab_request_synced;
-  logic        core_gate_unused;
 
   drp_reset_sync u_core_pin_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_pin_n),
-    .rst_n_gate (core_gate_unused)
+    .rst_n_sync (core_pin_n)
   );
 
   assign core_pin = !core_pin_n;
@@ -152,13 +149,11 @@ module drp_reset_control (
   logic       core_pin_fall;
   logic       restart;
   logic       restart_next;
-  logic       core_seen_gate_unused;
 
   drp_reset_sync u_fab_pin_sync (
     .clk        (fab_clk),
     .rst_n      (fab_rst_n),
-    .rst_n_sync (fab_pin_n),
-    .rst_n_gate (fab_gate_n)
+    .rst_n_sync (fab_pin_n)
   );
 
   assign fab_pin = !fab_pin_n;
@@ -169,8 +164,7 @@ module drp_reset_control (
   drp_reset_sync u_core_pin_seen (
     .clk        (fab_clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_pin_seen_n),
-    .rst_n_gate (core_seen_gate_unused)
+    .rst_n_sync (core_pin_seen_n)
   );
 
   assign core_pin_seen = !core_pin_seen_n;

@@ -5,8 +5,7 @@
 module drp_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_n_sync,
-  output logic rst_n_gate
+  output logic rst_n_sync
 );
 
   // The pin is sampled as data, because no scan flop of the kit has an
@@ -21,9 +20,5 @@ module drp_reset_sync (
   end
 
   assign rst_n_sync = stage2;
-
-  // Low from the pin's assertion until the domain has been reset, for
-  // outputs that must drop at once.
-  assign rst_n_gate = rst_n & stage1 & stage2;
 
 endmodule
