@@ -26,7 +26,9 @@ Pin            Frequency  Notes
 ``rst_n``      none       asynchronous assertion, any pulse width of one
                           cycle or more resets both domains' FIFO sides
 ``fab_rst_n``  none       assert only with the fabric's own reset of both
-                          ends of the link
+                          ends of the link, and send nothing on ``rx`` and
+                          take nothing from ``tx`` until ``rx_ready`` falls
+                          (at most three ``fab_clk`` cycles)
 =============  =========  ===================================================
 
 After either reset every tile is halted and keeps its configuration. A start
