@@ -6,15 +6,17 @@
 Eskilstuna-DRP protocol models
 =====================================
 
-Two Murphi models check the cluster's packet protocol before its RTL is
-written. The message model follows packets from ``rx`` through the
+Three Murphi models check the cluster's packet protocol and its reset
+handshake. The message model follows packets from ``rx`` through the
 dispatcher, the tile queues and the merger to ``tx``, with a core reset at any
-moment. The crossing model follows the reset handshake and the pointers of
-both asynchronous FIFOs edge by edge, with ``clk`` and ``fab_clk`` interleaved
-in every order. Both are explicit-state models for ``rumur``. The script
+moment. The crossing model follows a fabric-led reset handshake and the
+pointers of both asynchronous FIFOs edge by edge, with ``clk`` and ``fab_clk``
+interleaved in every order. The RTL handshake model does the same for the
+core-led handshake that the RTL implements, register by register. All three
+are explicit-state models for ``rumur``. The script
 ``model/murphi/run_models.sh`` generates each checker, compiles it with
 ``cc -O2 -mcx16``, runs it on four threads for at most five minutes, and
-exits with status 1 when a run does not end as listed in section 5. ``make
+exits with status 1 when a run does not end as listed in section 6. ``make
 model`` runs it, outside CI.
 
 1 Message model
@@ -120,8 +122,9 @@ The model leaves out the following.
 2.1 Handshake
 -------------
 
-``model/murphi/reset_crossing.m`` is written cycle by cycle and contains the
-handshake that the RTL must implement. Each pin only sets its own side's
+``model/murphi/reset_crossing.m`` is written cycle by cycle and contains a
+fabric-led handshake, which set the rules of section 4. The RTL implements
+the core-led handshake of section 3 instead. Each pin only sets its own side's
 request and resets its own datapath at once. The pointers of the FIFOs have
 no reset and are cleared only by the handshake, so no pointer ever jumps
 while the other side compares it. The fabric side drives the handshake.
@@ -225,7 +228,187 @@ The model leaves out the following.
 - Packet contents and tiles. A metastable control bit that stays unresolved
   for more than one extra cycle.
 
-3 Findings
+3 RTL handshake model
+=====================
+
+3.1 Contents
+------------
+
+``model/murphi/reset_handshake_rtl.m`` follows ``drp_reset_control``,
+``drp_fabric_rx``, ``drp_fabric_tx`` and ``drp_async_fifo`` register by
+register. Each rule is one rising edge of ``clk`` or of ``fab_clk``, or one
+pin edge. The core side leads the handshake with the following states.
+
+==============  ============================================================
+State           Action
+==============  ============================================================
+``CORE_RUN``    Runs until its pin, a pending pulse or ``fab_request`` is
+                seen, then ``CORE_HOLD``.
+``CORE_HOLD``   ``core_request`` and ``core_reset`` are 1. When ``fab_ack``
+                is seen, the rx read and tx write pointers are cleared
+                (``CORE_CLEAR``).
+``CORE_CLEAR``  Keeps clearing until the pin is released (``CORE_DONE``).
+``CORE_DONE``   ``core_reset`` follows the pin only. When ``fab_ack`` is seen
+                low, goes to ``CORE_HOLD`` on a new start, else to
+                ``CORE_RUN``. A pin seen here is kept in ``core_pending``.
+==============  ============================================================
+
+The fabric side has the following states.
+
+============  ==============================================================
+State         Action
+============  ==============================================================
+``FAB_RUN``   Runs until its pin, ``core_request`` or its own sample of
+              ``rst_n`` is seen, then ``FAB_HOLD``.
+``FAB_HOLD``  ``fab_request`` and ``fab_hold`` are 1. When ``core_request``
+              is seen, the rx write and tx read pointers are cleared
+              (``FAB_ACK``).
+``FAB_ACK``   Keeps clearing. When ``core_request``, its pin and its sample
+              of ``rst_n`` are all low, goes to ``FAB_HOLD`` if ``restart``
+              is set (a new sample of ``rst_n`` came during ``FAB_ACK``),
+              else to ``FAB_RUN``.
+============  ==============================================================
+
+``rx_ready`` is registered from ``fab_enable_next`` (``FAB_RUN`` next,
+``core_up`` seen, room in the FIFO or a packet being discarded) and gated
+by ``fab_gate_n``. Every synchronizer has two stages, and its first stage may
+keep its old value for one extra edge after its input changes. This holds
+for the four handshake bits always, and for the three pin samplers when
+``PIN_LATE`` is set. The pointer synchronizers of a side are held at zero
+while ``core_reset`` or ``fab_hold`` is 1. A FIFO is empty when the read
+pointer equals the synchronized write pointer, and full when the write
+pointer less the synchronized read pointer is at least the depth. A clear
+has priority over a step.
+
+``rst_n`` pulses may be of any length and come at any time, even between two
+edges of either clock. ``fab_rst_n`` is held until its own sampler has
+caught it, because the link partner is reset with it and sends and takes
+nothing while it is asserted. A run has up to two assertions. The core
+datapath is abstract. It reads the rx FIFO whenever it is not empty, in reset
+as well (the dispatcher does), and writes the tx FIFO whenever it is not full
+and the merger is not in reset. After a clear it writes only once it has
+read a beat or is back in ``CORE_RUN``, because the tiles are reset and have
+nothing to answer. Every run starts with both sides idle and both FIFOs empty.
+
+3.2 Checks
+----------
+
+A pulse counts once one of its samplers has caught it. Each slot carries a
+reference bit as in section 2.2, and an rx beat written while
+``core_reset`` is 1 is marked dropped. The checks are these.
+
+======================================  ======================================
+Check                                   Fails when
+======================================  ======================================
+No stale beat                           the core side takes a slot with no
+                                        beat of the current session while
+                                        ``core_reset`` is 0, or the fabric
+                                        side loads one into the tx output
+                                        register
+No overwrite                            a beat is written over an unread one
+Safe clear                              a clear moves a pointer while the
+                                        other side's synchronizer of it is
+                                        not held
+``rx_ready``                            ``rx_ready`` is 1 after the fabric
+                                        side has sampled the pulse (its pin,
+                                        its sample of ``rst_n`` or a new
+                                        ``core_request``) while a FIFO is not
+                                        yet cleared, the core side is in
+                                        reset or has a pulse pending, or the
+                                        fabric side is not in ``FAB_RUN``
+Both sides cleared                      the handshake is idle while a caught
+                                        pulse has not seen the pointers of
+                                        both sides at zero with both held
+rx packets, tx results                  as in section 2.2, and the fabric
+                                        packet bit differs from the link
+Progress                                both sides are not idle with every
+                                        pulse cleared ``ROUNDS`` rounds after
+                                        the last pin edge
+======================================  ======================================
+
+A pulse that arrives while the core side has cleared its pointers and taken
+no beat since needs no new clear, because nothing is in flight.
+
+3.3 Sizes and left out
+----------------------
+
+The FIFOs are two beats deep. The traffic runs carry beats on one FIFO each,
+because the two FIFOs meet only in the handshake, and they leave out
+metastability of the pin samplers. The progress runs and the fault runs
+without traffic keep it, and start with the pointers at any value up to 3.
+These cuts keep each run under five minutes.
+
+The model leaves out the following.
+
+- The Gray code bit by bit and metastability on pointer synchronizers, and
+  FIFO depth 8, as in section 2.3.
+- Power-up from unknown register values. Every run starts idle.
+- The six-cycle bound on the fall of ``rx_ready`` after ``rst_n``, because
+  the ratio of the clocks is not modelled.
+- A registered ``rx_ready`` and ``tx_valid`` without ``fab_gate_n``.
+- A bound on the closing beat. It is checked to come before the next
+  result and never without a result open.
+
+3.4 Results
+-----------
+
+The first RTL failed the rx run on a stale beat taken by the core side. The
+trace is the following.
+
+1. Both sides idle, pointers at 0. ``rst_n`` falls and rises between two
+   ``clk`` edges, and only the fabric side samples it. Beat A (first of a
+   two-beat packet) is accepted, then beat B (its last) as the fabric side
+   enters ``FAB_HOLD``.
+2. The handshake runs. The fabric side clears its pointers (``FAB_ACK``),
+   the core side sees ``fab_ack`` and clears its own (``CORE_CLEAR``).
+3. A second short ``rst_n`` pulse is caught only by the core's sampler, at
+   the edge where the core side enters ``CORE_DONE`` with ``core_up`` 1.
+4. The fabric side sees ``core_request`` low and ``core_up`` high, enters
+   ``FAB_RUN`` with ``rx_ready`` 1 and accepts beat C into slot 0.
+5. The pulse reaches the core side in ``CORE_DONE`` while ``fab_ack`` is
+   still seen high (its fall takes one extra cycle). ``core_pending`` is set
+   and ``core_reset`` is 1 for one cycle, which holds the rx write pointer
+   synchronizer at zero. The dispatcher reads slot 0 in reset and drops it,
+   so its read pointer is 1.
+6. ``core_reset`` falls while the core side is still in ``CORE_DONE``. The
+   synchronizer shows 0 against the read pointer 1, so the FIFO is not
+   empty, and the dispatcher takes slot 1 (beat B of the cleared session)
+   as a valid beat. The next edge enters ``CORE_HOLD``.
+
+``core_reset`` is raised by a pulse in ``CORE_DONE`` without a clear, and
+falls before the pending handshake starts. Any read pointer that is not
+zero then meets a synchronizer that restarts from zero. Keeping
+``core_reset`` high while a pulse is pending (``core_pending_next`` in the
+term of ``core_reset_q``, model constant ``PENDING_RESET``) removes the fault.
+The RTL now does this, and ``rtl_rx`` passes. The run
+``rtl_no_pending_reset`` keeps the old term and must stop on the stale
+beat.
+
+The other results are these.
+
+- The tx run passes, including the pointers at 5 case (both tx pointers at
+  1 with the wrap bit, a ``rst_n`` pulse of any length).
+- Both sides are idle with every pulse cleared at most 31 rounds after the
+  last pin edge, and 30 are not enough. A ``rst_n`` pulse seen during
+  ``FAB_ACK`` sets ``restart``, and a second full handshake follows. This is
+  more than the 24 ``fab_clk`` cycles of rule 11 in section 4.
+- ``rx_ready`` can be 1 for one ``fab_clk`` cycle between two handshakes,
+  when a second pulse comes as the first one closes. The fabric side leaves
+  ``FAB_ACK`` on a ``core_up`` sampled before the core's sampler passed the
+  pulse, and falls at the next edge, once its own sample arrives. The beat
+  accepted then is dropped and its packet discarded, which section 2.4 of
+  the interface allows. The ``rx_ready`` check therefore starts from the
+  fabric side's own sample of the pulse.
+- Without ``restart``, ``rx_ready`` rises during a reset. Two parts of the
+  RTL were not forced by any check. With ``core_up`` ignoring a pending
+  pulse, the run without traffic passes (1,246,536 states), and with the
+  pointer synchronizers not held, the rx run found no error in 120 s. Both
+  are kept, and neither has a fault run.
+- Four checks of this model have not yet been seen to fail: no overwrite
+  (rx and tx), both sides cleared, the closing beat and the fabric packet
+  bit.
+
+4 Findings
 ==========
 
 The models found the following faults, and each fixed a rule of the
@@ -280,7 +463,7 @@ specification.
     of the last pin edge, and 23 are not enough. Rule: both domains are out
     of reset at most 24 ``fab_clk`` cycles after the last reset pin rises.
 
-4 Testbench cases
+5 Testbench cases
 =================
 
 Each counterexample is a case for the cluster testbench. The cases are these.
@@ -333,9 +516,16 @@ Each counterexample is a case for the cluster testbench. The cases are these.
 11  A second ``rst_n`` pulse while the core side waits to   crossing_request_kept
     leave reset. Both domains leave reset and the next
     packet passes.
+12  A two-beat packet, a ``rst_n`` pulse shorter than a     rtl_rx
+    ``clk`` period during it, then a second ``rst_n``
+    pulse of one ``clk`` cycle timed to reach the core
+    side in ``CORE_DONE`` while ``fab_ack`` is still seen
+    high, and a packet offered as ``rx_ready`` rises. The
+    core side takes no beat until both domains are out of
+    reset, and the next packet passes whole.
 ==  ======================================================  ====================
 
-5 Runs
+6 Runs
 ======
 
 The following runs were made with ``model/murphi/run_models.sh`` on four
@@ -345,7 +535,7 @@ must stop on the error given.
 =========================  ==========  ======  ======================================
 Run                        States      Time    End
 =========================  ==========  ======  ======================================
-messages                   20,174,158  165 s   pass
+messages                   20,174,158  154 s   pass
 messages_late_start                            deadlock
 messages_egress_short                          deadlock
 messages_rx_discard                            payload beat decoded as a descriptor
@@ -353,7 +543,7 @@ messages_close_lost                            words of two packets in one resul
 messages_merge_rotation                        results out of rx order
 messages_config_rotation                       rotations agree
 messages_close_always                          closing beat outside a started result
-crossing                   10,035,296  100 s   pass
+crossing                   10,035,296  93 s    pass
 crossing_progress          15,641      0 s     pass
 crossing_progress_bound                        reset handshake does not finish
 crossing_pin_clears                            stale tx beat presented
@@ -367,7 +557,26 @@ crossing_close_always                          closing beat outside a started re
 crossing_request_kept                          reset handshake does not finish
 crossing_no_discard                            rx packet cut or joined at the core
                                                side
+rtl_rx                     9,095,711   166 s   pass
+rtl_tx                     10,127,937  173 s   pass
+rtl_progress               2,217,716   50 s    pass
+rtl_progress_bound                             reset handshake does not finish
+rtl_no_pending_reset                           stale rx beat read by the core side
+rtl_no_restart                                 rx_ready is 1 during a reset
+rtl_early_core_clear                           core pointers cleared while the fabric
+                                               side compares them
+rtl_no_pin_sample                              rx_ready is 1 during a reset
+rtl_load_while_held                            stale tx beat presented
+rtl_no_discard                                 rx packet cut or joined at the core
+                                               side
+rtl_early_fabric_clear                         fabric pointers cleared while the core
+                                               side compares them
 =========================  ==========  ======  ======================================
+
+The ``rtl_`` rows are from ``MODEL_ONLY=rtl`` after the change of section
+3.4.
+``rtl_no_restart`` runs without traffic and with the pin samplers
+metastable, and needs 27 s.
 
 A fault run stops within a few seconds. Its state count depends on the order
 in which the threads meet the error, so it is not given.

@@ -9,8 +9,9 @@
 # A run other than "pass" sets a constant that puts a known fault into the
 # model, and must stop on one of the named errors (separated by ";"), so that
 # every check is seen to fail once. The search runs on several threads, so
-# the error that it meets first can differ from run to run. A missing tool, a failed build, a time-out or any other end
-# makes the script exit with status 1.
+# the error that it meets first can differ from run to run. A missing tool,
+# a failed build, a time-out or any other end makes the script exit with
+# status 1.
 
 set -u
 
@@ -49,6 +50,17 @@ crossing_read_stopped    | reset_crossing.m   | MUTATION=4                   | t
 crossing_close_always    | reset_crossing.m   | MUTATION=5                   | closing beat outside a started result
 crossing_request_kept    | reset_crossing.m   | MUTATION=6 PROGRESS=true TRAFFIC=false | reset handshake does not finish
 crossing_no_discard      | reset_crossing.m   | MUTATION=7                   | rx packet cut or joined at the core side
+rtl_rx                   | reset_handshake_rtl.m | PENDING_RESET=true TX_TRAFFIC=false PIN_LATE=false | pass
+rtl_tx                   | reset_handshake_rtl.m | RX_TRAFFIC=false PIN_LATE=false | pass
+rtl_progress             | reset_handshake_rtl.m | PENDING_RESET=true PROGRESS=true RX_TRAFFIC=false TX_TRAFFIC=false START_POINTER=3 | pass
+rtl_progress_bound       | reset_handshake_rtl.m | PENDING_RESET=true PROGRESS=true RX_TRAFFIC=false TX_TRAFFIC=false START_POINTER=3 ROUNDS=30 | reset handshake does not finish
+rtl_no_pending_reset     | reset_handshake_rtl.m | PENDING_RESET=false TX_TRAFFIC=false PIN_LATE=false | stale rx beat read by the core side
+rtl_no_restart           | reset_handshake_rtl.m | PENDING_RESET=true MUTATION=1 RX_TRAFFIC=false TX_TRAFFIC=false START_POINTER=3 | rx_ready is 1 during a reset
+rtl_early_core_clear     | reset_handshake_rtl.m | PENDING_RESET=true MUTATION=2 RX_TRAFFIC=false TX_TRAFFIC=false START_POINTER=3 | core pointers cleared while the fabric side compares them
+rtl_no_pin_sample        | reset_handshake_rtl.m | PENDING_RESET=true MUTATION=3 RX_TRAFFIC=false TX_TRAFFIC=false START_POINTER=3 | rx_ready is 1 during a reset
+rtl_load_while_held      | reset_handshake_rtl.m | PENDING_RESET=true MUTATION=5 RX_TRAFFIC=false PIN_LATE=false | stale tx beat presented;tx result cut or joined
+rtl_no_discard           | reset_handshake_rtl.m | PENDING_RESET=true MUTATION=7 TX_TRAFFIC=false PIN_LATE=false | rx packet cut or joined at the core side
+rtl_early_fabric_clear   | reset_handshake_rtl.m | PENDING_RESET=true MUTATION=8 RX_TRAFFIC=false TX_TRAFFIC=false START_POINTER=3 | fabric pointers cleared while the core side compares them
 '
 
 # One run
