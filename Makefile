@@ -12,6 +12,7 @@ include $(ROOT)/tools/cluster.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
+EARLY_CORES   ?= 4
 CHECK_OUT     ?= $(ROOT)/build/check
 
 .PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model
@@ -32,11 +33,11 @@ bench-cluster:
 
 early-tile: $(TILE_BUILD)/placed.def
 	$(SIGNOFF) run signoff/drp_tile.toml --early $< \
-	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_tile.early
+	  -j $(EARLY_CORES) --out $(CHECK_OUT)/drp_tile.early
 
 early-cluster: $(CLUSTER_BOX_NETLIST)
 	$(SIGNOFF) run signoff/drp_cluster.toml --early $< \
-	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_cluster.early
+	  -j $(EARLY_CORES) --out $(CHECK_OUT)/drp_cluster.early
 
 # ----------------------------------------------------------------------------
 # Own simulations and models

@@ -1,0 +1,612 @@
+// ============================================================================
+// drp_cluster_tb.sv : self-checking testbench of the cluster top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module drp_cluster_tb;
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  localparam int SCRIPT_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 32768;
+  localparam int SEGMENTS     = 64;
+
+  // A result older than a core reset may still be presented on tx until the
+  // fabric side sees the reset, never later than this
+  localparam int OLD_BEAT_REACH = 6;
+
+  // Script entry: op, two arguments and one rx beat
+  localparam int OP_END        = 0;
+  localparam int OP_BEAT       = 1;
+  localparam int OP_IDLE       = 2;
+  localparam int OP_SYNC       = 3;
+  localparam int OP_CFG_CHECK  = 4;
+  localparam int OP_CORE_RESET = 5;
+  localparam int OP_FAB_RESET  = 6;
+  localparam int OP_TX_MODE    = 7;
+  localparam int OP_RX_GAPS    = 8;
+  localparam int OP_TX_INSIDE  = 9;
+  localparam int OP_WINDOW     = 10;
+  localparam int OP_FIGURE     = 11;
+  localparam int OP_TIMEOUT    = 12;
+  localparam int OP_TX_PAUSE   = 13;
+
+  // Inputs change this long after a fabric clock edge
+  localparam realtime SKEW = 0.1ns;
+
+  localparam int TX_ALWAYS = 0;
+  localparam int TX_RANDOM = 1;
+  localparam int TX_LOW    = 2;
+  localparam int TX_STOP   = 3;
+
+  logic [383:0] script [SCRIPT_DEPTH];
+  logic [351:0] expect_beat [EXPECT_DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  logic         clk;
+  logic         fab_clk;
+  logic         rst_n;
+  logic         fab_rst_n;
+  logic         rx_valid;
+  logic         rx_ready;
+  logic [255:0] rx_data;
+  logic [31:0]  rx_keep;
+  logic         rx_last;
+  logic         tx_valid;
+  logic         tx_ready;
+  logic [255:0] tx_data;
+  logic [31:0]  tx_keep;
+  logic         tx_last;
+  logic         tx_error;
+  logic [7:0]   cfg_error;
+  logic         scan_en;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  drp_cluster dut (
+    .clk       (clk),
+    .fab_clk   (fab_clk),
+    .rst_n     (rst_n),
+    .fab_rst_n (fab_rst_n),
+    .rx_valid  (rx_valid),
+    .rx_ready  (rx_ready),
+    .rx_data   (rx_data),
+    .rx_keep   (rx_keep),
+    .rx_last   (rx_last),
+    .tx_valid  (tx_valid),
+    .tx_ready  (tx_ready),
+    .tx_data   (tx_data),
+    .tx_keep   (tx_keep),
+    .tx_last   (tx_last),
+    .tx_error  (tx_error),
+    .cfg_error (cfg_error),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  real core_period_ns;
+  real fab_period_ns;
+
+  initial begin
+    core_period_ns = 1.176;
+    fab_period_ns  = 2.0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clk = 1'b0;
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The fabric clock starts a third of a core period late, so that the
+  // edges of the two clocks drift against each other over the run.
+  initial begin
+    fab_clk = 1'b0;
+    #0.392;
+    forever #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+
+  string test_name;
+  int    errors;
+  int    script_length;
+  int    expect_length;
+  int    segment_start [SEGMENTS];
+  int    segment;
+
+  longint fab_cycles;
+  longint core_cycles;
+  longint rx_beats;
+  longint tx_beats;
+
+  int     tx_mode;
+  int     tx_probability;
+  int     tx_paused;
+  int     rx_gap_probability;
+  logic   fabric_reset;
+
+  int     expect_pointer;
+  int     boundary;
+  logic   reset_pending;
+  longint reset_cycle;
+  logic   tx_inside;
+  int     results_seen;
+  int     closing_beats;
+
+  longint window_cycles_start;
+  longint window_beats_start;
+  longint watchdog_ns;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("[%0t] ERROR %s", $time, message);
+    if (errors >= 8) begin
+      $display("BENCH FAIL");
+      $error("%s: too many errors", test_name);
+      $finish;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cycle counters
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) core_cycles <= core_cycles + 1;
+
+  always @(posedge fab_clk) begin
+    fab_cycles <= fab_cycles + 1;
+    if (rx_valid && rx_ready) rx_beats <= rx_beats + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfers during a reset
+  // --------------------------------------------------------------------------
+
+  always @(posedge fab_clk) begin
+    if ((!rst_n || !fab_rst_n) && rx_valid && rx_ready)
+      fail("rx beat accepted while a reset pin is asserted");
+  end
+
+  // --------------------------------------------------------------------------
+  // Result checker
+  // --------------------------------------------------------------------------
+
+  // Expected beat: data, keep, byte compare mask, last, error, segment and
+  // packet number
+  function automatic logic beat_matches(input int index);
+    logic [351:0] entry;
+    entry = expect_beat[index];
+    if (tx_keep != entry[287:256]) return 1'b0;
+    if (tx_last != entry[320]) return 1'b0;
+    if (tx_error != entry[321]) return 1'b0;
+    for (int k = 0; k < 32; k++) begin
+      if (entry[288 + k] && tx_data[8*k +: 8] != entry[8*k +: 8]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic beat_is_closing();
+    return tx_last && tx_error && tx_keep == 32'd0 && tx_data == 256'd0;
+  endfunction
+
+  task automatic report_mismatch(input int index);
+    logic [351:0] entry;
+    if (index >= expect_length) begin
+      fail($sformatf("unexpected tx beat: keep %h last %b error %b data %h",
+                     tx_keep, tx_last, tx_error, tx_data));
+      return;
+    end
+    entry = expect_beat[index];
+    fail($sformatf("tx beat %0d (result %0d, segment %0d) differs", index, entry[351:336],
+                   entry[335:328]));
+    $display("    got      keep %h last %b error %b data %h", tx_keep, tx_last, tx_error, tx_data);
+    $display("    expected keep %h last %b error %b data %h compare %h",
+             entry[287:256], entry[320], entry[321], entry[255:0], entry[319:288]);
+  endtask
+
+  // A beat that starts one of the next few results of its segment marks the
+  // results before it as lost, and checking goes on from there.
+  function automatic int later_result(input int index);
+    int starts;
+    starts = 0;
+    for (int i = index; i < expect_length && starts < 4; i++) begin
+      if (expect_beat[i][335:328] != expect_beat[index][335:328]) return -1;
+      if (i == index || expect_beat[i - 1][320]) begin
+        if (i > index && beat_matches(i)) return i;
+        starts++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic take_beat();
+    int found;
+    if (expect_pointer >= expect_length || !beat_matches(expect_pointer)) begin
+      found = tx_inside ? -1 : later_result(expect_pointer);
+      if (found > 0) begin
+        fail($sformatf("results %0d to %0d are missing at tx", expect_beat[expect_pointer][351:336],
+                       expect_beat[found][351:336] - 1));
+        expect_pointer = found;
+      end else begin
+        report_mismatch(expect_pointer);
+        if (expect_pointer < expect_length) expect_pointer++;
+        return;
+      end
+    end
+    expect_pointer++;
+    tx_inside = !tx_last;
+    if (tx_last) results_seen++;
+  endtask
+
+  // A beat on tx is never withdrawn, so an old beat is judged by the cycle
+  // in which it was first presented, not by the cycle in which it leaves.
+  longint beat_shown = -1;
+  longint shown;
+
+  always @(posedge fab_clk) begin
+    shown = (beat_shown >= 0) ? beat_shown : fab_cycles;
+    beat_shown <= (tx_valid && !tx_ready) ? shown : -1;
+    if (tx_valid && tx_ready) begin
+      tx_beats <= tx_beats + 1;
+      if (reset_pending && expect_pointer < boundary) begin
+        if (beat_matches(expect_pointer)) begin
+          if (shown - reset_cycle > longint'(OLD_BEAT_REACH))
+            fail($sformatf("tx beat %0d, older than the core reset, was presented %0d cycles after it",
+                           expect_pointer, shown - reset_cycle));
+          take_beat();
+        end else if (tx_inside && beat_is_closing()) begin
+          tx_inside = 1'b0;
+          expect_pointer = boundary;
+          reset_pending = 1'b0;
+          closing_beats++;
+        end else if (!tx_inside) begin
+          expect_pointer = boundary;
+          reset_pending = 1'b0;
+          take_beat();
+        end else begin
+          fail("a result cut by a core reset was not closed by the closing beat");
+          report_mismatch(expect_pointer);
+          expect_pointer = boundary;
+          reset_pending = 1'b0;
+          tx_inside = 1'b0;
+        end
+      end else begin
+        reset_pending = 1'b0;
+        take_beat();
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // tx_ready
+  // --------------------------------------------------------------------------
+
+  initial begin
+    logic ready;
+    forever begin
+      @(posedge fab_clk);
+
+      // TX_STOP drops tx_ready right after the first beat of a result, so
+      // that the result is open on tx when a reset follows.
+      if (tx_mode == TX_STOP && tx_valid && tx_ready && !tx_last)
+        tx_mode = TX_LOW;
+      if (fabric_reset || tx_paused > 0 || tx_mode == TX_LOW)
+        ready = 1'b0;
+      else if (tx_mode == TX_RANDOM)
+        ready = ($urandom_range(255) < tx_probability);
+      else
+        ready = 1'b1;
+      if (tx_paused > 0) tx_paused--;
+      #(SKEW);
+      tx_ready = ready && !fabric_reset;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Script steps
+  // --------------------------------------------------------------------------
+
+  // A beat that waits longer than this has hung the cluster
+  localparam int BEAT_LIMIT = 20000;
+
+  // Every script step starts and ends just after a fabric clock edge
+  task automatic next_edge();
+    @(posedge fab_clk);
+    #(SKEW);
+  endtask
+
+  task automatic offer_beat(input logic [383:0] entry);
+    int   gap;
+    int   waited;
+    logic taken;
+    gap = int'(entry[375:352]);
+    if (rx_gap_probability > 0 && $urandom_range(255) < rx_gap_probability)
+      gap = gap + 1 + $urandom_range(3);
+    rx_valid = 1'b0;
+    repeat (gap) next_edge();
+    rx_valid = 1'b1;
+    rx_data  = entry[255:0];
+    rx_keep  = entry[287:256];
+    rx_last  = entry[288];
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      taken = rx_ready;
+      #(SKEW);
+      waited++;
+    end while (!taken && waited < BEAT_LIMIT);
+    if (!taken) fail("rx_ready stays low");
+    rx_valid = 1'b0;
+  endtask
+
+  task automatic wait_results(input int count, input int limit);
+    int waited;
+    waited = 0;
+    // Results of an older segment may be cut by a reset and never arrive
+    while (expect_pointer < count && !(reset_pending && count <= boundary)) begin
+      next_edge();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("results stopped at tx beat %0d of %0d", expect_pointer, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_cfg_error(input logic [7:0] expected, input int delay);
+    repeat (delay) @(posedge clk);
+    #(SKEW);
+    if (cfg_error !== expected)
+      fail($sformatf("cfg_error %b, expected %b", cfg_error, expected));
+    next_edge();
+  endtask
+
+  task automatic core_reset(input int delay_ps, input int width_ps);
+    int   waited;
+    logic ready;
+    rx_valid = 1'b0;
+    #(delay_ps * 1ps);
+    rst_n = 1'b0;
+    reset_cycle = fab_cycles;
+    segment++;
+    boundary = segment_start[segment];
+    reset_pending = 1'b1;
+    fork
+      begin
+        #(width_ps * 1ps);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // Offer no beat until rx shows the reset, so every beat taken after
+    // this point belongs to the new stream.
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      ready = rx_ready;
+      #(SKEW);
+      waited++;
+    end while (ready && waited < 64);
+    if (ready) fail("rx_ready stays high after a core reset");
+  endtask
+
+  task automatic fab_reset(input int delay_ps, input int width_ps);
+    int waited;
+    rx_valid = 1'b0;
+    #(delay_ps * 1ps);
+    fab_rst_n = 1'b0;
+    fabric_reset = 1'b1;
+    tx_ready = 1'b0;
+    rx_valid = 1'b0;
+    segment++;
+    expect_pointer = segment_start[segment];
+    reset_pending = 1'b0;
+    tx_inside = 1'b0;
+    #(width_ps * 1ps);
+
+    // The fabric sends and takes nothing until rx shows the reset.
+    waited = 0;
+    while (rx_ready && waited < 64) begin
+      @(posedge fab_clk);
+      #(SKEW);
+      waited++;
+    end
+    if (rx_ready) fail("rx_ready stays high after a fabric reset");
+    fab_rst_n = 1'b1;
+    next_edge();
+    fabric_reset = 1'b0;
+  endtask
+
+  task automatic wait_tx_inside(input int limit);
+    int waited;
+    waited = 0;
+    tx_mode = TX_STOP;
+    while (tx_mode != TX_LOW && waited < limit) begin
+      next_edge();
+      waited++;
+    end
+    if (tx_mode != TX_LOW) fail("no result was started on tx before the reset");
+    tx_mode = TX_LOW;
+  endtask
+
+  task automatic print_figure(input logic [383:0] entry);
+    longint cycles;
+    longint beats;
+    real    percent;
+    string  name;
+    cycles = fab_cycles - window_cycles_start;
+    beats = rx_beats - window_beats_start;
+    percent = cycles > 0 ? 100.0 * real'(beats) / real'(cycles) : 0.0;
+    if (entry[351:320] == 0)
+      name = "line_rate_pct";
+    else
+      name = $sformatf("frame_rate_pct_%0d", entry[351:320]);
+    $display("FIGURE %s %0.2f", name, percent);
+    $display("window of %0d fabric cycles, %0d rx beats", cycles, beats);
+
+    // One beat every fabric cycle on 64-byte frames
+    if (entry[351:320] <= 64 && percent < 99.9)
+      fail($sformatf("rx rate %0.2f%% on 64-byte frames, below 99.9%%", percent));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Segments of the expected results
+  // --------------------------------------------------------------------------
+
+  task automatic load_cases();
+    string path;
+    for (int i = 0; i < SCRIPT_DEPTH; i++) script[i] = '0;
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_beat[i] = {16'hffff, 8'hff, 328'd0};
+    path = {"tests/cases/cluster/", test_name, ".script.hex"};
+    $readmemh(path, script);
+    path = {"tests/cases/cluster/", test_name, ".expect.hex"};
+    $readmemh(path, expect_beat);
+
+    script_length = 0;
+    while (script_length < SCRIPT_DEPTH && int'(script[script_length][383:376]) != OP_END)
+      script_length++;
+    expect_length = 0;
+    while (expect_length < EXPECT_DEPTH && expect_beat[expect_length][335:328] != 8'hff)
+      expect_length++;
+    if (script_length == 0) begin
+      $display("no script for test %s", test_name);
+      $display("BENCH FAIL");
+      $error("missing case files");
+      $finish;
+    end
+
+    for (int s = 0; s < SEGMENTS; s++) begin
+      segment_start[s] = expect_length;
+      for (int i = expect_length - 1; i >= 0; i--)
+        if (int'(expect_beat[i][335:328]) >= s) segment_start[s] = i;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  initial begin
+    watchdog_ns = 200000;
+    #1;
+    while ($time < watchdog_ns * 1ns) #1000;
+    $display("watchdog at %0t: script step stalled, %0d of %0d tx beats", $time,
+             expect_pointer, expect_length);
+    $display("BENCH FAIL");
+    $error("%s: watchdog", test_name);
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    logic [383:0] entry;
+    int           op;
+    int           pc;
+
+    rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    rx_valid = 1'b0;
+    rx_data = '0;
+    rx_keep = '0;
+    rx_last = 1'b0;
+    tx_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    segment = 0;
+    fab_cycles = 0;
+    core_cycles = 0;
+    rx_beats = 0;
+    tx_beats = 0;
+    tx_mode = TX_ALWAYS;
+    tx_probability = 256;
+    tx_paused = 0;
+    rx_gap_probability = 0;
+    fabric_reset = 1'b1;
+    expect_pointer = 0;
+    boundary = 0;
+    reset_pending = 1'b0;
+    reset_cycle = 0;
+    tx_inside = 1'b0;
+    results_seen = 0;
+    closing_beats = 0;
+    window_cycles_start = 0;
+    window_beats_start = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "rewrite";
+    $display("test %s", test_name);
+    load_cases();
+    $display("%0d script steps, %0d expected tx beats", script_length, expect_length);
+
+    // Power-up reset of both domains
+    repeat (16) @(posedge clk);
+    #(SKEW);
+    fab_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b1;
+    next_edge();
+    fabric_reset = 1'b0;
+
+    for (pc = 0; pc < script_length; pc++) begin
+      entry = script[pc];
+      op = int'(entry[383:376]);
+      case (op)
+        OP_BEAT:       offer_beat(entry);
+        OP_IDLE:       repeat (int'(entry[375:352])) next_edge();
+        OP_SYNC:       wait_results(int'(entry[375:352]), int'(entry[351:320]));
+        OP_CFG_CHECK:  check_cfg_error(entry[359:352], int'(entry[351:320]));
+        OP_CORE_RESET: core_reset(int'(entry[375:352]), int'(entry[351:320]));
+        OP_FAB_RESET:  fab_reset(int'(entry[375:352]), int'(entry[351:320]));
+        OP_TX_MODE: begin
+          tx_mode = int'(entry[375:352]);
+          tx_probability = int'(entry[351:320]);
+        end
+        OP_TX_PAUSE:   tx_paused = int'(entry[375:352]);
+        OP_RX_GAPS:    rx_gap_probability = int'(entry[375:352]);
+        OP_TX_INSIDE:  wait_tx_inside(int'(entry[375:352]));
+        OP_WINDOW: begin
+          window_cycles_start = fab_cycles;
+          window_beats_start = rx_beats;
+        end
+        OP_FIGURE:     print_figure(entry);
+        OP_TIMEOUT:    watchdog_ns = longint'(entry[375:352]) * 1000;
+        default:       fail($sformatf("unknown script step %0d at %0d", op, pc));
+      endcase
+    end
+    rx_valid = 1'b0;
+
+    // Drain and look for stray beats
+    if (tx_mode == TX_LOW) tx_mode = TX_ALWAYS;
+    wait_results(expect_length, BEAT_LIMIT);
+    repeat (256) next_edge();
+    if (expect_pointer != expect_length && !(reset_pending && boundary == expect_length))
+      fail($sformatf("%0d of %0d tx beats seen", expect_pointer, expect_length));
+
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("%0d rx beats, %0d tx beats, %0d results, %0d closing beats, %0d fabric cycles",
+             rx_beats, tx_beats, results_seen, closing_beats, fab_cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
