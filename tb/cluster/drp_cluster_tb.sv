@@ -414,8 +414,10 @@ module drp_cluster_tb;
     reset_pending = 1'b0;
     tx_inside = 1'b0;
     #(width_ps * 1ps);
+    fab_rst_n = 1'b1;
 
-    // The fabric sends and takes nothing until rx shows the reset.
+    // The pulse keeps its width, but the fabric sends and takes nothing
+    // until rx shows the reset, as the fabric's own link reset ensures.
     waited = 0;
     while (rx_ready && waited < 64) begin
       @(posedge fab_clk);
@@ -423,7 +425,6 @@ module drp_cluster_tb;
       waited++;
     end
     if (rx_ready) fail("rx_ready stays high after a fabric reset");
-    fab_rst_n = 1'b1;
     next_edge();
     fabric_reset = 1'b0;
   endtask
