@@ -54,7 +54,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - The PE merges up to eight bytes of its row's second word and has a
        carry link from the PE above. The rewrite program is one streaming
        context and one wait context.
-     - ``tile:rewrite`` at ``CONTEXTS`` 8, and 6 and 12 by ``make contexts``
+     - ``tile:rewrite`` at ``CONTEXTS`` 12, and 6 and 8 by ``make contexts``
    * - R4
      - serious
      - A guard that compares records only with the current and selected

@@ -204,7 +204,7 @@ cleared by reset and by a start command.
 1.5 Contexts and the state-transition controller
 ------------------------------------------------
 
-Each element holds ``CONTEXTS`` configuration words (8 in this design; 6 to
+Each element holds ``CONTEXTS`` configuration words (12 in this design; 6 to
 12 allowed) and the state-transition controller (STC) holds one control word
 for each context. Context numbers are four bits wide.
 

@@ -211,8 +211,8 @@ the following.
 CONTEXTS    Run                                             line_rate_pct
 ==========  ==============================================  ================
 6           ``tests/run_contexts.sh``, ``+test=rewrite``    100.0
-8           sign-off bench, ``+test=rewrite``               100.0
-12          ``tests/run_contexts.sh``, ``+test=rewrite``    100.0
+8           ``tests/run_contexts.sh``, ``+test=rewrite``    100.0
+12          sign-off bench, ``+test=rewrite``               100.0
 ==========  ==============================================  ================
 
 3 Stress program

@@ -47,8 +47,30 @@ Scan shift mode     ``shift``          ``scan_en`` = 1, both clocks 10 ns
 Core reset          ``rst_n``          asynchronous at the top,
                                        synchronous at the tile
 Fabric reset        ``fab_rst_n``      asynchronous, top only
-Sizing parameter    ``CONTEXTS``       8 (6 to 12 allowed)
+Sizing parameter    ``CONTEXTS``       12 (6 to 12 allowed)
 ==================  =================  ===================================
+
+``CONTEXTS`` was set from the first synthesis at the SS corner, which gave
+the tile the cell counts below. Twelve contexts bring the tile nearest the
+customer's estimate of 26,000 cells, and throughput does not depend on the
+value, because the header rewrite uses two contexts. The rows for 8 and 12
+are the project's synthesis (``make tile-synth``). The rows for 6 and 10 are
+trial syntheses of the same RTL at a lower effort, so they are estimates.
+
+==========  =======  =====  ==============================
+CONTEXTS    Cells    Flops  Run
+==========  =======  =====  ==============================
+6           20,793   6,496  trial synthesis
+8           22,135   7,440  ``make tile-synth``, ``eb75217``
+10          23,486   8,384  trial synthesis
+12          25,206   9,328  ``make tile-synth``, ``CONTEXTS`` 12
+==========  =======  =====  ==============================
+
+The top synthesizes to 26,378 cells with 15,290 flops (``make
+early-cluster`` on ``a6fd79e``, tile as a black box), against the customer's
+estimate of 14,000 and the plan's 24,000. The plan's
+figure holds: the queues and FIFOs that line rate needs at 72-byte packets
+are about 15,000 flops.
 
 Every register has a synchronous reset behind a two-stage reset synchronizer,
 because no ASAP7 scan flop has an asynchronous reset. Storage that only

@@ -117,7 +117,7 @@ class Tile:
     contract.
     """
 
-    def __init__(self, contexts=8, in_depth=4, in_latency=1, out_depth=8,
+    def __init__(self, contexts=12, in_depth=4, in_latency=1, out_depth=8,
                  out_latency=1, in_avail_arrivals=False, in_avail_all_data=False,
                  lfsr_all_modes=True, room_counts_pop=False):
         self.contexts = contexts

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module drp_tile #(
-  parameter int CONTEXTS = 8
+  parameter int CONTEXTS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
