@@ -16,20 +16,20 @@ import sys
 # ----------------------------------------------------------------------------
 # Side of the bounding box
 # ----------------------------------------------------------------------------
-# Synthesis (build/drp_tile/synth/results.txt, CONTEXTS = 8) gave 3734.9 um2
-# of cells and 7440 flops. Each flop becomes a scan flop after the floorplan
+# Synthesis (build/drp_tile/synth/results.txt, CONTEXTS = 12) gave 4425.3 um2
+# of cells and 9328 flops. Each flop becomes a scan flop after the floorplan
 # (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), and the clock tree, hold and
 # repair buffers add about 10% up to the routed tile, which must fill 58% of
 # the L. The L is three quarters of its W x W bounding box, so
 #
-#     cells  = (3734.9 + 7440 * 0.0729) * 1.10 = 4705 um2
-#     L area = 4705 / 0.58                     = 8112 um2
-#     W      = sqrt(8112 * 4 / 3)              = 104.0 um
+#     cells  = (4425.3 + 9328 * 0.0729) * 1.10 = 5616 um2
+#     L area = 5616 / 0.58                     = 9682 um2
+#     W      = sqrt(9682 * 4 / 3)              = 113.6 um
 #
-# rounded up to 104.22 um, a whole number of row pairs, so that the notch
+# rounded up to 113.94 um, a whole number of row pairs, so that the notch
 # edges fall on a row boundary and a site boundary.
-SYNTHESIS_AREA = 3734.9
-FLOPS = 7440
+SYNTHESIS_AREA = 4425.3
+FLOPS = 9328
 SCAN_STEP = 0.0729
 GROWTH = 1.10
 UTILIZATION = 0.58
