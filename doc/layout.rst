@@ -7,7 +7,7 @@ Eskilstuna-DRP tile layout
 ===============================
 
 The tile is hardened once and placed eight times in the cluster. Its outline
-is an L of 104.22 x 104.22 um with a notch of 52.11 x 52.11 um at the upper
+is an L of 113.94 x 113.94 um with a notch of 56.97 x 56.97 um at the upper
 right, which the cluster fills with its own logic and wiring. The tile routes
 signals on M2 to M6 and brings its supplies out as M6 straps, so M7 and above
 are left to the cluster. The programs that run each step are listed in
@@ -45,8 +45,10 @@ repair of the shift paths then ran out of buffers.
 3 Results
 =========
 
-The following table gives the figures of each stage, from the stage reports
-that ``make tile-final`` writes under ``build/drp_tile/reports``. Setup is
+The following table gives the figures of each stage of run tile-route-1
+(``CONTEXTS`` 8, commit ``d4cfddb``), from the stage reports that ``make
+tile-final`` writes under ``build/drp_tile/reports``. The tile at 12
+contexts is recorded in run tile-route-2 under ``runs/``. Setup is
 taken at the slow corner and hold at the fast one, in the functional mode.
 
 =================  =========  =========  =========  ==========
@@ -79,15 +81,15 @@ session that loads one corner, from the functional constraints without
 ``set_driving_cell``, because the model would otherwise count the driving
 cell into every arc of the clock port.
 
-==================  =========================================================
-File                Content
-==================  =========================================================
-``drp_tile.lef``    abstract, obstructions clipped to the L, the L stated on
-                    the OVERLAP layer
-``drp_tile_ss.lib`` timing view at the slow corner
-``drp_tile_tt.lib`` timing view at the typical corner
-``drp_tile_ff.lib`` timing view at the fast corner
-==================  =========================================================
+====================  =========================================================
+File                  Content
+====================  =========================================================
+``drp_tile.lef``      abstract, obstructions clipped to the L, the L stated on
+                      the OVERLAP layer
+``drp_tile_ss.lib``   timing view at the slow corner
+``drp_tile_tt.lib``   timing view at the typical corner
+``drp_tile_ff.lib``   timing view at the fast corner
+====================  =========================================================
 
 The abstract as written obstructs the notch on every layer and M7 to M9 over
 the whole die. The notch part is removed, and the OVERLAP shapes need a

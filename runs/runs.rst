@@ -20,6 +20,8 @@ Run            Level   Stage         WNS      TNS     Hold     Overflow  DRC    
 tile-place-1   tile    global place  +0.038   0.000   -0.034   n/a       n/a    4,397.6     ``eb75217``
 tile-cts-1     tile    clock tree    -0.065   -0.121  -0.049   n/a       n/a    not kept    before ``d4cfddb``
 tile-route-1   tile    routed, GDS   +0.007   0.000   +0.007   0         0      4,592.3     ``d4cfddb``
+tile-place-2   tile    global place  +0.077   0.000   -0.045   n/a       n/a    5,255.5     ``8d78ad4``
+tile-route-2   tile    routed, GDS   -0.008   -0.111  +0.011   1 track   0      5,441.8     ``8d78ad4``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -28,3 +30,4 @@ tile-route-1   tile    routed, GDS   +0.007   0.000   +0.007   0         0      
 - ``tile_place_1.rst``: the first placement of the L-shaped tile
 - ``tile_route_1.rst``: the clock tree and routing of the tile, after a first
   tree that missed setup at the root gate and hold on the scan chains
+- ``tile_route_2.rst``: the tile at 12 contexts on its larger outline
