@@ -120,3 +120,12 @@ $(CLUSTER_BOX_NETLIST): $(CLUSTER_RTL) $(ROOT)/rtl/tile/drp_tile.sv $(CLUSTER_SD
 
 .PHONY: cluster-synth-box
 cluster-synth-box: $(CLUSTER_BOX_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Power sources of the sign-off's IR analysis
+# ----------------------------------------------------------------------------
+$(CLUSTER_BUILD)/reports/power_sources.toml: $(CLUSTER_BUILD)/placed.def $(TILE_VIEW) $(CLUSTER_FLOWDIR)/bumps.py $(CLUSTER_FLOWDIR)/floorplan.py
+	python3 $(CLUSTER_FLOWDIR)/bumps.py --def $(CLUSTER_BUILD)/placed.def --lef $(TILE_VIEW) -o $@
+
+.PHONY: cluster-sources
+cluster-sources: $(CLUSTER_BUILD)/reports/power_sources.toml
