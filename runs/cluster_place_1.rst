@@ -22,13 +22,13 @@ bounding box. The die follows from the tile's size: 489.89 x 241.92 um.
 
 The top's report gives these figures at the slow corner, with ideal clocks.
 
-==================  ========  ========  ===========
-Group               WNS       TNS       Endpoints
-==================  ========  ========  ===========
-``clk``             +64.6 ps  0         13,621
-``fab_clk``         +259.2 ps 0         2,792
-``set_max_delay``   +64.6 ps  0         16,996
-==================  ========  ========  ===========
+==================  ==========  ========  ===========
+Group               WNS         TNS       Endpoints
+==================  ==========  ========  ===========
+``clk``             +64.6 ps    0         13,621
+``fab_clk``         +259.2 ps   0         2,792
+``set_max_delay``   +64.6 ps    0         16,996
+==================  ==========  ========  ===========
 
 The top's cells sit in the pockets as follows.
 
