@@ -29,6 +29,7 @@ it. Commits are those of this repository.
 |---|---|---|---|
 | Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, `39f1ef5` |
 | Tile setup WNS at SS, global placement | at least -0.059 ns | +0.077 ns | `make tile-def`, `8d78ad4` |
+| Top setup WNS at SS, global placement | at least -0.059 ns | +0.065 ns (`clk`), +0.259 ns (`fab_clk`) | `make -f tools/cluster.mk cluster-report`, `b5845c8` |
 | Tile setup WNS at SS, routed | at least 0 | -0.008 ns (flow report) | `make tile-final`, `8d78ad4` |
 | Tile hold WNS at FF, routed | at least 0 | +0.011 ns (flow report) | `make tile-final`, `8d78ad4` |
 | Tile cells, first synthesis | about 26,000 | 25,206 at `CONTEXTS` 12 | `make tile-synth`, `8d78ad4` |
@@ -70,7 +71,9 @@ Open:
 - The routed tile misses setup by 8 ps on input-buffer registers behind the
   0.35 ns input budget (run tile-route-2).
 - The top's own scan chains (8 to 11) are not stitched, and its clock tree,
-  routing and IR analysis have not been run.
+  routing and IR analysis have not been run. A trial global route of the
+  placed top overflows by 3,786 tracks where the `rx` bus meets the channel
+  (run cluster-pl-1).
 - The top places the tile by its own view of the L, because neither placer
   lets cells into a block's bounding box. Whether the sign-off command's
   macro check accepts that view is not known until a whole run.
@@ -132,4 +135,4 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 - [runs/](runs/runs.rst): the table of runs and their records
 
 The figures above come from the runs named in the table, on the commits
-given there, up to `8d78ad4`.
+given there, up to `b5845c8`.
