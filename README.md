@@ -93,7 +93,7 @@ It runs the sign-off command's lock, design, bench and mutant checks on both
 levels, the tile's flow through global placement, the equivalence of the
 placed tile with its RTL, the sign-off command's early checks on both levels,
 and the floorplan check, and closes with a line `checks: N passed, M failed`.
-It took about 14 minutes in a clean clone.
+It took about 18 minutes in a clean clone.
 
 Other targets:
 
