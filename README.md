@@ -54,7 +54,7 @@ Closed, with the run that shows it:
 - Both benches pass on the sign-off command: the tile's twelve runs with
   100% of lines and branches covered and 30 of 30 random and 19 of 20
   control mutants caught (`make bench-tile`, `d67d74e`), and the cluster's
-  twelve runs (`make bench-cluster`, `39f1ef5`).
+  eleven runs (`make bench-cluster`, `39f1ef5`).
 - The placed tile is proved equal to its RTL with scan held off
   (`make equiv-tile`).
 - The early constraint checks pass on the placed tile and on the top's
