@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/drp_clock_gate.sv",
     "rtl/common/drp_reset_sync.sv",
+    "rtl/common/drp_scan_lockup.sv",
     "rtl/common/drp_sync.sv",
     "rtl/tile/drp_alu.sv",
     "rtl/tile/drp_bank.sv",

@@ -364,16 +364,38 @@ module drp_cluster (
   // Chain 2m+h runs through chains 2h and 2h+1 of tile m, then of tile m+4,
   // which share a pocket. Chains 8 to 11 are kept for the top's own flops
   // (three core, one fabric) and stay tied off until scan insertion.
+  // Every link from one tile chain to the next passes a lockup latch on the
+  // top's clock, because each tile's flops hang below its own root gate.
 
   for (genvar k = 0; k < 8; k++) begin : g_scan
     localparam int FIRST  = k / 2;
     localparam int SECOND = k / 2 + 4;
     localparam int CHAIN  = 2 * (k % 2);
 
+    logic [2:0] link;
+
+    drp_scan_lockup u_lockup_first (
+      .clock (clk),
+      .d     (tile_scan_out[FIRST][CHAIN]),
+      .q     (link[0])
+    );
+
+    drp_scan_lockup u_lockup_cross (
+      .clock (clk),
+      .d     (tile_scan_out[FIRST][CHAIN+1]),
+      .q     (link[1])
+    );
+
+    drp_scan_lockup u_lockup_second (
+      .clock (clk),
+      .d     (tile_scan_out[SECOND][CHAIN]),
+      .q     (link[2])
+    );
+
     assign tile_scan_in[FIRST][CHAIN]      = scan_in[k];
-    assign tile_scan_in[FIRST][CHAIN+1]    = tile_scan_out[FIRST][CHAIN];
-    assign tile_scan_in[SECOND][CHAIN]     = tile_scan_out[FIRST][CHAIN+1];
-    assign tile_scan_in[SECOND][CHAIN+1]   = tile_scan_out[SECOND][CHAIN];
+    assign tile_scan_in[FIRST][CHAIN+1]    = link[0];
+    assign tile_scan_in[SECOND][CHAIN]     = link[1];
+    assign tile_scan_in[SECOND][CHAIN+1]   = link[2];
     assign scan_out[k]                     = tile_scan_out[SECOND][CHAIN+1];
   end
 
