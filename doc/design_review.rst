@@ -105,9 +105,9 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - serious
      - Registers on both sides of a short boundary wire left under 10 ps of
        hold margin at FF against 30 ps of skew at each level.
-     - Tile port budgets of 0.35 ns for setup and -0.04 ns for hold, the top's
-       tree balanced against the routed tile's views, flat FF hold from the
-       first top placement.
+     - Tile port budgets of 0.45 ns (inputs) and 0.35 ns (outputs) for
+       setup and -0.04 ns for hold, the top's tree balanced against the
+       routed tile's views, flat FF hold from the first top placement.
      - ``make flat-timing`` at SS and FF
    * - R11
      - minor

@@ -197,10 +197,14 @@ derates on cells and nets. The fabric ports have 0.9 ns of outside delay on a
 2.0 ns period, so ``rx`` and ``tx`` are registered at the pocket's edge.
 
 Every tile input is registered close to its pin and every output comes from a
-register. The tile's port budgets are 0.35 ns (30% of the period) for setup
-each way, so the outside delay is 1.176 - 0.35 = 0.826 ns, and -0.04 ns for
-hold, so the levels may be offset by 40 ps without hold buffers at the
-boundary. The top's clock tree is balanced against the routed tile's timing
+register. The tile keeps 0.45 ns of the period for an input path and 0.35 ns
+(30% of the period) for an output path, so the outside delay is 0.726 ns for
+an input and 0.826 ns for an output. The hold budget is -0.04 ns, so the
+levels may be offset by 40 ps without hold buffers at the boundary. An input
+word fans out to the four slot registers of the input buffer, and with
+0.35 ns the routed tile could not meet setup at SS and hold at FF together
+on those paths (run tile-route-3). The top's side of an input path is a
+register in the notch and a short wire, well inside 0.726 ns. The top's clock tree is balanced against the routed tile's timing
 views. Every crossing and asynchronous input is bounded by ``set_max_delay``
 of 1.0 ns, shorter than either period, so that no two Gray steps are in
 flight.

@@ -26,12 +26,12 @@ sdc = ["constraints/drp_tile/shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# 0.35 ns of the period inside the tile each way, and 40 ps of hold offset
-# between the levels
+# 0.45 ns of the period inside the tile for inputs and 0.35 ns for outputs,
+# and 40 ps of hold offset between the levels
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.04, 0.826]
+input_ns = [-0.04, 0.726]
 output_ns = [-0.04, 0.826]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
