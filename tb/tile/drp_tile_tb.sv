@@ -6,8 +6,9 @@
 
 module drp_tile_tb;
 
-  // Context count, passed to the instance only with DRP_TILE_OVERRIDE
-  parameter int CONTEXTS = 8;
+  // Context count, passed to the instance only with DRP_TILE_OVERRIDE.
+  // Without it this must equal the design's default.
+  parameter int CONTEXTS = 12;
 
   localparam int STIM_DEPTH   = 65536;
   localparam int EXPECT_DEPTH = 65536;
@@ -576,8 +577,14 @@ module drp_tile_tb;
       // Last rising edge. rst_n reaches the tile through registers at the
       // pin, so the edge resets the tile when rst_n was low at the edge
       // before. Transfers at that edge still take place on the ports.
+      // A transfer is judged only once a reset has acted, because before
+      // that the netlist starts from an unknown state.
       taken      = 1'b0;
       reset_edge = !rst_registered;
+      if (!reset_seen) begin
+        in_fire  = 1'b0;
+        out_fire = 1'b0;
+      end
       if (out_fire) begin
         check_output(out_word);
         if (out_word[1]) begin
