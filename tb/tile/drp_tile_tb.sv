@@ -553,6 +553,11 @@ module drp_tile_tb;
         fail("case file missing or not a script");
       end else begin
         $display("test %s, contexts %0d", test_name, CONTEXTS);
+
+        // Case context count, 0 for a case that holds from 6 to 12
+        if (stim[0][7:0] != 8'd0 && stim[0][7:0] != 8'(CONTEXTS)) begin
+          fail($sformatf("case written for %0d contexts", stim[0][7:0]));
+        end
       end
     end
   end
