@@ -76,6 +76,8 @@ export POST_PDN_TCL = $(CLUSTER_FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(CLUSTER_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(CLUSTER_FLOW_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -89,7 +91,23 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Ports keep no buffer of their own. Below and above the centre pocket the
+# fabric pins face tiles, whose rows are closed to the top, so port buffers
+# went to the channels and their wires ran sideways over the tiles, where
+# only M7 is free (run cluster-pl-2). The pins reach their registers in the
+# pocket straight up M7 instead.
+export DONT_BUFFER_PORTS = 1
+
+# The top's own flops go on chains 8 to 11 once they are placed.
+export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_FLOW_DIR)/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# Kept apart, so that a change there restarts the flow at the clock tree.
+include $(CLUSTER_FLOW_DIR)/closing.mk

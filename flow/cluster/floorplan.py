@@ -8,6 +8,7 @@
     floorplan.py core    --lef VIEW.lef   core box
     floorplan.py tiles   --lef VIEW.lef   index, lower left x y, orientation
     floorplan.py pockets --lef VIEW.lef   name and box of each pocket
+    floorplan.py crossings --lef VIEW.lef name and box of each channel crossing
     floorplan.py bumps   --lef VIEW.lef   net and centre of each bump
     floorplan.py straps  --lef VIEW.lef   layer, offset, pitch, width, gap
     floorplan.py report  --lef VIEW.lef   the derivation
@@ -142,6 +143,18 @@ class Plan:
         right = (self.tile(last - 1)[0] + self.width, right[1], right[2], right[3])
         return {"left": left, "centre": centre, "right": right}
 
+    def crossings(self):
+        """Stretches of the channel between the rows that join the pockets.
+
+        Over a tile the top has only M7, which runs vertically, so every
+        wire between the centre pocket and a side pocket runs in these.
+        """
+        pockets = self.pockets()
+        y1 = self.core[1] + self.height
+        y2 = y1 + CHANNEL_Y
+        return {"left": (pockets["left"][2], y1, pockets["centre"][0], y2),
+                "right": (pockets["centre"][2], y1, pockets["right"][0], y2)}
+
     def bumps(self):
         die_w, die_h = self.die[2], self.die[3]
         columns = int(die_w // BUMP_PITCH)
@@ -173,7 +186,7 @@ class Plan:
 
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("what", choices=["die", "core", "tiles", "pockets", "bumps", "straps", "report"])
+    parser.add_argument("what", choices=["die", "core", "tiles", "pockets", "crossings", "bumps", "straps", "report"])
     parser.add_argument("--lef", required=True, help="the top's view of the tile")
     args = parser.parse_args(argv[1:])
     plan = Plan(args.lef)
@@ -188,6 +201,9 @@ def main(argv):
             print(index, number(x), number(y), orient)
     elif args.what == "pockets":
         for name, box in plan.pockets().items():
+            print(name, " ".join(number(v) for v in box))
+    elif args.what == "crossings":
+        for name, box in plan.crossings().items():
             print(name, " ".join(number(v) for v in box))
     elif args.what == "bumps":
         for net, x, y in plan.bumps():

@@ -149,6 +149,20 @@ dict for {index inst} $tiles {
 puts "floorplan: $blockages blockages over the tiles"
 
 # ----------------------------------------------------------------------------
+# Blockages over the channel crossings
+# ----------------------------------------------------------------------------
+# Every wire between the centre pocket and a side pocket runs in the stretch
+# of the channel between them, and about 400 of them do on each side. Cells
+# there took M2 from those wires (run cluster-pl-3), so the stretch holds
+# none.
+foreach line [split [exec python3 $plan crossings --lef $::env(TILE_VIEW_LEF)] "\n"] {
+  lassign $line name x1 y1 x2 y2
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                                [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  puts "floorplan: no cells in the $name crossing, $x1 $y1 to $x2 $y2 um"
+}
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 source $::env(SCAN_SWAP_TCL)

@@ -175,6 +175,7 @@ log_end
 # ----------------------------------------------------------------------------
 # Clock, scan enable and reset nets get their trees later, so nets of over
 # 1000 pins are left out here.
+source [file join [file dirname [info script]] fastroute.tcl]
 log_begin $reports/congestion_place.txt
 global_route -allow_congestion -skip_large_fanout_nets 1000 \
   -congestion_report_file $reports/congestion_place.rpt -verbose

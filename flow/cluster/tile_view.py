@@ -16,6 +16,11 @@ obstruction leaves a window from the pin to the notch, so that the pin is
 reached from the notch without crossing it. Other layers are clipped to the
 L, and OVERLAP shapes, which the kit's technology does not define, are
 dropped. The notch is taken from the die polygon of the tile's DEF.
+
+A window is wider than its pin by the layer's minimum spacing on every
+side, where the tile's own wiring must keep clear anyway. With the
+obstruction flush against the pin, the router found no access point on any
+tile pin.
 """
 
 import argparse
@@ -23,6 +28,10 @@ import re
 import sys
 
 ROUTING_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# minimum spacing of each routing layer in the kit, in um
+SPACING = {"M1": 0.018, "M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024,
+           "M6": 0.032, "M7": 0.032}
 
 
 # ----------------------------------------------------------------------------
@@ -129,7 +138,10 @@ def pin_windows(lines, notch):
                     y2 = ny1
                 elif y1 >= ny2:
                     y1 = ny2
-            windows.setdefault(layer, []).append((x1, y1, x2, y2))
+            if layer not in SPACING:
+                sys.exit(f"tile_view: pin {pin} on {layer}, a layer without a known spacing")
+            margin = SPACING[layer]
+            windows.setdefault(layer, []).append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
     return windows
 
 

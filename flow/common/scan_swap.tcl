@@ -12,6 +12,7 @@ set db    [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
+set lockups 0
 set found_other {}
 foreach old [$block getInsts] {
   set master [$old getMaster]
@@ -35,6 +36,9 @@ foreach old [$block getInsts] {
     [$new findITerm SE] connect $scan_enable
     odb::dbInst_destroy $old
     incr swapped
+  } elseif {[regexp {^DLLx[0-9]+_} $name] && [string match *u_lockup_*.u_cell [$old getName]]} {
+    # a lockup latch between two chains
+    incr lockups
   } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $name]} {
     lappend found_other "[$old getName] ($name)"
   }
@@ -44,4 +48,4 @@ foreach old [$block getInsts] {
 if {[llength $found_other]} {
   error "flops without a scan twin: [lrange $found_other 0 9]"
 }
-puts "scan_swap: $swapped flops replaced by scan flops"
+puts "scan_swap: $swapped flops replaced by scan flops, $lockups lockup latches kept"

@@ -1,0 +1,37 @@
+# ============================================================================
+# closing.mk : clock tree, routing and finishing settings of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# The clock estimate takes M5's wire values, as in the tile. The margins
+# cover the change from the estimates to the routed wires.
+export LAYER_PARASITICS_FILE = $(CLUSTER_ROOT)/flow/common/parasitics.tcl
+export SETUP_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tiles' clock pins are sinks of the top's tree beside its own flops.
+# Port budgets follow the built tree, so the constraints are read again in
+# the hook before timing is repaired.
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CLUSTER_FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The tile's own GDS takes the place of its view in the merge.
+export USE_FILL       = 0
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds

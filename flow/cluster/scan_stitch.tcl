@@ -1,0 +1,228 @@
+# ============================================================================
+# scan_stitch.tcl : the top's own flops on chains 8 to 11
+# ============================================================================
+# Chains 0 to 7 pass through the tiles and are wired in the RTL. The top's
+# scan flops are sorted by the clock port that reaches them: clk flops fill
+# chains 8 to 10 and fab_clk flops chain 11. Each group is ordered pocket by
+# pocket, left to right across the die, along bands four rows high that run
+# left to right and right to left in turn. QN feeds the next SI, so every
+# chain inverts at each flop.
+
+# The flow sources this file inside a procedure; its procedures share these.
+global block port_buffer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set core_chains   {8 9 10}
+set fabric_chains {11}
+
+# ----------------------------------------------------------------------------
+# Clock port of a flop
+# ----------------------------------------------------------------------------
+# Before the tree is built a flop's clock passes only clock gates and the
+# buffers that the flow put at the clock ports.
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain, in chain order
+# ----------------------------------------------------------------------------
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_height [expr {4 * $row_height}]
+set third       [expr {([$die xMax] - [$die xMin]) / 3}]
+
+set domain_flops [dict create clk {} fab_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set port [clock_port_of $inst]
+  if {![dict exists $domain_flops $port]} {
+    error "scan_stitch: [$inst getName] is clocked from '$port'"
+  }
+  lassign [$inst getLocation] x y
+  set pocket [expr {min(2, ($x - [$die xMin]) / $third)}]
+  set band [expr {$y / $band_height}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  dict lappend domain_flops $port [list $pocket $band $along [$inst getName] $inst]
+}
+
+proc chain_order {flops} {
+  set ordered [lsort -integer -index 2 $flops]
+  set ordered [lsort -integer -index 1 $ordered]
+  return [lsort -integer -index 0 $ordered]
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the chain
+# ----------------------------------------------------------------------------
+proc net_of {object name} {
+  global block
+  set net [$object getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $object connect $net
+  }
+  return $net
+}
+
+proc port_named {name} {
+  global block
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  return $port
+}
+
+# A scan output keeps the buffer that the flow put at its port, or gets one
+# like those of the other outputs where the port held a bare constant; the
+# chain takes the place of the tie cell, which goes once unloaded.
+proc attach_scan_output {port chain_net chain} {
+  global block port_buffer
+  set reader $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan_stitch: nothing drives [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} break
+    if {![string match BUF* $master]} {
+      error "scan_stitch: [$port getName] is driven by $master"
+    }
+    set reader [$driver findITerm A]
+    set net [$reader getNet]
+  }
+  if {$net ne "NULL"} {
+    $reader disconnect
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  if {$reader eq $port} {
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set reader [$buffer findITerm A]
+    # beside the pin, inside the die
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set y [expr {[$box yMin] > [[$block getDieArea] yMin] ? [$box yMin] - 4 * [$port_buffer getHeight]
+                                                         : [$box yMax] + 4 * [$port_buffer getHeight]}]
+    $buffer setLocation [$box xMin] $y
+    $buffer setPlacementStatus PLACED
+  }
+  $reader connect $chain_net
+}
+
+# the buffer master at the fabric outputs
+set port_buffer "NULL"
+foreach pin [[[$block findBTerm tx_valid] getNet] getITerms] {
+  if {[$pin isOutputSignal]} {
+    set port_buffer [[$pin getInst] getMaster]
+  }
+}
+if {$port_buffer eq "NULL" || ![string match BUF* [$port_buffer getName]]} {
+  error "scan_stitch: tx_valid has no port buffer to copy"
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then reach a port. Such a last flop trades places with the one
+# before it.
+set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $record "chain position flop"
+
+set total 0
+foreach {domain chains} [list clk $core_chains fab_clk $fabric_chains] {
+  set ordered [chain_order [dict get $domain_flops $domain]]
+  set flops [llength $ordered]
+  set count [llength $chains]
+  if {$flops < 2 * $count} {
+    error "scan_stitch: $flops $domain flops for $count chains"
+  }
+  set start 0
+  foreach chain $chains {
+    set index [lsearch $chains $chain]
+    set length [expr {$flops / $count + ($index < $flops % $count ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    if {[string match *stage1* [lindex $members end 3]]} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+    if {[string match *stage1* [lindex $members end 3]]} {
+      error "scan_stitch: chain $chain ends on [lindex $members end 3]"
+    }
+
+    set scan_in  [port_named "scan_in\[$chain\]"]
+    set scan_out [port_named "scan_out\[$chain\]"]
+    set driver_net [net_of $scan_in "scan_in\[$chain\]"]
+
+    set position 0
+    foreach member $members {
+      set flop [lindex $member 4]
+      set scan_input [$flop findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        error "scan_stitch: [$flop getName] is on a chain already"
+      }
+      $scan_input connect $driver_net
+      set driver_net [net_of [$flop findITerm QN] "scan_chain_${chain}_$position"]
+      puts $record "$chain $position [$flop getName]"
+      incr position
+    }
+    attach_scan_output $scan_out $driver_net $chain
+    puts [format "scan_stitch: chain %d of %s, %d flops" $chain $domain $position]
+    incr total $position
+  }
+}
+close $record
+puts "scan_stitch: $total scan flops of the top on [expr {[llength $core_chains] + [llength $fabric_chains]}] chains"
+
+# ----------------------------------------------------------------------------
+# Repair of the new nets
+# ----------------------------------------------------------------------------
+# scan_en reaches every scan flop, clock gate and tile while both modes hold
+# it constant, which repair may pass over. The case is lifted while repair
+# runs, so that the enable keeps a buffer tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
