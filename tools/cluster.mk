@@ -41,7 +41,17 @@ CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                $(PNR_FLOW_VARIABLES)
 
 FORCE:
-.PHONY: FORCE cluster-view cluster-synth cluster-floorplan cluster-place cluster-report
+.PHONY: FORCE cluster-view cluster-synth cluster-floorplan cluster-place cluster-report \
+        cluster-cts cluster-grt cluster-route cluster-final cluster-picture
+
+# A stage's .sum file holds the checksums of its inputs and is rewritten only
+# when they change, so a stage is redone for new content, never for a newer
+# date alone. Its .done file copies the .sum it was built from.
+define cluster_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
 
 # ----------------------------------------------------------------------------
 # The top's view of the tile
@@ -74,30 +84,40 @@ cluster-synth: $(CLUSTER_BUILD)/synth/$(CLUSTER).v
 # Floorplan and global placement
 # ----------------------------------------------------------------------------
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_BUILD)/synth/$(CLUSTER).v $(TILE_VIEW) $(CLUSTER_CONFIG) \
-                           $(addprefix $(CLUSTER_FLOWDIR)/,floorplan.py floorplan.tcl tapcell.tcl pdn.tcl pins.tcl)
+                           $(addprefix $(CLUSTER_FLOWDIR)/,floorplan.py floorplan.tcl tapcell.tcl pdn.tcl pins.tcl fastroute.tcl) \
+                           $(ROOT)/flow/common/scan_swap.tcl
 
-$(CLUSTER_BUILD)/floorplan.done: $(CLUSTER_FLOORPLAN_INPUTS)
+$(CLUSTER_BUILD)/floorplan.sum: $(CLUSTER_BUILD)/synth/$(CLUSTER).v $(TILE_VIEW) FORCE
+	$(call cluster_stamp,$(CLUSTER_FLOORPLAN_INPUTS))
+
+$(CLUSTER_BUILD)/floorplan.done: $(CLUSTER_BUILD)/floorplan.sum
 	@mkdir -p $(CLUSTER_RESULTS)
 	rm -f $(CLUSTER_RESULTS)/[1-9]_*
 	cp $(CLUSTER_BUILD)/synth/$(CLUSTER).v $(CLUSTER_RESULTS)/1_2_yosys.v
 	cp $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.sdc
 	$(CLUSTER_FLOW) do-1_synth
 	$(CLUSTER_FLOW) do-floorplan
-	touch $@
+	cp $< $@
 
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.done
 
-$(CLUSTER_BUILD)/place.done: $(CLUSTER_BUILD)/floorplan.done $(CLUSTER_FLOWDIR)/regions.tcl
+CLUSTER_PLACE_INPUTS = $(CLUSTER_BUILD)/floorplan.done $(CLUSTER_CONFIG) \
+                       $(addprefix $(CLUSTER_FLOWDIR)/,regions.tcl scan_stitch.tcl)
+
+$(CLUSTER_BUILD)/place.sum: $(CLUSTER_BUILD)/floorplan.done FORCE
+	$(call cluster_stamp,$(CLUSTER_PLACE_INPUTS))
+
+$(CLUSTER_BUILD)/place.done: $(CLUSTER_BUILD)/place.sum
 	rm -f $(CLUSTER_RESULTS)/3_*
 	$(CLUSTER_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	touch $@
+	cp $< $@
 
 cluster-place: $(CLUSTER_BUILD)/place.done
 
 # ----------------------------------------------------------------------------
 # Placed top as DEF, with its pockets, timing and congestion
 # ----------------------------------------------------------------------------
-$(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/place.done $(CLUSTER_FLOWDIR)/report_place.tcl $(CLUSTER_SDC)
+$(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/place.done $(CLUSTER_FLOWDIR)/report_place.tcl $(CLUSTER_FLOWDIR)/fastroute.tcl $(CLUSTER_SDC)
 	@mkdir -p $(CLUSTER_BUILD)/reports
 	CLUSTER_DB=$(CLUSTER_RESULTS)/3_3_place_gp.odb CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_DEF=$@ \
 	CLUSTER_REPORTS=$(CLUSTER_BUILD)/reports TILE_VIEW_LEF=$(TILE_VIEW) \
@@ -129,3 +149,99 @@ $(CLUSTER_BUILD)/reports/power_sources.toml: $(CLUSTER_BUILD)/placed.def $(TILE_
 
 .PHONY: cluster-sources
 cluster-sources: $(CLUSTER_BUILD)/reports/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+# $(call cluster_report,stage,database,more variables)
+define cluster_report
+	@mkdir -p $(CLUSTER_BUILD)/reports
+	CLUSTER_DB=$(CLUSTER_RESULTS)/$(2) CLUSTER_STAGE=$(1) CLUSTER_SDC=$(CLUSTER_SDC) \
+	CLUSTER_REPORTS=$(CLUSTER_BUILD)/reports TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
+	TILE_COMMON=$(ROOT)/flow/common FLOW_HOME=$(FLOW_HOME) $(3) \
+	$(call pnr_run,$(CLUSTER_FLOWDIR)/report_stage.tcl,$(CLUSTER_THREADS),$(CLUSTER_BUILD)/reports/report_$(1).log)
+endef
+
+CLUSTER_CLOSING = $(CLUSTER_FLOWDIR)/closing.mk
+
+# ----------------------------------------------------------------------------
+# Detailed placement and clock tree, with timing repair behind it
+# ----------------------------------------------------------------------------
+CLUSTER_CTS_INPUTS = $(CLUSTER_BUILD)/place.done $(CLUSTER_CLOSING) $(ROOT)/tools/tools.mk $(CLUSTER_SDC) \
+                     $(CLUSTER_FLOWDIR)/post_cts.tcl $(CLUSTER_FLOWDIR)/report_stage.tcl \
+                     $(ROOT)/flow/common/parasitics.tcl $(ROOT)/flow/common/libraries.tcl
+
+$(CLUSTER_BUILD)/cts.sum: $(CLUSTER_BUILD)/place.done FORCE
+	$(call cluster_stamp,$(CLUSTER_CTS_INPUTS))
+
+$(CLUSTER_BUILD)/cts.done: $(CLUSTER_BUILD)/cts.sum
+	rm -f $(CLUSTER_RESULTS)/3_[4-6]_* $(CLUSTER_RESULTS)/3_place.* $(CLUSTER_RESULTS)/[4-6]_*
+	$(CLUSTER_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(CLUSTER_FLOW) do-4_1_cts do-4_cts
+	$(call cluster_report,cts,4_cts.odb)
+	cp $< $@
+
+cluster-cts: $(CLUSTER_BUILD)/cts.done
+
+# ----------------------------------------------------------------------------
+# Global route, with timing repair on its wires
+# ----------------------------------------------------------------------------
+$(CLUSTER_BUILD)/grt.sum: $(CLUSTER_BUILD)/cts.done FORCE
+	$(call cluster_stamp,$(CLUSTER_BUILD)/cts.done)
+
+$(CLUSTER_BUILD)/grt.done: $(CLUSTER_BUILD)/grt.sum
+	rm -f $(CLUSTER_RESULTS)/[56]_*
+	$(CLUSTER_FLOW) do-5_1_grt
+	$(call cluster_report,grt,5_1_grt.odb)
+	cp $< $@
+
+cluster-grt: $(CLUSTER_BUILD)/grt.done
+
+# ----------------------------------------------------------------------------
+# Detailed route and filler cells
+# ----------------------------------------------------------------------------
+$(CLUSTER_BUILD)/route.sum: $(CLUSTER_BUILD)/grt.done FORCE
+	$(call cluster_stamp,$(CLUSTER_BUILD)/grt.done)
+
+$(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/route.sum
+	rm -f $(CLUSTER_RESULTS)/5_[23]_* $(CLUSTER_RESULTS)/5_route.* $(CLUSTER_RESULTS)/6_*
+	$(CLUSTER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+cluster-route: $(CLUSTER_BUILD)/route.done
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+$(CLUSTER_BUILD)/final.sum: $(CLUSTER_BUILD)/route.done FORCE
+	$(call cluster_stamp,$(CLUSTER_BUILD)/route.done $(TILE_RESULTS)/6_final.gds)
+
+$(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/final.sum
+	rm -f $(CLUSTER_RESULTS)/6_*
+	$(CLUSTER_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(CLUSTER_FLOW) do-gds
+	$(call cluster_report,final,6_final.odb,CLUSTER_SPEF=$(CLUSTER_RESULTS)/6_final.spef)
+	cp $< $@
+
+cluster-final: $(CLUSTER_BUILD)/final.done
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed and the routed top
+# ----------------------------------------------------------------------------
+CLUSTER_PICTURES = $(CLUSTER_BUILD)/pictures
+PICTURE_EXE     ?= openroad
+
+define cluster_picture
+	@mkdir -p $(CLUSTER_PICTURES)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=900 \
+	PICTURE_LEFS=$(TILE_VIEW) $(PICTURE_EXE) -exit $(ROOT)/scripts/layout_picture.tcl > $(2:.png=.log) 2>&1
+endef
+
+$(CLUSTER_PICTURES)/$(CLUSTER)_placed.png: $(CLUSTER_BUILD)/placed.def $(ROOT)/scripts/layout_picture.tcl
+	$(call cluster_picture,$<,$@)
+
+$(CLUSTER_PICTURES)/$(CLUSTER)_routed.png: $(CLUSTER_BUILD)/final.done $(ROOT)/scripts/layout_picture.tcl
+	$(call cluster_picture,$(CLUSTER_RESULTS)/6_final.def,$@)
+
+cluster-picture: $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png \
+                 $(if $(wildcard $(CLUSTER_BUILD)/final.done),$(CLUSTER_PICTURES)/$(CLUSTER)_routed.png)
