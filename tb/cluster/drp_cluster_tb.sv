@@ -18,6 +18,11 @@ module drp_cluster_tb;
   // fabric side sees the reset, never later than this
   localparam int OLD_BEAT_REACH = 6;
 
+  // rx_ready falls within these many fabric cycles of a core reset and of
+  // a fabric reset
+  localparam int RX_READY_REACH  = 6;
+  localparam int FAB_READY_REACH = 3;
+
   // Script entry: op, two arguments and one rx beat
   localparam int OP_END        = 0;
   localparam int OP_BEAT       = 1;
@@ -390,22 +395,27 @@ module drp_cluster_tb;
     join_none
 
     // Offer no beat until rx shows the reset, so every beat taken after
-    // this point belongs to the new stream.
+    // this point belongs to the new stream. A low rx_ready is trusted only
+    // after the six cycles in which it must fall, because a pulse that
+    // comes while an earlier reset ends finds it low and it may rise once
+    // more before it falls.
     waited = 0;
     do begin
       @(posedge fab_clk);
       ready = rx_ready;
       #(SKEW);
       waited++;
-    end while (ready && waited < 64);
+    end while ((ready || waited < RX_READY_REACH) && waited < 64);
     if (ready) fail("rx_ready stays high after a core reset");
   endtask
 
   task automatic fab_reset(input int delay_ps, input int width_ps);
-    int waited;
+    int     waited;
+    longint asserted;
     rx_valid = 1'b0;
     #(delay_ps * 1ps);
     fab_rst_n = 1'b0;
+    asserted = fab_cycles;
     fabric_reset = 1'b1;
     tx_ready = 1'b0;
     rx_valid = 1'b0;
@@ -417,9 +427,11 @@ module drp_cluster_tb;
     fab_rst_n = 1'b1;
 
     // The pulse keeps its width, but the fabric sends and takes nothing
-    // until rx shows the reset, as the fabric's own link reset ensures.
+    // until rx shows the reset, as the fabric's own link reset ensures. As
+    // after a core reset, a low rx_ready counts only once the cycles in
+    // which it must fall have passed.
     waited = 0;
-    while (rx_ready && waited < 64) begin
+    while ((rx_ready || fab_cycles - asserted < FAB_READY_REACH) && waited < 64) begin
       @(posedge fab_clk);
       #(SKEW);
       waited++;
