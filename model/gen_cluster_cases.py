@@ -614,6 +614,15 @@ def case_core_reset():
     case.idle(300)
     case.core_reset(410, 2 * CORE_PERIOD_PS)
     restart(case)
+
+    # A second pulse as the first sequence closes, which the fabric side may
+    # miss and the core side must keep pending. The delays step across a
+    # fabric period.
+    for delay in range(0, FAB_PERIOD_PS, 300):
+        frames(case, 4, (64, 110))
+        case.core_reset(200, CORE_PERIOD_PS)
+        case.core_reset(delay, CORE_PERIOD_PS)
+        restart(case, 2)
     return case
 
 
