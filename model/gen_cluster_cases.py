@@ -480,6 +480,109 @@ def stable_program(rng, tile, order, accumulators, payloads, first, exits, words
 
 
 # ----------------------------------------------------------------------------
+# Directed programs that decide on one flag
+# ----------------------------------------------------------------------------
+
+CARRY_ELEMENT = 10
+
+
+def carry_exit_program():
+    """A stream context that leaves on the carry out of PE 10's ADC.
+
+    PE 6 adds bytes 3 and 4 and passes its carry down the column, and PE 10
+    adds bytes 0 and 1 and that carry into byte 2. Only the last word of a
+    packet carries out of PE 10, so a lost carry keeps the stream context
+    and the tile's next packet waits for ever.
+    """
+    wait, stream = 5, 9
+    contexts = {
+        wait: dict(flag_sel=rec.IN_AND_OUT, next_set=stream, next_clear=wait, mask=0,
+                   wait=1, start=1),
+        stream: dict(flag_sel=CARRY_ELEMENT, next_set=wait, next_clear=stream,
+                     mask=rec.mask_of((6, CARRY_ELEMENT)), feed=1),
+    }
+    elements = {
+        (stream, 6): dict(op=rec.ADD, a_byte=3, b_src=rec.B_WORD, b_byte=4, all=1),
+        (stream, CARRY_ELEMENT): dict(op=rec.ADC, a_byte=0, b_src=rec.B_WORD, b_byte=1,
+                                      d_byte=2, alu_merge=1, all=1,
+                                      flag_sel=rec.PE_CARRY, count=1),
+    }
+    return Program("carry", wait, contexts, elements)
+
+
+def carry_payload(rng, words, chained):
+    """Words for the carry exit program; the last carries out of PE 10, by
+    the column carry alone when chained is set."""
+    payload = bytearray()
+    for number in range(words):
+        word = bytearray(rng.getrandbits(8) for _ in range(8))
+        if number < words - 1:
+            carry = int(word[3] + word[4] > 255)
+            word[0] = min(word[0], 255 - carry)
+            room = 255 - carry - word[0]
+            word[1] = room if rng.random() < 0.5 else rng.randrange(room + 1)
+            payload += word
+            continue
+        if chained:
+            word[3] = rng.randrange(128, 256)
+            word[4] = rng.randrange(256 - word[3], 256)
+            word[1] = 255 - word[0]
+        else:
+            word[0] = rng.randrange(1, 256)
+            word[1] = rng.randrange(256 - word[0], 256)
+        payload += word[:rng.randrange(5, 9)]
+    return bytes(payload)
+
+
+def avail_program():
+    """Two feeding contexts that each choose the next on in_avail.
+
+    Each marks the words it feeds in a byte of its own, and between two
+    feeds a context that feeds nothing returns to the wait context once the
+    last word is fed. The marks follow in_avail cycle by cycle, so this
+    program rests on the tile's four-word input buffer and on words that
+    reach the tile in every cycle, as they do while rx has no gaps. The
+    random programs keep clear of both.
+    """
+    wait, first, between, turn, second = 0, 1, 2, 3, 4
+    contexts = {
+        wait: dict(flag_sel=rec.IN_AND_OUT, next_set=first, next_clear=wait, mask=0,
+                   wait=1, start=1),
+        first: dict(flag_sel=rec.IN_AVAIL, next_set=between, next_clear=turn,
+                    mask=rec.mask_of((0,)), feed=1),
+        between: dict(flag_sel=rec.IN_LAST_TAKEN, next_set=wait, next_clear=first, mask=0),
+        turn: dict(flag_sel=rec.IN_LAST_TAKEN, next_set=wait, next_clear=second, mask=0),
+        second: dict(flag_sel=rec.IN_AVAIL, next_set=between, next_clear=turn,
+                     mask=rec.mask_of((1,)), feed=1),
+    }
+    elements = {
+        (first, 0): dict(op=rec.ADD, a_byte=0, b_src=rec.B_REG, b_reg=0, d_byte=0,
+                         alu_merge=1, all=1),
+        (second, 1): dict(op=rec.ADD, a_byte=1, b_src=rec.B_REG, b_reg=0, d_byte=1,
+                          alu_merge=1, all=1),
+    }
+    opregs = {0: [1, None, None, None], 1: [1, None, None, None]}
+    return Program("avail", wait, contexts, elements, None, opregs)
+
+
+def directed_programs(case, rng):
+    """Rounds of one packet a tile for each directed program."""
+    case.rx_gaps(0)
+    case.tx_mode(TX_ALWAYS)
+    case.load(carry_exit_program(), ALL_TILES)
+    for _ in range(2):
+        for _ in range(8):
+            case.data(carry_payload(rng, rng.choice((1, 2, 3, 5, 8)), rng.random() < 0.5))
+        case.sync(3000)
+    case.load(avail_program(), ALL_TILES)
+    for _ in range(3):
+        for _ in range(8):
+            case.data(bytes(rng.getrandbits(8) for _ in range(rng.choice((17, 24, 31, 57)))))
+        case.sync(3000)
+    case.cfg_check()
+
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
@@ -872,7 +975,7 @@ def case_sleep():
 
 
 def case_programs():
-    case = Case("programs", "random programs on every tile", 21)
+    case = Case("programs", "random and directed programs on every tile", 21)
     case.timeout(40)
     rng = random.Random(2101)
     tiles = [reset_tile(Tile()) for _ in range(8)]
@@ -929,8 +1032,9 @@ def case_programs():
             case.sync()
             case.idle(20)
         case.cfg_check()
-    case.rx_gaps(0)
-    case.tx_mode(TX_ALWAYS)
+
+    # Directed programs, deciding on a carry and on in_avail
+    directed_programs(case, random.Random(2102))
     return case
 
 
