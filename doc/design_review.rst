@@ -127,7 +127,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - A one-cycle core reset pulse was seen in the fabric domain only about
        59% of the time.
      - Each pin reset crosses by request and acknowledge.
-     - ``cluster:core_reset`` (one-cycle pulses at several phases)
+     - ``cluster:core_reset`` (one-cycle pulses at several phases, and
+       second pulses as the first sequence closes)
    * - R14
      - minor
      - At ``CONTEXTS`` 6 or 12 some context numbers had no store and the
@@ -148,7 +149,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        full output and lost a word.
      - The combined flag ``in_and_out``, and flags counted with the actions
        already chosen.
-     - ``tile:gaps``, ``cluster:long``
+     - ``tile:gaps``, ``cluster:long``, ``cluster:programs`` (``in_avail``
+       program)
    * - R17
      - minor
      - An element gated off in one context missed the fetch of the next
