@@ -1,5 +1,5 @@
 # ============================================================================
-# metrics.mk : gating, flavour, utilization and clock tree figures
+# metrics.mk : power, gating, flavour, utilization and clock tree figures
 # ============================================================================
 # These targets read the routed results of the layout flow and never start
 # it: a flow that has not finished fails them.
@@ -8,17 +8,26 @@ METRICS          := $(ROOT)/scripts/metrics
 METRICS_OUT      ?= /var/cache/drp/power
 METRICS_THREADS  ?= 3
 METRICS_STA      ?= sta
+METRICS_SIM      := $(ROOT)/tools/activity_sim.sh
 
 METRICS_TILE_BUILD      ?= $(ROOT)/build/drp_tile
 METRICS_TILE_RESULTS     = $(METRICS_TILE_BUILD)/results/asap7/drp_tile/base
 
-.PHONY: metrics-tile
+.PHONY: power-tile metrics-tile
 
 # $(call metrics_finished,build folder): fail while a flow is running there
 define metrics_finished
 	@if [ -e $(1)/final.sum ] && ! cmp -s $(1)/final.done $(1)/final.sum; then \
 	  echo "$(1): the layout flow has not finished"; exit 2; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Power at TT from gate-level activity
+# ----------------------------------------------------------------------------
+power-tile:
+	python3 $(METRICS)/power.py --level tile --simulator $(METRICS_SIM) --sta $(METRICS_STA) \
+	  --threads $(METRICS_THREADS) --out $(METRICS_OUT)/tile_power \
+	  --tile-build $(METRICS_TILE_BUILD) --flow-home $(FLOW_HOME)
 
 # ----------------------------------------------------------------------------
 # Netlist and layout figures
