@@ -8,6 +8,10 @@
 # FROM_PS "-" runs without activity. Timing checks and specify paths are off,
 # so the netlist runs at zero delay on the kit's models. One thread and a
 # fixed seed keep runs repeatable.
+#
+# The kit's flops start at a random state drawn from a fixed seed. Started
+# at X, the cluster top's synthesized netlist never raised rx_ready, and the
+# stress run stopped at the bench's watchdog.
 
 set -euo pipefail
 
@@ -19,7 +23,7 @@ saif=$5
 scope=$6
 shift 6
 
-options=(-f "$list" --top "$top" -nospecify --timescale 1ns/1ps --threads 1 --seed 1)
+options=(-f "$list" --top "$top" -nospecify --timescale 1ns/1ps --threads 1 --seed 1 -initreg random:1)
 if [ "$from" != "-" ]; then
   options+=(--activity "$saif" --activity-scope "$scope" --activity-from "$from")
 fi
