@@ -10,6 +10,7 @@ include $(ROOT)/flow/Makefile.flow
 include $(ROOT)/tools/equiv.mk
 include $(ROOT)/tools/cluster.mk
 include $(ROOT)/scripts/metrics/metrics.mk
+include $(ROOT)/tools/sim.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
