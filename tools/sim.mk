@@ -25,13 +25,14 @@ CLUSTER_RESULTS     ?= $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base
 SIM_TILE_NETLIST    ?= $(TILE_RESULTS)/6_final.v
 SIM_CLUSTER_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
 SIM_TILE_PLACED     := $(SIM_BUILD)/netlists/drp_tile_placed.v
+SIM_CLUSTER_PLACED  := $(SIM_BUILD)/netlists/drp_cluster_placed.v
 
 SIM_TILE_RTL    = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
 SIM_CLUSTER_RTL = $(SIM_TILE_RTL) $(sort $(wildcard $(ROOT)/rtl/cluster/*.sv))
 
 SIM_COMMIT = $$(git -C $(ROOT) rev-parse --short HEAD)
 
-.PHONY: scan-tile scan-cluster fourstate-tile fourstate-cluster sim-tile-placed
+.PHONY: scan-tile scan-cluster fourstate-tile fourstate-cluster sim-tile-placed sim-cluster-placed
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -115,15 +116,23 @@ fourstate-cluster:
 	$(call fourstate_close,$@)
 
 # ----------------------------------------------------------------------------
-# Netlist of the placed tile
+# Netlists of the placed levels
 # ----------------------------------------------------------------------------
-# For runs before routing, written from the database as the layout left it
-# (make sim-tile-placed, then SIM_TILE_NETLIST=$(SIM_TILE_PLACED)).
+# For runs before routing, written from the database as global placement
+# left it (make sim-tile-placed, then SIM_TILE_NETLIST=$(SIM_TILE_PLACED)).
+# $(call sim_placed,target,database,netlist)
+define sim_placed
+	@[ -f $(2) ] || { echo "$(1): FAIL, no placed database $(2)"; exit 1; }
+	@mkdir -p $(dir $(3))
+	NETLIST_DB=$(2) NETLIST_FILE=$(3) \
+	  $(call pnr_run,$(ROOT)/flow/common/write_netlist.tcl,$(SIM_PNR_THREADS),$(3:.v=.log))
+	@echo "$(1): $(3)"
+endef
+
 sim-tile-placed:
-	@[ -f $(TILE_RESULTS)/3_3_place_gp.odb ] || { echo "$@: FAIL, no placed database"; exit 1; }
-	@mkdir -p $(dir $(SIM_TILE_PLACED))
-	NETLIST_DB=$(TILE_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(SIM_TILE_PLACED) \
-	  $(call pnr_run,$(ROOT)/flow/common/write_netlist.tcl,$(SIM_PNR_THREADS),$(SIM_TILE_PLACED:.v=.log))
-	@echo "$@: $(SIM_TILE_PLACED)"
+	$(call sim_placed,$@,$(TILE_RESULTS)/3_3_place_gp.odb,$(SIM_TILE_PLACED))
+
+sim-cluster-placed:
+	$(call sim_placed,$@,$(CLUSTER_RESULTS)/3_3_place_gp.odb,$(SIM_CLUSTER_PLACED))
 
 endif
