@@ -160,7 +160,7 @@ module drp_cluster_fourstate_tb;
   end
 
   function automatic string known(int last_unknown, int cycles);
-    if (last_unknown == cycles - 1) return "never known";
+    if (last_unknown == cycles - 1) return $sformatf("unknown in the last cycle, %0d", last_unknown);
     return $sformatf("known from cycle %0d", last_unknown + 1);
   endfunction
 

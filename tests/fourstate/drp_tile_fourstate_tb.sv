@@ -111,7 +111,7 @@ module drp_tile_fourstate_tb;
   int cycle;
 
   function automatic string known(int last);
-    if (last == CYCLES - 1) return "never known";
+    if (last == CYCLES - 1) return $sformatf("unknown in the last cycle, %0d", last);
     return $sformatf("known from cycle %0d", last + 1);
   endfunction
 
