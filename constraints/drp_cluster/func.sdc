@@ -35,8 +35,12 @@ set rx_outputs       [get_ports {rx_ready}]
 set tx_inputs        [get_ports {tx_ready}]
 set tx_outputs       [get_ports {tx_valid tx_data[*] tx_keep[*] tx_last tx_error}]
 set status_outputs   [get_ports {cfg_error[*]}]
-set scan_inputs      [get_ports {scan_in[*]}]
-set scan_outputs     [get_ports {scan_out[*]}]
+set fabric_scan_in   [get_ports {scan_in[11]}]
+set fabric_scan_out  [get_ports {scan_out[11]}]
+set core_scan_in     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                 scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                 scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -82,10 +86,20 @@ set_output_delay {*}$core_outside -min $status_min $status_outputs
 set scan_max 588.0
 set scan_min 0.0
 
-set_input_delay  {*}$core_outside -max $scan_max $scan_inputs
-set_input_delay  {*}$core_outside -min $scan_min $scan_inputs
-set_output_delay {*}$core_outside -max $scan_max $scan_outputs
-set_output_delay {*}$core_outside -min $scan_min $scan_outputs
+set_input_delay  {*}$core_outside -max $scan_max $core_scan_in
+set_input_delay  {*}$core_outside -min $scan_min $core_scan_in
+set_output_delay {*}$core_outside -max $scan_max $core_scan_out
+set_output_delay {*}$core_outside -min $scan_min $core_scan_out
+
+# ----------------------------------------------------------------------------
+# Scan ports of the fabric chain, fab_clk
+# ----------------------------------------------------------------------------
+# Chain 11 holds the fab_clk flops alone, so its ports are timed on that
+# clock, with the same share of the core period outside.
+set_input_delay  {*}$fabric_outside -max $scan_max $fabric_scan_in
+set_input_delay  {*}$fabric_outside -min $scan_min $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $scan_max $fabric_scan_out
+set_output_delay {*}$fabric_outside -min $scan_min $fabric_scan_out
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset pins
