@@ -6,10 +6,11 @@
 # Timing
 # ----------------------------------------------------------------------------
 # The clock estimate takes M5's wire values, as in the tile. The margins
-# cover the change from the estimates to the routed wires.
+# cover the change from the estimates to the routed wires; the tile keeps
+# the margin that flat timing needs inside it.
 export LAYER_PARASITICS_FILE = $(CLUSTER_ROOT)/flow/common/parasitics.tcl
 export SETUP_SLACK_MARGIN    = 10
-export HOLD_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN     = 5
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -9,6 +9,7 @@
     floorplan.py tiles   --lef VIEW.lef   index, lower left x y, orientation
     floorplan.py pockets --lef VIEW.lef   name and box of each pocket
     floorplan.py crossings --lef VIEW.lef name and box of each channel crossing
+    floorplan.py stubs   --lef VIEW.lef   box of each channel piece beyond the pockets
     floorplan.py bumps   --lef VIEW.lef   net and centre of each bump
     floorplan.py straps  --lef VIEW.lef   layer, offset, pitch, width, gap
     floorplan.py report  --lef VIEW.lef   the derivation
@@ -155,6 +156,27 @@ class Plan:
         return {"left": (pockets["left"][2], y1, pockets["centre"][0], y2),
                 "right": (pockets["centre"][2], y1, pockets["right"][0], y2)}
 
+    def stubs(self):
+        """Pieces of the channels that lie beyond every pocket.
+
+        They lead nowhere but to the die's edge, so cells placed there are far
+        from all their neighbours.
+        """
+        pockets = self.pockets()
+        top = pockets["centre"][3]
+        bottom = pockets["centre"][1]
+        found = []
+        for column in range(COLUMNS - 1):
+            x1 = self.tile(column)[0] + self.width
+            x2 = x1 + CHANNEL_X
+            found.append((x1, self.core[1], x2, bottom))
+            found.append((x1, top, x2, self.core[3]))
+        y1 = self.core[1] + self.height
+        y2 = y1 + CHANNEL_Y
+        found.append((self.core[0], y1, pockets["left"][0], y2))
+        found.append((pockets["right"][2], y1, self.core[2], y2))
+        return [box for box in found if box[2] > box[0] and box[3] > box[1]]
+
     def bumps(self):
         die_w, die_h = self.die[2], self.die[3]
         columns = int(die_w // BUMP_PITCH)
@@ -186,7 +208,7 @@ class Plan:
 
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("what", choices=["die", "core", "tiles", "pockets", "crossings", "bumps", "straps", "report"])
+    parser.add_argument("what", choices=["die", "core", "tiles", "pockets", "crossings", "stubs", "bumps", "straps", "report"])
     parser.add_argument("--lef", required=True, help="the top's view of the tile")
     args = parser.parse_args(argv[1:])
     plan = Plan(args.lef)
@@ -205,6 +227,9 @@ def main(argv):
     elif args.what == "crossings":
         for name, box in plan.crossings().items():
             print(name, " ".join(number(v) for v in box))
+    elif args.what == "stubs":
+        for box in plan.stubs():
+            print(" ".join(number(v) for v in box))
     elif args.what == "bumps":
         for net, x, y in plan.bumps():
             print(net, number(x), number(y))

@@ -163,6 +163,21 @@ foreach line [split [exec python3 $plan crossings --lef $::env(TILE_VIEW_LEF)] "
 }
 
 # ----------------------------------------------------------------------------
+# Soft blockages over the channel stubs
+# ----------------------------------------------------------------------------
+# The pieces of the channels beyond the pockets lead only to the die's edge.
+# Global placement put hub registers there, beside the side pockets and
+# 230 um of wire from their queues (run cluster-cts-4), so it is kept out;
+# legalization may still use them for repair buffers.
+foreach line [split [exec python3 $plan stubs --lef $::env(TILE_VIEW_LEF)] "\n"] {
+  lassign $line x1 y1 x2 y2
+  set stub [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                                          [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $stub setSoft
+}
+puts "floorplan: soft blockages over the channel stubs"
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 source $::env(SCAN_SWAP_TCL)

@@ -3,9 +3,11 @@
 # ============================================================================
 # The fabric input comes in at the bottom edge and the fabric output leaves
 # at the top, spread over the width of the centre pocket, so that each pin's
-# wire runs straight on M7 over a middle tile into the pocket. Clocks,
-# resets and scan inputs flank the rx group; status and scan outputs flank
-# the tx group. Pins keep clear of the M7 supply straps.
+# wire runs straight on M7 over a middle tile into the pocket. Clocks and
+# resets flank the rx group. A tile's status output and the scan ports of
+# the chains that start or end in it sit above or below the pocket of its
+# dispatch node, since a port of an outer tile routed to the centre missed
+# its budget (run cluster-cts-4). Pins keep clear of the M7 supply straps.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -21,15 +23,15 @@ set end_gap    2.000
 # ----------------------------------------------------------------------------
 # Span of the centre pocket
 # ----------------------------------------------------------------------------
-set span {}
+set spans {}
 foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n"] {
   lassign $line name x1 y1 x2 y2
-  if {$name eq "centre"} {
-    set span [list [expr {round(($x1 + $end_gap) * $dbu)}] [expr {round(($x2 - $end_gap) * $dbu)}]]
-  }
+  dict set spans $name [list [expr {round(($x1 + $end_gap) * $dbu)}] [expr {round(($x2 - $end_gap) * $dbu)}]]
 }
-if {![llength $span]} {
-  error "pins: floorplan.py gave no centre pocket"
+foreach name {left centre right} {
+  if {![dict exists $spans $name]} {
+    error "pins: floorplan.py gave no $name pocket"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -52,20 +54,23 @@ foreach net [$block getNets] {
 set half_width [expr {[$layer getWidth] / 2}]
 set pad [expr {round($clearance * $dbu)}]
 set free {}
-foreach track [$grid getGridX] {
-  if {$track < [lindex $span 0] || $track > [lindex $span 1]} continue
-  set x1 [expr {$track - $half_width - $pad}]
-  set x2 [expr {$track + $half_width + $pad}]
-  set clear 1
-  foreach strap $straps {
-    lassign $strap sx1 sx2
-    if {$sx1 < $x2 && $sx2 > $x1} {
-      set clear 0
-      break
+dict for {name span} $spans {
+  dict set free $name {}
+  foreach track [$grid getGridX] {
+    if {$track < [lindex $span 0] || $track > [lindex $span 1]} continue
+    set x1 [expr {$track - $half_width - $pad}]
+    set x2 [expr {$track + $half_width + $pad}]
+    set clear 1
+    foreach strap $straps {
+      lassign $strap sx1 sx2
+      if {$sx1 < $x2 && $sx2 > $x1} {
+        set clear 0
+        break
+      }
     }
-  }
-  if {$clear} {
-    lappend free $track
+    if {$clear} {
+      dict lappend free $name $track
+    }
   }
 }
 
@@ -128,16 +133,32 @@ proc place_edge {edge groups free pin_length} {
 # ----------------------------------------------------------------------------
 # Edges
 # ----------------------------------------------------------------------------
+# Chain k starts in tile k/2 and ends in tile k/2+4; tiles of the first
+# and last column have their nodes in the side pockets.
 set placed 0
 incr placed [place_edge bottom {
-  {scan_in[*] scan_en rst_n clk}
+  {scan_in[0] scan_in[1]}
+} [dict get $free left] $pin_length]
+incr placed [place_edge bottom {
+  {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+   scan_en rst_n clk}
   {rx_valid rx_ready rx_last rx_keep[*] rx_data[*]}
   {fab_clk fab_rst_n}
-} $free $pin_length]
+} [dict get $free centre] $pin_length]
+incr placed [place_edge bottom {
+  {scan_in[6] scan_in[7]}
+} [dict get $free right] $pin_length]
 incr placed [place_edge top {
-  {scan_out[*] cfg_error[*]}
+  {scan_out[0] scan_out[1] cfg_error[0] cfg_error[4]}
+} [dict get $free left] $pin_length]
+incr placed [place_edge top {
+  {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+   cfg_error[1] cfg_error[2] cfg_error[5] cfg_error[6]}
   {tx_valid tx_ready tx_last tx_error tx_keep[*] tx_data[*]}
-} $free $pin_length]
+} [dict get $free centre] $pin_length]
+incr placed [place_edge top {
+  {scan_out[6] scan_out[7] cfg_error[3] cfg_error[7]}
+} [dict get $free right] $pin_length]
 
 # Every signal port must have been placed here.
 set ports 0

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : port budgets against the top's built tree
+# post_cts.tcl : port budgets and scan order against the top's tree
 # ============================================================================
 # The fabric and status port delays count from the mean clock arrival at the
 # top's registers, which is known only now, so the constraints are read
@@ -9,6 +9,8 @@
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

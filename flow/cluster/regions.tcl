@@ -62,17 +62,23 @@ foreach inst [$block getInsts] {
   dict set side_of $inst $side
 }
 
-# A logic cell joins the pocket of its sorted neighbours, over nets of up to
-# 32 pins, so that clocks, resets and enables don't pull. Between the hub and
-# a side pocket it takes the side, which keeps an outer node's skid logic
-# beside its registers. Passes repeat while cells find a pocket, and the rest
-# joins the hub.
-set changed 1
-while {$changed} {
-  set changed 0
-  set waiting {}
-  foreach inst $logic {
-    set sides {}
+# A logic cell joins the pocket of the sorted cells nearest to it in the
+# netlist, counted in cells along nets of up to 32 pins, so that clocks,
+# resets and enables don't pull. The search runs from all sorted cells at
+# once, level by level; a cell reached in the same level from two pockets
+# joins the hub. An earlier rule gave a cell the side pocket whenever any
+# neighbour was there, and the side pockets then drew in hub logic between
+# the dispatcher and the outer queues, 400 ps of wire away (run
+# cluster-cts-3).
+set frontier [dict keys $side_of]
+set unsorted [dict create]
+foreach inst $logic {
+  dict set unsorted $inst 1
+}
+while {[llength $frontier] && [dict size $unsorted]} {
+  set reached [dict create]
+  foreach inst $frontier {
+    set side [dict get $side_of $inst]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -80,25 +86,20 @@ while {$changed} {
       if {[llength $pins] > 32} continue
       foreach other $pins {
         set neighbour [$other getInst]
-        if {[dict exists $side_of $neighbour]} {
-          dict set sides [dict get $side_of $neighbour] 1
-        }
+        if {![dict exists $unsorted $neighbour]} continue
+        dict set reached $neighbour $side 1
       }
     }
-    set outer [lsearch -all -inline -not [dict keys $sides] centre]
-    if {[llength $outer] == 1} {
-      dict set side_of $inst [lindex $outer 0]
-      set changed 1
-    } elseif {[dict size $sides] == 1} {
-      dict set side_of $inst centre
-      set changed 1
-    } else {
-      lappend waiting $inst
-    }
   }
-  set logic $waiting
+  set frontier {}
+  dict for {inst sides} $reached {
+    set side [expr {[dict size $sides] == 1 ? [lindex [dict keys $sides] 0] : "centre"}]
+    dict set side_of $inst $side
+    dict unset unsorted $inst
+    lappend frontier $inst
+  }
 }
-foreach inst $logic {
+dict for {inst unused} $unsorted {
   dict set side_of $inst centre
 }
 

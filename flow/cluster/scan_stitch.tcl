@@ -217,6 +217,33 @@ close $record
 puts "scan_stitch: $total scan flops of the top on [expr {[llength $core_chains] + [llength $fabric_chains]}] chains"
 
 # ----------------------------------------------------------------------------
+# Lockup latches beside the tile pins they feed
+# ----------------------------------------------------------------------------
+# A latch passes its bit while the clock is low, so the wire behind it has
+# half a period, and the wire in front of it borrows from the other half.
+# Each latch goes to the scan input that it feeds, and legalization takes
+# it to the nearest row of the notch (run cluster-cts-4 missed 72 ps where
+# the placer had left one in the middle of the pocket).
+set lockups 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set target "NULL"
+  foreach pin [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      set target $pin
+    }
+  }
+  if {$target eq "NULL"} {
+    error "scan_stitch: lockup latch [$inst getName] feeds no pin"
+  }
+  set box [$target getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  incr lockups
+}
+puts "scan_stitch: $lockups lockup latches moved beside their tile pins"
+
+# ----------------------------------------------------------------------------
 # Repair of the new nets
 # ----------------------------------------------------------------------------
 # scan_en reaches every scan flop, clock gate and tile while both modes hold

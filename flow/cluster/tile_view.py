@@ -17,10 +17,11 @@ reached from the notch without crossing it. Other layers are clipped to the
 L, and OVERLAP shapes, which the kit's technology does not define, are
 dropped. The notch is taken from the die polygon of the tile's DEF.
 
-A window is wider than its pin by the layer's minimum spacing on every
-side, where the tile's own wiring must keep clear anyway. With the
-obstruction flush against the pin, the router found no access point on any
-tile pin.
+A window is wider than its pin by three minimum spacings of its layer on
+every side, which takes in the neighbouring tracks beside the pin. With one
+or two spacings the router found no access point on any tile pin, with
+three it found one on every pin. Only the pin's own track leads from the
+pin to the notch, so the top's wiring there lies on the tile's pin track.
 """
 
 import argparse
@@ -140,7 +141,7 @@ def pin_windows(lines, notch):
                     y1 = ny2
             if layer not in SPACING:
                 sys.exit(f"tile_view: pin {pin} on {layer}, a layer without a known spacing")
-            margin = SPACING[layer]
+            margin = 3 * SPACING[layer]
             windows.setdefault(layer, []).append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
     return windows
 

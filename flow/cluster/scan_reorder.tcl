@@ -1,0 +1,228 @@
+# ============================================================================
+# scan_reorder.tcl : the top's chains reordered by clock tree leaf
+# ============================================================================
+# Chains 8 to 11 were stitched by location after global placement, across
+# leaves of the tree, and 12,736 scan inputs then missed hold at FF (run
+# cluster-cts-1). Once the tree is built, the flops of chains 8 to 10 and of
+# chain 11 are taken leaf by leaf, leaves in bands across the die, and
+# stitched again between the same ports, so that a chain changes leaf only
+# where it must. Chains 0 to 7 run through the tiles and are not touched.
+
+# The flow sources this file inside a procedure; its procedures share these.
+global block
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Tracing through buffers
+# ----------------------------------------------------------------------------
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUF* $name] || [string match HB* $name]}
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return "NULL"
+}
+
+# ----------------------------------------------------------------------------
+# Chains of the placement
+# ----------------------------------------------------------------------------
+set groups [dict create core {8 9 10} fabric {11}]
+set members [dict create]
+set record [open $::env(REPORTS_DIR)/scan_chains.txt]
+gets $record
+while {[gets $record line] >= 0} {
+  lassign $line chain position name
+  dict lappend members $chain $name
+}
+close $record
+
+set heads {}
+set tails {}
+dict for {group chains} $groups {
+  foreach chain $chains {
+    if {![dict exists $members $chain]} {
+      error "scan_reorder: chain $chain is not in the placement's record"
+    }
+    set first [$block findInst [lindex [dict get $members $chain] 0]]
+    if {$first eq "NULL"} {
+      error "scan_reorder: no flop [lindex [dict get $members $chain] 0]"
+    }
+    dict set heads $chain [[$first findITerm SI] getNet]
+
+    # the repeater input that feeds the scan output
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set reader "NULL"
+    set net [$port getNet]
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+      set reader [[$driver getInst] findITerm A]
+      set net [$reader getNet]
+    }
+    if {$reader eq "NULL"} {
+      error "scan_reorder: scan_out\[$chain\] has no buffer"
+    }
+    dict set tails $chain $reader
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Order: leaves in bands of 20 rows, flops of a leaf in bands of 2 rows
+# ----------------------------------------------------------------------------
+proc serpentine {items height} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set band [expr {int($y / $height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc leaf_order {flops row_height} {
+  set leaves {}
+  foreach flop $flops {
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    set leaf [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+    dict lappend leaves $leaf $flop
+  }
+  set leaf_points {}
+  dict for {leaf group} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $group {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    lappend leaf_points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+  }
+  set ordered {}
+  foreach point [serpentine $leaf_points [expr {20 * $row_height}]] {
+    set points [lmap flop [dict get $leaves [lindex $point 2]] {
+      concat [$flop getLocation] [list $flop]
+    }]
+    foreach point [serpentine $points [expr {2 * $row_height}]] {
+      lappend ordered [lindex $point 2]
+    }
+  }
+  return $ordered
+}
+
+# ----------------------------------------------------------------------------
+# Cutting the old chains
+# ----------------------------------------------------------------------------
+# Scan inputs are cut first, then repeaters left without loads go.
+set loose {}
+set group_flops [dict create]
+dict for {group chains} $groups {
+  set flops {}
+  foreach chain $chains {
+    foreach name [dict get $members $chain] {
+      set flop [$block findInst $name]
+      if {$flop eq "NULL"} {
+        error "scan_reorder: no flop $name"
+      }
+      lappend flops $flop
+      set scan_input [$flop findITerm SI]
+      set net [$scan_input getNet]
+      $scan_input disconnect
+      if {$net ne "NULL"} {
+        lappend loose [$net getName]
+      }
+    }
+  }
+  dict set group_flops $group $flops
+}
+dict for {chain reader} $tails {
+  lappend loose [[$reader getNet] getName]
+  $reader disconnect
+}
+set head_nets [lmap net [dict values $heads] { $net getName }]
+set removed 0
+while {[llength $loose]} {
+  set name [lindex $loose 0]
+  set loose [lrange $loose 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $name in $head_nets} continue
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+  set inst [$driver getInst]
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend loose [$input_net getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching again
+# ----------------------------------------------------------------------------
+# A chain must not end on the first stage of a synchronizer, so such a last
+# flop trades places with the one before it.
+set out [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
+puts $out "chain position flop leaf"
+set steps 0
+set total 0
+dict for {group chains} $groups {
+  set ordered [leaf_order [dict get $group_flops $group] $row_height]
+  set count [llength $chains]
+  set flops [llength $ordered]
+  set start 0
+  foreach chain $chains {
+    set index [lsearch $chains $chain]
+    set length [expr {$flops / $count + ($index < $flops % $count ? 1 : 0)}]
+    set links [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    if {[string match *stage1* [[lindex $links end] getName]]} {
+      set links [lreplace $links end-1 end [lindex $links end] [lindex $links end-1]]
+    }
+    if {[string match *stage1* [[lindex $links end] getName]]} {
+      error "scan_reorder: chain $chain ends on [[lindex $links end] getName]"
+    }
+
+    set net [dict get $heads $chain]
+    set last_leaf ""
+    set position 0
+    foreach flop $links {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${chain}_cts_$position"]
+        [$flop findITerm QN] connect $net
+      }
+      set leaf [[[driver_of [[$flop findITerm CLK] getNet]] getInst] getName]
+      if {$leaf ne $last_leaf} {
+        incr steps
+      }
+      set last_leaf $leaf
+      puts $out "$chain $position [$flop getName] $leaf"
+      incr position
+    }
+    [dict get $tails $chain] connect $net
+    incr total $position
+  }
+}
+close $out
+puts "scan_reorder: $total scan flops of the top on chains 8 to 11, $steps runs of one leaf, $removed repeaters removed"
