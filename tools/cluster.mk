@@ -168,7 +168,7 @@ CLUSTER_CLOSING = $(CLUSTER_FLOWDIR)/closing.mk
 # Detailed placement and clock tree, with timing repair behind it
 # ----------------------------------------------------------------------------
 CLUSTER_CTS_INPUTS = $(CLUSTER_BUILD)/place.done $(CLUSTER_CLOSING) $(ROOT)/tools/tools.mk $(CLUSTER_SDC) \
-                     $(CLUSTER_FLOWDIR)/post_cts.tcl $(CLUSTER_FLOWDIR)/report_stage.tcl \
+                     $(CLUSTER_FLOWDIR)/post_cts.tcl $(CLUSTER_FLOWDIR)/scan_reorder.tcl $(CLUSTER_FLOWDIR)/report_stage.tcl \
                      $(ROOT)/flow/common/parasitics.tcl $(ROOT)/flow/common/libraries.tcl
 
 $(CLUSTER_BUILD)/cts.sum: $(CLUSTER_BUILD)/place.done FORCE
