@@ -718,14 +718,14 @@ def case_core_reset():
     case.core_reset(410, 2 * CORE_PERIOD_PS)
     restart(case)
 
-    # A second pulse as the first sequence closes, which the fabric side may
-    # miss and the core side must keep pending. The delays step across a
-    # fabric period.
-    for delay in range(0, FAB_PERIOD_PS, 300):
-        frames(case, 4, (64, 110))
-        case.core_reset(200, CORE_PERIOD_PS)
-        case.core_reset(delay, CORE_PERIOD_PS)
-        restart(case, 2)
+    # Second pulses as the first sequence closes, which the fabric side can
+    # miss and the core side must then keep pending. Both delays step
+    # across the phases of the two clocks.
+    for pair in range(24):
+        frames(case, 2, (64, 110))
+        case.core_reset(200 + pair * 331 % FAB_PERIOD_PS, CORE_PERIOD_PS)
+        case.core_reset(2000 + pair * 167 % 4000, CORE_PERIOD_PS)
+    restart(case)
     return case
 
 

@@ -23,6 +23,11 @@ module drp_cluster_tb;
   localparam int RX_READY_REACH  = 6;
   localparam int FAB_READY_REACH = 3;
 
+  // No reset sequence that starts on a core pulse ends sooner than this,
+  // and none holds rx_ready low for fewer cycles than a handshake takes
+  localparam int RX_READY_EARLY = 3;
+  localparam int RX_READY_LOW   = 4;
+
   // Script entry: op, two arguments and one rx beat
   localparam int OP_END        = 0;
   localparam int OP_BEAT       = 1;
@@ -379,7 +384,9 @@ module drp_cluster_tb;
 
   task automatic core_reset(input int delay_ps, input int width_ps);
     int   waited;
+    int   low;
     logic ready;
+    logic owed;
     rx_valid = 1'b0;
     #(delay_ps * 1ps);
     rst_n = 1'b0;
@@ -394,19 +401,34 @@ module drp_cluster_tb;
       end
     join_none
 
-    // Offer no beat until rx shows the reset, so every beat taken after
-    // this point belongs to the new stream. A low rx_ready is trusted only
-    // after the six cycles in which it must fall, because a pulse that
-    // comes while an earlier reset ends finds it low and it may rise once
-    // more before it falls.
+    // Offer no beat for the six cycles in which rx_ready must fall, so every
+    // beat taken after them belongs to the new stream. A pulse that comes
+    // while an earlier reset ends can find rx_ready low. If it is high in
+    // the first three cycles, only that earlier sequence can have raised it,
+    // because a sequence that takes the pulse in passes a synchronizer in
+    // each domain first, and it must then fall for this pulse and stay low
+    // for a whole handshake. A later rise ends a sequence that took the
+    // pulse in, and no fall follows.
     waited = 0;
+    low = 0;
+    owed = 1'b0;
     do begin
       @(posedge fab_clk);
       ready = rx_ready;
       #(SKEW);
       waited++;
-    end while ((ready || waited < RX_READY_REACH) && waited < 64);
-    if (ready) fail("rx_ready stays high after a core reset");
+      if (ready) begin
+        if (low > 0 && low < RX_READY_LOW)
+          fail("rx_ready falls for a core reset and rises before a handshake can end");
+        low = 0;
+        owed = owed || waited <= RX_READY_EARLY;
+      end else if (owed || low > 0) begin
+        owed = 1'b0;
+        low++;
+      end
+    end while ((owed || (low > 0 && low < RX_READY_LOW) || waited < RX_READY_REACH)
+               && waited < 64);
+    if (owed) fail("rx_ready stays high after a core reset");
   endtask
 
   task automatic fab_reset(input int delay_ps, input int width_ps);
