@@ -72,10 +72,18 @@ estimate of 14,000 and the plan's 24,000. The plan's
 figure holds: the queues and FIFOs that line rate needs at 72-byte packets
 are about 15,000 flops.
 
-Every register has a synchronous reset behind a two-stage reset synchronizer,
-because no ASAP7 scan flop has an asynchronous reset. Storage that only
-configuration writes (context stores, control words, banks, operand
-registers) has no reset.
+Every control register (valid bits, states, counters, pointers, flags) has a
+synchronous reset behind a two-stage reset synchronizer, because no ASAP7
+scan flop has an asynchronous reset. Registers that hold data under a valid
+bit (FIFO and queue slots, link words, the ``tx`` beat with its keep, last
+and error) and storage that only configuration writes (context stores,
+control words, banks, operand registers) have no reset. The registers of
+the reset handshake and its synchronizers have none either, since a cleared
+stage would read as a handshake edge. They power up in any state. A core
+state that is none of the four waits in ``CORE_DONE`` for the fabric side,
+and the project's four-state simulation starts these registers from known
+values of several seeds. The protocol models start every run idle, so
+power-up from unknown values is covered by simulation alone.
 
 3 Tile
 ======

@@ -34,5 +34,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Finishing
 # ----------------------------------------------------------------------------
 # The tile's own GDS takes the place of its view in the merge.
-export USE_FILL       = 0
-export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
+export USE_FILL             = 0
+export ADDITIONAL_GDS       = $(TILE_RESULTS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW_DIR)/final_rc.tcl

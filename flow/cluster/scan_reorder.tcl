@@ -30,6 +30,29 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# The input of the repeater nearest the chain on the way to a scan output.
+# The walk stops at a repeater whose output feeds anything else, because
+# repair may have put the chain's last buffers on functional nets too, and
+# moving such a buffer would move those loads to the new last flop.
+proc tail_reader {port} {
+  set reader "NULL"
+  set net [$port getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    set sinks [llength [$net getBTerms]]
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks != 1} break
+    set reader [[$driver getInst] findITerm A]
+    set net [$reader getNet]
+  }
+  return $reader
+}
+
 # ----------------------------------------------------------------------------
 # Chains of the placement
 # ----------------------------------------------------------------------------
@@ -58,14 +81,7 @@ dict for {group chains} $groups {
 
     # the repeater input that feeds the scan output
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set reader "NULL"
-    set net [$port getNet]
-    while {1} {
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
-      set reader [[$driver getInst] findITerm A]
-      set net [$reader getNet]
-    }
+    set reader [tail_reader $port]
     if {$reader eq "NULL"} {
       error "scan_reorder: scan_out\[$chain\] has no buffer"
     }

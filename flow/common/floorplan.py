@@ -16,22 +16,18 @@ import sys
 # ----------------------------------------------------------------------------
 # Side of the bounding box
 # ----------------------------------------------------------------------------
-# Synthesis (build/drp_tile/synth/results.txt, CONTEXTS = 12) gave 4425.3 um2
-# of cells and 9328 flops. Each flop becomes a scan flop after the floorplan
-# (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), and the clock tree, hold and
-# repair buffers add about 10% up to the routed tile, which must fill 58% of
-# the L. The L is three quarters of its W x W bounding box, so
+# The outline is frozen with the RTL. The routed tile of run tile-route-4
+# (CONTEXTS = 12, outline 113.94 um) holds 5421.7 um2 of standard cells,
+# without fill and taps, which is 55.7% of its L. The L is three quarters of
+# its W x W bounding box, so at the specification's 58%
 #
-#     cells  = (4425.3 + 9328 * 0.0729) * 1.10 = 5616 um2
-#     L area = 5616 / 0.58                     = 9682 um2
-#     W      = sqrt(9682 * 4 / 3)              = 113.6 um
+#     L area = 5421.7 / 0.58        = 9347.8 um2
+#     W      = sqrt(9347.8 * 4 / 3) = 111.64 um
 #
-# rounded up to 113.94 um, a whole number of row pairs, so that the notch
-# edges fall on a row boundary and a site boundary.
-SYNTHESIS_AREA = 4425.3
-FLOPS = 9328
-SCAN_STEP = 0.0729
-GROWTH = 1.10
+# rounded up to 111.78 um, a whole number of row pairs, so that the notch
+# edges fall on a row boundary and a site boundary. Cell area moves little
+# with the outline at this size, so the routed tile lands near 58%.
+ROUTED_CELL_AREA = 5421.7
 UTILIZATION = 0.58
 
 ROW_HEIGHT = 0.270
@@ -45,7 +41,7 @@ MARGIN = 2 * ROW_HEIGHT
 
 
 def side():
-    cells = (SYNTHESIS_AREA + FLOPS * SCAN_STEP) * GROWTH
+    cells = ROUTED_CELL_AREA
     l_area = cells / UTILIZATION
     exact = math.sqrt(l_area * 4 / 3)
     return cells, l_area, exact, math.ceil(exact / GRID - 1e-9) * GRID
@@ -85,7 +81,7 @@ def main(argv):
     elif argv[1] == "notch":
         print(" ".join(number(v) for v in notch))
     else:
-        print(f"cells after scan and growth {cells:9.1f} um2")
+        print(f"cells of the routed tile     {cells:9.1f} um2")
         print(f"area of the L at {UTILIZATION:.0%}       {l_area:9.1f} um2")
         print(f"side, exact                  {exact:9.3f} um")
         print(f"side, on the row grid        {width:9.3f} um")
