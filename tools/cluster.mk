@@ -214,7 +214,7 @@ cluster-route: $(CLUSTER_BUILD)/route.done
 # Final database, DEF, netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 $(CLUSTER_BUILD)/final.sum: $(CLUSTER_BUILD)/route.done FORCE
-	$(call cluster_stamp,$(CLUSTER_BUILD)/route.done $(TILE_RESULTS)/6_final.gds)
+	$(call cluster_stamp,$(CLUSTER_BUILD)/route.done $(TILE_RESULTS)/6_final.gds $(CLUSTER_FLOWDIR)/final_rc.tcl)
 
 $(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/final.sum
 	rm -f $(CLUSTER_RESULTS)/6_*
