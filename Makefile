@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include $(ROOT)/flow/Makefile.flow
 include $(ROOT)/tools/equiv.mk
 include $(ROOT)/tools/cluster.mk
+include $(ROOT)/scripts/flat_timing.mk
 include $(ROOT)/scripts/metrics/metrics.mk
 include $(ROOT)/tools/sim.mk
 

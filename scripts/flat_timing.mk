@@ -1,0 +1,62 @@
+# ============================================================================
+# flat_timing.mk : flat timing of the cluster across both levels
+# ============================================================================
+
+FLAT_OUT         ?= /var/cache/drp/flat
+FLAT_STA         ?= sta
+FLAT_SESSIONS    ?= func_slow func_fast shift_slow shift_fast
+FLAT_TIMEOUT     ?= 5400
+FLAT_TILE_COPIES ?= 8
+
+FLAT_TILE_RESULTS ?= $(ROOT)/build/drp_tile/results/asap7/drp_tile/base
+FLAT_TOP_BUILD    ?= $(ROOT)/build/drp_cluster
+FLAT_TOP_RESULTS  ?= $(FLAT_TOP_BUILD)/results/asap7/drp_cluster/base
+FLAT_TILE_NETLIST ?= $(FLAT_TILE_RESULTS)/6_final.v
+FLAT_TILE_SPEF    ?= $(FLAT_TILE_RESULTS)/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Top netlist: routed, or synthesized for a trial
+# ----------------------------------------------------------------------------
+# FLAT_TRIAL=1 times the routed tiles under the top's synthesized netlist,
+# without the top's parasitics or clock tree, so the top's side of every
+# figure is only a trial.
+ifeq ($(FLAT_TRIAL),1)
+FLAT_RUN         ?= trial
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_BUILD)/synth/drp_cluster.v
+FLAT_TOP_SPEF    ?=
+FLAT_TOP_FILES   :=
+else
+FLAT_RUN         ?= final
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF    ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TOP_FILES   := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+endif
+
+# ----------------------------------------------------------------------------
+# Accepted endpoints without a check, each mode
+# ----------------------------------------------------------------------------
+# Unconstrained and unclocked counts, above which a session fails. The
+# three unconstrained endpoints are the first stages of the synchronizers
+# that sample rst_n and fab_rst_n. The pins have no input delay, so sta
+# starts no path at them under their set_max_delay.
+FLAT_LIMITS_func  ?= 3 0
+FLAT_LIMITS_shift ?= 3 0
+
+# ----------------------------------------------------------------------------
+# Target
+# ----------------------------------------------------------------------------
+# The top's final stamp is tested here, not made, so that the check never
+# starts a layout run. The routed files have no rule of their own, so make
+# stops at once while they are missing.
+.PHONY: flat-timing
+flat-timing: $(FLAT_TOP_FILES)
+	@if [ '$(FLAT_RUN)' = final ] && [ ! -f $(FLAT_TOP_BUILD)/final.done ]; then \
+	  echo "flat timing: $(FLAT_TOP_BUILD)/final.done is missing, so the top is not final"; exit 1; fi
+	FLAT_RUN=$(FLAT_RUN) FLAT_TRIAL='$(FLAT_TRIAL)' FLAT_OUT=$(FLAT_OUT)/$(FLAT_RUN) \
+	FLAT_SESSIONS='$(FLAT_SESSIONS)' FLAT_STA=$(FLAT_STA) FLAT_TIMEOUT=$(FLAT_TIMEOUT) \
+	FLAT_TILE_COPIES=$(FLAT_TILE_COPIES) FLAT_LIBRARIES=$(ROOT)/flow/common/libraries.tcl \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	FLAT_CONSTRAINTS=$(ROOT)/constraints/drp_cluster \
+	FLAT_LIMITS_func='$(FLAT_LIMITS_func)' FLAT_LIMITS_shift='$(FLAT_LIMITS_shift)' \
+	ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) bash $(ROOT)/scripts/flat_timing.sh

@@ -1,0 +1,87 @@
+#!/bin/bash
+# ============================================================================
+# flat_timing.sh : flat timing sessions of the cluster, side by side
+# ============================================================================
+set -u
+
+out=$FLAT_OUT
+script=$(dirname "$0")/flat_timing.tcl
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Inputs and the commit they are timed at
+# ----------------------------------------------------------------------------
+summary=$out/summary.txt
+{
+  echo "run        $FLAT_RUN"
+  echo "command    make flat-timing${FLAT_TRIAL:+ FLAT_TRIAL=$FLAT_TRIAL}"
+  echo "commit     $(git -C "$ROOT" rev-parse --short HEAD)$(git -C "$ROOT" diff --quiet HEAD -- scripts/flat_timing.tcl scripts/flat_timing.sh constraints || echo ' with local changes')"
+  echo "started    $(date -u '+%Y-%m-%d %H:%M UTC')"
+} > "$summary"
+
+missing=0
+for input in "$FLAT_TILE_NETLIST" "$FLAT_TILE_SPEF" "$FLAT_TOP_NETLIST" ${FLAT_TOP_SPEF:+"$FLAT_TOP_SPEF"} \
+             "$FLAT_CONSTRAINTS/func.sdc" "$FLAT_CONSTRAINTS/shift.sdc" "$FLAT_LIBRARIES"; do
+  if [ -r "$input" ]; then
+    printf 'input      %s  %s  %s\n' "$(sha256sum "$input" | cut -c1-12)" \
+      "$(date -u -r "$input" '+%Y-%m-%d %H:%M')" "$input" >> "$summary"
+  else
+    echo "flat timing: can't read $input" | tee -a "$summary"
+    missing=1
+  fi
+done
+if [ -z "${FLAT_TOP_SPEF:-}" ]; then
+  echo "input      no SPEF of the top (trial)" >> "$summary"
+fi
+[ $missing -eq 0 ] || exit 1
+
+# ----------------------------------------------------------------------------
+# One session a mode and corner
+# ----------------------------------------------------------------------------
+declare -A pids
+for session in $FLAT_SESSIONS; do
+  mode=${session%_*}
+  corner=${session#*_}
+  limits=FLAT_LIMITS_$mode
+  read -r unconstrained unclocked <<< "${!limits}"
+  mkdir -p "$out/$session"
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$FLAT_CONSTRAINTS/$mode.sdc FLAT_REPORTS=$out/$session \
+  FLAT_UNCONSTRAINED_LIMIT=$unconstrained FLAT_UNCLOCKED_LIMIT=$unclocked \
+    timeout "$FLAT_TIMEOUT" "$FLAT_STA" -no_init -no_splash -threads 1 -exit "$script" \
+    > "$out/$session/session.log" 2>&1 &
+  pids[$session]=$!
+done
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+# A session passes only on exit status 0 with its own pass line, so that a
+# crash, a time-out or a cut log can't pass.
+status=0
+for session in $FLAT_SESSIONS; do
+  wait "${pids[$session]}"
+  code=$?
+  log=$out/$session/session.log
+  verdict=$(grep -m1 '^FLAT TIMING ' "$log" || true)
+  if [ $code -eq 124 ]; then
+    verdict="$session timed out after $FLAT_TIMEOUT s"
+  elif [ -z "$verdict" ]; then
+    verdict="$session ended with status $code and no verdict: $(grep -m1 '^Error' "$log" || tail -1 "$log")"
+  fi
+  if [ $code -ne 0 ] || [[ "$verdict" != *PASS* ]]; then
+    status=1
+  fi
+  {
+    echo
+    echo "$verdict"
+    grep -E '^(FIGURE|MISS) ' "$log"
+  } | tee -a "$summary"
+done
+
+echo | tee -a "$summary"
+if [ $status -eq 0 ]; then
+  echo "flat timing ($FLAT_RUN): every session passed" | tee -a "$summary"
+else
+  echo "flat timing ($FLAT_RUN): FAIL, see $out" | tee -a "$summary"
+fi
+exit $status
