@@ -27,11 +27,11 @@ check:
 	bash $(ROOT)/tests/run_checks.sh
 
 bench-tile:
-	$(SIGNOFF) run signoff/drp_tile.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/drp_tile.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_tile.bench
 
 bench-cluster:
-	$(SIGNOFF) run signoff/drp_cluster.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/drp_cluster.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_cluster.bench
 
 early-tile: $(TILE_BUILD)/placed.def
