@@ -27,6 +27,7 @@ export POST_CTS_TCL           = $(CLUSTER_FLOW_DIR)/post_cts.tcl
 # Routing
 # ----------------------------------------------------------------------------
 export DETAILED_ROUTE_END_ITERATION = 64
+export POST_DETAIL_ROUTE_TCL        = $(CLUSTER_FLOW_DIR)/eco_timing.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -70,7 +70,7 @@ export TAPCELL_TCL           = $(CLUSTER_FLOW_DIR)/tapcell.tcl
 export CLUSTER_ROW_MIN_SITES = 20
 
 export PDN_TCL      = $(CLUSTER_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(CLUSTER_FLOW_DIR)/pins.tcl
+export POST_PDN_TCL = $(CLUSTER_FLOW_DIR)/post_pdn.tcl
 
 # Over a tile only M7 is free, and M8 and M9 carry the supply alone.
 export MIN_ROUTING_LAYER     = M2

@@ -253,3 +253,27 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Later repairs see the enable as a constant in both modes, and at the top
+# they took its tree apart into one net of 1,499 loads with 4.8 ns of slew
+# (run cluster-route-1). The tree built here is therefore kept as it is.
+set kept 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  $net setDoNotTouch 1
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr kept
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+}
+puts "scan_stitch: $kept repeaters of scan_en kept as built"

@@ -1,0 +1,10 @@
+# ============================================================================
+# eco_timing.tcl : timing and limits repaired on the routed top
+# ============================================================================
+# Sourced after detailed routing. Hold on the rx FIFO's slots read 4 ps short
+# at FF once the routes were extracted (run cluster-route-1), so timing and
+# the slew and capacitance limits are repaired on extracted parasitics, and
+# only the touched nets are routed again.
+
+repair_routed_timing -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
