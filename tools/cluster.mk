@@ -84,7 +84,7 @@ cluster-synth: $(CLUSTER_BUILD)/synth/$(CLUSTER).v
 # Floorplan and global placement
 # ----------------------------------------------------------------------------
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_BUILD)/synth/$(CLUSTER).v $(TILE_VIEW) $(CLUSTER_CONFIG) \
-                           $(addprefix $(CLUSTER_FLOWDIR)/,floorplan.py floorplan.tcl tapcell.tcl pdn.tcl pins.tcl fastroute.tcl) \
+                           $(addprefix $(CLUSTER_FLOWDIR)/,floorplan.py floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl pins.tcl fastroute.tcl) \
                            $(ROOT)/flow/common/scan_swap.tcl
 
 $(CLUSTER_BUILD)/floorplan.sum: $(CLUSTER_BUILD)/synth/$(CLUSTER).v $(TILE_VIEW) FORCE
@@ -201,7 +201,7 @@ cluster-grt: $(CLUSTER_BUILD)/grt.done
 # Detailed route and filler cells
 # ----------------------------------------------------------------------------
 $(CLUSTER_BUILD)/route.sum: $(CLUSTER_BUILD)/grt.done FORCE
-	$(call cluster_stamp,$(CLUSTER_BUILD)/grt.done)
+	$(call cluster_stamp,$(CLUSTER_BUILD)/grt.done $(CLUSTER_FLOWDIR)/eco_timing.tcl)
 
 $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/route.sum
 	rm -f $(CLUSTER_RESULTS)/5_[23]_* $(CLUSTER_RESULTS)/5_route.* $(CLUSTER_RESULTS)/6_*
