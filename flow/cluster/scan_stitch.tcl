@@ -244,6 +244,98 @@ foreach inst [$block getInsts] {
 puts "scan_stitch: $lockups lockup latches moved beside their tile pins"
 
 # ----------------------------------------------------------------------------
+# Tree of scan_en
+# ----------------------------------------------------------------------------
+# The swap put every scan flop's enable on the enable's nets, over 15,000
+# loads across the die behind the few repeaters that synthesis and the
+# floorplan had put there, and repair alone left 12.7 ns of slew on them
+# (run cluster-route-2). Those repeaters go, the loads are taken by square
+# bins of 15 um, each behind a leaf cell at the bin's centre of the polarity
+# that its loads saw, and repair then builds the tree above the leaves.
+set enable_net [[$block findBTerm scan_en] getNet]
+set sinks {}
+set repeaters {}
+set queue [list [list $enable_net 0]]
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net parity
+  set queue [lrange $queue 1 end]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set next $parity
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set next [expr {1 - $parity}]
+    } else {
+      lappend sinks [list $pin $parity]
+      continue
+    }
+    lappend repeaters $inst
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend queue [list [$out getNet] $next]
+      }
+    }
+  }
+}
+foreach sink $sinks {
+  [lindex $sink 0] disconnect
+}
+foreach inst $repeaters {
+  set nets {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      lappend nets [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set leaf_masters [list [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] [[ord::get_db] findMaster INVx4_ASAP7_75t_L]]
+if {"NULL" in $leaf_masters} {
+  error "scan_stitch: no leaf cell for the scan enable"
+}
+set bin_size [expr {15 * $dbu}]
+set bins [dict create]
+foreach sink $sinks {
+  lassign $sink pin parity
+  set box [$pin getBBox]
+  dict lappend bins [list $parity [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $pin
+}
+set leaves 0
+dict for {key pins} $bins {
+  set parity [lindex $key 0]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pins]
+  set leaf [odb::dbInst_create $block [lindex $leaf_masters $parity] "scan_en_leaf_$leaves"]
+  set leaf_net [odb::dbNet_create $block "scan_en_leaf_net_$leaves"]
+  if {$leaf eq "NULL" || $leaf_net eq "NULL"} {
+    error "scan_stitch: scan_en leaf $leaves exists already"
+  }
+  foreach pin $pins {
+    $pin connect $leaf_net
+  }
+  [$leaf findITerm A] connect $enable_net
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $leaf setPlacementStatus PLACED
+  incr leaves
+}
+puts "scan_stitch: [llength $repeaters] repeaters of scan_en removed, [llength $sinks] loads behind $leaves leaf cells"
+
+# ----------------------------------------------------------------------------
 # Repair of the new nets
 # ----------------------------------------------------------------------------
 # scan_en reaches every scan flop, clock gate and tile while both modes hold
