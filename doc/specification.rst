@@ -173,7 +173,7 @@ M6.
 
 Utilization is 58% of the L area, measured on the routed tile as standard-cell
 area without fill, taps and decap. The outline is fixed at RTL freeze from the
-routed cell area.
+routed cell area, as section 9 derives.
 
 5.2 Cluster
 -----------
@@ -248,3 +248,39 @@ location after global placement. The tile has four chains. At the top, the
 tile chains are joined across tiles with a lockup latch at each crossing of
 levels, fabric-domain flops get chains of their own, and no chain ends on a
 synchronizer's first stage. Every clock gate's test enable is ``scan_en``.
+
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit ``020ebc7``. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the change and
+its reason are entered in ``runs/``.
+
+The tile's outline follows from the routed tile at 12 contexts (run
+tile-route-4), whose standard cells, without fill and taps, cover
+5,421.7 um2. At 58% of the L, which is three quarters of its W x W box,
+
+=========================  ===================================  ================
+Quantity                   Derivation                           Value
+=========================  ===================================  ================
+Area of the L              5,421.7 / 0.58                       9,347.8 um2
+Side, exact                sqrt(9,347.8 x 4 / 3)                111.64 um
+Side, on the row grid      next multiple of 2 rows (0.54 um)    111.78 um
+Notch                      half the side                        55.89 um
+=========================  ===================================  ================
+
+The routed tile on this outline covers 57.8% of its L (run tile-route-5).
+The cluster's die follows from the tile's box, two rows of four tiles,
+channels of 184 sites (9.936 um) between columns and 36 rows (9.72 um)
+between rows, and 8 rows (2.16 um) from the core to the die on every side,
+as ``flow/cluster/floorplan.py`` computes it.
+
+=========================  ===================================  ================
+Quantity                   Derivation                           Value
+=========================  ===================================  ================
+Die width                  2 x 2.16 + 4 x 111.78 + 3 x 9.936    481.248 um
+Die height                 2 x 2.16 + 2 x 111.78 + 9.72         237.600 um
+Centre pocket              four notches with the channels       121.7 x 121.5 um
+Side pockets               two notches with one channel         65.8 x 121.5 um
+=========================  ===================================  ================
