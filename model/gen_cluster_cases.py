@@ -44,6 +44,7 @@ TX_RANDOM = 1
 CORE_PERIOD_PS = 1176
 FAB_PERIOD_PS = 2000
 SYNC_LIMIT = 10000
+SEGMENTS = 128
 
 ALL_TILES = 0xFF
 
@@ -194,6 +195,8 @@ class Case:
     # Files
 
     def write(self, folder):
+        if self.cluster.segment >= SEGMENTS:
+            raise ValueError("more resets in one case than the testbench keeps")
         os.makedirs(folder, exist_ok=True)
         script = os.path.join(folder, f"{self.name}.script.hex")
         expect = os.path.join(folder, f"{self.name}.expect.hex")
@@ -725,6 +728,14 @@ def case_core_reset():
         frames(case, 2, (64, 110))
         case.core_reset(200 + pair * 331 % FAB_PERIOD_PS, CORE_PERIOD_PS)
         case.core_reset(2000 + pair * 167 % 4000, CORE_PERIOD_PS)
+    restart(case)
+
+    # A second pulse while a long first one still holds the fabric side in
+    # its acknowledge, which the fabric side sees and follows with a
+    # sequence of its own
+    frames(case, 4, (64, 110))
+    case.core_reset(200, 20 * CORE_PERIOD_PS)
+    case.core_reset(11500, 2 * CORE_PERIOD_PS)
     restart(case)
     return case
 

@@ -12,7 +12,7 @@ module drp_cluster_tb;
 
   localparam int SCRIPT_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 32768;
-  localparam int SEGMENTS     = 64;
+  localparam int SEGMENTS     = 128;
 
   // A result older than a core reset may still be presented on tx until the
   // fabric side sees the reset, never later than this
