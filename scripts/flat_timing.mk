@@ -45,13 +45,23 @@ FLAT_LIMITS_shift ?= 3 0
 # ----------------------------------------------------------------------------
 # Target
 # ----------------------------------------------------------------------------
-# The top's final stamp is tested here, not made, so that the check never
-# starts a layout run. The routed files have no rule of their own, so make
-# stops at once while they are missing.
+# The final stamps are tested here, not made, so that the check never starts
+# a layout run. A stamp must be newer than the level's routed files, which a
+# run in progress rewrites before its stamp. The top's routed files have no
+# rule of their own, so make stops at once while they are missing.
+FLAT_TILE_BUILD ?= $(ROOT)/build/drp_tile
+FLAT_STAMPED     = $(FLAT_TILE_BUILD)/final.done:$(FLAT_TILE_RESULTS)/6_final.v \
+                   $(FLAT_TILE_BUILD)/final.done:$(FLAT_TILE_RESULTS)/6_final.spef \
+                   $(if $(FLAT_TOP_FILES),$(addprefix $(FLAT_TOP_BUILD)/final.done:,$(FLAT_TOP_FILES)))
+
 .PHONY: flat-timing
 flat-timing: $(FLAT_TOP_FILES)
-	@if [ '$(FLAT_RUN)' = final ] && [ ! -f $(FLAT_TOP_BUILD)/final.done ]; then \
-	  echo "flat timing: $(FLAT_TOP_BUILD)/final.done is missing, so the top is not final"; exit 1; fi
+	@for pair in $(FLAT_STAMPED); do \
+	  stamp=$${pair%%:*}; file=$${pair#*:}; \
+	  if [ ! $$stamp -nt $$file ]; then \
+	    echo "flat timing: $$stamp is missing or older than $$file, so that level is not final"; exit 1; fi; \
+	done
+	FLAT_COMMAND='$(strip make flat-timing $(MAKEOVERRIDES))' \
 	FLAT_RUN=$(FLAT_RUN) FLAT_TRIAL='$(FLAT_TRIAL)' FLAT_OUT=$(FLAT_OUT)/$(FLAT_RUN) \
 	FLAT_SESSIONS='$(FLAT_SESSIONS)' FLAT_STA=$(FLAT_STA) FLAT_TIMEOUT=$(FLAT_TIMEOUT) \
 	FLAT_TILE_COPIES=$(FLAT_TILE_COPIES) FLAT_LIBRARIES=$(ROOT)/flow/common/libraries.tcl \

@@ -14,8 +14,12 @@ mkdir -p "$out"
 summary=$out/summary.txt
 {
   echo "run        $FLAT_RUN"
-  echo "command    make flat-timing${FLAT_TRIAL:+ FLAT_TRIAL=$FLAT_TRIAL}"
-  echo "commit     $(git -C "$ROOT" rev-parse --short HEAD)$(git -C "$ROOT" diff --quiet HEAD -- scripts/flat_timing.tcl scripts/flat_timing.sh constraints || echo ' with local changes')"
+  echo "command    $FLAT_COMMAND"
+  changes=$(git -C "$ROOT" status --porcelain -- scripts/flat_timing.tcl scripts/flat_timing.sh \
+             scripts/flat_timing.mk constraints/drp_cluster flow/common/libraries.tcl)
+  echo "commit     $(git -C "$ROOT" rev-parse --short HEAD)${changes:+ with local changes to}"
+  [ -z "$changes" ] || echo "$changes" | sed 's/^ */           /'
+  echo "script     $(git -C "$ROOT" hash-object "$script" | cut -c1-12)  $script"
   echo "started    $(date -u '+%Y-%m-%d %H:%M UTC')"
 } > "$summary"
 
@@ -38,6 +42,10 @@ fi
 # ----------------------------------------------------------------------------
 # One session a mode and corner
 # ----------------------------------------------------------------------------
+if [ -z "${FLAT_SESSIONS// }" ]; then
+  echo "flat timing: no session is named" | tee -a "$summary"
+  exit 1
+fi
 declare -A pids
 for session in $FLAT_SESSIONS; do
   mode=${session%_*}
