@@ -43,8 +43,9 @@ cluster-route-3    the enable's tree rebuilt from leaf cells in 15 um bins
 =========
 
 Slack is the worst of the corners in the functional mode, from the stage
-report of the last stage reached (``build/drp_cluster/reports``). Overflow
-is that of global route, counted against the router's reserve.
+report of the stage named (``build/drp_cluster/reports``). Overflow is that
+of the last global route, trial or real, counted against the router's
+reserve; "stopped" means that global route ended on an error.
 
 =================  ============  ==========  =========  =============  ===========
 Run                Stage         Setup WNS   Hold WNS   Overflow       Route DRC
@@ -52,13 +53,14 @@ Run                Stage         Setup WNS   Hold WNS   Overflow       Route DRC
 cluster-pl-2       placement     -37.7 ps    n/a        3,294 (trial)  n/a
 cluster-pl-3       placement     +6.9 ps     n/a        3,774 (trial)  n/a
 cluster-pl-4       placement     +33.2 ps    n/a        2,370 (trial)  n/a
-cluster-cts-1      tree          +17.7 ps    +1.7 ps    stopped        n/a
-cluster-cts-2      global route  n/a         n/a        32,189         n/a
+cluster-cts-1      tree          -74.3 ps    +1.7 ps    stopped        n/a
+cluster-cts-2      tree          +17.7 ps    +5.0 ps    32,189         n/a
 cluster-cts-3      global route  -412.0 ps   -51.9 ps   6,846          n/a
 cluster-cts-4      global route  -88.1 ps    +3.8 ps    750            n/a
 cluster-cts-5      global route  -69.1 ps    -0.5 ps    587            n/a
 cluster-route-1    routed        +60.5 ps    -4.3 ps    3,674          160
 cluster-route-2    routed        +80.0 ps    +9.1 ps    520            0
+cluster-route-3    routed        +35.5 ps    +8.8 ps    1,769          0
 =================  ============  ==========  =========  =============  ===========
 
 3 Findings
@@ -75,6 +77,11 @@ them, and about 400 nets cross on each side, against about 550 tracks on
 M2, M4 and M6. Cells placed there took M2, and the router kept a quarter of
 the tracks in reserve. With both removed the trial overflow fell from 3,774
 to 2,370 tracks.
+
+Fabric chain ports (cluster-cts-1). ``scan_in[11]`` was timed on ``clk``
+while chain 11 holds ``fab_clk`` flops, so its first path became a crossing
+under the 1 ns bound and missed it by 74.3 ps. Both modes now time the
+fabric chain's ports on ``fab_clk``.
 
 Tile pins (cluster-cts-1, -cts-2). The router found no access point on any
 of the 1,328 tile pins while the tile's view obstructed the L flush against
@@ -113,3 +120,16 @@ clean route with setup +80.0 ps and hold +9.1 ps (cluster-route-2), but the
 tree kept from placement still had up to 6.3 ns of slew, because the floorplan
 and synthesis had left the 15,000 enable loads on a few long nets that
 repair could not split.
+
+Enable tree (cluster-route-3). With the enable's old repeaters removed and
+its 15,464 loads behind 134 leaf cells in 15 um bins, repair built a tree of
+about 4,900 buffers, and the routed top has no slew or capacitance
+violation. The larger tree raised global-route overflow to 1,769 tracks (892
+gcell edges short) and left setup misses of up to 38 ps at global route on
+tile scan inputs behind lockup latches, which the repair on the extracted
+routes cleared: its second round kept setup +35.5 ps and hold +8.5 ps with
+no pin at a limit. Detailed routing ended with no violation. The stage
+report gives 46,660 cells, 15,470 of them buffers and 7,620 inverters.
+Hold repair after the tree found 3,633 endpoints short and added 4,348 hold
+buffers, against 1,540 in run cluster-cts-3; the paths behind them were
+not sorted in this run.

@@ -11,8 +11,9 @@ Eskilstuna-DRP layout runs
 
 Every layout run that decided something is listed below, with the stage it
 reached. Slack is at the slow corner in mode ``func`` and hold at the fast
-corner, both in ns. Runs before the clock tree use ideal clocks. The commit is
-the one whose RTL and scripts the run read.
+corner, both in ns, and TNS is the setup TNS in ns. Runs before the clock
+tree use ideal clocks. The commit is the one whose RTL and scripts the run
+read; a ``+`` marks a run made with a change that the next commit holds.
 
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 Run            Level   Stage         WNS      TNS     Hold     Overflow  DRC    Area (um2)  Commit
@@ -23,6 +24,20 @@ tile-route-1   tile    routed, GDS   +0.007   0.000   +0.007   0         0      
 tile-place-2   tile    global place  +0.077   0.000   -0.045   n/a       n/a    5,255.5     ``8d78ad4``
 tile-route-2   tile    routed, GDS   -0.008   -0.111  +0.011   1 track   0      5,441.8     ``8d78ad4``
 cluster-pl-1   top     global place  +0.065   0.000   n/a      3,786     n/a    8,055.8     ``b5845c8``
+tile-route-3   tile    routed, GDS   +0.016   0.000   -0.005   n/a       0      5,414.3     ``3cfa34d`` +
+tile-route-4   tile    routed, GDS   +0.043   0.000   +0.011   n/a       0      5,421.7     ``acc2f98``
+tile-route-5   tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``020ebc7``
+cluster-pl-2   top     global place  -0.038   -0.051  n/a      3,294     n/a    8,105.9     ``37d2f0a``
+cluster-pl-3   top     global place  +0.007   0.000   n/a      3,774     n/a    not kept    ``37d2f0a`` +
+cluster-pl-4   top     global place  +0.033   0.000   n/a      2,370     n/a    8,054.9     ``210afed``
+cluster-cts-1  top     clock tree    -0.074   -0.074  +0.002   stopped   n/a    9,121.7     ``210afed``
+cluster-cts-2  top     clock tree    +0.018   0.000   +0.005   32,189    n/a    9,065.5     ``d54697e``
+cluster-cts-3  top     global route  -0.412   -29.2   -0.052   6,846     n/a    8,971.9     ``d54697e`` +
+cluster-cts-4  top     global route  -0.088   -0.488  +0.004   750       n/a    not kept    ``bb10e5f``
+cluster-cts-5  top     global route  -0.069   -0.074  -0.000   587       n/a    not kept    ``bb10e5f``
+cluster-rt-1   top     routed        +0.060   0.000   -0.004   3,674     160    8,688.4     ``020ebc7``
+cluster-rt-2   top     routed        +0.080   0.000   +0.009   520       0      8,898.9     ``1f2bae9``
+cluster-rt-3   top     routed        +0.035   0.000   +0.009   1,769     0      8,532.1     ``4390b25``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -34,3 +49,9 @@ cluster-pl-1   top     global place  +0.065   0.000   n/a      3,786     n/a    
 - ``tile_route_2.rst``: the tile at 12 contexts on its larger outline
 - ``cluster_place_1.rst``: the top through global placement on the views of
   the tile at 12 contexts
+- ``tile_route_3.rst``: runs tile-route-3 and -4, the input paths of the
+  tile between setup at SS and hold at FF
+- ``tile_route_5.rst``: the tile at its frozen outline, with the sign-off
+  run that passes
+- ``cluster_route_1.rst``: runs cluster-pl-2 to cluster-route-3, the top
+  from placement to a clean route (cluster-rt-N in the table)
