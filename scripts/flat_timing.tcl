@@ -8,7 +8,7 @@
 set mode      $::env(FLAT_MODE)
 set corner    $::env(FLAT_CORNER)
 set reports   $::env(FLAT_REPORTS)
-set trial     [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL)}]
+set trial     [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) eq "1"}]
 set corner_tag [dict get {slow ss fast ff} $corner]
 set tag       flat_${mode}_$corner_tag
 file mkdir $reports
