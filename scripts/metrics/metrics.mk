@@ -11,9 +11,11 @@ METRICS_STA      ?= sta
 METRICS_SIM      := $(ROOT)/tools/activity_sim.sh
 
 METRICS_TILE_BUILD      ?= $(ROOT)/build/drp_tile
+METRICS_CLUSTER_BUILD   ?= $(ROOT)/build/drp_cluster
 METRICS_TILE_RESULTS     = $(METRICS_TILE_BUILD)/results/asap7/drp_tile/base
+METRICS_CLUSTER_RESULTS  = $(METRICS_CLUSTER_BUILD)/results/asap7/drp_cluster/base
 
-.PHONY: power-tile metrics-tile
+.PHONY: power-tile power-cluster metrics-tile metrics-cluster
 
 # $(call metrics_finished,build folder): fail while a flow is running there
 define metrics_finished
@@ -28,6 +30,12 @@ power-tile:
 	python3 $(METRICS)/power.py --level tile --simulator $(METRICS_SIM) --sta $(METRICS_STA) \
 	  --threads $(METRICS_THREADS) --out $(METRICS_OUT)/tile_power \
 	  --tile-build $(METRICS_TILE_BUILD) --flow-home $(FLOW_HOME)
+
+power-cluster:
+	python3 $(METRICS)/power.py --level cluster --simulator $(METRICS_SIM) --sta $(METRICS_STA) \
+	  --threads $(METRICS_THREADS) --out $(METRICS_OUT)/cluster_power \
+	  --tile-build $(METRICS_TILE_BUILD) --cluster-build $(METRICS_CLUSTER_BUILD) \
+	  --flow-home $(FLOW_HOME)
 
 # ----------------------------------------------------------------------------
 # Netlist and layout figures
@@ -57,4 +65,27 @@ metrics-tile:
 	  --notch "$$(python3 $(ROOT)/flow/common/floorplan.py notch)" || status=1; \
 	$(call metrics_clock_tree,tile,drp_tile,$(METRICS_TILE_NETLIST),$(ROOT)/constraints/drp_tile/func.sdc,$(METRICS_TILE_SPEF),,clk) \
 	  || status=1; \
+	exit $$status
+
+# The tiles are read flat, each copy with the tile's routed parasitics.
+METRICS_CLUSTER_NETLIST = $(METRICS_CLUSTER_RESULTS)/6_final.v
+METRICS_CLUSTER_DEF     = $(METRICS_CLUSTER_RESULTS)/6_final.def
+METRICS_CLUSTER_SPEF    = $(METRICS_CLUSTER_RESULTS)/6_final.spef
+METRICS_CLUSTER_PARTS   = $(shell [ -f $(METRICS_CLUSTER_NETLIST) ] && python3 $(METRICS)/tile_paths.py \
+                            --spef $(METRICS_TILE_SPEF) $(METRICS_CLUSTER_NETLIST))
+
+metrics-cluster:
+	$(call metrics_finished,$(METRICS_TILE_BUILD))
+	$(call metrics_finished,$(METRICS_CLUSTER_BUILD))
+	@status=0; \
+	python3 $(METRICS)/gated_flops.py --top drp_cluster --clock clk --clock fab_clk --name cluster \
+	  $(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST) || status=1; \
+	python3 $(METRICS)/cell_flavours.py --top drp_cluster --name cluster_top --macro drp_tile \
+	  --def $(METRICS_CLUSTER_DEF) $(METRICS_CLUSTER_NETLIST) || status=1; \
+	python3 $(METRICS)/cell_flavours.py --top drp_cluster --name cluster \
+	  --def $(METRICS_CLUSTER_DEF) --def '$(METRICS_TILE_DEF)*8' \
+	  $(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST) || status=1; \
+	if [ -z '$(METRICS_CLUSTER_PARTS)' ]; then echo "no tiles found in $(METRICS_CLUSTER_NETLIST)"; status=1; \
+	else $(call metrics_clock_tree,cluster,drp_cluster,$(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST),$(ROOT)/constraints/drp_cluster/func.sdc,$(METRICS_CLUSTER_SPEF),$(METRICS_CLUSTER_PARTS),clk fab_clk) \
+	  || status=1; fi; \
 	exit $$status

@@ -10,8 +10,9 @@ at TT for full load, idle and two tiles busy.
     power.py --level cluster --simulator tools/activity_sim.sh --out DIR
 
 The tile's two-tile figure is built from its own runs, two tiles at full
-load and six idle. The cluster's power is its top and eight tiles, each
-tile with its routed netlist and parasitics. Exits 1 when a share is over
+load and six idle. The cluster's power is its top, read with the tiles left
+empty, and each tile copy on its own activity with the tile's routed
+netlist and parasitics. Exits 1 when a share is over
 its limit, and 2 when a file, a window, a run or a report can't be read.
 """
 
@@ -93,6 +94,39 @@ def cluster_level(args):
         "builds": [args.cluster_build, args.tile_build],
         "tests": ["stress", "idle", "two_tiles"],
     }
+
+
+def pieces(level, args):
+    """Parts that are reported apart: the tile, or the cluster's top with
+    the tiles left empty and each tile copy on its own activity."""
+    sdc = os.path.join(ROOT, "constraints", "drp_tile", "func.sdc")
+    if level["name"] == "tile":
+        return [("tile", "drp_tile", level["netlists"], level["spef"], sdc, "")]
+    stub = os.path.join(args.out, "sim", "drp_tile_empty.v")
+    write_stub(level["netlists"][1], stub)
+    found = [("top", "drp_cluster", [level["netlists"][0], stub], level["spef"], level["sdc"], "")]
+    for number, path in enumerate(tile_paths.tile_paths(level["netlists"][0])):
+        index = re.search(r"\[(\d+)\]", path)
+        found.append((f"tile{index.group(1) if index else number}", "drp_tile",
+                      level["netlists"][1:], level["tile_spef"], sdc, "/" + path))
+    if len({part[0] for part in found}) != len(found):
+        raise PowerError("two tiles take one name")
+    return found
+
+
+def write_stub(tile_netlist, path):
+    module = netlist.read([tile_netlist]).get("drp_tile")
+    if module is None:
+        raise PowerError(f"no module drp_tile in {tile_netlist}")
+    lines = [f"module drp_tile ({', '.join(module.ports)});"]
+    for port in module.ports:
+        width = module.widths.get(port)
+        bits = f" [{width[0]}:{width[1]}]" if width else ""
+        lines.append(f"  {module.directions[port]}{bits} {port};")
+    lines.append("endmodule")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def check_inputs(level):
@@ -247,7 +281,7 @@ def window_times(log):
     return round(float(opened.group(1)) * 1000), round(float(closed.group(1)) * 1000)
 
 
-def simulate(level, args, listing, test):
+def simulate(level, args, listing, parts, test):
     folder = os.path.join(args.out, test)
     os.makedirs(folder, exist_ok=True)
     plusargs = [f"+test={test}"] + (tile_window(test) if level["name"] == "tile"
@@ -278,15 +312,17 @@ def simulate(level, args, listing, test):
     if not duration or not timescale or int(duration.group(1)) != first[1] - first[0]:
         raise PowerError(f"{nets}: duration does not match the window {first}")
 
-    pins = os.path.join(folder, "pins.saif")
-    command = [sys.executable, os.path.join(HERE, "saif_pins.py"), "--top", level["top"],
-               "--scope", f"{wrapper}/bench/dut"]
-    for path in level["netlists"]:
-        command += ["--netlist", path]
-    command += [nets, pins]
-    with open(os.path.join(folder, "pins.log"), "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            raise PowerError(f"{test}: pin activity not written, see {log.name}")
+    pins = {}
+    for name, top, netlists, _, _, suffix in parts:
+        pins[name] = os.path.join(folder, f"pins_{name}.saif")
+        command = [sys.executable, os.path.join(HERE, "saif_pins.py"), "--top", top,
+                   "--scope", f"{wrapper}/bench/dut{suffix}"]
+        for path in netlists:
+            command += ["--netlist", path]
+        command += [nets, pins[name]]
+        with open(os.path.join(folder, f"pins_{name}.log"), "w") as log:
+            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise PowerError(f"{test}: pin activity of {name} not written, see {log.name}")
     cycles = (first[1] - first[0]) / CORE_PERIOD_PS
     print(f"{test}: window {first[0] / 1000:.3f} to {first[1] / 1000:.3f} ns, "
           f"{cycles:.0f} core cycles")
@@ -296,40 +332,36 @@ def simulate(level, args, listing, test):
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-def report(level, args, saifs):
-    parts = []
-    if level["name"] == "cluster":
-        for path in tile_paths.tile_paths(level["netlists"][0]):
-            parts += [path, level["tile_spef"]]
+def report(level, args, part, saifs):
+    name, top, netlists, spef, sdc, suffix = part
     runs = []
     for test in level["tests"]:
-        runs += [test, saifs[test]]
+        runs += [test, saifs[test][name]]
     environment = dict(os.environ,
-                       POWER_TOP=level["top"], POWER_NETLISTS=" ".join(level["netlists"]),
-                       POWER_SDC=level["sdc"], POWER_SPEF=level["spef"],
-                       POWER_PARTS=" ".join("{" + part + "}" for part in parts),
-                       POWER_SCOPE=f"{level['wrapper']}/bench/dut",
+                       POWER_TOP=top, POWER_NETLISTS=" ".join(netlists),
+                       POWER_SDC=sdc, POWER_SPEF=spef,
+                       POWER_SCOPE=f"{level['wrapper']}/bench/dut{suffix}",
                        POWER_RUNS=" ".join(runs),
                        TILE_COMMON=os.path.join(ROOT, "flow", "common"),
                        FLOW_HOME=args.flow_home)
-    log = os.path.join(args.out, "power_report.log")
-    command = [args.sta, "-no_init", "-exit", "-threads", str(args.threads),
+    log = os.path.join(args.out, f"power_{name}.log")
+    command = [args.sta, "-no_init", "-exit", "-threads", "1",
                os.path.join(HERE, "power_report.tcl")]
     with open(log, "w") as handle:
         try:
             status = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=args.sta_timeout).returncode
         except subprocess.TimeoutExpired:
-            raise PowerError(f"power report timed out, see {log}")
+            raise PowerError(f"power report of {name} timed out, see {log}")
     if status != 0:
-        raise PowerError(f"power report failed, see {log}")
+        raise PowerError(f"power report of {name} failed, see {log}")
     totals = {}
     with open(log) as handle:
         for line in handle:
             match = re.match(r"^POWER (\w+) total ([-+0-9.eE]+) .* pins (\d+) unannotated (\d+)$", line)
             if match:
                 totals[match.group(1)] = float(match.group(2))
-                print(line.rstrip())
+                print(f"{name}: {line.rstrip()}")
     for test in level["tests"]:
         if totals.get(test, 0.0) <= 0.0:
             raise PowerError(f"{log}: no power of {test}")
@@ -360,18 +392,27 @@ def main():
     name = level["name"]
     try:
         check_inputs(level)
-        for path in level["netlists"] + [level["spef"]]:
-            print(f"read {describe(path)}")
+        for path in level["netlists"] + [level["spef"], level.get("tile_spef")]:
+            if path:
+                print(f"read {describe(path)}")
         listing = prepare(level, args)
+        parts = pieces(level, args)
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-            jobs = {test: pool.submit(simulate, level, args, listing, test)
+            jobs = {test: pool.submit(simulate, level, args, listing, parts, test)
                     for test in level["tests"]}
             saifs = {test: job.result() for test, job in jobs.items()}
-        totals = report(level, args, saifs)
+            jobs = [pool.submit(report, level, args, part, saifs) for part in parts]
+            reports = [job.result() for job in jobs]
     except (OSError, netlist.NetlistError, PowerError) as error:
         print(f"power: {error}", file=sys.stderr)
         sys.exit(2)
 
+    totals = {test: sum(found[test] for found in reports) for test in level["tests"]}
+    if name == "cluster":
+        for test in level["tests"]:
+            tiles = sum(found[test] for found in reports[1:])
+            print(f"FIGURE cluster_top_power_{test}_mw {1000 * reports[0][test]:.3f}")
+            print(f"FIGURE cluster_tiles_power_{test}_mw {1000 * tiles:.3f}")
     full = totals["stress"]
     idle = totals["idle"]
     if name == "tile":

@@ -1,10 +1,9 @@
 # ============================================================================
 # power_report.tcl : standard-cell power of each activity at TT
 # ============================================================================
-# Reads a routed netlist with its parasitics, and for every copy of a
-# partition its routed netlist and parasitics, from the POWER_* variables
-# that power.py sets, then annotates each pin activity file in turn and
-# prints one POWER line for each. Exits 1 on anything it can't read.
+# Reads a routed netlist with its parasitics from the POWER_* variables that
+# power.py sets, then annotates each pin activity file in turn and prints
+# one POWER line for each. Exits 1 on anything it can't read.
 
 proc stop {message} {
   puts "power_report: $message"
@@ -26,7 +25,6 @@ foreach name {POWER_TOP POWER_NETLISTS POWER_SDC POWER_SPEF POWER_SCOPE POWER_RU
     stop "$name is not set"
   }
 }
-set parts [expr {[info exists ::env(POWER_PARTS)] ? $::env(POWER_PARTS) : {}}]
 
 # ----------------------------------------------------------------------------
 # Design at the typical corner
@@ -40,9 +38,6 @@ link_design $::env(POWER_TOP)
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
-foreach {path spef} $parts {
-  read_spef -path $path $spef
-}
 
 # ----------------------------------------------------------------------------
 # One report for each activity

@@ -26,6 +26,7 @@ import netlist                                                   # noqa: E402
 
 SAIF_TOKEN = re.compile(r'\(|\)|"[^"]*"|[^\s()]+')
 STATES = ("T0", "T1", "TX", "TC")
+PLAIN = re.compile(r"^[A-Za-z_][A-Za-z0-9_$\[\].]*$")
 
 
 def fail(message):
@@ -39,6 +40,13 @@ def unescaped(name):
 
 def escaped(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def instance_name(name):
+    # read_saif takes instance names as they stand, without escapes
+    if not PLAIN.match(name):
+        fail(f"instance name {name} can't be written for read_saif")
+    return name
 
 
 # ----------------------------------------------------------------------------
@@ -179,7 +187,7 @@ def main():
         out.write(f"(DURATION {header['DURATION']})\n")
         names = args.scope.split("/")
         for name in names:
-            out.write(f"(INSTANCE {escaped(name)}\n")
+            out.write(f"(INSTANCE {instance_name(name)}\n")
         out.write("(NET\n" + "\n".join(ports) + "\n)\n")
         opened = ()
         for path in sorted(groups):
@@ -188,10 +196,10 @@ def main():
                 common += 1
             out.write(")\n" * (len(opened) - common))
             for name in path[common:]:
-                out.write(f"(INSTANCE {name}\n")
+                out.write(f"(INSTANCE {instance_name(name)}\n")
             opened = path
             for name, lines in groups[path]:
-                out.write(f"(INSTANCE {name}\n(NET\n" + "\n".join(lines) + "\n)\n)\n")
+                out.write(f"(INSTANCE {instance_name(name)}\n(NET\n" + "\n".join(lines) + "\n)\n)\n")
         out.write(")\n" * len(opened))
         out.write(")\n" * len(names))
         out.write(")\n")
