@@ -56,6 +56,37 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and fab_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_request", "u_reset_control.core_up", "u_reset_control.fab_ack", "u_reset_control.fab_request"]
+reason = "reset handshake bits, each held until the other side answers, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers through two-stage synchronizers, one bit changing per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_slot[*].data", "u_rx_fifo.g_slot[*].data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted asynchronously and released through each domain's reset synchronizer"
+
+# Lockup latches of the kit join each tile chain to the next.
+[[allow]]
+what = "latch"
+names = ["g_scan*.u_lockup_*.u_cell"]
+reason = "lockup latches between tile scan chains, open while clk is low, which hold each shifted bit for a high phase"
+
+# ----------------------------------------------------------------------------
 # Generated views
 # ----------------------------------------------------------------------------
 

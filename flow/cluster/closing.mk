@@ -12,6 +12,12 @@ export LAYER_PARASITICS_FILE = $(CLUSTER_ROOT)/flow/common/parasitics.tcl
 export SETUP_SLACK_MARGIN    = 10
 export HOLD_SLACK_MARGIN     = 5
 
+# Sign-off's extraction read slews up to 8 ps above the limit where the
+# flow's read them under it (run cluster-route-3), so repairs keep a tenth
+# of each limit in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -7,4 +7,5 @@
 # only the touched nets are routed again.
 
 repair_routed_timing -setup_margin 5 -hold_margin 5 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -slew_margin 10 -cap_margin 10]

@@ -341,9 +341,12 @@ puts "scan_stitch: [llength $repeaters] repeaters of scan_en removed, [llength $
 # scan_en reaches every scan flop, clock gate and tile while both modes hold
 # it constant, which repair may pass over. The case is lifted while repair
 # runs, so that the enable keeps a buffer tree.
+# Sign-off's extraction read the tree's slews up to 8 ps above the limit
+# (run cluster-route-3), so the tree keeps a fifth of the limit in hand.
+source [file join [file dirname [info script]] port_buffers.tcl]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # Later repairs see the enable as a constant in both modes, and at the top
