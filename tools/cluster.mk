@@ -102,7 +102,7 @@ $(CLUSTER_BUILD)/floorplan.done: $(CLUSTER_BUILD)/floorplan.sum
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.done
 
 CLUSTER_PLACE_INPUTS = $(CLUSTER_BUILD)/floorplan.done $(CLUSTER_CONFIG) \
-                       $(addprefix $(CLUSTER_FLOWDIR)/,regions.tcl scan_stitch.tcl)
+                       $(addprefix $(CLUSTER_FLOWDIR)/,regions.tcl scan_stitch.tcl port_buffers.tcl)
 
 $(CLUSTER_BUILD)/place.sum: $(CLUSTER_BUILD)/floorplan.done FORCE
 	$(call cluster_stamp,$(CLUSTER_PLACE_INPUTS))
