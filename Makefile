@@ -18,7 +18,7 @@ SIGNOFF_CORES ?= 8
 EARLY_CORES   ?= 4
 CHECK_OUT     ?= $(ROOT)/build/check
 
-.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model
+.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model signoff handoff
 
 # ----------------------------------------------------------------------------
 # Continuous-integration checks
@@ -50,3 +50,30 @@ contexts:
 
 model:
 	bash $(ROOT)/model/murphi/run_models.sh
+
+# ----------------------------------------------------------------------------
+# Whole sign-off and hand-off views
+# ----------------------------------------------------------------------------
+# Outside CI: builds both levels, runs the sign-off command on each and the
+# project's own checks, and ends with one line per step.
+signoff:
+	bash $(ROOT)/scripts/run_signoff.sh
+
+HANDOFF ?= $(ROOT)/build/handoff
+
+handoff: tile-views
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/cluster.mk cluster-views
+	@mkdir -p $(HANDOFF)/drp_tile $(HANDOFF)/drp_cluster
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+	   $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/drp_tile.lef $(TILE_VIEW_LIBS) $(HANDOFF)/drp_tile/
+	cp $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base/6_final.gds \
+	   $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base/6_final.v \
+	   $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base/6_final.spef \
+	   $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base/6_final.sdc \
+	   $(ROOT)/build/drp_cluster/handoff/drp_cluster.lef \
+	   $(addprefix $(ROOT)/build/drp_cluster/handoff/drp_cluster_,ss.lib tt.lib ff.lib) $(HANDOFF)/drp_cluster/
+	cp $(ROOT)/constraints/drp_tile/func.sdc $(HANDOFF)/drp_tile/drp_tile_func.sdc
+	cp $(ROOT)/constraints/drp_tile/shift.sdc $(HANDOFF)/drp_tile/drp_tile_shift.sdc
+	cp $(ROOT)/constraints/drp_cluster/func.sdc $(HANDOFF)/drp_cluster/drp_cluster_func.sdc
+	cp $(ROOT)/constraints/drp_cluster/shift.sdc $(HANDOFF)/drp_cluster/drp_cluster_shift.sdc
+	@ls -1 $(HANDOFF)/drp_tile $(HANDOFF)/drp_cluster
