@@ -245,3 +245,46 @@ $(CLUSTER_PICTURES)/$(CLUSTER)_routed.png: $(CLUSTER_BUILD)/final.done $(ROOT)/s
 
 cluster-picture: $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png \
                  $(if $(wildcard $(CLUSTER_BUILD)/final.done),$(CLUSTER_PICTURES)/$(CLUSTER)_routed.png)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed top: abstract and timing at three corners
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session of its own, with the tile's view
+# of the same corner.
+CLUSTER_VIEWS    = $(CLUSTER_BUILD)/handoff
+CLUSTER_VIEW_SDC = $(CLUSTER_VIEWS)/func_views.sdc
+TILE_VIEWS_DIR  ?= $(TILE_BUILD)/views
+
+$(CLUSTER_BUILD)/views.sum: $(CLUSTER_BUILD)/final.done FORCE
+	$(call cluster_stamp,$(CLUSTER_BUILD)/final.done $(CLUSTER_FLOWDIR)/write_abstract.tcl \
+	  $(CLUSTER_FLOWDIR)/write_views.tcl $(ROOT)/flow/common/libraries.tcl $(CLUSTER_SDC))
+
+$(CLUSTER_VIEWS)/$(CLUSTER).lef: $(CLUSTER_BUILD)/views.sum
+	@mkdir -p $(CLUSTER_VIEWS)
+	CLUSTER_DB=$(CLUSTER_RESULTS)/6_final.odb CLUSTER_LEF=$@ \
+	$(call pnr_run,$(CLUSTER_FLOWDIR)/write_abstract.tcl,$(CLUSTER_THREADS),$(CLUSTER_VIEWS)/write_abstract.log)
+
+$(CLUSTER_VIEW_SDC): $(CLUSTER_BUILD)/views.sum
+	@mkdir -p $(CLUSTER_VIEWS)
+	grep -v '^set_driving_cell' $(CLUSTER_SDC) > $@
+
+# $(call cluster_view,corner,tile view,library name,file)
+define cluster_view
+	TILE_CORNERS=$(1) TILE_CORNER_LIB=$(2) CLUSTER_LIBRARY=$(3) CLUSTER_LIB=$(4) \
+	CLUSTER_DB=$(CLUSTER_RESULTS)/6_final.odb CLUSTER_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
+	CLUSTER_VIEW_SDC=$(CLUSTER_VIEW_SDC) TILE_COMMON=$(ROOT)/flow/common FLOW_HOME=$(FLOW_HOME) \
+	$(call pnr_run,$(CLUSTER_FLOWDIR)/write_views.tcl,$(CLUSTER_THREADS),$(4:.lib=.log))
+endef
+
+$(CLUSTER_VIEWS)/$(CLUSTER)_ss.lib: $(CLUSTER_VIEW_SDC) $(CLUSTER_BUILD)/views.sum
+	$(call cluster_view,slow,$(TILE_VIEWS_DIR)/drp_tile_ss.lib,$(CLUSTER)_ss,$@)
+
+$(CLUSTER_VIEWS)/$(CLUSTER)_tt.lib: $(CLUSTER_VIEW_SDC) $(CLUSTER_BUILD)/views.sum
+	$(call cluster_view,typical,$(TILE_VIEWS_DIR)/drp_tile_tt.lib,$(CLUSTER)_tt,$@)
+
+$(CLUSTER_VIEWS)/$(CLUSTER)_ff.lib: $(CLUSTER_VIEW_SDC) $(CLUSTER_BUILD)/views.sum
+	$(call cluster_view,fast,$(TILE_VIEWS_DIR)/drp_tile_ff.lib,$(CLUSTER)_ff,$@)
+
+.PHONY: cluster-views
+cluster-views: $(CLUSTER_VIEWS)/$(CLUSTER).lef \
+               $(addprefix $(CLUSTER_VIEWS)/$(CLUSTER)_,ss.lib tt.lib ff.lib)
