@@ -18,7 +18,7 @@ SIGNOFF_CORES ?= 8
 EARLY_CORES   ?= 4
 CHECK_OUT     ?= $(ROOT)/build/check
 
-.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model signoff handoff
+.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model signoff handoff overlap-cluster
 
 # ----------------------------------------------------------------------------
 # Continuous-integration checks
@@ -58,6 +58,14 @@ model:
 # project's own checks, and ends with one line per step.
 signoff:
 	bash $(ROOT)/scripts/run_signoff.sh
+
+# The top's cells may lie in a tile's notch but never on its L, which the
+# sign-off command's macro check, taking a tile as its bounding box, can't
+# tell apart.
+overlap-cluster:
+	python3 $(ROOT)/scripts/check_tile_overlap.py \
+	  --def $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base/6_final.def \
+	  --view $(ROOT)/build/drp_cluster/views/drp_tile.lef --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 HANDOFF ?= $(ROOT)/build/handoff
 

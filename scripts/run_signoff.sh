@@ -33,7 +33,7 @@ step signoff-tile    signoff run signoff/drp_tile.toml -j "${SIGNOFF_CORES:-4}"
 step signoff-cluster signoff run signoff/drp_cluster.toml -j "${SIGNOFF_CORES:-4}"
 
 # The project's own checks
-for check in scan-tile scan-cluster fourstate-tile fourstate-cluster flat-timing \
+for check in scan-tile scan-cluster fourstate-tile fourstate-cluster flat-timing overlap-cluster \
              metrics-tile metrics-cluster power-tile power-cluster; do
   step "$check" make --no-print-directory "$check"
 done

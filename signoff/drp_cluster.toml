@@ -26,11 +26,12 @@ sdc = ["constraints/drp_cluster/shift.sdc"]
 # Tile
 # ----------------------------------------------------------------------------
 
-# The top places the tile by its own view of the L, which leaves the notch
-# free for the top's cells.
+# The top places the tile by its own view of the L, a cover that leaves the
+# notch free for the top's cells. Sign-off reads the same view as a block,
+# since it takes a cover for no macro.
 [[macro]]
 name = "drp_tile"
-lef = "build/drp_cluster/views/drp_tile.lef"
+lef = "build/drp_cluster/views/drp_tile_block.lef"
 gds = "build/drp_tile/results/asap7/drp_tile/base/6_final.gds"
 lib = { slow = "build/drp_tile/views/drp_tile_ss.lib", typical = "build/drp_tile/views/drp_tile_tt.lib", fast = "build/drp_tile/views/drp_tile_ff.lib" }
 
@@ -67,7 +68,8 @@ reason = "reset handshake bits, each held until the other side answers, through 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers through two-stage synchronizers, one bit changing per step"
+gated_by = ["u_reset_control.fab_hold_q", "u_reset_control.core_reset_q"]
+reason = "Gray-coded FIFO pointers through two-stage synchronizers, one bit changing per step; each side holds its synchronizers of the other side's pointer at zero while it is in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,6 +81,17 @@ scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted asynchronously and released through each domain's reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Clock offsets
+# ----------------------------------------------------------------------------
+
+# The tile's registers lie 142 to 225 ps behind its clock pin at SS, as the
+# clock tree paths of its view state, and the top's tree reaches the pin
+# that much earlier so that they meet the top's own registers.
+[[timing.offset]]
+name = ["g_tile*.u_tile"]
+reason = "hardened tile: its registers are clocked through its own tree, 142 to 225 ps behind its clock pin at SS, and the top's tree is balanced to them, not to the pin"
 
 # Lockup latches of the kit join each tile chain to the next.
 [[allow]]

@@ -29,6 +29,11 @@ export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CLUSTER_FLOW_DIR)/post_cts.tcl
 
+# The lockup latches stand alone beside tile pins in different pockets, and
+# leaves that took several of them across 65 um had 113 ps of clock slew at
+# TT (run cluster-route-3). Leaves span at most 40 um.
+export CTS_CLUSTER_DIAMETER   = 40
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

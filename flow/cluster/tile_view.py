@@ -4,7 +4,7 @@
 # ============================================================================
 """Write the tile's LEF as the cluster top places it.
 
-    tile_view.py --lef TILE.lef --def TILE.def --top-layer M6 -o VIEW.lef
+    tile_view.py --lef TILE.lef --def TILE.def --top-layer M6 -o VIEW.lef [--block]
 
 The placers treat a block as its bounding box, and an abstract may obstruct
 the notch, or leave gaps over the L that the tile's own wiring fills later.
@@ -22,6 +22,10 @@ every side, which takes in the neighbouring tracks beside the pin. With one
 or two spacings the router found no access point on any tile pin, with
 three it found one on every pin. Only the pin's own track leads from the
 pin to the notch, so the top's wiring there lies on the tile's pin track.
+
+With --block the view keeps CLASS BLOCK. The sign-off of the routed top
+reads that copy, because it counts a cover as no macro and then finds no
+tile to take power and timing from.
 """
 
 import argparse
@@ -209,6 +213,8 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the tile")
     parser.add_argument("--def", dest="def_path", required=True, help="a DEF of the tile, for its die polygon")
     parser.add_argument("--top-layer", default="M6", help="the tile's top routing layer")
+    parser.add_argument("--block", action="store_true",
+                        help="keep CLASS BLOCK, for the sign-off of the routed top, which must see the tile as a macro")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -222,7 +228,7 @@ def main():
     if len(classes) != 1:
         sys.exit(f"tile_view: {args.lef} has no single CLASS BLOCK line")
     indent = lines[classes[0]][: len(lines[classes[0]]) - len(lines[classes[0]].lstrip())]
-    lines[classes[0]] = indent + "CLASS COVER ;\n"
+    lines[classes[0]] = indent + ("CLASS BLOCK ;\n" if args.block else "CLASS COVER ;\n")
 
     size = [re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line) for line in lines]
     size = [match for match in size if match]
