@@ -288,3 +288,16 @@ $(CLUSTER_VIEWS)/$(CLUSTER)_ff.lib: $(CLUSTER_VIEW_SDC) $(CLUSTER_BUILD)/views.s
 .PHONY: cluster-views
 cluster-views: $(CLUSTER_VIEWS)/$(CLUSTER).lef \
                $(addprefix $(CLUSTER_VIEWS)/$(CLUSTER)_,ss.lib tt.lib ff.lib)
+
+# ----------------------------------------------------------------------------
+# The tile's view for the sign-off of the routed top
+# ----------------------------------------------------------------------------
+# The same view as the placers', as a block rather than a cover.
+TILE_SIGNOFF_VIEW := $(CLUSTER_BUILD)/views/drp_tile_block.lef
+
+$(TILE_SIGNOFF_VIEW): $(TILE_LEF) $(TILE_DEF) $(CLUSTER_FLOWDIR)/tile_view.py
+	@mkdir -p $(dir $@)
+	python3 $(CLUSTER_FLOWDIR)/tile_view.py --lef $(TILE_LEF) --def $(TILE_DEF) --top-layer M6 --block -o $@
+
+.PHONY: cluster-signoff-view
+cluster-signoff-view: $(TILE_SIGNOFF_VIEW)
