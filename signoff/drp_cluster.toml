@@ -5,10 +5,14 @@
 include = ["signoff/drp_cluster.limits.toml", "signoff/drp_cluster.sources.toml"]
 design = "designs/drp_cluster.json"
 
+# The top's build folder; -D top=FOLDER signs off a build made elsewhere.
+[vars]
+top = "build/drp_cluster"
+
 [files]
-synth = "build/drp_cluster/synth/drp_cluster.v"
-def = "build/drp_cluster/results/asap7/drp_cluster/base/6_final.def"
-gds = "build/drp_cluster/results/asap7/drp_cluster/base/6_final.gds"
+synth = "$top/synth/drp_cluster.v"
+def = "$top/results/asap7/drp_cluster/base/6_final.def"
+gds = "$top/results/asap7/drp_cluster/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,7 +35,7 @@ sdc = ["constraints/drp_cluster/shift.sdc"]
 # since it takes a cover for no macro.
 [[macro]]
 name = "drp_tile"
-lef = "build/drp_cluster/views/drp_tile_block.lef"
+lef = "$top/views/drp_tile_block.lef"
 gds = "build/drp_tile/results/asap7/drp_tile/base/6_final.gds"
 lib = { slow = "build/drp_tile/views/drp_tile_ss.lib", typical = "build/drp_tile/views/drp_tile_tt.lib", fast = "build/drp_tile/views/drp_tile_ff.lib" }
 
@@ -105,4 +109,4 @@ reason = "lockup latches between tile scan chains, open while clk is low, which 
 
 [[rebuilt]]
 committed = "signoff/drp_cluster.sources.toml"
-built = "build/drp_cluster/reports/power_sources.toml"
+built = "$top/reports/power_sources.toml"
