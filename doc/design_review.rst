@@ -93,14 +93,16 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        repair are added.
      - Utilization is measured on the routed tile and the outline is fixed at
        RTL freeze to land at 58%.
-     - ``make check-floorplan`` (placed tile), the routed tile at freeze
+     - ``make check-floorplan`` (placed tile); the routed tile at its frozen
+       outline fills 57.8% of the L (run tile-route-5)
    * - R9
      - serious
      - Alternating VDD and VSS bumps on one 50 um grid double each bump's
        current, and point sources gave 1.8 to 3.7% at the top.
      - Bumps as points under their pads, wide M8 and M9 straps, and the
        limit split as 0.6% in the tile and 1.8% in the top.
-     - ``ir`` check of both levels at full load
+     - ``ir`` check of both levels at full load: the tile 0.26% (run
+       tile-route-5); the top in ``runs/signoff_cluster_1.rst``
    * - R10
      - serious
      - Registers on both sides of a short boundary wire left under 10 ps of
@@ -108,14 +110,18 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Tile port budgets of 0.45 ns (inputs) and 0.35 ns (outputs) for
        setup and -0.04 ns for hold, the top's tree balanced against the
        routed tile's views, flat FF hold from the first top placement.
-     - ``make flat-timing`` at SS and FF
+     - ``make flat-timing`` at SS and FF: hold +8.8 ps at FF, and +53.2 ps
+       into and +19.8 ps out of the tiles across the boundary (runs
+       tile-route-5 and cluster-route-3)
    * - R11
      - minor
      - 95% gating leaves about 3,000 flops ungated, and the top's registers
        alone came to 3,300.
      - Every queue and FIFO slot is gated on its write, every link and
        pipeline register on its valid.
-     - ``make gating`` from the first synthesis
+     - ``make metrics-tile``, ``make metrics-cluster``: 99.94% of the
+       tile's flops and 99.51% of the cluster's are gated (runs tile-route-5
+       and cluster-route-3)
    * - R12
      - minor
      - A crossing bound of one receiving period lets two Gray steps be in
@@ -164,7 +170,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        idle.
      - ``busy`` is low when the tile loops in a wait context with empty
        buffers.
-     - ``tile:idle``, ``cluster:idle``, ``make power-ratios``
+     - ``tile:idle``, ``cluster:idle``, ``make power-cluster``: idle power is
+       4.85% of full load at the cluster (run cluster-route-3)
    * - R19
      - serious
      - A program stepping one context per word position needs nine or more

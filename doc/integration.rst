@@ -9,9 +9,9 @@ Eskilstuna-DRP integration notes
 1 Block
 =======
 
-``drp_cluster`` is a hard block of about 450 x 225 um (first estimate) with
-eight instances of the hardened ``drp_tile`` inside. It has no macros other
-than its tiles. The chip carries eight clusters.
+``drp_cluster`` is a hard block of 481.248 x 237.600 um with eight
+instances of the hardened ``drp_tile`` inside, each an L of 111.78 um. It
+has no macros other than its tiles. The chip carries eight clusters.
 
 2 Clocks and resets
 ===================
@@ -43,6 +43,12 @@ The ``rx`` pins lie on the bottom edge and the ``tx`` pins on the top edge,
 at the centre of the block. Packet and result formats are given in the
 interface specification, section 2.
 
+A second ``rst_n`` pulse that lands as the reset sequence of the first one
+closes can let ``rx_ready`` rise for 1 to 4 ``fab_clk`` cycles before the
+second sequence lowers it again, and a beat taken in that window is
+dropped. Until the RTL is changed, assert ``rst_n`` again only after
+``rx_ready`` has risen after the previous pulse.
+
 4 Power
 =======
 
@@ -53,9 +59,12 @@ straps. M8 and M9 carry power only. The block routes signals on M1 to M7.
 ======
 
 ``scan_en`` selects shift mode, in which both clocks run at 10 MHz. The block
-has twelve scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Tile
-chains are joined across tiles through lockup latches, and fabric-domain
-flops have chains of their own.
+has twelve scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain
+``k`` below 8 runs through two chains of tile ``k/2`` and two of tile
+``k/2+4``, joined through lockup latches; chains 8 to 10 hold the top's
+``clk`` flops and chain 11 its ``fab_clk`` flops. Every chain inverts at
+each flop. The scan ports of chains 0 to 7 and the ``cfg_error`` bits lie
+above and below the pocket of their tiles' dispatch nodes.
 
 6 Hand-off views
 ================
