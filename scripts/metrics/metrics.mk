@@ -23,6 +23,14 @@ define metrics_finished
 	  echo "$(1): the layout flow has not finished"; exit 2; fi
 endef
 
+# $(call metrics_same_tile,build folder): fail when the tile files that the
+# top's flow stamped have changed since
+define metrics_same_tile
+	@stamped=$$(grep /drp_tile/ $(1)/final.sum 2>/dev/null); \
+	if [ -n "$$stamped" ] && ! echo "$$stamped" | sha256sum --check --status; then \
+	  echo "$(1): the top's layout read another run of the tile"; exit 2; fi
+endef
+
 # ----------------------------------------------------------------------------
 # Power at TT from gate-level activity
 # ----------------------------------------------------------------------------
@@ -77,6 +85,7 @@ METRICS_CLUSTER_PARTS   = $(shell [ -f $(METRICS_CLUSTER_NETLIST) ] && python3 $
 metrics-cluster:
 	$(call metrics_finished,$(METRICS_TILE_BUILD))
 	$(call metrics_finished,$(METRICS_CLUSTER_BUILD))
+	$(call metrics_same_tile,$(METRICS_CLUSTER_BUILD))
 	@status=0; \
 	python3 $(METRICS)/gated_flops.py --top drp_cluster --clock clk --clock fab_clk --name cluster \
 	  $(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST) || status=1; \

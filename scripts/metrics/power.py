@@ -145,12 +145,29 @@ def check_inputs(level):
             raise PowerError(f"can't read {path}")
 
 
-def describe(path):
+def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
-    return f"{path} sha256 {digest.hexdigest()[:12]}"
+    return digest.hexdigest()
+
+
+def describe(path):
+    return f"{path} sha256 {sha256(path)[:12]}"
+
+
+def check_tile_run(level):
+    """The top's flow stamps the tile's files that it read. A tile rerun
+    since then would pair the top with another tile."""
+    summed = os.path.join(level["builds"][0], "final.sum")
+    if not os.path.exists(summed):
+        return
+    with open(summed) as handle:
+        for line in handle:
+            digest, _, path = line.strip().partition("  ")
+            if "/drp_tile/" in path and (not os.path.isfile(path) or sha256(path) != digest):
+                raise PowerError(f"the top's layout read another run of {path}")
 
 
 # ----------------------------------------------------------------------------
@@ -392,6 +409,8 @@ def main():
     name = level["name"]
     try:
         check_inputs(level)
+        if name == "cluster":
+            check_tile_run(level)
         for path in level["netlists"] + [level["spef"], level.get("tile_spef")]:
             if path:
                 print(f"read {describe(path)}")
