@@ -271,7 +271,7 @@ def main():
     if arguments.top not in modules:
         print("scan_chains: FAIL, no module %s" % arguments.top)
         return 1
-    design = Design(modules, arguments.top, read_kit(arguments.kit))
+    design = Design(modules, arguments.top, read_kit(arguments.kit)[0])
 
     # chains
     result = []
