@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================
-Runs cluster-pl-2 to -route-3
+Runs cluster-pl-2 to -route-4
 ==============================
 
 1 Runs
@@ -37,6 +37,9 @@ cluster-route-1    the frozen tile; the scan reorder no longer moves a
 cluster-route-2    the enable's tree kept after stitching, doubled M6-M7
                    vias removed, timing repaired on the extracted routes
 cluster-route-3    the enable's tree rebuilt from leaf cells in 15 um bins
+cluster-route-4    inputs that reach logic buffered at their loads, slew
+                   and capacitance margins in every repair, clock tree
+                   leaves of at most 40 um
 =================  ======================================================
 
 2 Results
@@ -61,6 +64,7 @@ cluster-cts-5      global route  -69.1 ps    -0.5 ps    587            n/a
 cluster-route-1    routed        +60.5 ps    -4.3 ps    3,674          160
 cluster-route-2    routed        +80.0 ps    +9.1 ps    520            0
 cluster-route-3    routed        +35.5 ps    +8.8 ps    1,769          0
+cluster-route-4    routed        0.0 ps      +8.4 ps    1,546          0
 =================  ============  ==========  =========  =============  ===========
 
 3 Findings
@@ -133,3 +137,20 @@ report gives 46,660 cells, 15,470 of them buffers and 7,620 inverters.
 Hold repair after the tree found 3,633 endpoints short and added 4,348 hold
 buffers, against 1,540 in run cluster-cts-3; the paths behind them were
 not sorted in this run.
+
+Sign-off of the top (cluster-route-3, -route-4). The whole sign-off run of
+cluster-route-3 found 32 input ports that reach logic without a buffer, 33
+pins up to 8 ps over the slew limit on its own extraction, two lockup
+latches on a clock leaf that spanned 65 um (113 ps of clock slew at TT),
+the crossings and latches not yet listed, and no macro at all, since it
+takes the tiles' cover view for none; power and IR then stopped. Run
+cluster-route-4 buffers such inputs at the centre of their loads (44
+ports), keeps a fifth of each limit in hand on the enable's tree and a
+tenth in every other repair, and bounds clock leaves to 40 um; the
+configuration lists the crossings and latches and gives sign-off the tile
+as a block. Its worst setup endpoint is a lockup latch's input at 0.0 ps,
+where the latch borrows time from the half cycle behind it; the path after
+it meets its tile pin by 18.9 ps, and the next latch input has 10.4 ps.
+Hold is +8.4 ps at FF, 4,005 hold buffers, 44,516 cells of 8,335.0 um2,
+and detailed routing ended with no violation. The whole sign-off run of
+this layout is recorded in ``signoff_cluster_1.rst``.

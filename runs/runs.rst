@@ -38,6 +38,7 @@ cluster-cts-5  top     global route  -0.069   -0.074  -0.000   587       n/a    
 cluster-rt-1   top     routed        +0.060   0.000   -0.004   3,674     160    8,688.4     ``020ebc7``
 cluster-rt-2   top     routed        +0.080   0.000   +0.009   520       0      8,898.9     ``1f2bae9``
 cluster-rt-3   top     routed        +0.035   0.000   +0.009   1,769     0      8,532.1     ``4390b25``
+cluster-rt-4   top     sign-off      +0.000   0.000   +0.008   1,546     0      8,335.0     ``5f92050``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -53,5 +54,7 @@ cluster-rt-3   top     routed        +0.035   0.000   +0.009   1,769     0      
   tile between setup at SS and hold at FF
 - ``tile_route_5.rst``: the tile at its frozen outline, with the sign-off
   run that passes
-- ``cluster_route_1.rst``: runs cluster-pl-2 to cluster-route-3, the top
+- ``cluster_route_1.rst``: runs cluster-pl-2 to cluster-route-4, the top
   from placement to a clean route (cluster-rt-N in the table)
+- ``signoff_cluster_1.rst``: the whole sign-off run of the top on run
+  cluster-route-4

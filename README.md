@@ -12,76 +12,81 @@ stream.
 
 ![Routed tile](doc/pictures/drp_tile_routed.png)
 
-The routed tile: an L of 113.94 um with its notch (upper right) empty, where
-the top places the tile's dispatch node.
+The routed tile: an L of 111.78 um with its notch (upper right) empty, where
+the top places the tile's dispatch node. The routed top, with the tiles
+drawn as their views, is in
+[doc/pictures/drp_cluster_routed.png](doc/pictures/drp_cluster_routed.png).
 
 ## State
 
-The design is **not signed off**, and the RTL is not frozen. The RTL,
-reference models and testbenches of both levels are complete. The tile is
-routed to GDS. The top is placed through global placement on the tile's
-views. No whole sign-off run has been made at either level.
+The design is **not signed off**. The tile passes the whole sign-off run
+(SIGNOFF PASS). The top is routed to GDS with no router violation, but its
+whole sign-off run has open items, listed below. The RTL is frozen
+(specification, section 9).
 
 The table gives each target with its measured figure and the run that made
 it. Commits are those of this repository.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, `39f1ef5` |
-| Tile setup WNS at SS, global placement | at least -0.059 ns | +0.077 ns | `make tile-def`, `8d78ad4` |
-| Top setup WNS at SS, global placement | at least -0.059 ns | +0.065 ns (`clk`), +0.259 ns (`fab_clk`) | `make -f tools/cluster.mk cluster-report`, `b5845c8` |
-| Tile setup WNS at SS, routed | at least 0 | -0.008 ns (flow report) | `make tile-final`, `8d78ad4` |
-| Tile hold WNS at FF, routed | at least 0 | +0.011 ns (flow report) | `make tile-final`, `8d78ad4` |
-| Tile cells, first synthesis | about 26,000 | 25,206 at `CONTEXTS` 12 | `make tile-synth`, `8d78ad4` |
-| Top cells, first synthesis | about 14,000 | 26,378 (tile as black box) | `make early-cluster`, `a6fd79e` |
-| Utilization of the L, routed tile | 58% | 55.9% | `make tile-final`, `8d78ad4` |
-| SLVT share of tile cells | at most 35% | 3.0% (placed) | `make tile-def`, `8d78ad4` |
-| Flops behind clock gates | at least 95% | not measured by a script yet | |
-| Idle power | at most 15% of full load | not measured yet | |
-| Two tiles busy | at most 40% of full load | not measured yet | |
-| Static IR drop at 1.25 x full load | at most 3% per rail | not measured yet | |
+| Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, `2e2a983` |
+| Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of run tile-route-5, `020ebc7` |
+| Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of run tile-route-5, `020ebc7` |
+| Top setup WNS at SS, func | at least 0 | +0.035 ns (flow report) | run cluster-route-3, `4390b25` |
+| Top hold WNS at FF, func | at least 0 | +0.009 ns (flow report) | run cluster-route-3, `4390b25` |
+| Tile cells, first synthesis | about 26,000 | 25,851 at `CONTEXTS` 12 | sign-off of run tile-route-5 |
+| Top cells, synthesis | about 14,000 | 26,378 (tile as black box) | `make early-cluster`, `a6fd79e` |
+| Utilization of the L, routed tile | 58% | 57.8% | run tile-route-5, `020ebc7` |
+| Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of run tile-route-5 |
+| Static IR drop, top at full load | at most 1.8% (top's share) | open | |
+| SLVT share of cells | at most 35% | 3.70% (tile), 3.45% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` on runs tile-route-5 and cluster-route-3, `fe7cf93` |
+| Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
+| Idle power | at most 15% of full load | 4.85% of 57.89 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile`, same runs |
+| Two tiles busy | at most 40% of full load | 20.54% | `make power-cluster`, same runs |
+| Flat timing, top and eight tiles | at least 0 | setup +0.042 ns (SS), hold +0.009 ns (FF), both modes met | `make flat-timing` on run cluster-route-3, `a331fdd` |
 
 Long frames pass one 64-bit tile link, so their rate falls: the cluster bench
 measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at 9,000
-(`+test=rate`, `39f1ef5`). Line rate at 1,500 bytes would need about 860
-bytes of queue per tile, which the architecture of whole packets on one link
-does not allow.
+(`+test=rate`). Line rate at 1,500 bytes would need about 860 bytes of queue
+per tile, which the architecture of whole packets on one link does not allow.
 
 ## Closed and open
 
 Closed, with the run that shows it:
 
-- Both benches pass on the sign-off command: the tile's twelve runs with
-  100% of lines and branches covered and 30 of 30 random and 19 of 20
-  control mutants caught (`make bench-tile`, `d67d74e`), and the cluster's
-  eleven runs (`make bench-cluster`, `39f1ef5`).
-- The placed tile is proved equal to its RTL with scan held off
-  (`make equiv-tile`).
-- The early constraint checks pass on the placed tile and on the top's
-  synthesized netlist (`make early-tile`, `make early-cluster`).
-- The placed tile meets its floorplan and scan targets
-  (`make check-floorplan`).
+- The tile passes every check of the sign-off command at its frozen outline
+  (run tile-route-5, `runs/tile_route_5.rst`), including gate-level
+  simulation, equivalence, crossings, both modes at SS and FF, IR, DRC and
+  LVS as the command runs them for ASAP7.
+- Both benches pass with coverage and mutants: the tile's twelve runs with
+  100% of lines and branches, 30 of 30 random and 19 of 20 control mutants
+  caught (`make bench-tile`, `06439b2`); the cluster's eleven runs with
+  99.1% of lines and 99.2% of branches, 26 of 30 random and 15 of 20
+  control mutants caught (`make bench-cluster`, `2e2a983`).
+- The top is routed with no router violation and meets setup and hold in
+  the flow's report on extracted parasitics (run cluster-route-3,
+  `runs/cluster_route_1.rst`).
+- Scan chains are stitched at both levels, the top's twelve chains joined
+  across tiles through lockup latches, and a shift simulation passes through
+  every chain of both routed netlists (`make scan-tile`, `make
+  scan-cluster`).
 - The protocol models of dispatch, merge and the reset handshake pass, and
   each planted fault fails (`make model`, `d5d730d`).
 
 Open:
 
-- The cluster's random-mutant bar: 23 of 30 caught against 26. It stands in
-  `signoff/pending`.
-- The routed tile misses setup by 8 ps on input-buffer registers behind the
-  0.35 ns input budget (run tile-route-2).
-- The top's own scan chains (8 to 11) are not stitched, and its clock tree,
-  routing and IR analysis have not been run. A trial global route of the
-  placed top overflows by 3,786 tracks where the `rx` bus meets the channel
-  (run cluster-pl-1).
-- The top places the tile by its own view of the L, because neither placer
-  lets cells into a block's bounding box. Whether the sign-off command's
-  macro check accepts that view is not known until a whole run.
-- Equivalence is proved for the placed tile, not for the routed one.
-- Gating share, idle and two-tile power, IR drop, flat timing across the
-  levels, the scan shift simulation and the four-state simulation have no
-  script yet.
-- RTL freeze has not been declared.
+- The top's whole sign-off run is not clean yet; its failing checks and
+  their state are listed in `runs/` and in `signoff/pending`.
+- A second short `rst_n` pulse that lands as the first reset sequence closes
+  can raise `rx_ready` for 1 to 4 fabric cycles before the second sequence
+  lowers it again, and a beat taken then is dropped. No bench run fails on
+  it, because every run must pass for the mutant check; the RTL is not
+  changed.
+- Four cluster mutants survive; three are argued equivalent or within the
+  interface's timing, none is proved.
+- The top places the tile by its own view of the L (a cover macro), because
+  neither placer admits cells in a block's bounding box. The sign-off
+  command therefore sees no macro in the top's layout.
 
 ## Use
 
@@ -89,11 +94,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, the tile's flow through global placement, the equivalence of the
-placed tile with its RTL, the sign-off command's early checks on both levels,
-and the floorplan check, and closes with a line `checks: N passed, M failed`.
-It took about 18 minutes in a clean clone.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on both levels, the tile's flow through global placement, the
+equivalence of the placed tile with its RTL, the sign-off command's early
+checks on both levels, and the floorplan check, and closes with a line
+`checks: N passed, M failed`.
 
 Other targets:
 
@@ -102,7 +107,14 @@ Other targets:
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-def` | the tile's flow through global placement, into `build/drp_tile` |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final` | the tile's clock tree, routing and GDS |
 | `make tile-views`, `tile-abstract`, `tile-picture` | the tile's LEF and Liberty views, and its pictures |
-| `make -f tools/cluster.mk cluster-report` | the top through global placement on the tile's views |
+| `make -f tools/cluster.mk cluster-final cluster-views` | the top to GDS on the tile's views, and its own views |
+| `make signoff` | both levels built, the sign-off command on each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make scan-tile`, `scan-cluster` | a shift through every scan chain of the routed netlists |
+| `make fourstate-tile`, `fourstate-cluster` | a four-state simulation in which no control output stays unknown after reset |
+| `make flat-timing` | the top and its eight tiles timed flat, each tile with its own parasitics |
+| `make metrics-tile`, `metrics-cluster` | gated flops, SLVT share, utilization, clock skew and insertion |
+| `make power-tile`, `power-cluster` | idle and two-tile power against full load |
 | `make check-floorplan` | the placed tile against its floorplan and scan targets |
 | `make equiv-tile` | the placed tile proved equal to its RTL |
 | `make contexts` | the rewrite bench at `CONTEXTS` 6 and 8 |
@@ -114,14 +126,15 @@ Other targets:
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator and Python 3. The
-synthesis, layout and equivalence programs, their versions and the step that
-each runs are listed in [tools/README.rst](tools/README.rst).
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD's `sta`, Verilator
+and Python 3. The synthesis, layout, simulation and equivalence programs,
+their versions and the step that each runs are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design, its pipeline,
-  floorplan, clocking and budgets
+  floorplan, clocking, budgets and RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, formats and behaviour at the
   ports of both levels
 - [doc/programs.rst](doc/programs.rst): the tile's programming model and the
@@ -135,4 +148,4 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 - [runs/](runs/runs.rst): the table of runs and their records
 
 The figures above come from the runs named in the table, on the commits
-given there, up to `b5845c8`.
+given there, up to `4390b25`.
