@@ -22,9 +22,43 @@ module drp_cluster_fourstate_tb;
   localparam int FABRIC_CYCLES     = 150;
 
   // Control outputs of each domain
+  // tx_last and tx_error leave the tx output register with tx_data and
+  // tx_keep. It loads only on a beat and has no reset, and both bits mean
+  // something only with tx_valid (interface specification, 2.3), so they are
+  // judged with the data while tx_valid is 1.
   localparam int CORE_CONTROLS   = 8;
-  localparam int FABRIC_CONTROLS = 4;
-  localparam string FABRIC_NAMES [FABRIC_CONTROLS] = '{"rx_ready", "tx_valid", "tx_last", "tx_error"};
+  localparam int FABRIC_CONTROLS = 2;
+  localparam string FABRIC_NAMES [FABRIC_CONTROLS] = '{"rx_ready", "tx_valid"};
+
+  // Seeded handshake registers
+  // The registers of the reset handshake in the reset control have no reset
+  // by design. Only the handshake clears them, and a cleared synchronizer
+  // stage would read as a handshake edge that the other side never made
+  // (specification, section 2). Silicon powers them up in some 0/1 state,
+  // from which the handshake resolves, but in a four-state netlist they feed
+  // each other and stay X for good. The bench therefore loads exactly the
+  // registers below, and no others, on the first edge of their own clock
+  // with values drawn from +fourstate_seed, and fails a run in which one of
+  // them does not hold its value after that edge. Every other register,
+  // the first stage of each pin synchronizer included, starts at X. That
+  // stage takes the held pin on the same edge.
+  localparam int SEEDED_CORE   = 11;
+  localparam int SEEDED_FABRIC = 13;
+  localparam string SEEDED_CORE_NAMES [SEEDED_CORE] = '{
+    "u_reset_control.core_state[0]", "u_reset_control.core_state[1]", "u_reset_control.core_pending",
+    "u_reset_control.core_request", "u_reset_control.core_reset_q", "u_reset_control.core_up",
+    "u_reset_control.u_fab_sync.stage1[0]", "u_reset_control.u_fab_sync.stage1[1]",
+    "u_reset_control.u_fab_sync.stage2[0]", "u_reset_control.u_fab_sync.stage2[1]",
+    "u_reset_control.u_core_pin_sync.stage2"
+  };
+  localparam string SEEDED_FABRIC_NAMES [SEEDED_FABRIC] = '{
+    "u_reset_control.fab_state[0]", "u_reset_control.fab_state[1]", "u_reset_control.fab_request",
+    "u_reset_control.fab_ack", "u_reset_control.fab_hold_q", "u_reset_control.core_pin_seen_q",
+    "u_reset_control.restart",
+    "u_reset_control.u_core_sync.stage1[0]", "u_reset_control.u_core_sync.stage1[1]",
+    "u_reset_control.u_core_sync.stage2[0]", "u_reset_control.u_core_sync.stage2[1]",
+    "u_reset_control.u_fab_pin_sync.stage2", "u_reset_control.u_core_pin_seen.stage2"
+  };
 
   // ==========================================================================
   // Clocks and device
@@ -117,12 +151,70 @@ module drp_cluster_fourstate_tb;
   end
 
   // ==========================================================================
+  // Seeded start
+  // ==========================================================================
+
+  logic [SEEDED_CORE-1:0]   seed_core_value;
+  logic [SEEDED_FABRIC-1:0] seed_fabric_value;
+  int                       seed;
+  int                       seed_failures;
+  bit                       seed_core_done;
+  bit                       seed_fabric_done;
+
+  // Load tasks, written for the RTL or the netlist from the lists above
+`include "fourstate_seed.svh"
+
+  initial begin
+    if (!$value$plusargs("fourstate_seed=%d", seed)) $fatal(1, "fourstate: FAIL, no +fourstate_seed");
+    seed_core_value   = SEEDED_CORE'($urandom(seed));
+    seed_fabric_value = SEEDED_FABRIC'($urandom());
+    seed_failures     = 0;
+    seed_hold_core();
+    seed_hold_fabric();
+  end
+
+  initial begin
+    logic [SEEDED_CORE-1:0] value;
+    seed_core_done = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    seed_release_core();
+    value = seed_read_core();
+    for (int index = 0; index < SEEDED_CORE; index++) begin
+      $display("seed %0d: %s %b", seed, SEEDED_CORE_NAMES[index], seed_core_value[index]);
+      if (value[index] !== seed_core_value[index]) begin
+        $display("fourstate: %s holds %b, not its seed's %b", SEEDED_CORE_NAMES[index], value[index], seed_core_value[index]);
+        seed_failures++;
+      end
+    end
+    seed_core_done = 1'b1;
+  end
+
+  initial begin
+    logic [SEEDED_FABRIC-1:0] value;
+    seed_fabric_done = 1'b0;
+    @(posedge fab_clk);
+    @(negedge fab_clk);
+    seed_release_fabric();
+    value = seed_read_fabric();
+    for (int index = 0; index < SEEDED_FABRIC; index++) begin
+      $display("seed %0d: %s %b", seed, SEEDED_FABRIC_NAMES[index], seed_fabric_value[index]);
+      if (value[index] !== seed_fabric_value[index]) begin
+        $display("fourstate: %s holds %b, not its seed's %b", SEEDED_FABRIC_NAMES[index], value[index], seed_fabric_value[index]);
+        seed_failures++;
+      end
+    end
+    seed_fabric_done = 1'b1;
+  end
+
+  // ==========================================================================
   // Check
   // ==========================================================================
 
   int  core_last_unknown [CORE_CONTROLS];
   int  fabric_last_unknown [FABRIC_CONTROLS];
   int  data_unknown;
+  int  beats;
   int  ready_rise;
   bit  core_done;
   bit  fabric_done;
@@ -144,16 +236,18 @@ module drp_cluster_fourstate_tb;
     logic [FABRIC_CONTROLS-1:0] value;
     for (int index = 0; index < FABRIC_CONTROLS; index++) fabric_last_unknown[index] = -1;
     data_unknown = 0;
+    beats = 0;
     ready_rise = -1;
     fabric_done = 1'b0;
     wait (fab_rst_n === 1'b1);
     for (int cycle = 0; cycle < FABRIC_CYCLES; cycle++) begin
       @(negedge fab_clk);
-      value = {tx_error, tx_last, tx_valid, rx_ready};
+      value = {tx_valid, rx_ready};
       for (int index = 0; index < FABRIC_CONTROLS; index++) begin
         if ($isunknown(value[index])) fabric_last_unknown[index] = cycle;
       end
-      if (tx_valid === 1'b1 && $isunknown({tx_data, tx_keep})) data_unknown++;
+      if (tx_valid === 1'b1) beats++;
+      if (tx_valid === 1'b1 && $isunknown({tx_data, tx_keep, tx_last, tx_error})) data_unknown++;
       if (rx_ready === 1'b1 && ready_rise < 0) ready_rise = cycle;
     end
     fabric_done = 1'b1;
@@ -169,8 +263,10 @@ module drp_cluster_fourstate_tb;
     int core_from;
     int fabric_from;
 
-    wait (core_done && fabric_done);
-    failures = 0;
+    wait (core_done && fabric_done && seed_core_done && seed_fabric_done);
+    $display("fourstate: seed %0d, %0d core and %0d fabric handshake registers seeded, %0d failed to load",
+             seed, SEEDED_CORE, SEEDED_FABRIC, seed_failures);
+    failures = seed_failures;
     core_from = 0;
     fabric_from = 0;
     for (int index = 0; index < CORE_CONTROLS; index++) begin
@@ -186,16 +282,17 @@ module drp_cluster_fourstate_tb;
     // end of the reset sequence, reported only
     if (ready_rise < 0) $display("fourstate: rx_ready not 1 in %0d fabric cycles", FABRIC_CYCLES);
     else $display("fourstate: rx_ready rises in fabric cycle %0d", ready_rise);
+    $display("fourstate: tx_valid high in %0d fabric cycles", beats);
     if (data_unknown != 0) begin
-      $display("fourstate: tx_data or tx_keep unknown in %0d cycles with tx_valid high", data_unknown);
+      $display("fourstate: tx_data, tx_keep, tx_last or tx_error unknown in %0d cycles with tx_valid high", data_unknown);
       failures++;
     end
     if (failures != 0) begin
-      $fatal(1, "fourstate: FAIL, %0d outputs unknown after core cycle %0d or fabric cycle %0d, %0d reset edges",
-             failures, CORE_KNOWN_FROM, FABRIC_KNOWN_FROM, RESET_EDGES);
+      $fatal(1, "fourstate: FAIL, %0d outputs unknown after core cycle %0d or fabric cycle %0d and %0d seeded registers not loaded, %0d reset edges, seed %0d",
+             failures - seed_failures, CORE_KNOWN_FROM, FABRIC_KNOWN_FROM, seed_failures, RESET_EDGES, seed);
     end
-    $display("fourstate: pass, every control output known from core cycle %0d and fabric cycle %0d (stated %0d and %0d), %0d reset edges, %0d and %0d cycles",
-             core_from, fabric_from, CORE_KNOWN_FROM, FABRIC_KNOWN_FROM, RESET_EDGES, CORE_CYCLES, FABRIC_CYCLES);
+    $display("fourstate: pass, every control output known from core cycle %0d and fabric cycle %0d (stated %0d and %0d), %0d reset edges, %0d and %0d cycles, seed %0d",
+             core_from, fabric_from, CORE_KNOWN_FROM, FABRIC_KNOWN_FROM, RESET_EDGES, CORE_CYCLES, FABRIC_CYCLES, seed);
     $finish;
   end
 
