@@ -70,20 +70,26 @@ define scan_run
 	fi
 endef
 
-# $(call fourstate_run,check,step,bench,sources): one four-state run, which
-# leaves its verdict in the step's folder
+# $(call fourstate_run,check,step,bench,sources[,prepare,options]): one
+# four-state run, which leaves its verdict in the step's folder
 define fourstate_run
 	mkdir -p $(SIM_BUILD)/$(1)/$(2) && cd $(SIM_BUILD)/$(1)/$(2) && \
 	python3 $(ROOT)/scripts/sim_cells.py --cells cells.v --list files.f $(4) > cells.log 2>&1 && \
-	$(SIM_EXE) sim -f files.f $(ROOT)/tests/fourstate/$(3).sv --top $(3) $(SIM_OPTIONS) > run.log 2>&1; \
-	cd $(SIM_BUILD)/$(1)/$(2) && { grep '^fourstate' run.log | sed 's/^/$(2) /' || tail -n 20 cells.log run.log; }; \
-	grep -q '^fourstate: pass' run.log && echo pass > verdict
+	$(if $(5),$(5) &&) \
+	$(SIM_EXE) sim -f files.f $(ROOT)/tests/fourstate/$(3).sv --top $(3) $(SIM_OPTIONS) $(6) > run.log 2>&1; \
+	cd $(SIM_BUILD)/$(1)/$(2) && if grep -q '^fourstate: pass' run.log 2> /dev/null; then \
+	  grep -E '^fourstate: (pass|seed)' run.log | sed "s/^/$(2) /"; echo pass > verdict; \
+	elif [ -f run.log ]; then \
+	  grep '^fourstate' run.log | sed "s/^/$(2) /" || tail -n 20 run.log; \
+	else \
+	  tail -n 20 *.log; \
+	fi
 endef
 
-# $(call fourstate_close,check): pass only if every step passed
+# $(call fourstate_close,check,steps,what): pass only if every step passed
 define fourstate_close
-	@cd $(SIM_BUILD)/$(1) && failed=$$(for step in */; do [ -f $$step/verdict ] || echo $${step%/}; done); \
-	if [ -z "$$failed" ]; then echo "$(1): pass, RTL and netlist"; \
+	@cd $(SIM_BUILD)/$(1) && failed=$$(for step in $(2); do [ -f $$step/verdict ] || echo $$step; done); \
+	if [ -z "$$failed" ]; then echo "$(1): pass, $(3)"; \
 	else echo "$(1): FAIL in" $$failed; exit 1; fi
 endef
 
@@ -102,18 +108,31 @@ scan-cluster:
 # Four-state reset
 # ----------------------------------------------------------------------------
 fourstate-tile:
-	@rm -rf $(SIM_BUILD)/$@ && mkdir -p $(SIM_BUILD)/$@/rtl $(SIM_BUILD)/$@/netlist
+	@rm -rf $(SIM_BUILD)/$@ && mkdir -p $(SIM_BUILD)/$@
 	@$(call fourstate_run,$@,rtl,drp_tile_fourstate_tb,$(SIM_TILE_RTL)) || true
 	$(call sim_inputs,$@,$(SIM_TILE_NETLIST))
 	@$(call fourstate_run,$@,netlist,drp_tile_fourstate_tb,$(SIM_TILE_NETLIST)) || true
-	$(call fourstate_close,$@)
+	$(call fourstate_close,$@,rtl netlist,RTL and netlist)
+
+# The cluster's handshake registers start from values drawn from each seed
+# and every other register from X, as the bench explains. Seeds 1 to 10
+# start both handshake machines in each of their four codes.
+FOURSTATE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+FOURSTATE_STEPS  = $(foreach seed,$(FOURSTATE_SEEDS),rtl_seed$(seed) netlist_seed$(seed))
+FOURSTATE_LOADER = python3 $(ROOT)/scripts/fourstate_seed.py --top drp_cluster --cells cells.v --list files.f \
+                   --bench $(ROOT)/tests/fourstate/drp_cluster_fourstate_tb.sv --out fourstate_seed.svh
 
 fourstate-cluster:
-	@rm -rf $(SIM_BUILD)/$@ && mkdir -p $(SIM_BUILD)/$@/rtl $(SIM_BUILD)/$@/netlist
-	@$(call fourstate_run,$@,rtl,drp_cluster_fourstate_tb,$(SIM_CLUSTER_RTL)) || true
+	@[ $(words $(sort $(FOURSTATE_SEEDS))) -ge 3 ] || { echo "$@: FAIL, fewer than three seeds"; exit 1; }
+	@rm -rf $(SIM_BUILD)/$@ && mkdir -p $(SIM_BUILD)/$@
+	@for seed in $(FOURSTATE_SEEDS); do \
+	  $(call fourstate_run,$@,rtl_seed$$seed,drp_cluster_fourstate_tb,$(SIM_CLUSTER_RTL),$(FOURSTATE_LOADER) > seed.log 2>&1,-I . +fourstate_seed=$$seed) || true; \
+	done
 	$(call sim_inputs,$@,$(SIM_CLUSTER_NETLIST) $(SIM_TILE_NETLIST))
-	@$(call fourstate_run,$@,netlist,drp_cluster_fourstate_tb,$(SIM_CLUSTER_NETLIST) $(SIM_TILE_NETLIST)) || true
-	$(call fourstate_close,$@)
+	@for seed in $(FOURSTATE_SEEDS); do \
+	  $(call fourstate_run,$@,netlist_seed$$seed,drp_cluster_fourstate_tb,$(SIM_CLUSTER_NETLIST) $(SIM_TILE_NETLIST),$(FOURSTATE_LOADER) $(SIM_CLUSTER_NETLIST) $(SIM_TILE_NETLIST) > seed.log 2>&1,-I . +fourstate_seed=$$seed) || true; \
+	done
+	$(call fourstate_close,$@,$(FOURSTATE_STEPS),RTL and netlist from seeds $(FOURSTATE_SEEDS))
 
 # ----------------------------------------------------------------------------
 # Netlists of the placed levels
