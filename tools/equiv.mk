@@ -7,7 +7,11 @@ EQUIV_REF_EXE  := gatesyn ref
 EQUIV_WALL_S   ?= 1200
 
 # The checker refuses linked paths and inputs in its own folder, so it runs
-# in the real build folder with its inputs one level down.
+# in the real build folder with its inputs one level down. Without the reset
+# named it searched the relation of the registers from any start and ran
+# out of time on the tile at its frozen outline; the tile's rst_n reaches
+# every register within three cycles, and eight are given. The stages that
+# synthesis writes are its hints; with them the proof took under a minute.
 TILE_EQUIV     = $(realpath $(TILE_BUILD))/equiv
 TILE_EQUIV_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -16,6 +20,7 @@ TILE_EQUIV_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 equiv-tile: $(TILE_BUILD)/place.done
 	rm -rf $(TILE_BUILD)/equiv
 	mkdir -p $(TILE_BUILD)/equiv/ref $(TILE_BUILD)/equiv/net $(TILE_BUILD)/equiv/out
+	cp -r $(TILE_BUILD)/synth/stages $(TILE_EQUIV)/st
 	NETLIST_DB=$(TILE_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(TILE_EQUIV)/net/placed.v \
 	  $(call pnr_run,$(ROOT)/flow/common/write_netlist.tcl,$(TILE_THREADS),$(TILE_EQUIV)/out/netlist.log)
 	python3 $(ROOT)/scripts/remove_ports.py $(TILE_EQUIV)/net/placed.v $(TILE_EQUIV)/net/functional.v \
@@ -37,6 +42,9 @@ equiv-tile: $(TILE_BUILD)/place.done
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "hints: ['st']"; \
 	  echo "report_json: 'out/report.json'"; \
 	  echo "log_file: 'out/equiv.log'"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(TILE_EQUIV)/job.yaml

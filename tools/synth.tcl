@@ -53,7 +53,8 @@ read_rtl -top $top {*}$blackboxes {*}$rtl_files
 # Constraints and build
 # ----------------------------------------------------------------------------
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
-synthesize -effort high
+# The inner stages guide the equivalence checker from the RTL to this netlist.
+synthesize -effort high -stages $reports/stages
 
 # ----------------------------------------------------------------------------
 # Results
