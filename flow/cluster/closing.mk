@@ -12,6 +12,11 @@ export LAYER_PARASITICS_FILE = $(CLUSTER_ROOT)/flow/common/parasitics.tcl
 export SETUP_SLACK_MARGIN    = 10
 export HOLD_SLACK_MARGIN     = 5
 
+# Setup repair may otherwise move registers' clocks to close near misses,
+# and it moved the cfg_error registers 153 ps behind the mean arrival that
+# their port budgets count from (run cluster-route-4).
+export SKIP_LAST_GASP = 1
+
 # Sign-off's extraction read slews up to 8 ps above the limit where the
 # flow's read them under it (run cluster-route-3), so repairs keep a tenth
 # of each limit in hand.
@@ -31,8 +36,11 @@ export POST_CTS_TCL           = $(CLUSTER_FLOW_DIR)/post_cts.tcl
 
 # The lockup latches stand alone beside tile pins in different pockets, and
 # leaves that took several of them across 65 um had 113 ps of clock slew at
-# TT (run cluster-route-3). Leaves span at most 40 um.
+# TT (run cluster-route-3). Leaves span at most 40 um and take at most 16
+# sinks, since leaves of 25 sinks under clock gates still reached 98 ps
+# (run cluster-route-4).
 export CTS_CLUSTER_DIAMETER   = 40
+export CTS_CLUSTER_SIZE       = 16
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -4,7 +4,9 @@
 # Sourced after global placement. The ports keep no buffers of the flow's
 # own, whose places were the channels, but an input that reaches logic other
 # than registers must meet a buffer first. Each such port gets one, at the
-# centre of its loads, which takes all of them.
+# centre of its loads, which takes all of them. Later repairs took 34 of
+# them out again as buffers that gained no time (run cluster-route-4), so
+# they are kept as placed here.
 
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -51,6 +53,7 @@ foreach port [$block getBTerms] {
   [$buffer findITerm Y] connect $buffered_net
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr buffered
 }
 puts "port_buffers: $buffered input ports buffered before their logic"
