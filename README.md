@@ -43,7 +43,7 @@ it. Commits are those of this repository.
 | Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
 | Idle power | at most 15% of full load | 4.85% of 57.89 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile`, same runs |
 | Two tiles busy | at most 40% of full load | 20.54% | `make power-cluster`, same runs |
-| Flat timing, top and eight tiles | at least 0 | setup +0.042 ns (SS), hold +0.009 ns (FF), both modes met | `make flat-timing` on run cluster-route-3, `a331fdd` |
+| Flat timing, top and eight tiles | at least 0 | setup +0.001 ns (SS), hold +0.008 ns (FF), both modes met | `make flat-timing` on run cluster-route-4, `d48975e` |
 
 Long frames pass one 64-bit tile link, so their rate falls: the cluster bench
 measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at 9,000
