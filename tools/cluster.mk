@@ -243,8 +243,10 @@ $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png: $(CLUSTER_BUILD)/placed.def $(ROOT)/s
 $(CLUSTER_PICTURES)/$(CLUSTER)_routed.png: $(CLUSTER_BUILD)/final.done $(ROOT)/scripts/layout_picture.tcl
 	$(call cluster_picture,$(CLUSTER_RESULTS)/6_final.def,$@)
 
-cluster-picture: $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png \
-                 $(if $(wildcard $(CLUSTER_BUILD)/final.done),$(CLUSTER_PICTURES)/$(CLUSTER)_routed.png)
+# The routed picture; the placed one comes with the placement report.
+cluster-picture: $(CLUSTER_PICTURES)/$(CLUSTER)_routed.png
+
+cluster-report: $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed top: abstract and timing at three corners
