@@ -110,9 +110,9 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Tile port budgets of 0.45 ns (inputs) and 0.35 ns (outputs) for
        setup and -0.04 ns for hold, the top's tree balanced against the
        routed tile's views, flat FF hold from the first top placement.
-     - ``make flat-timing`` at SS and FF: hold +8.4 ps at FF, and +33.4 ps
-       into and +23.1 ps out of the tiles across the boundary (runs
-       tile-route-5 and cluster-route-4)
+     - ``make flat-timing`` at SS and FF: hold +8.7 ps at FF, and +60.3 ps
+       into and +26.1 ps out of the tiles across the boundary (runs
+       tile-route-5 and cluster-route-5)
    * - R11
      - minor
      - 95% gating leaves about 3,000 flops ungated, and the top's registers

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================
-Runs cluster-pl-2 to -route-4
+Runs cluster-pl-2 to -route-5
 ==============================
 
 1 Runs
@@ -40,6 +40,8 @@ cluster-route-3    the enable's tree rebuilt from leaf cells in 15 um bins
 cluster-route-4    inputs that reach logic buffered at their loads, slew
                    and capacitance margins in every repair, clock tree
                    leaves of at most 40 um
+cluster-route-5    port buffers kept as placed, no clock moves in setup
+                   repair, clock tree leaves of at most 16 sinks
 =================  ======================================================
 
 2 Results
@@ -65,6 +67,7 @@ cluster-route-1    routed        +60.5 ps    -4.3 ps    3,674          160
 cluster-route-2    routed        +80.0 ps    +9.1 ps    520            0
 cluster-route-3    routed        +35.5 ps    +8.8 ps    1,769          0
 cluster-route-4    routed        0.0 ps      +8.4 ps    1,546          0
+cluster-route-5    routed        +85.9 ps    +8.7 ps    1,207          0
 =================  ============  ==========  =========  =============  ===========
 
 3 Findings
@@ -152,5 +155,19 @@ as a block. Its worst setup endpoint is a lockup latch's input at 0.0 ps,
 where the latch borrows time from the half cycle behind it; the path after
 it meets its tile pin by 18.9 ps, and the next latch input has 10.4 ps.
 Hold is +8.4 ps at FF, 4,005 hold buffers, 44,516 cells of 8,335.0 um2,
-and detailed routing ended with no violation. The whole sign-off run of
-this layout is recorded in ``signoff_cluster_1.rst``.
+and detailed routing ended with no violation. Its whole sign-off run then
+found 34 of the input ports meeting logic again, because later repairs had
+removed the buffers as gaining no time; the ``cfg_error`` registers clocked
+153 ps behind the mean arrival, where setup repair had moved their clocks
+to close near misses; and 74 clock pins over 60 ps of slew at TT, under
+leaves of 25 sinks behind clock gates.
+
+Run cluster-route-5 keeps the port buffers as placed, leaves clocks out of
+setup repair and takes at most 16 sinks a leaf. It meets setup by 85.9 ps
+and hold by 8.7 ps in the flow's report, with 3,674 hold buffers, 44,445
+cells of 8,289.4 um2 and no routing violation. A trial of its clock
+settings on the previous placement (``signoff run --only clocks``) left no
+clock slew over the limit, and two side-pocket ``cfg_error`` registers
+102 ps behind the mean arrival, since the side pockets lie furthest from
+the clock pin. The whole sign-off run of this layout is recorded in
+``signoff_cluster_1.rst``.

@@ -39,6 +39,7 @@ cluster-rt-1   top     routed        +0.060   0.000   -0.004   3,674     160    
 cluster-rt-2   top     routed        +0.080   0.000   +0.009   520       0      8,898.9     ``1f2bae9``
 cluster-rt-3   top     routed        +0.035   0.000   +0.009   1,769     0      8,532.1     ``4390b25``
 cluster-rt-4   top     sign-off      +0.000   0.000   +0.008   1,546     0      8,335.0     ``5f92050``
+cluster-rt-5   top     sign-off      +0.086   0.000   +0.009   1,207     0      8,289.4     ``8988942``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -57,4 +58,4 @@ cluster-rt-4   top     sign-off      +0.000   0.000   +0.008   1,546     0      
 - ``cluster_route_1.rst``: runs cluster-pl-2 to cluster-route-4, the top
   from placement to a clean route (cluster-rt-N in the table)
 - ``signoff_cluster_1.rst``: the whole sign-off run of the top on run
-  cluster-route-4
+  cluster-route-5

@@ -20,9 +20,10 @@ drawn as their views, is in
 ## State
 
 The design is **not signed off**. The tile passes the whole sign-off run
-(SIGNOFF PASS). The top is routed to GDS with no router violation, but its
-whole sign-off run has open items, listed below. The RTL is frozen
-(specification, section 9).
+(SIGNOFF PASS, run tile-route-5). The top is routed to GDS with no router
+violation and meets setup and hold at every corner in both modes; its whole
+sign-off run (run cluster-route-5) leaves four items open, listed in
+`signoff/pending` and below. The RTL is frozen (specification, section 9).
 
 The table gives each target with its measured figure and the run that made
 it. Commits are those of this repository.
@@ -32,18 +33,18 @@ it. Commits are those of this repository.
 | Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, `2e2a983` |
 | Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of run tile-route-5, `020ebc7` |
 | Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of run tile-route-5, `020ebc7` |
-| Top setup WNS at SS, func | at least 0 | +0.035 ns (flow report) | run cluster-route-3, `4390b25` |
-| Top hold WNS at FF, func | at least 0 | +0.009 ns (flow report) | run cluster-route-3, `4390b25` |
+| Top setup WNS at SS, func | at least 0 | met (sign-off `slack`, 36 of 36), +0.086 ns in the flow report | sign-off of run cluster-route-5, `8988942` |
+| Top hold WNS at FF, func | at least 0 | met (sign-off `slack`), +0.009 ns in the flow report | sign-off of run cluster-route-5 |
 | Tile cells, first synthesis | about 26,000 | 25,851 at `CONTEXTS` 12 | sign-off of run tile-route-5 |
 | Top cells, synthesis | about 14,000 | 26,378 (tile as black box) | `make early-cluster`, `a6fd79e` |
 | Utilization of the L, routed tile | 58% | 57.8% | run tile-route-5, `020ebc7` |
 | Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of run tile-route-5 |
-| Static IR drop, top at full load | at most 1.8% (top's share) | open | |
+| Static IR drop, top at full load | at most 1.8% (top's share) | met (sign-off `ir`, bumps as the only sources) | sign-off of run cluster-route-5 |
 | SLVT share of cells | at most 35% | 3.70% (tile), 3.45% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` on runs tile-route-5 and cluster-route-3, `fe7cf93` |
 | Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
 | Idle power | at most 15% of full load | 4.85% of 57.89 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile`, same runs |
 | Two tiles busy | at most 40% of full load | 20.54% | `make power-cluster`, same runs |
-| Flat timing, top and eight tiles | at least 0 | setup +0.001 ns (SS), hold +0.008 ns (FF), both modes met | `make flat-timing` on run cluster-route-4, `d48975e` |
+| Flat timing, top and eight tiles | at least 0 | setup +0.042 ns (SS), hold +0.009 ns (FF), both modes met | `make flat-timing` on run cluster-route-5, `4509b18` |
 
 Long frames pass one 64-bit tile link, so their rate falls: the cluster bench
 measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at 9,000
@@ -63,30 +64,51 @@ Closed, with the run that shows it:
   caught (`make bench-tile`, `06439b2`); the cluster's eleven runs with
   99.1% of lines and 99.2% of branches, 26 of 30 random and 15 of 20
   control mutants caught (`make bench-cluster`, `2e2a983`).
-- The top is routed with no router violation and meets setup and hold in
-  the flow's report on extracted parasitics (run cluster-route-3,
-  `runs/cluster_route_1.rst`).
+- The top's sign-off run passes equivalence with synthesis and with the RTL,
+  gate-level simulation, crossings, setup and hold at SS, TT and FF in both
+  modes, the constraints, power, IR with the bumps as the only sources,
+  routing and LVS as the command runs it (run cluster-route-5,
+  `runs/signoff_cluster_1.rst`).
+- The top and its eight tiles meet setup and hold flat, each tile with its
+  own parasitics (`make flat-timing`).
 - Scan chains are stitched at both levels, the top's twelve chains joined
-  across tiles through lockup latches, and a shift simulation passes through
-  every chain of both routed netlists (`make scan-tile`, `make
-  scan-cluster`).
+  across tiles through lockup latches, and a shift passes through every
+  chain of both routed netlists (`make scan-tile`, `make scan-cluster`).
+- No control output stays unknown after reset in the four-state runs of
+  both levels (`make fourstate-tile`, `make fourstate-cluster`), with the
+  reset handshake's registers, which have no reset by design, started from
+  ten seeds.
 - The protocol models of dispatch, merge and the reset handshake pass, and
   each planted fault fails (`make model`, `d5d730d`).
 
-Open:
+Open (`signoff/pending`):
 
-- The top's whole sign-off run is not clean yet; its failing checks and
-  their state are listed in `runs/` and in `signoff/pending`.
+- Clocks: the `cfg_error` registers of the two outer dispatch nodes sit in
+  the side pockets, furthest from the clock pin, and arrive 102.8 ps behind
+  the mean at SS against 58.8 ps.
+- Port buffers: six ports (`fab_rst_n` and scan outputs driven straight
+  from tile pins) meet logic with no buffer between; the port buffer script
+  covers inputs that reach logic only.
+- The command's macro and placement checks take each tile as its bounding
+  box, so the top's cells in the notches, which the floorplan requires,
+  count as overlaps. These two rows are faults of the command; the
+  project's own check (`make overlap-cluster`) finds no cell on any tile's
+  L.
+
+Open, not in the command's checks:
+
 - A second short `rst_n` pulse that lands as the first reset sequence closes
   can raise `rx_ready` for 1 to 4 fabric cycles before the second sequence
   lowers it again, and a beat taken then is dropped. No bench run fails on
   it, because every run must pass for the mutant check; the RTL is not
-  changed.
+  changed, and the integration notes give the rule to follow.
 - Four cluster mutants survive; three are argued equivalent or within the
   interface's timing, none is proved.
-- The top places the tile by its own view of the L (a cover macro), because
-  neither placer admits cells in a block's bounding box. The sign-off
-  command therefore sees no macro in the top's layout.
+- The four-state run of the top seeds the 24 registers of the reset
+  handshake, which have no reset; power-up from unknown values is covered by
+  those seeds alone.
+- The power and gating figures come from run cluster-route-3; the scripts
+  were not run again on cluster-route-5.
 
 ## Use
 
@@ -148,4 +170,4 @@ their versions and the step that each runs are listed in
 - [runs/](runs/runs.rst): the table of runs and their records
 
 The figures above come from the runs named in the table, on the commits
-given there, up to `4390b25`.
+given there, up to `4509b18`.
