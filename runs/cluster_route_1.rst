@@ -171,3 +171,12 @@ clock slew over the limit, and two side-pocket ``cfg_error`` registers
 102 ps behind the mean arrival, since the side pockets lie furthest from
 the clock pin. The whole sign-off run of this layout is recorded in
 ``signoff_cluster_1.rst``.
+
+A further attempt (cluster-route-6) buffered every input and every output
+that a tile pin drives, and moved the outer nodes' ``cfg_error`` registers
+to the hub with their pins. The flow's report gave setup +82.8 ps and hold
++6.2 ps with no routing violation, but its sign-off run found four scan
+outputs with drivers that can fight and four loops through tiles, all on
+the outputs that the script had buffered; the cause was not traced further.
+The attempt was dropped, its script changes are not kept, and the open
+items of cluster-route-5 stand.
