@@ -7,7 +7,7 @@ Eskilstuna-DRP tile layout
 ===============================
 
 The tile is hardened once and placed eight times in the cluster. Its outline
-is an L of 113.94 x 113.94 um with a notch of 56.97 x 56.97 um at the upper
+is an L of 111.78 x 111.78 um with a notch of 55.89 x 55.89 um at the upper
 right, which the cluster fills with its own logic and wiring. The tile routes
 signals on M2 to M6 and brings its supplies out as M6 straps, so M7 and above
 are left to the cluster. The programs that run each step are listed in
@@ -21,8 +21,8 @@ are left to the cluster. The programs that run each step are listed in
 ===========
 
 The side of the L is derived in ``flow/common/floorplan.py`` from the
-synthesized cell area, the scan flops and an allowance for the clock tree and
-repair. Rows stop two rows inside the outline. Every port stands on one of
+routed cell area at 58% of the L, and frozen with the RTL (specification,
+section 9). Rows stop two rows inside the outline. Every port stands on one of
 the notch's two inner edges, 0.1 um back from the edge: the input link on the
 lower edge, the output link on the left edge, and the control and scan ports
 at the inner corner.
@@ -48,7 +48,8 @@ repair of the shift paths then ran out of buffers.
 The following table gives the figures of each stage of run tile-route-1
 (``CONTEXTS`` 8, commit ``d4cfddb``), from the stage reports that ``make
 tile-final`` writes under ``build/drp_tile/reports``. The tile at 12
-contexts is recorded in run tile-route-2 under ``runs/``. Setup is
+contexts is recorded in runs tile-route-2 to tile-route-5 under ``runs/``,
+the last at the frozen outline with the whole sign-off run. Setup is
 taken at the slow corner and hold at the fast one, in the functional mode.
 
 =================  =========  =========  =========  ==========
