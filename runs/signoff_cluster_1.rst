@@ -77,17 +77,44 @@ The checks that ran, with the lines that the command printed:
    PASS  routing      6 of 6 items passed, 1125 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    PASS  gatesim      22 of 22 items passed, 1353 s
+   PASS  mutants      2 of 2 items passed, 3428 s
+           note: survivor 6 (all): rtl/tile/drp_stc.sv:135: '~program_change' stuck at 1 in 'running & ~next_legal & ~program_change', in the logic of...
+           note: survivor 16 (all): rtl/cluster/drp_dispatch_node.sv:317: 'nonempty_q || (|main_valid_next)' stuck at 1, in the logic of g_tile[7].u_n...
+           note: survivor 22 (all): rtl/common/drp_reset_sync.sv:17: u_reset_control.u_core_pin_seen.stage1 stuck at 1
+           note: survivor 27 (all): rtl/tile/drp_stc.sv:143: bit 4 of a constant inverted in 'if (!rst_n) begin', in the logic of g_tile[3].u_tile.u_s...
+           note: control: set aside by rule, without proof, and redrawn: 94. Each changes only a RAM's idle pins, unused reads or order of words, or s...
+           note: survivor 91 (control): rtl/cluster/drp_dispatch_node.sv:66: g_tile[4].u_node.rst_n_q stuck at 1 in '!rst_n_q', in the logic of g_tile...
+           note: survivor 92 (control): rtl/tile/drp_bank.sv:36: g_tile[0].u_tile.g_row[2].u_row.u_me.u_bank.byte_enable[6] stuck at 1 as the conditio...
+           note: survivor 93 (control): rtl/tile/drp_stc.sv:178: g_tile[4].u_tile.u_stc.program_change stuck at 0 in 'program_change | transition_erro...
+           note: survivor 98 (control): rtl/cluster/drp_merger.sv:46: u_merger.active inverted as the condition of 'active ? head_complete : (head_com...
+           note: survivor 100 (control): rtl/tile/drp_me.sv:203: g_tile[5].u_tile.g_row[2].u_row.u_me.element_enable stuck at 1
+   PASS  drc          3 of 3 items passed, 3628 s
+           note: the deck ran on 236 of the die's 1176 windows; --seed draws others
+           note: 204116 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_rate_pct=100 bench_cycles=3875 bench_frame_rate_pct_64=100 bench_frame_rate_pct_128=70.8 bench_frame_rate_pct_1500=41.33 bench_...
+   SIGNOFF FAIL drp_cluster (not signed off): 26 passed; failed: clocks, electrical; open: placement, macros; not applicable: frozen, antenna, faults,...
 
 3 Findings
 ==========
 
-Equivalence with synthesis and with the RTL, crossings, slack at SS, TT and
-FF in both modes, the constraints, gate-level simulation, power (each tile
-counted with the 5.906 mW of its own run), IR with the 162 VDD and 162 VSS
-points of the bumps as the only sources, routing and LVS as the command
-runs it all pass.
+The verdict is SIGNOFF FAIL. 26 checks pass: among them equivalence with
+synthesis and with the RTL, crossings, slack at SS, TT and FF in both modes
+(worst setup +72.5 ps, hold +5.7 ps), the constraints, gate-level
+simulation, mutants (26 of 30 random, 15 of 20 control), coverage (99.1% of
+lines, 99.2% of branches), power (54.3 mW, each tile counted with the
+5.906 mW of its own run), IR (0.84% against the top's share of 1.8%, with
+the 162 VDD and 162 VSS points of the bumps as the only sources), routing,
+DRC on 236 of the die's 1,176 windows, LVS as the command runs it, and the
+levels check, which reads the tile's passing run.
 
-Four items fail; each stands in ``signoff/pending`` with its figure.
+Four items fail, and each stands in ``signoff/pending`` with its figure.
+The rows for ``clocks`` and ``electrical`` were entered after the run had
+read the pending list, so the run printed them as failed rather than open;
+the run was not repeated.
 
 - ``clocks``: the ``cfg_error`` registers of the two outer dispatch nodes
   arrive 102.8 ps behind the mean clock arrival at SS (limit 58.8 ps). They

@@ -22,8 +22,9 @@ drawn as their views, is in
 The design is **not signed off**. The tile passes the whole sign-off run
 (SIGNOFF PASS, run tile-route-5). The top is routed to GDS with no router
 violation and meets setup and hold at every corner in both modes; its whole
-sign-off run (run cluster-route-5) leaves four items open, listed in
-`signoff/pending` and below. The RTL is frozen (specification, section 9).
+sign-off run (run cluster-route-5) passes 26 checks, including DRC and
+LVS as the command runs them for ASAP7, and leaves four items open, listed
+in `signoff/pending` and below. The RTL is frozen (specification, section 9).
 
 The table gives each target with its measured figure and the run that made
 it. Commits are those of this repository.
@@ -33,13 +34,14 @@ it. Commits are those of this repository.
 | Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, `2e2a983` |
 | Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of run tile-route-5, `020ebc7` |
 | Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of run tile-route-5, `020ebc7` |
-| Top setup WNS at SS, func | at least 0 | met (sign-off `slack`, 36 of 36), +0.086 ns in the flow report | sign-off of run cluster-route-5, `8988942` |
-| Top hold WNS at FF, func | at least 0 | met (sign-off `slack`), +0.009 ns in the flow report | sign-off of run cluster-route-5 |
+| Top setup WNS, worst corner and mode | at least 0 | +0.072 ns | sign-off of run cluster-route-5, `8988942` |
+| Top hold WNS, worst corner and mode | at least 0 | +0.006 ns | sign-off of run cluster-route-5 |
 | Tile cells, first synthesis | about 26,000 | 25,851 at `CONTEXTS` 12 | sign-off of run tile-route-5 |
 | Top cells, synthesis | about 14,000 | 26,378 (tile as black box) | `make early-cluster`, `a6fd79e` |
 | Utilization of the L, routed tile | 58% | 57.8% | run tile-route-5, `020ebc7` |
 | Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of run tile-route-5 |
-| Static IR drop, top at full load | at most 1.8% (top's share) | met (sign-off `ir`, bumps as the only sources) | sign-off of run cluster-route-5 |
+| Static IR drop, top at full load | at most 1.8% (top's share) | 0.84%, bumps as the only sources | sign-off of run cluster-route-5 |
+| Cells of the cluster, all levels | about 222,000 | 233,147 | sign-off of run cluster-route-5 |
 | SLVT share of cells | at most 35% | 3.70% (tile), 3.45% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` on runs tile-route-5 and cluster-route-3, `fe7cf93` |
 | Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
 | Idle power | at most 15% of full load | 4.85% of 57.89 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile`, same runs |
@@ -65,10 +67,11 @@ Closed, with the run that shows it:
   99.1% of lines and 99.2% of branches, 26 of 30 random and 15 of 20
   control mutants caught (`make bench-cluster`, `2e2a983`).
 - The top's sign-off run passes equivalence with synthesis and with the RTL,
-  gate-level simulation, crossings, setup and hold at SS, TT and FF in both
-  modes, the constraints, power, IR with the bumps as the only sources,
-  routing and LVS as the command runs it (run cluster-route-5,
-  `runs/signoff_cluster_1.rst`).
+  gate-level simulation, mutants, coverage, crossings, setup and hold at SS,
+  TT and FF in both modes, the constraints, power, IR with the bumps as the
+  only sources, routing, DRC on 236 of 1,176 windows, LVS as the command
+  runs it, and the levels check on the tile's passing run (run
+  cluster-route-5, `runs/signoff_cluster_1.rst`).
 - The top and its eight tiles meet setup and hold flat, each tile with its
   own parasitics (`make flat-timing`).
 - Scan chains are stitched at both levels, the top's twelve chains joined
@@ -170,4 +173,4 @@ their versions and the step that each runs are listed in
 - [runs/](runs/runs.rst): the table of runs and their records
 
 The figures above come from the runs named in the table, on the commits
-given there, up to `4509b18`.
+given there, up to `f8d09ec`.
