@@ -201,7 +201,7 @@ cluster-grt: $(CLUSTER_BUILD)/grt.done
 # Detailed route and filler cells
 # ----------------------------------------------------------------------------
 $(CLUSTER_BUILD)/route.sum: $(CLUSTER_BUILD)/grt.done FORCE
-	$(call cluster_stamp,$(CLUSTER_BUILD)/grt.done $(CLUSTER_FLOWDIR)/eco_timing.tcl)
+	$(call cluster_stamp,$(CLUSTER_BUILD)/grt.done $(ROOT)/tools/eco_timing.tcl)
 
 $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/route.sum
 	rm -f $(CLUSTER_RESULTS)/5_[23]_* $(CLUSTER_RESULTS)/5_route.* $(CLUSTER_RESULTS)/6_*
