@@ -63,8 +63,9 @@ has twelve scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain
 ``k`` below 8 runs through two chains of tile ``k/2`` and two of tile
 ``k/2+4``, joined through lockup latches; chains 8 to 10 hold the top's
 ``clk`` flops and chain 11 its ``fab_clk`` flops. Every chain inverts at
-each flop. The scan ports of chains 0 to 7 and the ``cfg_error`` bits lie
-above and below the pocket of their tiles' dispatch nodes.
+each flop. The scan ports of chains 0 to 7 lie above and below the pocket
+of their tiles' dispatch nodes. The ``cfg_error`` bits leave on the top edge
+above the centre pocket, where their registers are placed.
 
 6 Hand-off views
 ================

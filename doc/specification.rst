@@ -184,8 +184,10 @@ and form one pocket, which holds the hub and the four middle dispatch nodes.
 The notches of the two outer tiles on each side face the centre line and form
 a side pocket with their dispatch nodes. Over a tile the top has only M7,
 which runs vertically, so every horizontal crossing uses a channel. The
-``rx`` pins sit on the bottom edge and the ``tx`` pins on the top edge, at the
-centre.
+``rx`` pins sit on the bottom edge and the ``tx`` and ``cfg_error`` pins on the
+top edge, at the centre. The ``cfg_error`` registers of the outer nodes are
+placed in the centre pocket with the hub, so that every port register of the
+core domain shares the centre's part of the clock tree.
 
 5.3 Power grid
 --------------

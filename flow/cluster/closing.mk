@@ -46,7 +46,7 @@ export CTS_CLUSTER_SIZE       = 16
 # Routing
 # ----------------------------------------------------------------------------
 export DETAILED_ROUTE_END_ITERATION = 64
-export POST_DETAIL_ROUTE_TCL        = $(CLUSTER_FLOW_DIR)/eco_timing.tcl
+export POST_DETAIL_ROUTE_TCL        = $(CLUSTER_ROOT)/tools/eco_timing.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

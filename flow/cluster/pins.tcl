@@ -4,10 +4,11 @@
 # The fabric input comes in at the bottom edge and the fabric output leaves
 # at the top, spread over the width of the centre pocket, so that each pin's
 # wire runs straight on M7 over a middle tile into the pocket. Clocks and
-# resets flank the rx group. A tile's status output and the scan ports of
-# the chains that start or end in it sit above or below the pocket of its
-# dispatch node, since a port of an outer tile routed to the centre missed
-# its budget (run cluster-cts-4). Pins keep clear of the M7 supply straps.
+# resets flank the rx group. The scan ports of the chains that start or
+# end in a tile sit above or below the pocket of its dispatch node, since a
+# scan port of an outer tile routed to the centre missed its budget (run
+# cluster-cts-4). Every cfg_error output leaves above the centre pocket,
+# where its register is placed. Pins keep clear of the M7 supply straps.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -149,15 +150,15 @@ incr placed [place_edge bottom {
   {scan_in[6] scan_in[7]}
 } [dict get $free right] $pin_length]
 incr placed [place_edge top {
-  {scan_out[0] scan_out[1] cfg_error[0] cfg_error[4]}
+  {scan_out[0] scan_out[1]}
 } [dict get $free left] $pin_length]
 incr placed [place_edge top {
   {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-   cfg_error[1] cfg_error[2] cfg_error[5] cfg_error[6]}
+   cfg_error[*]}
   {tx_valid tx_ready tx_last tx_error tx_keep[*] tx_data[*]}
 } [dict get $free centre] $pin_length]
 incr placed [place_edge top {
-  {scan_out[6] scan_out[7] cfg_error[3] cfg_error[7]}
+  {scan_out[6] scan_out[7]}
 } [dict get $free right] $pin_length]
 
 # Every signal port must have been placed here.

@@ -29,8 +29,8 @@ foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n
 # Members
 # ----------------------------------------------------------------------------
 # An outer tile is one in the first or last column. Its node's queue-side
-# input stage and the first register of its freed-slot pipe belong to the
-# hub, the rest of the node to the tile's side.
+# input stage, the first register of its freed-slot pipe and its cfg_error
+# register belong to the hub, the rest of the node to the tile's side.
 proc starts_with {name prefix} {
   expr {[string range $name 0 [string length $prefix]-1] eq $prefix}
 }
@@ -52,7 +52,8 @@ foreach inst [$block getInsts] {
     set column [expr {$index % $columns}]
     set node "g_tile\[$index\].u_node."
     set queue_side [expr {[starts_with $name "${node}g_in_stage\[0\]."] ||
-                          [starts_with $name "${node}freed_pipe\[0\]"]}]
+                          [starts_with $name "${node}freed_pipe\[0\]"] ||
+                          [starts_with $name "${node}cfg_error"]}]
     if {$column == 0 && !$queue_side} {
       set side left
     } elseif {$column == $columns - 1 && !$queue_side} {

@@ -193,10 +193,51 @@ while {[llength $loose]} {
 }
 
 # ----------------------------------------------------------------------------
+# First and last flop of a chain
+# ----------------------------------------------------------------------------
+# The last flop drives its scan output in both modes, and the first takes its
+# scan input, so both count among the port registers, whose clocks must
+# arrive with the rest of the hub's. Chain 9 ended in a side pocket, 131 ps
+# after the mean at SS against 59 allowed (run cluster-route-7), and chain
+# 10 then started there. Each chain now ends and starts on its flops in the
+# centre pocket nearest its scan ports. The first stage of a synchronizer
+# takes neither place.
+set plan [file join [file dirname [info script]] floorplan.py]
+set centre {}
+set dbu [$block getDbUnitsPerMicron]
+foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n"] {
+  lassign $line name x1 y1 x2 y2
+  if {$name eq "centre"} {
+    set centre [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  }
+}
+if {![llength $centre]} {
+  error "scan_reorder: floorplan.py gave no centre pocket"
+}
+
+proc nearest_flop {links port centre} {
+  global block
+  lassign $centre x1 y1 x2 y2
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set best {}
+  foreach flop $links {
+    if {[string match *stage1* [$flop getName]]} continue
+    lassign [$flop getLocation] x y
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $flop]
+    }
+  }
+  if {![llength $best]} {
+    error "scan_reorder: no flop of the chain at $port lies in the centre pocket"
+  }
+  return [lindex $best 1]
+}
+
+# ----------------------------------------------------------------------------
 # Stitching again
 # ----------------------------------------------------------------------------
-# A chain must not end on the first stage of a synchronizer, so such a last
-# flop trades places with the one before it.
 set out [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
 puts $out "chain position flop leaf"
 set steps 0
@@ -211,14 +252,19 @@ dict for {group chains} $groups {
     set length [expr {$flops / $count + ($index < $flops % $count ? 1 : 0)}]
     set links [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
-    if {[string match *stage1* [[lindex $links end] getName]]} {
-      set links [lreplace $links end-1 end [lindex $links end] [lindex $links end-1]]
-    }
-    if {[string match *stage1* [[lindex $links end] getName]]} {
-      error "scan_reorder: chain $chain ends on [[lindex $links end] getName]"
-    }
+    set tail [nearest_flop $links "scan_out\[$chain\]" $centre]
+    set links [lsearch -all -inline -not -exact $links $tail]
+    set head [nearest_flop $links "scan_in\[$chain\]" $centre]
+    set links [concat [list $head] [lsearch -all -inline -not -exact $links $head] [list $tail]]
 
+    # the scan input's buffer follows the first flop
     set net [dict get $heads $chain]
+    set buffer [driver_of $net]
+    if {$buffer ne "NULL" && [is_repeater [$buffer getInst]]} {
+      set box [[$head findITerm SI] getBBox]
+      [$buffer getInst] setLocation [$box xMin] [$box yMin]
+      [$buffer getInst] setPlacementStatus PLACED
+    }
     set last_leaf ""
     set position 0
     foreach flop $links {

@@ -54,6 +54,119 @@ proc clock_port_of {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Status registers in the centre pocket
+# ----------------------------------------------------------------------------
+# The cfg_error registers of the outer nodes, placed in the side pockets,
+# were clocked 103 ps after the mean of the port registers at SS, against
+# 59 allowed (run cluster-route-5). Every cfg_error register goes to the top
+# of the centre pocket below its pin, so the wire from the tile pin lies on
+# the register's input. The repeaters that placement strung between the
+# register and its pin go, and one inverter takes their place where they
+# inverted.
+set plan [file join [file dirname [info script]] floorplan.py]
+set centre {}
+foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n"] {
+  lassign $line name x1 y1 x2 y2
+  if {$name eq "centre"} {
+    set centre [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  }
+}
+if {![llength $centre]} {
+  error "scan_stitch: floorplan.py gave no centre pocket"
+}
+lassign $centre centre_x1 centre_y1 centre_x2 centre_y2
+set margin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+if {$inverter_master eq "NULL"} {
+  error "scan_stitch: no INVx2_ASAP7_75t_L"
+}
+
+proc output_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return "NULL"
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set moved 0
+set removed 0
+foreach port [$block getBTerms] {
+  if {![string match {cfg_error\[*\]} [$port getName]]} continue
+  set port_net [$port getNet]
+  set net $port_net
+  set repeaters {}
+  set inversions 0
+  set register "NULL"
+  while {$register eq "NULL"} {
+    set driver [output_driver $net]
+    if {$driver eq "NULL"} {
+      error "scan_stitch: nothing drives [$net getName] on the way to [$port getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set register $inst
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      if {$net ne $port_net && [load_count $net] != 1} {
+        error "scan_stitch: [$net getName] between [$port getName] and its register has other loads"
+      }
+      if {[string match INV* $master]} {
+        incr inversions
+      }
+      lappend repeaters $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan_stitch: [$port getName] is driven through $master"
+    }
+  }
+
+  # the register's own output net stays; the nets between go with the cells
+  set register_net $net
+  foreach inst $repeaters {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne $port_net && $output ne $register_net} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], $centre_x1 + $margin), $centre_x2 - $margin)}]
+  set y [expr {$centre_y2 - $margin}]
+  if {$inversions % 2} {
+    set name [string map {[ _ ] {}} [$port getName]]
+    set inverter [odb::dbInst_create $block $inverter_master "${name}_inverter"]
+    [$inverter findITerm A] connect $register_net
+    [$inverter findITerm Y] connect $port_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+  } else {
+    [$register findITerm QN] disconnect
+    [$register findITerm QN] connect $port_net
+    if {![llength [$register_net getITerms]] && ![llength [$register_net getBTerms]]} {
+      odb::dbNet_destroy $register_net
+    }
+  }
+  $register setLocation $x $y
+  $register setPlacementStatus PLACED
+  incr moved
+}
+puts "scan_stitch: $moved cfg_error registers moved to the centre pocket, $removed repeaters removed"
+
+# ----------------------------------------------------------------------------
 # Flops by domain, in chain order
 # ----------------------------------------------------------------------------
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
