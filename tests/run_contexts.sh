@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_contexts.sh : rewrite case at CONTEXTS 6 and 8
+# run_contexts.sh : rewrite case at CONTEXTS 6, 8 and 12
 # ============================================================================
 
 set -euo pipefail
@@ -27,7 +27,7 @@ endmodule
 CELL
 
 status=0
-for contexts in 6 8; do
+for contexts in 6 8 12; do
   object="$build/contexts_$contexts"
   log="$build/rewrite_contexts_$contexts.log"
   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
