@@ -177,6 +177,7 @@ that a tile pin drives, and moved the outer nodes' ``cfg_error`` registers
 to the hub with their pins. The flow's report gave setup +82.8 ps and hold
 +6.2 ps with no routing violation, but its sign-off run found four scan
 outputs with drivers that can fight and four loops through tiles, all on
-the outputs that the script had buffered; the cause was not traced further.
-The attempt was dropped, its script changes are not kept, and the open
-items of cluster-route-5 stand.
+the outputs that the script had buffered. The attempt was dropped and its
+script changes were not kept. The cause, an old net that kept the port's
+name, is given with the runs that closed these items in
+``cluster_route_7.rst``.

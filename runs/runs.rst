@@ -40,6 +40,10 @@ cluster-rt-2   top     routed        +0.080   0.000   +0.009   520       0      
 cluster-rt-3   top     routed        +0.035   0.000   +0.009   1,769     0      8,532.1     ``4390b25``
 cluster-rt-4   top     sign-off      +0.000   0.000   +0.008   1,546     0      8,335.0     ``5f92050``
 cluster-rt-5   top     sign-off      +0.086   0.000   +0.009   1,207     0      8,289.4     ``8988942``
+cluster-rt-7   top     routed        +0.000   0.000   +0.008   n/a       0      8,237.4     ``2cac2df`` +
+cluster-rt-8   top     routed        +0.041   0.000   +0.006   n/a       0      8,291.2     ``2cac2df`` +
+cluster-rt-9   top     routed        +0.031   0.000   +0.006   1,913     0      8,278.1     ``2cac2df`` +
+cluster-rt-10  top     sign-off      +0.031   0.000   +0.015   1,913     0      8,362.8     ``db6abe2``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -59,3 +63,7 @@ cluster-rt-5   top     sign-off      +0.086   0.000   +0.009   1,207     0      
   from placement to a clean route (cluster-rt-N in the table)
 - ``signoff_cluster_1.rst``: the whole sign-off run of the top on run
   cluster-route-5
+- ``cluster_route_7.rst``: runs cluster-route-7 to -10, a buffer at every
+  port and the top's port registers in the centre pocket
+- ``signoff_cluster_2.rst``: the whole sign-off run of the top on run
+  cluster-route-10
