@@ -54,7 +54,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - The PE merges up to eight bytes of its row's second word and has a
        carry link from the PE above. The rewrite program is one streaming
        context and one wait context.
-     - ``tile:rewrite`` at ``CONTEXTS`` 12, and 6 and 8 by ``make contexts``
+     - ``tile:rewrite`` at ``CONTEXTS`` 12, and 6, 8 and 12 by ``make contexts``
    * - R4
      - serious
      - A guard that compares records only with the current and selected
@@ -102,7 +102,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Bumps as points under their pads, wide M8 and M9 straps, and the
        limit split as 0.6% in the tile and 1.8% in the top.
      - ``ir`` check of both levels at full load: the tile 0.26% (run
-       tile-route-5); the top in ``runs/signoff_cluster_1.rst``
+       tile-route-5); the top 0.72% with its bumps as the only sources (run
+       cluster-route-10)
    * - R10
      - serious
      - Registers on both sides of a short boundary wire left under 10 ps of
@@ -110,9 +111,9 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Tile port budgets of 0.45 ns (inputs) and 0.35 ns (outputs) for
        setup and -0.04 ns for hold, the top's tree balanced against the
        routed tile's views, flat FF hold from the first top placement.
-     - ``make flat-timing`` at SS and FF: hold +8.7 ps at FF, and +60.3 ps
-       into and +26.1 ps out of the tiles across the boundary (runs
-       tile-route-5 and cluster-route-5)
+     - ``make flat-timing`` at SS and FF: hold +9.9 ps at FF, and +77.8 ps
+       into and +24.0 ps out of the tiles across the boundary (runs
+       tile-route-5 and cluster-route-10)
    * - R11
      - minor
      - 95% gating leaves about 3,000 flops ungated, and the top's registers
@@ -121,7 +122,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        pipeline register on its valid.
      - ``make metrics-tile``, ``make metrics-cluster``: 99.94% of the
        tile's flops and 99.51% of the cluster's are gated (runs tile-route-5
-       and cluster-route-3)
+       and cluster-route-10)
    * - R12
      - minor
      - A crossing bound of one receiving period lets two Gray steps be in
@@ -171,7 +172,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - ``busy`` is low when the tile loops in a wait context with empty
        buffers.
      - ``tile:idle``, ``cluster:idle``, ``make power-cluster``: idle power is
-       4.85% of full load at the cluster (run cluster-route-3)
+       4.56% of full load at the cluster (run cluster-route-10)
    * - R19
      - serious
      - A program stepping one context per word position needs nine or more

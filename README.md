@@ -21,10 +21,13 @@ drawn as their views, is in
 
 The design is **not signed off**. The tile passes the whole sign-off run
 (SIGNOFF PASS, run tile-route-5). The top is routed to GDS with no router
-violation and meets setup and hold at every corner in both modes; its whole
-sign-off run (run cluster-route-5) passes 26 checks, including DRC and
-LVS as the command runs them for ASAP7, and leaves four items open, listed
-in `signoff/pending` and below. The RTL is frozen (specification, section 9).
+violation, and its whole sign-off run (run cluster-route-10) passes 28
+checks, among them timing at every corner in both modes, the clock tree,
+the port buffers, DRC and LVS as the command runs them for ASAP7. Its
+verdict is SIGNOFF OPEN. The two items left open are faults of the
+command, which takes each tile as its bounding box, and they stand in
+`signoff/pending` with that reason. The RTL is frozen (specification,
+section 9).
 
 The table gives each target with its measured figure and the run that made
 it. Commits are those of this repository.
@@ -34,19 +37,20 @@ it. Commits are those of this repository.
 | Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, `2e2a983` |
 | Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of run tile-route-5, `020ebc7` |
 | Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of run tile-route-5, `020ebc7` |
-| Top setup WNS, worst corner and mode | at least 0 | +0.072 ns | sign-off of run cluster-route-5, `8988942` |
-| Top hold WNS, worst corner and mode | at least 0 | +0.006 ns | sign-off of run cluster-route-5 |
+| Top setup WNS, worst corner and mode | at least 0 | +0.022 ns | sign-off of run cluster-route-10, `db6abe2` |
+| Top hold WNS, worst corner and mode | at least 0 | +0.006 ns | sign-off of run cluster-route-10 |
 | Tile cells, first synthesis | about 26,000 | 25,851 at `CONTEXTS` 12 | sign-off of run tile-route-5 |
 | Top cells, synthesis | about 14,000 | 26,378 (tile as black box) | `make early-cluster`, `a6fd79e` |
 | Utilization of the L, routed tile | 58% | 57.8% | run tile-route-5, `020ebc7` |
 | Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of run tile-route-5 |
-| Static IR drop, top at full load | at most 1.8% (top's share) | 0.84%, bumps as the only sources | sign-off of run cluster-route-5 |
-| Cells of the cluster, all levels | about 222,000 | 233,147 | sign-off of run cluster-route-5 |
-| SLVT share of cells | at most 35% | 3.70% (tile), 3.45% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` on runs tile-route-5 and cluster-route-3, `fe7cf93` |
+| Static IR drop, top at full load | at most 1.8% (top's share) | 0.72%, bumps as the only sources | sign-off of run cluster-route-10 |
+| Cells of the cluster, all levels | about 222,000 | 233,147 | sign-off of run cluster-route-10 |
+| Port registers' clock arrival, top | within 5% of the period of the mean | 23.2 ps from the mean against 58.8 ps at SS | sign-off of run cluster-route-10 |
+| SLVT share of cells | at most 35% | 3.70% (tile), 3.58% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` on runs tile-route-5 (`fe7cf93`) and cluster-route-10 (`b52c07f`) |
 | Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
-| Idle power | at most 15% of full load | 4.85% of 57.89 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile`, same runs |
-| Two tiles busy | at most 40% of full load | 20.54% | `make power-cluster`, same runs |
-| Flat timing, top and eight tiles | at least 0 | setup +0.042 ns (SS), hold +0.009 ns (FF), both modes met | `make flat-timing` on run cluster-route-5, `4509b18` |
+| Idle power | at most 15% of full load | 4.56% of 57.21 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile`, same runs |
+| Two tiles busy | at most 40% of full load | 20.43% | `make power-cluster`, same runs |
+| Flat timing, top and eight tiles | at least 0 | setup +0.038 ns (SS), hold +0.010 ns (FF), both modes met | `make flat-timing` on run cluster-route-10, `b52c07f` |
 
 Long frames pass one 64-bit tile link, so their rate falls: the cluster bench
 measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at 9,000
@@ -68,12 +72,15 @@ Closed, with the run that shows it:
   control mutants caught (`make bench-cluster`, `2e2a983`).
 - The top's sign-off run passes equivalence with synthesis and with the RTL,
   gate-level simulation, mutants, coverage, crossings, setup and hold at SS,
-  TT and FF in both modes, the constraints, power, IR with the bumps as the
+  TT and FF in both modes, the clock tree and the port registers' arrival,
+  a buffer at every port, the constraints, power, IR with the bumps as the
   only sources, routing, DRC on 236 of 1,176 windows, LVS as the command
   runs it, and the levels check on the tile's passing run (run
-  cluster-route-5, `runs/signoff_cluster_1.rst`).
+  cluster-route-10, `runs/signoff_cluster_2.rst`).
 - The top and its eight tiles meet setup and hold flat, each tile with its
   own parasitics (`make flat-timing`).
+- No cell of the top lies on any tile's L (`make overlap-cluster`, 0 of
+  165,795 cells on run cluster-route-10).
 - Scan chains are stitched at both levels, the top's twelve chains joined
   across tiles through lockup latches, and a shift passes through every
   chain of both routed netlists (`make scan-tile`, `make scan-cluster`).
@@ -86,17 +93,12 @@ Closed, with the run that shows it:
 
 Open (`signoff/pending`):
 
-- Clocks: the `cfg_error` registers of the two outer dispatch nodes sit in
-  the side pockets, furthest from the clock pin, and arrive 102.8 ps behind
-  the mean at SS against 58.8 ps.
-- Port buffers: six ports (`fab_rst_n` and scan outputs driven straight
-  from tile pins) meet logic with no buffer between; the port buffer script
-  covers inputs that reach logic only.
 - The command's macro and placement checks take each tile as its bounding
   box, so the top's cells in the notches, which the floorplan requires,
-  count as overlaps. These two rows are faults of the command; the
-  project's own check (`make overlap-cluster`) finds no cell on any tile's
-  L.
+  count as overlaps. These two rows are faults of the command (their
+  reasons start with `tool:`), tried again on run cluster-route-10 with the
+  same result. The project's own check (`make overlap-cluster`) stands in
+  for them and finds no cell on any tile's L.
 
 Open, not in the command's checks:
 
@@ -110,8 +112,10 @@ Open, not in the command's checks:
 - The four-state run of the top seeds the 24 registers of the reset
   handshake, which have no reset; power-up from unknown values is covered by
   those seeds alone.
-- The power and gating figures come from run cluster-route-3; the scripts
-  were not run again on cluster-route-5.
+- Hold at FF in the top's sign-off run is 13 ps below the flow's own
+  figure on paths into the side pockets, whose clock leaves are long (run
+  cluster-route-9); the flow's repair on the routed database keeps 20 ps of
+  hold in hand for that reason, and the cause of the gap is not traced.
 
 ## Use
 
@@ -142,7 +146,7 @@ Other targets:
 | `make power-tile`, `power-cluster` | idle and two-tile power against full load |
 | `make check-floorplan` | the placed tile against its floorplan and scan targets |
 | `make equiv-tile` | the placed tile proved equal to its RTL |
-| `make contexts` | the rewrite bench at `CONTEXTS` 6 and 8 |
+| `make contexts` | the tile's rewrite bench at `CONTEXTS` 6, 8 and 12 |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 
 `build/` should be a link to a folder outside the checkout, for example under
@@ -173,4 +177,4 @@ their versions and the step that each runs are listed in
 - [runs/](runs/runs.rst): the table of runs and their records
 
 The figures above come from the runs named in the table, on the commits
-given there, up to `f8d09ec`.
+given there, up to `b52c07f`.
