@@ -4,9 +4,10 @@
 # Sourced after global placement. The ports keep no buffers of the flow's
 # own, whose places were the channels. Each input gets one buffer at the
 # centre of its loads, which takes all of them, unless a lone buffer reads
-# it already; each output that a cell other than a buffer drives gets one
-# beside its pin. Later repairs took 34 input buffers out again as buffers
-# that gained no time (run cluster-route-4), so all are kept as placed here.
+# it already. Each output that a cell other than a buffer drives gets one
+# in the pocket nearest its pin. Later repairs took 34 input buffers out
+# again as buffers that gained no time (run cluster-route-4), so all are
+# kept as placed here.
 
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
