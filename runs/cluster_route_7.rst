@@ -87,3 +87,8 @@ the same as that of cluster-route-9 (1,913 tracks of overflow), since the
 change comes after it. The gap of about 10 ps between the two extractions
 on these paths is not traced. The whole sign-off run of cluster-route-10
 is recorded in ``signoff_cluster_2.rst``.
+
+A rebuild of the top from a clean folder at commit ``f2600e4``, whose
+scripts differ from those of cluster-route-10 in a comment only, with the
+same 8 threads, wrote a DEF and a netlist identical to those of
+cluster-route-10, byte for byte (17 minutes).
