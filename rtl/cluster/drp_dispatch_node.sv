@@ -69,11 +69,10 @@ module drp_dispatch_node #(
   // ==========================================================================
   // Input link
   // ==========================================================================
-  // The stage next to the tile takes the tile's own registered in_ready. An
+  // The stage next to the tile takes the tile's registered in_ready. An
   // outer tile's link crosses a channel, so its tile-end stage is a skid
-  // buffer whose ready is registered, and a word that arrives in the cycle
-  // the stage stalls waits in the skid register. Stages that sit beside
-  // their source pass ready on directly.
+  // buffer with registered ready, and a word that arrives as it stalls
+  // waits in the skid register. Other stages pass ready on directly.
 
   logic                 clk_en_q;
   logic                 in_transfer;
@@ -186,10 +185,9 @@ module drp_dispatch_node #(
   // Output link
   // ==========================================================================
   // The stages have no ready. The tile's out_ready is a credit of free
-  // egress slots, counted here with the lane that each word will take, so
-  // every word in flight has room when it lands. The egress queue's slots
-  // are the hub end of this link, so it has one register fewer than the
-  // input link.
+  // egress slots, counted with the lane of each word, so every word in
+  // flight has room when it lands. The egress slots are the hub end of the
+  // link, which leaves it one register shorter than the input link.
 
   logic                 out_ready_q;
   logic                 out_transfer;

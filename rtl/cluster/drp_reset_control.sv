@@ -22,9 +22,8 @@ module drp_reset_control (
   // ==========================================================================
   // Core domain
   // ==========================================================================
-  // The core side leads every reset sequence. It stops its own side, asks
-  // the fabric side to stop, clears its FIFO pointers once the fabric side
-  // has acknowledged, and leaves reset by dropping the request.
+  // The core side leads every sequence. It stops, asks the fabric side to
+  // stop, clears its pointers after the acknowledge and drops the request.
 
   typedef enum logic [1:0] {
     CORE_RUN   = 2'd0,
@@ -68,10 +67,9 @@ module drp_reset_control (
   );
 
   // Sequence
-  // A pin pulse that arrives while the previous sequence is still closing is
-  // kept pending, because the core side may already have taken beats that it
-  // drops. A power-up state that is none of the four waits in CORE_DONE for
-  // the fabric side to drop its acknowledge.
+  // A pulse that arrives while the previous sequence closes is kept pending,
+  // because the core side may already have taken beats that it drops. An
+  // unknown power-up state waits in CORE_DONE for the acknowledge to drop.
   assign core_start = core_pin || core_pending || fab_request_synced;
 
   always_comb begin
@@ -109,13 +107,11 @@ module drp_reset_control (
 
   assign core_pending_next = (core_pending || (core_pin && (core_state == CORE_DONE))) && (core_state_next != CORE_HOLD);
 
-  // core_up rises only in CORE_RUN, once the fabric side has dropped its
-  // acknowledge. In CORE_DONE a new pulse still joins this sequence as a
-  // pending one, and a core_up raised there let the fabric side open
-  // rx_ready before that pulse reached it. A pending pulse also keeps the
-  // core in reset until its own sequence clears the pointers, because a
-  // reset that only held the pointer synchronizers let the dispatcher read
-  // a slot of the cleared session once it ended.
+  // core_up rises only in CORE_RUN. Raised in CORE_DONE, where a new pulse
+  // still joins as a pending one, it let the fabric side open rx_ready
+  // before that pulse reached it. A pending pulse also holds the core in
+  // reset until its own sequence clears the pointers, because otherwise the
+  // dispatcher could read a slot of the cleared session.
   always_ff @(posedge clk) begin
     core_state   <= core_state_next;
     core_pending <= core_pending_next;
@@ -130,10 +126,9 @@ module drp_reset_control (
   // ==========================================================================
   // Fabric domain
   // ==========================================================================
-  // The fabric side stops on its own pin, on the core's request or on its
-  // own sample of the core pin, clears its FIFO pointers only once the core
-  // side has stopped too, and leaves reset when the request drops, which the
-  // core side does only after its own pointers are clear.
+  // The fabric side stops on its pin, the core request or its sample of the
+  // core pin. It clears its pointers once the core side has stopped, and
+  // leaves reset when the request drops after the core pointers are clear.
 
   typedef enum logic [1:0] {
     FAB_RUN  = 2'd0,
@@ -174,11 +169,10 @@ module drp_reset_control (
   );
 
   // Falling-edge sample of the core pin
-  // A pulse of one clk period can pass between two rising fab_clk edges,
-  // and the request that follows it comes too late to keep rx_ready from
-  // rising on a core_up sampled before the pulse. Sampling on both edges
-  // catches every pulse of one clk period or more. The last stage feeds
-  // rising-edge logic through half a fab_clk period.
+  // A pulse of one clk period can fall between two rising fab_clk edges,
+  // and its request comes too late to stop rx_ready rising on an older
+  // core_up. Sampling on both edges catches every such pulse. The last
+  // stage feeds rising-edge logic through half a fab_clk period.
   always_ff @(negedge fab_clk) begin
     core_pin_falling_stage1 <= rst_n;
     core_pin_falling_n      <= core_pin_falling_stage1;
@@ -197,10 +191,10 @@ module drp_reset_control (
   );
 
   // Sequence
-  // A sampled core pin holds the fabric side at once and raises its own
-  // request, so rx_ready stays 0 from then until a handshake has completed.
-  // A new pin assertion seen while acknowledging starts one more sequence
-  // after this one, because the core side may already be past its clear.
+  // A sampled core pin holds the fabric side at once and raises its request,
+  // so rx_ready stays 0 until a handshake completes. A pin assertion seen
+  // while acknowledging queues one more sequence, because the core side may
+  // already be past its clear.
   always_comb begin
     fab_state_next = fab_state;
     case (fab_state)

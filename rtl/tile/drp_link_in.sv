@@ -102,7 +102,7 @@ module drp_link_in #(
   assign count_after_pop = count - {2'd0, pop};
   assign count_next = push ? count_after_pop + 3'd1 : count_after_pop;
 
-  // Only the slot gates wait for pop and in_valid, not the slot data.
+  // only slot gates wait for pop and in_valid
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic                 slot_clock;
     logic                 shift;
@@ -240,9 +240,9 @@ module drp_link_in #(
   // Link flags
   // ---------------------------------------------------------------------------
 
-  // The flags leave out the word that arrives on the input link and the
-  // word that leaves on the output link in this cycle, which keeps both
-  // ports off the flag paths at the cost of one cycle's margin.
+  // The flags leave out the words that arrive and leave on the links in
+  // this cycle. That keeps both ports off the flag paths at the cost of one
+  // cycle's margin.
   always_comb begin
     lead_from_head = 3'd0;
     for (int slot = DEPTH - 1; slot >= 0; slot--) begin

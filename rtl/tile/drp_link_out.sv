@@ -101,8 +101,8 @@ module drp_link_out #(
   // ---------------------------------------------------------------------------
 
   // out_ready arrives late, with the port's input budget. Every queue
-  // update is therefore worked out for both values of take and chosen by
-  // take last, and the slot data does not wait for out_ready at all.
+  // update is worked out for both values of take and chosen last, and the
+  // slot data never waits for out_ready.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
     logic                 slot_clock;
     logic                 shift;

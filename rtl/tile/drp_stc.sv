@@ -164,8 +164,8 @@ module drp_stc #(
   assign fetch_mask = mask;
 
   // A halt on an illegal transition clears the execute registers too, so
-  // the context already fetched never executes. This puts the decision on
-  // their inputs as it is on the pointer's.
+  // the context already fetched never executes. The decision then sits on
+  // their inputs, as on the pointer's.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       execute_valid <= 1'b0;
@@ -223,7 +223,7 @@ module drp_stc #(
   // ---------------------------------------------------------------------------
 
   // With no word anywhere, the next flags are out_free set, in_last_taken
-  // as the link has it and every other flag clear.
+  // from the link and every other flag clear.
   assign idle_flag = (flag_select == FLAG_OUT_FREE)
                    | (flag_select == FLAG_ALWAYS)
                    | ((flag_select == FLAG_LAST_TAKEN) & last_taken_next);

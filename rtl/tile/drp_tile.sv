@@ -124,10 +124,10 @@ module drp_tile #(
   // Reset registers
   // ---------------------------------------------------------------------------
 
-  // The tile takes its reset from these registers beside the rst_n pin,
-  // one cycle after the pin. Every copy loads the pin itself and none loads
-  // another, which keeps the copies equal in every cycle. Each copy drives
-  // one part of the tile, and its tree has a whole cycle.
+  // The reset is taken from these copies beside the rst_n pin, a cycle
+  // after the pin. Each copy loads the pin itself, so the copies are equal
+  // in every cycle, and each drives one part of the tile with a whole cycle
+  // for its tree.
   always_ff @(posedge clk) begin
     control_reset_n <= rst_n;
     input_reset_n <= rst_n;
@@ -139,8 +139,8 @@ module drp_tile #(
   // Root clock gate
   // ---------------------------------------------------------------------------
 
-  // Reset opens every gate, which lets the synchronous reset reach every
-  // register whatever clk_en does.
+  // Reset opens every gate, so the synchronous reset reaches every register
+  // whatever clk_en does.
   drp_clock_gate u_root_gate (
     .clock       (clk),
     .enable      (clk_en | ~control_reset_n),
