@@ -6,7 +6,7 @@
 # Timing
 # ----------------------------------------------------------------------------
 # The clock estimate takes M5's wire values, as in the tile. The margins
-# cover the change from the estimates to the routed wires; the tile keeps
+# cover the change from the estimates to the routed wires, and the tile keeps
 # the margin that flat timing needs inside it.
 export LAYER_PARASITICS_FILE = $(CLUSTER_ROOT)/flow/common/parasitics.tcl
 export SETUP_SLACK_MARGIN    = 10

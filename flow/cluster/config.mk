@@ -37,7 +37,7 @@ export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 # ----------------------------------------------------------------------------
 # Cells and corners
 # ----------------------------------------------------------------------------
-# As in the tile: LVT is the main flavour and gives flops, clock buffers,
+# As in the tile, LVT is the main flavour and gives flops, clock buffers,
 # taps and fill, and plain flops are swapped for scan flops by script.
 export ASAP7_USE_VT = LVT RVT SLVT
 
@@ -82,8 +82,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(CLUSTER_FLOW_DIR)/fastroute.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The outer dispatch nodes are held in the side pockets; the hub is left to
-# its wiring (regions.tcl says why).
+# The outer dispatch nodes are held in the side pockets, and the hub is left
+# to its wiring (regions.tcl says why).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW_DIR)/regions.tcl
 export CLUSTER_REGIONS              = left right
 

@@ -1,10 +1,8 @@
 # ============================================================================
 # fastroute.tcl : routing layers and capacity of the top
 # ============================================================================
-# Sourced at the floorplan, again before global routing, and by the
-# placement report. The channel crossings between the pockets carry only
-# straight wires, which detailed routing packs closely, so the global
-# router keeps no reserve there.
+# The channel crossings between the pockets carry only straight wires, which
+# detailed routing packs closely, so the global router keeps no reserve there.
 
 set plan [file join [file dirname [info script]] floorplan.py]
 

@@ -102,8 +102,9 @@ class Plan:
                      MARGIN + ROWS * self.height + (ROWS - 1) * CHANNEL_Y)
         self.die = (0.0, 0.0, self.core[2] + MARGIN, self.core[3] + MARGIN)
 
-    # The notches of the bottom row face up and those of the top row down;
-    # columns 0 and 1 have them on the right, columns 2 and 3 on the left.
+    # The notches of the bottom row face up and those of the top row down.
+    # Columns 0 and 1 have them on the right, columns 2 and 3 on the left.
+
     def orientation(self, index):
         row, column = divmod(index, COLUMNS)
         want = ("N" if row == 0 else "S") + ("E" if column < COLUMNS // 2 else "W")

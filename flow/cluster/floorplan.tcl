@@ -1,12 +1,6 @@
 # ============================================================================
 # floorplan.tcl : tiles in their orientations, blockages, scan flops
 # ============================================================================
-# Sourced after the floorplan is made, inside a procedure of the flow. Each
-# tile goes to the place and orientation that floorplan.py gives for its
-# index, is moved by at most half a track so that its signal pins sit on the
-# top's routing tracks, and is fixed. The placers see the tile's view as a
-# cover, so the L itself is closed to cells by hard blockages and the notch
-# stays open.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -104,8 +98,10 @@ foreach line [split [exec python3 $plan tiles --lef $::env(TILE_VIEW_LEF)] "\n"]
 # ----------------------------------------------------------------------------
 # Blockages over the L
 # ----------------------------------------------------------------------------
-# The L is the tile's M1 obstruction, turned with the tile. A margin of 20
-# sites and 2 rows keeps the top's cells and rails clear of the tile's own.
+# The placers see the tile's view as a cover, so the L itself is closed to
+# cells by hard blockages and the notch stays open. The L is the tile's M1
+# obstruction, turned with the tile. A margin of 20 sites and 2 rows keeps
+# the top's cells and rails clear of the tile's own.
 set halo_x [expr {round($::env(TILE_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(TILE_HALO_Y) * $dbu)}]
 
@@ -167,8 +163,8 @@ foreach line [split [exec python3 $plan crossings --lef $::env(TILE_VIEW_LEF)] "
 # ----------------------------------------------------------------------------
 # The pieces of the channels beyond the pockets lead only to the die's edge.
 # Global placement put hub registers there, beside the side pockets and
-# 230 um of wire from their queues (run cluster-cts-4), so it is kept out;
-# legalization may still use them for repair buffers.
+# 230 um of wire from their queues (run cluster-cts-4), so it is kept out.
+# Legalization may still use them for repair buffers.
 foreach line [split [exec python3 $plan stubs --lef $::env(TILE_VIEW_LEF)] "\n"] {
   lassign $line x1 y1 x2 y2
   set stub [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \

@@ -1,11 +1,7 @@
 # ============================================================================
 # pdn.tcl : power grid of the cluster, M1 to M9
 # ============================================================================
-# Rails follow the rows in the pockets and channels, M5 and M6 straps cross
-# them there and stop at the tiles' obstructions, and M7 straps run over the
-# whole cluster, landing on the tiles' M6 supply pins and on the top's own M6
-# straps. M8 and M9 carry nothing but wide strap pairs, one pair under each
-# row and column of bumps, which are the grid's only feed.
+# The bumps are the grid's only feed.
 
 set plan [file join [file dirname [info script]] floorplan.py]
 
@@ -34,7 +30,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offs
 # straps over everything, every 10.8 um
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.00
 
-# bump straps
+# bump straps on M8 and M9, one pair under each bump row and column
 foreach line [split [exec python3 $plan straps --lef $::env(TILE_VIEW_LEF)] "\n"] {
   lassign $line layer offset pitch width gap
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $gap -pitch $pitch -offset $offset
@@ -52,10 +48,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-# The tiles are found by their master, and their M6 supply pins join the M7
-# straps that cross them. The grid takes instances by regular expression, in
-# which every character of a name but letters, digits and underscores stands
-# as a wildcard, because escaped brackets do not reach it whole.
+# The tiles' M6 supply pins join the M7 straps that cross them. The grid
+# takes instances by regular expression, and escaped brackets do not reach
+# it whole, so every character of a name but letters, digits and
+# underscores stands as a wildcard.
 set tile_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} continue

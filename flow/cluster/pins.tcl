@@ -1,14 +1,6 @@
 # ============================================================================
 # pins.tcl : cluster ports on the bottom and top edges, below the pocket
 # ============================================================================
-# The fabric input comes in at the bottom edge and the fabric output leaves
-# at the top, spread over the width of the centre pocket, so that each pin's
-# wire runs straight on M7 over a middle tile into the pocket. Clocks and
-# resets flank the rx group. The scan ports of the chains that start or
-# end in a tile sit above or below the pocket of its dispatch node, since a
-# scan port of an outer tile routed to the centre missed its budget (run
-# cluster-cts-4). Every cfg_error output leaves above the centre pocket,
-# where its register is placed. Pins keep clear of the M7 supply straps.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -134,8 +126,14 @@ proc place_edge {edge groups free pin_length} {
 # ----------------------------------------------------------------------------
 # Edges
 # ----------------------------------------------------------------------------
-# Chain k starts in tile k/2 and ends in tile k/2+4; tiles of the first
-# and last column have their nodes in the side pockets.
+# The fabric pins spread over the width of the centre pocket, so that each
+# pin's wire runs straight on M7 over a middle tile into the pocket. Chain k
+# starts in tile k/2 and ends in tile k/2+4, and its scan ports sit above or
+# below the pocket of that tile's dispatch node, since a scan port of an
+# outer tile routed to the centre missed its budget (run cluster-cts-4).
+# Tiles of the first and last column have their nodes in the side pockets.
+# Every cfg_error output leaves above the centre pocket, where its register
+# is placed.
 set placed 0
 incr placed [place_edge bottom {
   {scan_in[0] scan_in[1]}

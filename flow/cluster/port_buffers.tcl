@@ -1,13 +1,9 @@
 # ============================================================================
 # port_buffers.tcl : a buffer at every switching port
 # ============================================================================
-# Sourced after global placement. The ports keep no buffers of the flow's
-# own, whose places were the channels. Each input gets one buffer at the
-# centre of its loads, which takes all of them, unless a lone buffer reads
-# it already. Each output that a cell other than a buffer drives gets one
-# in the pocket nearest its pin. Later repairs took 34 input buffers out
-# again as buffers that gained no time (run cluster-route-4), so all are
-# kept as placed here.
+# The ports keep none of the flow's own buffers, whose places were the
+# channels. Later repairs took 34 input buffers out again as buffers that
+# gained no time (run cluster-route-4), so every buffer placed here is kept.
 
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]

@@ -1,15 +1,6 @@
 # ============================================================================
 # regions.tcl : hub and outer dispatch nodes held in their pockets
 # ============================================================================
-# Sourced before global placement, inside a procedure of the flow. The hub
-# (FIFOs, dispatcher, merger, queues, reset logic, the four middle dispatch
-# nodes and the queue-side stage of each outer node) belongs to the centre
-# pocket, and the tile-side stages of each outer node to the side pocket
-# next to its tile. Registers and clock gates are sorted by name; logic
-# cells carry no hierarchy in their names and join the pocket of the cells
-# they are wired to. Only the pockets named in CLUSTER_REGIONS become
-# regions: the placer keeps every other cell out of a region, so a region
-# over the hub would push its port and repair buffers into the channels.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -28,9 +19,14 @@ foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n
 # ----------------------------------------------------------------------------
 # Members
 # ----------------------------------------------------------------------------
-# An outer tile is one in the first or last column. Its node's queue-side
-# input stage, the first register of its freed-slot pipe and its cfg_error
-# register belong to the hub, the rest of the node to the tile's side.
+# The hub (FIFOs, dispatcher, merger, queues, reset logic, the four middle
+# dispatch nodes and the queue-side stage of each outer node) belongs to the
+# centre pocket. An outer tile is one in the first or last column. Its node's
+# queue-side input stage, the first register of its freed-slot pipe and its
+# cfg_error register belong to the hub, the rest of the node to the side
+# pocket next to its tile. Registers and clock gates are sorted by name.
+# Logic cells carry no hierarchy in their names, so they join the pocket of
+# the cells they are wired to.
 proc starts_with {name prefix} {
   expr {[string range $name 0 [string length $prefix]-1] eq $prefix}
 }
@@ -66,7 +62,7 @@ foreach inst [$block getInsts] {
 # A logic cell joins the pocket of the sorted cells nearest to it in the
 # netlist, counted in cells along nets of up to 32 pins, so that clocks,
 # resets and enables don't pull. The search runs from all sorted cells at
-# once, level by level; a cell reached in the same level from two pockets
+# once, level by level, and a cell reached in the same level from two pockets
 # joins the hub. An earlier rule gave a cell the side pocket whenever any
 # neighbour was there, and the side pockets then drew in hub logic between
 # the dispatcher and the outer queues, 400 ps of wire away (run
@@ -112,6 +108,9 @@ dict for {inst side} $side_of {
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
+# Only the pockets named in CLUSTER_REGIONS become regions. The placer keeps
+# every other cell out of a region, so a region over the hub would push its
+# port and repair buffers into the channels.
 dict for {side insts} $members {
   if {$side ni $::env(CLUSTER_REGIONS)} {
     puts "regions: [llength $insts] cells belong to the $side pocket, held by their wiring"

@@ -1,10 +1,6 @@
 # ============================================================================
 # report_place.tcl : placed cluster as DEF, with pockets, timing, congestion
 # ============================================================================
-# Reads the database of global placement, times it at both corners from the
-# committed constraints, and writes the DEF that the early sign-off run
-# reads. Global routing is tried on the placement for its congestion only.
-# Run from the project's root by the flow's make fragment.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports  $::env(CLUSTER_REPORTS)
@@ -31,6 +27,7 @@ read_sdc $::env(CLUSTER_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# DEF for the early sign-off run
 write_def $::env(CLUSTER_DEF)
 
 set block [ord::get_db_block]
@@ -173,8 +170,9 @@ log_end
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-# Clock, scan enable and reset nets get their trees later, so nets of over
-# 1000 pins are left out here.
+# Global routing is tried on the placement for its congestion only. Clock,
+# scan enable and reset nets get their trees later, so nets of over 1000
+# pins are left out here.
 source [file join [file dirname [info script]] fastroute.tcl]
 log_begin $reports/congestion_place.txt
 global_route -allow_congestion -skip_large_fanout_nets 1000 \

@@ -1,9 +1,6 @@
 # ============================================================================
 # report_stage.tcl : timing, clock tree and area of a top stage
 # ============================================================================
-# Reads a stage's database behind the clock tree, times it at both corners
-# from the committed constraints with the tile's views, and writes one
-# report for the stage.
 
 source $::env(TILE_COMMON)/libraries.tcl
 read_liberty -corner slow $::env(TILE_SLOW_LIB)

@@ -1,14 +1,13 @@
 # ============================================================================
 # scan_reorder.tcl : the top's chains reordered by clock tree leaf
 # ============================================================================
-# Chains 8 to 11 were stitched by location after global placement, across
+# Chains 8 to 11, stitched by location after global placement, crossed
 # leaves of the tree, and 12,736 scan inputs then missed hold at FF (run
-# cluster-cts-1). Once the tree is built, the flops of chains 8 to 10 and of
-# chain 11 are taken in the order of the tree, leaf by leaf, and stitched
-# again between the same ports, so that a chain changes leaf only where it
-# must. Chains 0 to 7 run through the tiles and are not touched.
+# cluster-cts-1). They are stitched again in the order of the built tree,
+# between the same ports. Chains 0 to 7 run through the tiles and stay.
 
-# The flow sources this file inside a procedure; its procedures share these.
+# The flow sources this file inside a procedure, so its procedures share
+# these globals.
 global block arrival end_window
 
 set block [ord::get_db_block]

@@ -1,14 +1,11 @@
 # ============================================================================
 # scan_stitch.tcl : the top's own flops on chains 8 to 11
 # ============================================================================
-# Chains 0 to 7 pass through the tiles and are wired in the RTL. The top's
-# scan flops are sorted by the clock port that reaches them: clk flops fill
-# chains 8 to 10 and fab_clk flops chain 11. Each group is ordered pocket by
-# pocket, left to right across the die, along bands four rows high that run
-# left to right and right to left in turn. QN feeds the next SI, so every
-# chain inverts at each flop.
+# Chains 0 to 7 pass through the tiles and are wired in the RTL. QN feeds
+# the next SI, so every chain inverts at each flop.
 
-# The flow sources this file inside a procedure; its procedures share these.
+# The flow sources this file inside a procedure, so its procedures share
+# these globals.
 global block port_buffer tree_cells buffer_masters
 
 set block [ord::get_db_block]
@@ -132,7 +129,7 @@ foreach port [$block getBTerms] {
     }
   }
 
-  # the register's own output net stays; the nets between go with the cells
+  # the register's own output net stays, and the nets between go with the cells
   set register_net $net
   foreach inst $repeaters {
     set output [[$inst findITerm Y] getNet]
@@ -169,6 +166,8 @@ puts "scan_stitch: $moved cfg_error registers moved to the centre pocket, $remov
 # ----------------------------------------------------------------------------
 # Flops by domain, in chain order
 # ----------------------------------------------------------------------------
+# clk flops fill chains 8 to 10 and fab_clk flops chain 11, each group pocket
+# by pocket along bands four rows high, in alternating directions.
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr {4 * $row_height}]
 set third       [expr {([$die xMax] - [$die xMin]) / 3}]
@@ -215,9 +214,9 @@ proc port_named {name} {
   return $port
 }
 
-# A scan output keeps the buffer that the flow put at its port, or gets one
-# like those of the other outputs where the port held a bare constant; the
-# chain takes the place of the tie cell, which goes once unloaded.
+# A scan output keeps the buffer that the flow put at its port. Where the
+# port held a bare constant it gets one like those of the other outputs, and
+# the tie cell goes once the chain has taken its place.
 proc attach_scan_output {port chain_net chain} {
   global block port_buffer
   set reader $port

@@ -2,9 +2,8 @@
 # tapcell.tcl : rows cut around the tiles, then taps and end caps
 # ============================================================================
 # The tiles are covers to the placers, so the stock row cutting does not see
-# them. Every row is cut around the hard blockages that floorplan.tcl laid
-# over the L, pieces shorter than a tap pitch are dropped, and taps go into
-# what is left: the notches, the channels and the margins beside them.
+# them. Rows are cut here around the hard blockages over the L, and pieces
+# shorter than a tap pitch are dropped.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -1,11 +1,10 @@
 # ============================================================================
 # clock_gates.tcl : SLVT clock gates, the root beside the clock pin
 # ============================================================================
-# The tile's whole tree hangs behind one clock gate, whose enable comes from
-# the clk_en port. Its gating check has the port budget less the tree's
-# insertion delay, so the tree is kept short: every clock gate becomes the
-# SLVT cell of its size, and the root gate is moved into the row beside the
-# clock pin before legalization, in the next size up.
+# The whole tree hangs behind one root gate, enabled from the clk_en port.
+# Its gating check gets the port budget less the tree's insertion delay, so
+# every clock gate takes the SLVT cell of its size, and the root gate moves
+# into the row beside the clock pin before legalization, in the next size up.
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]

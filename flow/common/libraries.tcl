@@ -1,9 +1,8 @@
 # ============================================================================
 # libraries.tcl : the kit's libraries of each timing corner
 # ============================================================================
-# The releases of the kit's libraries that the flow reads. A session that
-# names the corners in TILE_CORNERS reads those alone, one corner each for
-# the timing views.
+# A session that names corners in TILE_CORNERS reads those alone, as each
+# timing view needs one corner.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set releases {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}

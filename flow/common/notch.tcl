@@ -1,10 +1,9 @@
 # ============================================================================
 # notch.tcl : keep the tile out of its notch
 # ============================================================================
-# The notch lies outside the die already. A hard placement blockage keeps
-# global placement from spreading cells across its edges, and routing
-# obstructions on every signal layer keep the tile's wires out, so that the
-# top can place and route its own logic there.
+# The notch lies outside the die already, but global placement still spreads
+# cells across its edges and the router still runs wires there. It is blocked
+# on every signal layer because the top places and routes its own logic in it.
 
 set notch $::env(TILE_NOTCH)
 

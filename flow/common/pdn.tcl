@@ -1,9 +1,7 @@
 # ============================================================================
 # pdn.tcl : power grid of the tile
 # ============================================================================
-# Rails on M1 and M2 follow the rows, M5 and M6 straps cross them, and the
-# M6 straps are the supply pins that the top's M7 straps land on. The die is
-# the L itself, so rails and straps end at the notch's edges.
+# The die is the L itself, so rails and straps end at the notch's edges.
 
 # ----------------------------------------------------------------------------
 # Supply nets
@@ -17,6 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
+# M6 straps are the pins that the top's M7 straps land on
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
 # rails

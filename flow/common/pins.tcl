@@ -1,14 +1,11 @@
 # ============================================================================
 # pins.tcl : tile ports on the notch's two inner edges
 # ============================================================================
-# Ports are found by name and placed on routing tracks along the two inner
-# edges of the notch: the input link on the edge that borders row 0's
-# quadrant, the output link on the edge that borders row 2's, and control
-# and scan next to the inner corner. Each pin stands back from the edge by
-# more than the wide-metal spacing, because the router treats the notch as an
-# obstruction, and keeps clear of the supply straps and their vias.
+# Each pin stands back from the notch edge by more than the wide-metal
+# spacing, because the router treats the notch as an obstruction.
 
-# The flow sources this file inside a procedure; its procedures share these.
+# The flow sources this file inside a procedure, so its procedures share
+# these globals.
 global block dbu setback pin_length clearance corner_gap group_gap end_gap supply_boxes corner_x corner_y notch_x notch_y toward_x toward_y pitch_tracks
 
 set block [ord::get_db_block]
@@ -173,7 +170,7 @@ proc ports_named {patterns} {
 # ----------------------------------------------------------------------------
 # Edges
 # ----------------------------------------------------------------------------
-# The edge across x borders row 0's quadrant and takes the input link; the
+# The edge across x borders row 0's quadrant and takes the input link. The
 # edge across y borders row 2's quadrant and takes the output link.
 set corner_inputs  [ports_named {clk rst_n clk_en scan_en scan_in*}]
 set corner_outputs [ports_named {busy cfg_error scan_out*}]

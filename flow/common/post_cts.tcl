@@ -1,9 +1,9 @@
 # ============================================================================
 # post_cts.tcl : port budgets and scan order against the built tree
 # ============================================================================
-# The port delays count from the mean clock arrival at the registers, which
-# is known only now, so the constraints are read again before timing repair.
-# Reading them defines the clock anew, as ideal, so it is propagated again.
+# The port delays count from the mean clock arrival at the registers, known
+# only now, so the constraints are read again before timing repair. Reading
+# them makes the clock ideal again, so it is propagated once more.
 
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)

@@ -1,9 +1,6 @@
 # ============================================================================
 # report_place.tcl : placed tile as DEF, with its timing and area
 # ============================================================================
-# Reads the database of global placement, times it at both corners from the
-# committed constraints, and writes the DEF that the floorplan check and the
-# early sign-off run read.
 
 set reports $::env(TILE_REPORTS)
 
@@ -16,6 +13,7 @@ read_sdc $::env(TILE_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# DEF for the floorplan check and the early sign-off run
 write_def $::env(TILE_DEF)
 
 # ----------------------------------------------------------------------------

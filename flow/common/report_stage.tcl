@@ -1,8 +1,6 @@
 # ============================================================================
 # report_stage.tcl : timing, clock tree and area of a stage
 # ============================================================================
-# Reads a stage's database behind the clock tree, times it at both corners
-# from the committed constraints, and writes one report for the stage.
 
 source $::env(TILE_COMMON)/libraries.tcl
 set reports $::env(TILE_REPORTS)

@@ -1,14 +1,13 @@
 # ============================================================================
 # scan_reorder.tcl : reorder the scan chains by clock tree leaf
 # ============================================================================
-# The chains stitched after global placement run across leaves of the clock
-# tree, and every step from one leaf to another needs a hold buffer in shift
-# (about half of all scan inputs). Once the tree is built, each chain is cut
-# and stitched again: leaves are taken in bands across the tile, and the
-# flops of a leaf one after the other, so that a chain changes leaf only
-# where it must. The chains keep their ports and equal lengths.
+# Chains stitched after global placement cross leaves of the clock tree, and
+# every step from one leaf to another needs a hold buffer in shift (about
+# half of all scan inputs). They are stitched again by leaf once the tree is
+# built, with the same ports and equal lengths.
 
-# The flow sources this file inside a procedure; its procedures share these.
+# The flow sources this file inside a procedure, so its procedures share
+# these globals.
 global block
 
 set block  [ord::get_db_block]
@@ -149,9 +148,6 @@ foreach point [serpentine $leaf_points [expr {20 * $row_height}]] {
 # ----------------------------------------------------------------------------
 # Stitching again
 # ----------------------------------------------------------------------------
-# Scan inputs are cut first. Repeaters left without loads go, then every
-# chain is joined from its head net through the flops' QN nets to the buffer
-# at its scan output.
 set loose {}
 foreach flop $flops {
   set scan_input [$flop findITerm SI]

@@ -1,21 +1,18 @@
 # ============================================================================
 # scan_stitch.tcl : stitch the scan flops into chains by location
 # ============================================================================
-# After global placement the scan flops are ordered along bands four rows
-# high, left to right and right to left in turn, and the order is cut into
-# SCAN_CHAINS chains of equal length. scan_in[k] feeds the first flop of
-# chain k, each flop's QN feeds the next flop's SI, and the last QN drives
-# scan_out[k] in place of the constant that the netlist gives it. QN holds the
-# inverse of the stored bit, so every chain inverts at each flop.
+# Each flop's QN feeds the next flop's SI, and QN holds the inverse of the
+# stored bit, so every chain inverts at each flop.
 
-# The flow sources this file inside a procedure; its procedures share these.
+# The flow sources this file inside a procedure, so its procedures share
+# these globals.
 global block port_buffer
 
 set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order along bands of four rows
 # ----------------------------------------------------------------------------
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr {4 * $row_height}]
@@ -57,9 +54,9 @@ proc port_named {name} {
   return $port
 }
 
-# A scan output keeps the buffer that the flow put at its port, or gets one
-# like those of the other outputs where the port held a bare constant; the
-# chain takes the place of the tie cell, which goes once unloaded.
+# A scan output keeps the buffer that the flow put at its port. Where the
+# port held a bare constant it gets one like those of the other outputs, and
+# the tie cell goes once the chain has taken its place.
 proc attach_scan_output {port chain_net chain} {
   global block port_buffer
   set reader $port

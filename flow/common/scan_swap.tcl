@@ -2,10 +2,10 @@
 # scan_swap.tcl : replace every flop by its scan flop
 # ============================================================================
 # The kit's scan flops have more pins than the plain ones, which the
-# database can't swap in place. Each flop is replaced by a new instance of
-# the same name, drive and flavour, with the same nets, and its scan enable
-# joins scan_en. Scan inputs stay open until the chains are stitched after
-# global placement.
+# database can't swap in place, so each flop is replaced by a new instance
+# of the same name, drive and flavour. Scan inputs stay open until the chains
+# are stitched after global placement.
+
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -8,8 +8,9 @@
 # The clock estimate takes M5's wire values. The hold margin covers the few
 # picoseconds by which hold inside the tile reads worse in the cluster's flat
 # timing than in the tile alone. The setup margin covers the loss from global
-# route to detailed route: run tile-route-2, repaired to a margin of 0, lost
-# 4.7 ps there and ended 8 ps short on the input buffer's word registers.
+# to detailed route, where run tile-route-2, repaired to a margin of 0, lost
+# 4.7 ps and ended 8 ps short on the input buffer's word registers.
+
 export LAYER_PARASITICS_FILE = $(TILE_COMMON)/parasitics.tcl
 export SETUP_SLACK_MARGIN    = 20
 export HOLD_SLACK_MARGIN     = 10
