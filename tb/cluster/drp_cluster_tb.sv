@@ -437,14 +437,13 @@ module drp_cluster_tb;
       end
     join_none
 
-    // Offer no beat for the six cycles in which rx_ready must fall, so every
-    // beat taken after them belongs to the new stream. A pulse that comes
-    // while an earlier reset ends can find rx_ready low. If it is high in
-    // the first three cycles, only that earlier sequence can have raised it,
-    // because a sequence that takes the pulse in passes a synchronizer in
-    // each domain first, and it must then fall for this pulse and stay low
-    // for a whole handshake. A later rise ends a sequence that took the
-    // pulse in, and no fall follows.
+    // No beat is offered in the six cycles in which rx_ready must fall, so
+    // every later beat belongs to the new stream. A pulse that comes while
+    // an earlier reset ends can find rx_ready low. A rise in the first three
+    // cycles can only end that earlier sequence, because the pulse's own
+    // sequence first passes a synchronizer in each domain, so rx_ready must
+    // then fall and stay low for a whole handshake. A later rise ends the
+    // pulse's own sequence, and no fall follows.
     waited = 0;
     low = 0;
     owed = 1'b0;
@@ -484,10 +483,9 @@ module drp_cluster_tb;
     #(width_ps * 1ps);
     fab_rst_n = 1'b1;
 
-    // The pulse keeps its width, but the fabric sends and takes nothing
-    // until rx shows the reset, as the fabric's own link reset ensures. As
-    // after a core reset, a low rx_ready counts only once the cycles in
-    // which it must fall have passed.
+    // The fabric sends and takes nothing until rx shows the reset, as its
+    // own link reset ensures. A low rx_ready counts only after the cycles in
+    // which it must fall, as after a core reset.
     waited = 0;
     while ((rx_ready || fab_cycles - asserted < FAB_READY_REACH) && waited < 64) begin
       @(posedge fab_clk);
@@ -572,17 +570,14 @@ module drp_cluster_tb;
     return (kind == PIN_CORE) ? RX_READY_REACH + 1 : FAB_READY_REACH + 1;
   endfunction
 
-  // One or two reset pulses with the next packet held at rx. The packet is
-  // offered from the first fall on, so every cycle in which rx_ready is
-  // high can take a beat. A rise that comes more than
-  // RX_READY_EARLY cycles after the latest fall can only end a sequence
-  // that took that pin in, so rx_ready must then stay high. A rise in the
-  // first cycles after a fall ends the sequence before it, and a beat taken
-  // then, or before the second fall, belongs to a packet that the reset
-  // cuts. The fabric then sends the rest of it (the core pin) or drops it
-  // (the fabric pin), and offers the packet again once all pins have
-  // fallen. The packet must be taken whole exactly once after that, and
-  // its result is checked at tx.
+  // One or two reset pulses with the next packet held at rx from the first
+  // fall on. A rise more than RX_READY_EARLY cycles after the latest fall
+  // ends that pin's own sequence, so rx_ready must then stay high. An
+  // earlier rise ends the sequence before, and a beat taken then, or before
+  // the second fall, belongs to a packet that the reset cuts. The fabric
+  // sends the rest of it (core pin) or drops it (fabric pin), and offers
+  // the packet again once all pins have fallen. It must then be taken whole
+  // exactly once, and its result is checked at tx.
   task automatic reset_pair(input logic [383:0] entry, input int pc, output int beats);
     int           first_kind;
     int           second_kind;

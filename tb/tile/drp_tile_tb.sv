@@ -195,8 +195,8 @@ module drp_tile_tb;
   // Reporting
   // ==========================================================================
 
-  // The first failure ends the run; the rest of the step runs on, so later
-  // failures of the same step are not printed.
+  // The first failure ends the run. The rest of its step still runs, so
+  // later failures of that step are not printed.
   task automatic fail(input string message);
     if (!failed) begin
       $display("step %0d op %0d state %0d expected %0d: %s", step_count, pc, state,
@@ -271,8 +271,8 @@ module drp_tile_tb;
     end
   endtask
 
-  // A reset drops whatever the tile still held; the expectations of the
-  // interrupted section end at the next mark.
+  // A reset drops whatever the tile still held, so the expectations of the
+  // interrupted section are skipped up to the next mark.
   task automatic skip_section();
     while (op_code(expected_words[exp_ptr]) == EXP_WORD) begin
       exp_ptr++;
@@ -642,12 +642,12 @@ module drp_tile_tb;
   end
 
   // ==========================================================================
-  // One step a quarter period after each rising edge: account for that
-  // edge, check, and drive the inputs for the next one
+  // Step after each rising edge
   // ==========================================================================
 
-  // The inputs change while clk is high, so the clock gates' latches see
-  // clk_en and rst_n settled through the whole low phase.
+  // Each step runs a quarter period after the edge, while clk is high, so
+  // the clock gates' latches see clk_en and rst_n settled through the whole
+  // low phase.
   always @(posedge clk) begin
     logic wait_step;
 
@@ -734,9 +734,9 @@ module drp_tile_tb;
         end
       end
 
-      // First cycle after the reset ends, two edges after rst_n rose: the
+      // In the first cycle after reset, two edges after rst_n rose, the
       // tile is halted and empty and takes the word offered at the release
-      // on the next edge
+      // on the next edge.
       if (release_steps > 0) begin
         release_steps--;
         if (release_steps == 0) begin
