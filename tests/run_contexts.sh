@@ -17,7 +17,7 @@ for name in json.load(open("designs/drp_tile.json"))["files"]:
 ')
 
 # The kit clock gate has no simulation model for this flavour, so a
-# behavioural one stands in: a latch open while CLK is low, and an AND.
+# behavioural latch and AND stand in.
 cat > "$build/icg_cell.v" <<'CELL'
 module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
   reg enable;

@@ -10,11 +10,11 @@ module drp_cluster_fourstate_tb;
   localparam real FABRIC_PERIOD_NS = 2.0;
 
   // A pin pulse of one cycle resets both domains (integration notes,
-  // section 2). Each domain counts its cycle n as the one after the (n+1)th
-  // rising edge of its clock at which its own reset pin is high. The core
-  // reset passes two synchronizer stages, the reset control's register and
-  // the dispatch node's register before it clears cfg_error in cycle 3. The
-  // fabric reset passes two stages before it clears tx_valid in cycle 1.
+  // section 2). Each domain counts cycle n as the one after the (n+1)th
+  // rising edge of its clock with its own reset pin high. The core reset
+  // passes two synchronizer stages, the reset control's register and the
+  // dispatch node's register, and clears cfg_error in cycle 3. The fabric
+  // reset passes two stages and clears tx_valid in cycle 1.
   parameter  int RESET_EDGES       = 1;
   localparam int CORE_KNOWN_FROM   = 3;
   localparam int FABRIC_KNOWN_FROM = 1;
@@ -22,26 +22,24 @@ module drp_cluster_fourstate_tb;
   localparam int FABRIC_CYCLES     = 150;
 
   // Control outputs of each domain
-  // tx_last and tx_error leave the tx output register with tx_data and
-  // tx_keep. It loads only on a beat and has no reset, and both bits mean
-  // something only with tx_valid (interface specification, 2.3), so they are
-  // judged with the data while tx_valid is 1.
+  // tx_last and tx_error come from the tx output register, which loads only
+  // on a beat and has no reset. Both bits count only with tx_valid
+  // (interface specification, 2.3), so they are judged with the data.
   localparam int CORE_CONTROLS   = 8;
   localparam int FABRIC_CONTROLS = 2;
   localparam string FABRIC_NAMES [FABRIC_CONTROLS] = '{"rx_ready", "tx_valid"};
 
   // Seeded handshake registers
-  // The registers of the reset handshake in the reset control have no reset
-  // by design. Only the handshake clears them, and a cleared synchronizer
-  // stage would read as a handshake edge that the other side never made
-  // (specification, section 2). Silicon powers them up in some 0/1 state,
-  // from which the handshake resolves, but in a four-state netlist they feed
-  // each other and stay X for good. The bench therefore loads exactly the
-  // registers below, and no others, on the first edge of their own clock
-  // with values drawn from +fourstate_seed, and fails a run in which one of
-  // them does not hold its value after that edge. Every other register,
-  // the first stage of each pin synchronizer included, starts at X. That
-  // stage takes the held pin on the same edge.
+  // The handshake registers of the reset control have no reset by design,
+  // because a cleared synchronizer stage would read as a handshake edge
+  // that the other side never made (specification, section 2). Only the
+  // handshake clears them. Silicon powers them up in some 0/1 state that
+  // the handshake resolves, but in a four-state netlist they feed each
+  // other and stay X for good. The bench loads only the registers below,
+  // on the first edge of their own clock, with values drawn from
+  // +fourstate_seed, and fails a run in which one does not hold its value
+  // after that edge. Every other register starts at X, the first stage of
+  // each pin synchronizer included, which takes the held pin on that edge.
   localparam int SEEDED_CORE   = 11;
   localparam int SEEDED_FABRIC = 13;
   localparam string SEEDED_CORE_NAMES [SEEDED_CORE] = '{
@@ -90,8 +88,8 @@ module drp_cluster_fourstate_tb;
     forever #(CORE_PERIOD_NS / 2.0) clk = ~clk;
   end
 
-  // The fabric clock starts a third of its period later, so that its edges
-  // never meet the core clock's in the cycles that the bench counts.
+  // The fabric clock starts a third of its period late, so its edges never
+  // meet the core clock's in the counted cycles.
   initial begin
     fab_clk = 1'b0;
     #(FABRIC_PERIOD_NS / 3.0);

@@ -9,9 +9,8 @@ module drp_tile_fourstate_tb;
   localparam real PERIOD_NS = 1.176;
 
   // One edge with rst_n low resets the tile (interface specification, 1.8).
-  // The bench counts cycle n as the one after the (n+1)th rising edge at
-  // which rst_n is high, so the tile's reset ends on the edge that starts
-  // cycle 1.
+  // Cycle n is the one after the (n+1)th rising edge with rst_n high, so the
+  // reset ends on the edge that starts cycle 1.
   localparam int RESET_EDGES = 1;
   localparam int KNOWN_FROM  = 1;
   localparam int CYCLES      = 64;
@@ -78,10 +77,10 @@ module drp_tile_fourstate_tb;
   // Stimulus
   // ==========================================================================
 
-  // Inputs that no valid qualifies are known. The word inputs and scan_in
-  // stay X, because nothing may read them while in_valid and scan_en are
-  // low. clk_en follows the dispatch node: high through reset and four
-  // cycles after, then low, then high again.
+  // The word inputs and scan_in stay X, because nothing may read them while
+  // in_valid and scan_en are low. Every other input is known, and clk_en
+  // follows the dispatch node, high through reset and four cycles after,
+  // then low, then high again.
   initial begin
     rst_n     = 1'b0;
     clk_en    = 1'b1;
