@@ -58,7 +58,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        carry link from the PE above. The rewrite program is one streaming
        context and one wait context.
      - ``tile:rewrite`` at ``CONTEXTS`` 12, and 6, 8 and 12 by ``make contexts``
-     - passes (bench, run final-1); ``make contexts`` 100% at 6, 8 and 12 (``b52c07f``)
+     - passes (bench, run final-1), and ``make contexts`` 100% at 6, 8 and
+       12 (``b52c07f``)
    * - R4
      - serious
      - A guard that compares records only with the current and selected
@@ -77,7 +78,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        ``clk_en`` through reset and four cycles after. ``in_ready`` and
        ``out_valid`` reset to 0.
      - ``tile:reset``, ``cluster:core_reset``, four-state simulation
-       ``make xcheck``
+       (``make fourstate-tile``, ``make fourstate-cluster``)
      - passes (bench, four-state of both levels, run final-1)
    * - R6
      - serious
@@ -111,9 +112,10 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Bumps as points under their pads, wide M8 and M9 straps, and the
        limit split as 0.6% in the tile and 1.8% in the top.
      - ``ir`` check of both levels at full load, the top with its bumps as
-       the only sources; ``make reports`` per rail at 1.25 times full load
-     - tile 0.26%, top 1.03%; per rail at 1.25 times 1.09% and 1.12% (run
-       final-1)
+       the only sources, and ``make reports`` per rail at 1.25 times full
+       load
+     - tile 0.26% and top 1.03%, and per rail at 1.25 times 1.09% and
+       1.12% (run final-1)
    * - R10
      - serious
      - Registers on both sides of a short boundary wire left under 10 ps of
@@ -155,7 +157,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Context fields are four bits wide, and numbers of ``CONTEXTS`` or more
        are rejected with ``cfg_error``.
      - ``tile:config``, ``make contexts``
-     - passes (bench, run final-1); ``make contexts`` as R3
+     - passes (bench, run final-1), and ``make contexts`` as R3
    * - R15
      - minor
      - The closing beat of a result cut by a reset could not be sent while
@@ -298,7 +300,7 @@ rule of the interface specification and a directed test.
      - The core side holds its pointers until the fabric side acknowledges
        that it has stopped, and both sides clear before either is released.
      - protocol model of the reset handshake, ``cluster:core_reset``
-     - passes (bench, run final-1; ``make model``, ``9ae88ee``)
+     - passes (bench, run final-1, and ``make model``, ``9ae88ee``)
    * - S5
      - serious
      - A masked row kept its output valid bit set, so the last word of a
@@ -330,7 +332,7 @@ stated as open.
      - minor
      - The outline frozen at RTL freeze was stated in the specification but
        bounded by no limit.
-     - Die area is a goal of both levels' limits: 12,495 um2 for the tile
+     - Die area is a goal of both levels' limits, 12,495 um2 for the tile
        and 114,350 um2 for the top.
      - ``goals`` check of both levels, ``signoff lock``
      - 12,494.8 and 114,344.5 um2, both met (run final-1)
@@ -344,7 +346,7 @@ stated as open.
      - ``cluster:reset_pulses`` (116 pulse pairs), the RTL handshake model
        (``make model``)
      - fails on ``5d694f4`` (6 pairs) and ``65132c4`` (5), passes from
-       ``668e611``; passes in run final-1
+       ``668e611`` and in run final-1
    * - C3
      - serious
      - Mutants survived the benches of both levels with only an argument
@@ -358,8 +360,8 @@ stated as open.
      - minor
      - Hold at FF read 10 to 13 ps lower at sign-off than in the flow on
        the side pockets' paths, for no known reason.
-     - The router spreads a wire's capacitance, OpenRCX puts most of it at
-       the far end. The top's final timing and its last hold pass use
+     - The router spreads a wire's capacitance, while OpenRCX puts most of
+       it at the far end. The top's final timing and its last hold pass use
        OpenRCX, as sign-off does.
      - ``runs/hold_correlation.rst``
      - flow +11.1 ps, sign-off +11.5 ps at FF (run final-1)
@@ -386,7 +388,7 @@ stated as open.
      - No whole run from a clean checkout had shown that both levels
        rebuild from committed files.
      - ``make signoff`` builds both levels in a clean clone and runs the
-       command and the own checks on them.
+       command and the project's own checks on them.
      - run final-1
      - tile SIGNOFF PASS, top SIGNOFF OPEN on the two ``tool:`` rows
    * - C8

@@ -76,7 +76,7 @@ centre pocket, which holds the hub and the four middle dispatch nodes. The
 notches of tiles 0 and 4, and of tiles 3 and 7, face each other across the
 channel between the rows and form a side pocket with their dispatch nodes.
 Over a tile the top routes M7 alone, which runs vertically, so the
-horizontal wires between pockets runs in the channel between the rows. The
+horizontal wires between pockets run in the channel between the rows. The
 two crossings of that channel are closed to cells.
 
 1.2 Tile
@@ -387,8 +387,8 @@ Other ports               functional                       not used, timed with 
 The chains are listed below with the lengths that the scan shift through
 each routed netlist read (``make scan-tile`` on run tile-route-6, ``make
 scan-cluster`` on run cluster-route-12). Every chain of both levels shifted
-its pattern through in simulation. A chain inverts at each flop, and
-the last column gives the polarity from scan input to scan output.
+its pattern through in simulation. A chain inverts at each flop, and the
+last column gives the polarity from scan input to scan output.
 
 =======  ==========  ===========  ===============================  =====  =======  =============
 Level    Chain       Clock        Contents                         Flops  Latches  Polarity
@@ -403,18 +403,19 @@ Cluster  11          ``fab_clk``  the top's ``fab_clk`` flops      2,497  0     
 
 The cluster holds 89,916 scan flops in all, so a load takes 9,328 shift
 cycles, or 93.3 us at 100 MHz. Each link from one tile chain to the next
-passes a lockup latch on the top's ``clk`` (24 latches), open while the clock
-is low, so a bit reaches the next tile chain half a cycle after its launch.
-Chain 11 starts with the two falling-edge flops of the reset control's
-``rst_n`` sampler (``core_pin_falling_stage1`` and ``core_pin_falling_n``).
-Behind a rising-edge flop, a falling-edge flop would take its neighbour's
-bit in the same shift cycle, and the chain would shift one cycle short.
-The other ends of chains 8 to 11 are flops in the centre pocket on clock
-branches without a clock gate, taken by ``flow/cluster/scan_reorder.tcl``
-among flops clocked within 20 ps of the port registers. Chains 8 to 10
-start and end on the dispatch nodes' ``cfg_error`` registers. After its two
-falling-edge flops, chain 11 takes a bit of the ``rx`` FIFO's write pointer
-first and ends on a synchronizer stage of the reset control. Both levels were compared for equivalence with
+passes a lockup latch on the top's ``clk`` (24 latches), open while the
+clock is low, so a bit reaches the next tile chain half a cycle after its
+launch. Chain 11 starts with the two falling-edge flops of the reset
+control's ``rst_n`` sampler (``core_pin_falling_stage1`` and
+``core_pin_falling_n``). Behind a rising-edge flop, a falling-edge flop
+would take its neighbour's bit in the same shift cycle, and the chain would
+shift one cycle short. The other ends of chains 8 to 11 are flops in the
+centre pocket on clock branches without a clock gate, taken by
+``flow/cluster/scan_reorder.tcl`` among flops clocked within 20 ps of the
+port registers. Chains 8 to 10 start and end on the dispatch nodes'
+``cfg_error`` registers. After its two falling-edge flops, chain 11 takes a
+bit of the ``rx`` FIFO's write pointer first and ends on a synchronizer
+stage of the reset control. Both levels were compared for equivalence with
 ``scan_en`` at 0 only.
 
 7 Constraints and timing views
@@ -427,7 +428,8 @@ Each level has one SDC per mode. They source the sign-off command's SDC
 helper (``/opt/signoff/sdc.tcl``) for the reference pin at the mean clock
 arrival, which must therefore be installed wherever they are read. The
 ``6_final.sdc`` of each level holds the functional constraints as written
-after routing, with the reference pins resolved, and needs no helper.
+after routing, with the reference pins resolved, and needs no helper. The
+table gives each SDC with its name in the hand-off.
 
 =======  =====  =====================================  =========================
 Level    Mode   Repository                             Hand-off
@@ -632,16 +634,16 @@ obstruction left both counts as they were on run cluster-route-10, because
 the kit's technology LEF defines no OVERLAP layer.
 
 The mutant check leaves three survivors (``runs/mutants_cluster.rst``,
-sections 5 and 8). Survivors 6 and 91 are proved equal, 91 for resets of
-two cycles or more. Survivor 15 ties
-``core_pending_next`` in the reset control to 0. After two ``rst_n``
-pulses whose gap the fabric side's samplers join, ``rx_ready`` then rises
-earlier, by the length of the second reset sequence that the RTL runs. No
-beat can be taken before that rise, and the interface specification gives
-no length of a sequence, so no bench step catches it. A proof of equal
-outputs is not possible, because the outputs differ. Power-up from unknown
-values of the handshake registers, which have no reset by design, is
-covered by the ten seeds alone, on the RTL and the routed netlist.
+sections 5 and 8). Survivors 6 and 91 are proved equal, 91 for resets of two
+cycles or more. Survivor 15 ties ``core_pending_next`` in the reset control
+to 0. After two ``rst_n`` pulses whose gap the fabric side's samplers join,
+``rx_ready`` then rises earlier, by the length of the second reset sequence
+that the RTL runs. No beat can be taken before that rise, and the interface
+specification gives no length of a sequence, so no bench step catches it. A
+proof of equal outputs is not possible, because the outputs differ. Power-up
+from unknown values of the handshake registers, which have no reset by
+design, is covered by the ten seeds alone, on the RTL and the routed
+netlist.
 
 Two items of run cluster-route-10 are closed. The second ``rst_n`` pulse
 that could raise ``rx_ready`` between two reset sequences is handled by the

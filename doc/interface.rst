@@ -11,9 +11,8 @@ cluster top, ``drp_cluster``, receives a 256-bit packet stream from the
 adapter fabric, dispatches whole packets to eight copies of the hardened
 tile ``drp_tile`` over 64-bit links, and merges the tiles' results back into
 one 256-bit stream in packet order. Configuration travels in-band on the same
-stream. This document gives everything that is seen at the ports and in the
-registers of both levels, fully enough to verify from. Byte ``k`` of a word is
-``data[8k+7:8k]``, and byte 0 is first in stream order.
+stream. Byte ``k`` of a word is ``data[8k+7:8k]``, and byte 0 is first in
+stream order.
 
 1 Tile
 ======
@@ -106,15 +105,15 @@ Bits       Field          Meaning
 =========  =============  ====================================================
 [3:0]      ``op``         ALU operation (table below)
 [6:4]      ``a_byte``     byte of ``W`` taken as operand A
-[7]        ``a_src``      0: byte ``a_byte`` of ``W``; 1: the PE's accumulator
-[9:8]      ``b_src``      0: operand register ``b_reg``; 1: byte ``b_byte`` of
-                          ``S``; 2: byte ``b_byte`` of ``W``; 3: constant 0
+[7]        ``a_src``      0 byte ``a_byte`` of ``W``, 1 the PE's accumulator
+[9:8]      ``b_src``      0 operand register ``b_reg``, 1 byte ``b_byte`` of
+                          ``S``, 2 byte ``b_byte`` of ``W``, 3 constant 0
 [11:10]    ``b_reg``      operand register read as B
 [14:12]    ``b_byte``     byte read as B
 [17:15]    ``d_byte``     byte that receives the ALU result
 [18]       ``alu_merge``  merge the ALU result into byte ``d_byte``
 [26:19]    ``s_mask``     bytes of ``S`` merged into the word
-[27]       ``s_src``      0: ``S`` is the row's ME read word; 1: ``S`` is the
+[27]       ``s_src``      0 ``S`` is the row's ME read word, 1 ``S`` is the
                           operand registers, byte ``k`` = register ``k % 4``
 [31:28]    ``index``      word index that the edit applies to
 [32]       ``all``        edit every valid word
@@ -162,7 +161,7 @@ word is the row's ``S``. An access is a cycle in which the ME's mask bit is
 set, the row's input word is valid, and ``all`` is set or ``index`` equals the
 word's index. In an access with ``write`` set, the row's input word is written
 under its ``keep`` bits. The read word is the bank word at the read address
-before any write of that cycle.
+before any write of that cycle. The ME configuration word is the following.
 
 =========  ==============  ===================================================
 Bits       Field           Meaning
@@ -179,18 +178,20 @@ Bits       Field           Meaning
 [20:17]    ``count``       the flag fires on this event number (0 counts as 1)
 =========  ==============  ===================================================
 
+The address modes are these.
+
 ====  ========  ===========================================================
 Mode  Name      Read and write address
 ====  ========  ===========================================================
 0     FIXED     ``base``
 1     INDEX     ``(base + index) % 8``, with the word's own index
 2     STRIDE    a pointer, loaded with ``base`` on entry to the context and
-                advanced by ``stride`` (mod 8) after each access; wrapped
-                means the addition passed 7
-3     FIFO      read at the head; an access pops the head, or with
+                advanced by ``stride`` (mod 8) after each access, where
+                wrapped means that the addition passed 7
+3     FIFO      read at the head, and an access pops the head, or with
                 ``write`` pushes at the tail (a push to a full bank and a pop
                 from an empty one change nothing)
-4     LIFO      read at the top; an access pops, or with ``write`` pushes
+4     LIFO      read at the top, and an access pops, or with ``write`` pushes
 5     RANDOM    bits [2:0] of the ME's 16-bit LFSR, which steps every cycle
                 in which the ME's mask bit is set
 6-7   FIXED     as 0
@@ -204,16 +205,17 @@ cleared by reset and by a start command.
 1.5 Contexts and the state-transition controller
 ------------------------------------------------
 
-Each element holds ``CONTEXTS`` configuration words (12 in this design; 6 to
-12 allowed) and the state-transition controller (STC) holds one control word
-for each context. Context numbers are four bits wide.
+Each element holds ``CONTEXTS`` configuration words (12 in this design, with
+6 to 12 allowed) and the state-transition controller (STC) holds one control
+word for each context. Context numbers are four bits wide. The control word
+is the following.
 
 =========  ==============  ===================================================
 Bits       Field           Meaning
 =========  ==============  ===================================================
-[4:0]      ``flag_sel``    0 to 11: element flag; 12 ``in_avail``;
-                           13 ``out_free``; 14 ``in_and_out``;
-                           15 ``in_last_taken``; 16 always set; 17 to 31
+[4:0]      ``flag_sel``    0 to 11 element flag, 12 ``in_avail``,
+                           13 ``out_free``, 14 ``in_and_out``,
+                           15 ``in_last_taken``, 16 always set, 17 to 31
                            never set
 [8:5]      ``next_set``    next context when the flag is set
 [12:9]     ``next_clear``  next context when the flag is clear
@@ -225,10 +227,10 @@ Bits       Field           Meaning
 =========  ==============  ===================================================
 
 The STC decides one context each cycle. The successor of the context ``C``
-that executes in cycle ``T`` is taken from ``C``'s control word with the flag
-value as registered at the end of cycle ``T - 2``. A flag raised by the
-context executing in cycle ``T`` therefore decides the context of cycle
-``T + 3``, and the contexts of ``T + 1`` and ``T + 2`` are already chosen: a
+that executes in cycle ``T`` is taken from ``C``'s control word with the
+flag value as registered at the end of cycle ``T - 2``. A flag raised by the
+context executing in cycle ``T`` therefore decides the context of cycle ``T
++ 3``, and the contexts of ``T + 1`` and ``T + 2`` are already chosen, so a
 program has two delay slots after every flag. The first context of a program
 is the entry context of its start command. Its first successor is taken with
 the flags registered at the end of the cycle in which the command acts, and
@@ -263,11 +265,12 @@ Flag               Set when
 
 In a cycle whose executing context has ``feed`` set, the link feeds one data
 word into row 0 when the input buffer holds one, the return register is
-empty, the output buffer has room for it and every word in flight, and feeding
-is not blocked. A context without ``loop`` also waits while a word with
-``ret`` is in the rows, so a later word never overtakes a looping one. Feeding is blocked from the cycle after a word with ``last``
-is fed until a context with ``start`` executes, so the delay slots after
-``last`` never take words of the next packet.
+empty, the output buffer has room for it and every word in flight, and
+feeding is not blocked. A context without ``loop`` also waits while a word
+with ``ret`` is in the rows, so a later word never overtakes a looping one.
+Feeding is blocked from the cycle after a word with ``last`` is fed until a
+context with ``start`` executes, so the delay slots after ``last`` never
+take words of the next packet.
 
 The element's configuration register is loaded in the cycle in which a
 context is fetched, under that context's mask. Its datapath is clocked under
@@ -277,7 +280,8 @@ the executing context's mask.
 -----------------
 
 Each word of a configuration packet (``in_cfg`` = 1) is one record. The
-loader takes one record a cycle from the head of the input buffer.
+loader takes one record a cycle from the head of the input buffer. The
+records are the following.
 
 =======  =============  ======================================================
 [63:60]  Record         Fields
@@ -352,13 +356,14 @@ through the rotation, the cluster, until a reset.
 
 ``rst_n`` is registered next to its pin on the ungated clock, in a few
 parallel registers that all load the pin, and these reset the tile, so the
-tile's reset follows the pin by one cycle. The tile is in reset in every cycle
-after an edge at which they hold 0. In reset the root clock gate and every element gate are forced on,
-``in_ready``, ``out_valid`` and ``busy`` are 0, and the tile accepts no
-transfer. In the first cycle after its reset ends (the second edge after
-``rst_n`` rises) the tile is halted, with empty buffers, ``cfg_error`` 0 and
-an empty in-use set, and ``in_ready`` is 1. Context stores, control words, banks and operand
-registers keep their contents through reset, so a START resumes a program.
+tile's reset follows the pin by one cycle. The tile is in reset in every
+cycle after an edge at which they hold 0. In reset the root clock gate and
+every element gate are forced on, ``in_ready``, ``out_valid`` and ``busy``
+are 0, and the tile accepts no transfer. In the first cycle after its reset
+ends (the second edge after ``rst_n`` rises) the tile is halted, with empty
+buffers, ``cfg_error`` 0 and an empty in-use set, and ``in_ready`` is 1.
+Context stores, control words, banks and operand registers keep their
+contents through reset, so a START resumes a program.
 
 1.9 Clocking and ``busy``
 -------------------------
@@ -379,6 +384,8 @@ rises on the edge that takes a word.
 
 2.1 Ports
 ---------
+
+The table lists the cluster's ports with the clock that times each.
 
 ================  =====  =====  ==========  ==================================
 Port              Dir    Bits   Clock       Function
@@ -411,14 +418,15 @@ keep bits are contiguous from byte 0.
 2.2 Packets
 -----------
 
-Every ``rx`` packet starts with a descriptor in word 0 of its first beat.
+Every ``rx`` packet starts with a descriptor in word 0 of its first beat,
+whose fields are these.
 
 ========  ===========  ========================================================
 Bits      Field        Meaning
 ========  ===========  ========================================================
 [63:60]   ``kind``     0 data, 1 configuration, others discarded
-[47:40]   ``tiles``    configuration: the tiles that take the packet
-[15:0]    ``length``   payload bytes; carried, not checked
+[47:40]   ``tiles``    the tiles that take a configuration packet
+[15:0]    ``length``   payload bytes, carried and not checked
 others    reserved     ignored
 ========  ===========  ========================================================
 
@@ -451,42 +459,42 @@ request and acknowledge pair, so a pulse of one cycle on either pin resets
 both sides of both FIFOs. A pulse must last at least one period of its own
 clock (1.176 ns on ``rst_n``), and ``fab_clk`` must keep a duty cycle
 between 45% and 55%. The fabric side then sees every ``rst_n`` pulse on one
-of its two clock edges, since no more than 1.1 ns passes between them. The FIFO pointers of both sides are cleared only
-after the fabric side has stopped reading ``tx`` and accepting ``rx``, and
-neither side leaves reset before both are cleared.
+of its two clock edges, since no more than 1.1 ns passes between them. The
+FIFO pointers of both sides are cleared only after the fabric side has
+stopped reading ``tx`` and accepting ``rx``, and neither side leaves reset
+before both are cleared.
 
 A reset of either domain drops every packet in flight in the core domain,
 resets every tile (so each is halted with its stores kept), and sets both
 rotations back to tile 0. ``rx_ready`` and ``tx_valid`` come straight from
 registers, so no path runs from a reset pin to a port. The fabric side
-samples both pins through synchronizers (``rst_n`` on both ``fab_clk`` edges),
-so ``rx_ready`` falls within three ``fab_clk`` cycles of either pin's
-assertion. From then on it stays 0 until every reset sequence has finished,
-a second pulse that arrives while the first sequence closes included, so
-``rx_ready`` never rises later than three ``fab_clk`` cycles after a pin is
-asserted while a sequence is pending or running. A beat accepted after
-``rst_n`` falls belongs to a packet in flight, and that packet is discarded
-through its ``rx_last``. Because ``fab_rst_n`` is asserted
-only with the fabric's own reset of both ends of the link, the fabric must
-neither send on ``rx`` nor take from ``tx`` from the assertion of
-``fab_rst_n`` until ``rx_ready`` has fallen.
+samples both pins through synchronizers (``rst_n`` on both ``fab_clk``
+edges), so ``rx_ready`` falls within three ``fab_clk`` cycles of either
+pin's assertion. From then on it stays 0 until every reset sequence has
+finished, a second pulse that arrives while the first sequence closes
+included, so ``rx_ready`` never rises later than three ``fab_clk`` cycles
+after a pin is asserted while a sequence is pending or running. A beat
+accepted after ``rst_n`` falls belongs to a packet in flight, and that
+packet is discarded through its ``rx_last``. Because ``fab_rst_n`` is
+asserted only with the fabric's own reset of both ends of the link, the
+fabric must neither send on ``rx`` nor take from ``tx`` from the assertion
+of ``fab_rst_n`` until ``rx_ready`` has fallen.
 
-The fabric side keeps two bits that only ``fab_rst_n`` clears:
+The fabric side keeps two bits that only ``fab_rst_n`` clears.
 
-- inside an ``rx`` packet: after a core reset, the rest of an interrupted
-  ``rx`` packet, up to its ``rx_last``, is accepted and discarded;
-- inside a ``tx`` result: after a core reset, a result already started on
+- Inside an ``rx`` packet. After a core reset, the rest of an interrupted
+  ``rx`` packet, up to its ``rx_last``, is accepted and discarded.
+- Inside a ``tx`` result. After a core reset, a result already started on
   ``tx`` is closed, once ``tx_ready`` allows, by one beat with ``tx_last`` 1,
   ``tx_error`` 1, ``tx_keep`` 0 and ``tx_data`` 0.
 
 A beat presented on ``tx`` is never withdrawn. Until the fabric side learns
 of a core reset (within six ``fab_clk`` cycles), it may still present beats
 of the open result that the core side wrote into the ``tx`` FIFO before its
-reset took effect (up to three ``clk`` cycles after ``rst_n`` falls). They are
-correct beats of that result, and the closing beat follows them. Nothing else
-is sent at ``tx`` until new results arrive. ``fab_rst_n`` is
-asserted only together with the fabric's own reset of both ends of the link.
-Each tile's ``rst_n`` is the core reset, registered in its dispatch node.
+reset took effect (up to three ``clk`` cycles after ``rst_n`` falls). They
+are correct beats of that result, and the closing beat follows them. Nothing
+else is sent at ``tx`` until new results arrive. Each tile's ``rst_n`` is
+the core reset, registered in its dispatch node.
 
 2.5 Clock enables and status
 ----------------------------

@@ -23,9 +23,9 @@ are left to the cluster. The programs that run each step are listed in
 The side of the L is derived in ``flow/common/floorplan.py`` from the
 routed cell area at 58% of the L, and frozen with the RTL (specification,
 section 9). Rows stop two rows inside the outline. Every port stands on one of
-the notch's two inner edges, 0.1 um back from the edge: the input link on the
-lower edge, the output link on the left edge, and the control and scan ports
-at the inner corner.
+the notch's two inner edges, 0.1 um back from the edge. The input link is on
+the lower edge, the output link on the left edge, and the control and scan
+ports are at the inner corner.
 
 2 Clock tree
 ============

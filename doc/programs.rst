@@ -8,12 +8,11 @@ Eskilstuna-DRP tile programs
 
 A tile program is a set of contexts, each a control word in the
 state-transition controller and one configuration word in every element that
-its mask enables. The contract for the words and their timing is the interface
-specification, section 1. This document describes how programs are written
-against that timing, and gives the two reference programs of the project: the
-header rewrite, which is the sustained workload, and the stress program, which
-is the full-load power workload. Both are generated from
-``model/drp_model/programs.py``, and the tile testbench runs both.
+its mask enables. The words and their timing are given in the interface
+specification, section 1. The project has two reference programs. The header
+rewrite is the sustained workload, and the stress program is the full-load
+power workload. Both are generated from ``model/drp_model/programs.py``, and
+the tile testbench runs both.
 
 1 Programming model
 ===================
@@ -30,11 +29,11 @@ following table traces one decision.
 =========  ==================================================================
 Cycle      Controller
 =========  ==================================================================
-``T``      the flag's event occurs; the flag is registered at the end of
-           the cycle
-``T + 1``  first delay slot executes; the controller reads the flag and
+``T``      the flag's event occurs, and the flag is registered at the end
+           of the cycle
+``T + 1``  first delay slot executes, and the controller reads the flag and
            chooses the context of ``T + 3``
-``T + 2``  second delay slot executes; the chosen context is fetched
+``T + 2``  second delay slot executes, and the chosen context is fetched
 ``T + 3``  the chosen context executes
 =========  ==================================================================
 
@@ -42,7 +41,7 @@ A loop that leaves on its own flag therefore runs two iterations past the
 event. Element flags can fire on a programmed event count, so a loop is
 written to raise its flag two iterations early where that matters. The
 testbench run ``+test=delay`` checks this with a loop whose flag counts three
-fed words: five words are edited by the loop context.
+fed words, and five words are edited by the loop context.
 
 A decision that leaves the in-use set is the exception. The tile halts and
 sets ``cfg_error`` at the end of cycle ``T + 1``, in which the decision is
@@ -103,16 +102,16 @@ and unedited.
 1.4 Link flags in decisions
 ---------------------------
 
-``in_avail`` counts the data words in the input buffer beyond one for each of
-the two contexts already chosen that feed. A context chosen on ``in_avail``
-therefore always finds its word. ``out_free`` asks for room in the output
-buffer for the words in flight, one word for each of the two chosen contexts
-that feed, and one more, so a feeding context chosen on it always finds room.
-Its exact value depends on the depth of the output buffer, which a program
-must not rely on. The testbench run ``+test=flags`` checks
-``in_avail``, ``in_and_out`` and ``in_last_taken`` after chains of feeding and
-non-feeding contexts, and every element flag through the context that it
-chooses two delay slots later.
+``in_avail`` counts the data words in the input buffer beyond one for each
+of the two contexts already chosen that feed. A context chosen on
+``in_avail`` therefore always finds its word. ``out_free`` asks for room in
+the output buffer for the words in flight, one word for each of the two
+chosen contexts that feed, and one more, so a feeding context chosen on it
+always finds room. Its exact value depends on the depth of the output
+buffer, which a program must not rely on. The testbench run ``+test=flags``
+checks ``in_avail``, ``in_and_out`` and ``in_last_taken`` after chains of
+feeding and non-feeding contexts, and every element flag through the context
+that it chooses two delay slots later.
 
 2 Header-rewrite program
 ========================
@@ -155,8 +154,8 @@ Context    flag_sel    next_set  next_clear  mask (elements)    feed  wait  star
 2.3 Element configuration
 -------------------------
 
-Only context 1 enables elements. Their configuration words are the following;
-fields not named are 0.
+Only context 1 enables elements. Their configuration words are the following,
+with every field not named at 0.
 
 =========  ===  =====================================  ================================  ==================
 Element    Row  Edit                                   Fields                            Word
@@ -168,7 +167,7 @@ PE 2       0    byte 24 + 1, carry out                 index 3, ADD, a_byte 0,  
 ME 3       0    supplies bank word ``index``           INDEX, base 0, all                ``0x0000000401``
 PE 4       1    TTL - 1                                index 2, SUB, a_byte 6, b_reg 0,  ``0x0020070063``
                                                        d_byte 6, alu_merge
-PE 5       1    none; flag on the last word            all, flag_sel 3, count 1          ``0x7100000000``
+PE 5       1    none, flag on the last word            all, flag_sel 3, count 1          ``0x7100000000``
 PE 6       1    byte 25 + carry                        index 3, ADC, a_byte 1, b zero,   ``0x0030048312``
                                                        d_byte 1, alu_merge
 PE 10      2    byte 24 + carry                        index 3, ADC, a_byte 0, b zero,   ``0x0030040302``

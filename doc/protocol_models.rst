@@ -161,13 +161,14 @@ State       Action
 ==========  ================================================================
 
 ``rst_n`` sets ``core_request`` and ``fab_rst_n`` sets ``fabric_request``,
-both asynchronously. ``fab_rst_n`` also clears ``rx_inside``, ``rx_discard``,
-``tx_inside``, ``tx_close`` and the tx output register. The state registers
-and the control synchronizers are reset only while both pins are asserted,
-which sets both requests (power-up). The three control bits cross through two
-flip-flops each. Each side holds its synchronizers of the other side's
-pointers at zero while it is in reset (core: ``C_CLEARED`` or
-``core_request``; fabric: not ``F_RUN`` or ``fabric_request``).
+both asynchronously. ``fab_rst_n`` also clears ``rx_inside``,
+``rx_discard``, ``tx_inside``, ``tx_close`` and the tx output register. The
+state registers and the control synchronizers are reset only while both pins
+are asserted, which sets both requests (power-up). The three control bits
+cross through two flip-flops each. Each side holds its synchronizers of the
+other side's pointers at zero while it is in reset, which for the core side
+means ``C_CLEARED`` or ``core_request`` set, and for the fabric side a state
+other than ``F_RUN`` or ``fabric_request`` set.
 
 ``rx_ready`` is ``rx_discard``, or else 1 in ``F_RUN`` with
 ``fabric_request`` 0 and room in the FIFO. The tx FIFO is read into the
@@ -317,12 +318,12 @@ Safe clear                              a clear moves a pointer while the
                                         other side's synchronizer of it is
                                         not held
 ``rx_ready``                            ``rx_ready`` is 1 while a reset is
-                                        pending or running: a caught pulse
-                                        has not yet seen the pointers of both
-                                        sides cleared, the core side is in
-                                        reset or has a pulse pending, or the
-                                        fabric side is out of ``FAB_RUN`` or
-                                        has ``restart`` set
+                                        pending or running, that is while a
+                                        caught pulse has not yet seen the
+                                        pointers of both sides cleared, the
+                                        core side is in reset or has a pulse
+                                        pending, or the fabric side is out of
+                                        ``FAB_RUN`` or has ``restart`` set
 Both sides cleared                      the handshake is idle while a caught
                                         pulse has not seen the pointers of
                                         both sides at zero with both held
@@ -563,58 +564,61 @@ specification.
 1. The closing beat was decided when the core reset arrived. A two-beat
    result had its first beat taken and its last beat held in the output
    register with ``tx_ready`` low. After the reset the last beat was taken
-   and a closing beat followed with no result open. Rule: a beat presented on
-   ``tx`` stays presented and unchanged across a core reset until it is
-   taken, and the closing beat is decided once the output register is empty.
+   and a closing beat followed with no result open. The rule is that a beat
+   presented on ``tx`` stays presented and unchanged across a core reset
+   until it is taken, and the closing beat is decided once the output
+   register is empty.
 2. One fabric-side bit per direction cannot tell a packet that is being
    discarded from one that is arriving normally, nor a result that streams
-   with gaps from one that needs a closing beat. Rule: four bits
-   (``rx_inside``, ``rx_discard``, ``tx_inside``, ``tx_close``), cleared only
-   by ``fab_rst_n``.
+   with gaps from one that needs a closing beat. The fabric side now keeps
+   four bits (``rx_inside``, ``rx_discard``, ``tx_inside``, ``tx_close``),
+   which only ``fab_rst_n`` clears.
 3. A merger that starts a result only when its last word is queued deadlocks
    on a result longer than the egress queue, and so does an egress queue
-   shorter than one beat. Rule: the merger starts a result when its last word
-   is queued or the queue is full, sends a beat inside a result when it has
-   four words or the last word, and the egress queue holds at least one beat.
+   shorter than one beat. The rule is that the merger starts a result when
+   its last word is queued or the queue is full, sends a beat inside a
+   result when it has four words or the last word, and the egress queue
+   holds at least one beat.
 4. A merge rotation left on tile 1 by the reset sent a later packet's result
-   first. Rule: every reset sets both rotations to tile 0.
+   first. The rule is that every reset sets both rotations to tile 0.
 5. A configuration packet that advanced the rotation sent data to the wrong
-   tile. Rule: configuration leaves the rotation where it is.
+   tile. The rule is that configuration leaves the rotation where it is.
 6. ``fab_rst_n`` reset the handshake registers and dropped ``fabric_hold``.
    The core side took the fall as the end of the handshake and left reset
-   before the fabric side had cleared its pointers. The fabric side then took
-   the old ``core_cleared`` as a new acknowledge and cleared its pointers
-   while the core side ran. Rule: a single pin never resets handshake state,
-   only both pins together.
+   before the fabric side had cleared its pointers. The fabric side then
+   took the old ``core_cleared`` as a new acknowledge and cleared its
+   pointers while the core side ran. The rule is that a single pin never
+   resets handshake state, and only both pins together do.
 7. A reset of both pins left the requests clear, and the core datapath ran
-   with ``rst_n`` still asserted. Rule: both pins together set both
-   requests.
+   with ``rst_n`` still asserted. The rule is that both pins together set
+   both requests.
 8. A core pointer cleared by ``rst_n`` itself, with both tx pointers equal,
-   made the fabric side present unwritten slots as a result. Rule: pointers
-   have no pin reset and are cleared only by the handshake, with the other
-   side stopped and its synchronizers held at zero.
+   made the fabric side present unwritten slots as a result. The rule is
+   that pointers have no pin reset and are cleared only by the handshake,
+   with the other side stopped and its synchronizers held at zero.
 9. An ``rst_n`` pulse while the core side waits in ``C_CLEARED`` sets
    ``core_request`` again. A core side that waits for the request to clear
-   before it leaves ``C_CLEARED`` never leaves it. Rule: the request is
-   cleared as the core side leaves ``C_CLEARED``, because that side has been
-   in reset, with its pointers at zero, since the pulse.
+   before it leaves ``C_CLEARED`` never leaves it. The rule is that the
+   request is cleared as the core side leaves ``C_CLEARED``, because that
+   side has been in reset, with its pointers at zero, since the pulse.
 10. The fabric side can learn of ``rst_n`` only through the synchronizer, so
     ``rx_ready`` can still be 1 in the first cycles after ``rst_n`` falls.
     Beats accepted then are dropped with the FIFO and the rest of their
-    packet is discarded. Rule: ``rx_ready`` is 0 from the reset's arrival in
-    the fabric domain (at most three ``fab_clk`` cycles after ``rst_n``
-    falls) until both domains are out of reset.
+    packet is discarded. The rule is that ``rx_ready`` is 0 from the reset's
+    arrival in the fabric domain (at most three ``fab_clk`` cycles after
+    ``rst_n`` falls) until both domains are out of reset.
 11. A ``fab_rst_n`` pulse just after the fabric side cleared its pointers
     needs a second handshake. Both sides then leave reset within 24 rounds
-    of the last pin edge, and 23 are not enough. Rule: both domains are out
-    of reset at most 24 ``fab_clk`` cycles after the last reset pin rises.
+    of the last pin edge, and 23 are not enough. The rule is that both
+    domains are out of reset at most 24 ``fab_clk`` cycles after the last
+    reset pin rises.
 12. ``core_up`` rose as the core side entered ``CORE_DONE``, where a pin
     seen still joins the sequence as a pending pulse. A second short
     ``rst_n`` pulse caught there let the fabric side raise ``rx_ready``
-    between the two sequences. Rule: the core side reports itself up only
-    once it has seen the fabric side drop its acknowledge, and ``rx_ready``
-    stays 0 from the first pulse until both domains are out of reset after
-    the last.
+    between the two sequences. The rule is that the core side reports itself
+    up only once it has seen the fabric side drop its acknowledge, and
+    ``rx_ready`` stays 0 from the first pulse until both domains are out of
+    reset after the last.
 
 5 Testbench cases
 =================

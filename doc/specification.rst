@@ -26,8 +26,7 @@ core domain, dispatches whole packets to the tiles in rotation over 64-bit
 links, and merges the results back in order. Configuration travels in-band.
 
 The ports, formats and all behaviour seen at the ports are given in the
-interface specification. This document gives the structure, the pipeline,
-the floorplan, the clocking and the budgets behind it.
+interface specification.
 
 2 Levels, clocks and modes
 ==========================
@@ -201,7 +200,7 @@ over one 64-bit link, and the rate for long frames is accepted as measured.
 5.1 Tile
 --------
 
-The tile is an L: its bounding box W x H with a W/2 x H/2 notch at one
+The tile is an L, a bounding box of W x H with a W/2 x H/2 notch at one
 corner. The three remaining quadrants hold rows 0, 1 and 2, so data flows
 from the input edge along one arm, through the corner quadrant, and out along
 the other arm. Nothing of the tile (cells, wires, straps) lies in the notch,
@@ -245,18 +244,18 @@ The setup uncertainty is 3% of each period (35.3 ps on ``clk``, 60 ps on
 derates on cells and nets. The fabric ports have 0.9 ns of outside delay on a
 2.0 ns period, so ``rx`` and ``tx`` are registered at the pocket's edge.
 
-Every tile input is registered close to its pin and every output comes from a
-register. The tile keeps 0.45 ns of the period for an input path and 0.35 ns
-(30% of the period) for an output path, so the outside delay is 0.726 ns for
-an input and 0.826 ns for an output. The hold budget is -0.04 ns, so the
-levels may be offset by 40 ps without hold buffers at the boundary. An input
-word fans out to the four slot registers of the input buffer, and with
-0.35 ns the routed tile could not meet setup at SS and hold at FF together
-on those paths (run tile-route-3). The top's side of an input path is a
-register in the notch and a short wire, well inside 0.726 ns. The top's clock tree is balanced against the routed tile's timing
-views. Every crossing and asynchronous input is bounded by ``set_max_delay``
-of 1.0 ns, shorter than either period, so that no two Gray steps are in
-flight.
+Every tile input is registered close to its pin and every output comes from
+a register. The tile keeps 0.45 ns of the period for an input path and
+0.35 ns (30% of the period) for an output path, so the outside delay is
+0.726 ns for an input and 0.826 ns for an output. The hold budget is
+-0.04 ns, so the levels may be offset by 40 ps without hold buffers at the
+boundary. An input word fans out to the four slot registers of the input
+buffer, and with 0.35 ns the routed tile could not meet setup at SS and hold
+at FF together on those paths (run tile-route-3). The top's side of an input
+path is a register in the notch and a short wire, well inside 0.726 ns. The
+top's clock tree is balanced against the routed tile's timing views. Every
+crossing and asynchronous input is bounded by ``set_max_delay`` of 1.0 ns,
+shorter than either period, so that no two Gray steps are in flight.
 
 7 Power and IR
 ==============
@@ -289,7 +288,6 @@ location after global placement. The tile has four chains. At the top, the
 tile chains are joined across tiles with a lockup latch at each crossing of
 levels, fabric-domain flops get chains of their own, and no chain ends on a
 synchronizer's first stage. Every clock gate's test enable is ``scan_en``.
-
 
 9 RTL freeze
 ============
@@ -342,6 +340,7 @@ and 55% (interface specification, section 2.4).
 The tile's outline follows from the routed tile at 12 contexts (run
 tile-route-4), whose standard cells, without fill and taps, cover
 5,421.7 um2. At 58% of the L, which is three quarters of its W x W box,
+the side follows as the table derives it.
 
 =========================  ===================================  ================
 Quantity                   Derivation                           Value
