@@ -20,7 +20,7 @@ import glob
 import re
 import sys
 
-# um; shapes that only touch are clear
+# um, so shapes that only touch are clear
 EPSILON = 1e-6
 
 

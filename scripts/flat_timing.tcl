@@ -1,9 +1,8 @@
 # ============================================================================
 # flat_timing.tcl : flat timing of the cluster and its tiles
 # ============================================================================
-# Run in sta, one mode and one corner a session. A check that misses sets
-# the exit status to 1, and anything that can't be read stops the session
-# with an error.
+# One mode and corner a session. A missed check sets exit status 1, and
+# anything that can't be read stops the session with an error.
 
 set mode      $::env(FLAT_MODE)
 set corner    $::env(FLAT_CORNER)

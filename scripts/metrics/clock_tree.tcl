@@ -1,10 +1,8 @@
 # ============================================================================
 # clock_tree.tcl : clock skew and insertion delay at SS and FF
 # ============================================================================
-# Reads a routed netlist with its parasitics, and for every copy of a
-# partition its routed netlist and parasitics, from the METRICS_* variables
-# that metrics.mk sets. There is no limit on these figures, so the script
-# fails only on what it can't read or parse.
+# No limit applies to these figures, so the script fails only on what it
+# can't read or parse.
 
 proc stop {message} {
   puts "clock_tree: $message"

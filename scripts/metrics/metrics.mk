@@ -2,7 +2,7 @@
 # metrics.mk : power, gating, flavour, utilization and clock tree figures
 # ============================================================================
 # These targets read the routed results of the layout flow and never start
-# it: a flow that has not finished fails them.
+# it, so a flow that has not finished fails them.
 
 METRICS          := $(ROOT)/scripts/metrics
 METRICS_OUT      ?= /var/cache/drp/power

@@ -1,9 +1,6 @@
 # ============================================================================
 # power_report.tcl : standard-cell power of each activity at TT
 # ============================================================================
-# Reads a routed netlist with its parasitics from the POWER_* variables that
-# power.py sets, then annotates each pin activity file in turn and prints
-# one POWER line for each, and with POWER_INSTANCES each leaf cell's power.
 # Exits 1 on anything it can't read.
 
 proc stop {message} {

@@ -1,8 +1,7 @@
 # ============================================================================
 # ir.tcl : static drop of each supply net and workload
 # ============================================================================
-# Run in openroad from the IR_* variables that ir.py sets. Every error stops
-# the session with exit status 1.
+# Every error stops the session with exit status 1.
 
 proc stop {message} {
   puts "ir: $message"

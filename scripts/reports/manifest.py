@@ -23,8 +23,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
-# (pattern under the level's folder, corner or mode, writer); the level is
-# the folder's name
+# pattern under the level's folder, corner or mode, and writer, with the
+# level taken from the folder's name
+
 RULES = [
     ("6_final.gds", "all", "layout flow, final stage"),
     ("6_final.odb", "all", "layout flow, final stage"),

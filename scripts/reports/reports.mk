@@ -1,10 +1,9 @@
 # ============================================================================
 # reports.mk : power, IR and timing reports of the hand-off
 # ============================================================================
-# make reports reads the final layouts of both levels and never starts the
-# layout flow. Its work files go to REPORTS_WORK and the reports to
-# HANDOFF/reports. The run names are written into every report and the
-# manifest, so pass them for other layouts than the defaults.
+# The reports read the final layouts of both levels and never start the
+# layout flow. The run names are written into every report and the manifest,
+# so pass them for other layouts than the defaults.
 
 REPORTS               := $(ROOT)/scripts/reports
 REPORTS_TILE_BUILD    ?= $(ROOT)/build/drp_tile
@@ -36,7 +35,7 @@ REPORTS_TOP_RC = $(REPORTS_RC) $(ROOT)/flow/cluster/final_rc.tcl
 # A script exits 1 for a missed target and 2 when it can't run. make turns
 # every failed recipe into status 2, so each step leaves its scripts' worst
 # status in a file. After a miss the next steps still run, and the target
-# fails at the end; after a step that could not run, nothing more runs.
+# fails at the end. After a step that could not run, nothing more runs.
 reports:
 	@mkdir -p $(REPORTS_WORK) && rm -f $(REPORTS_WORK)/*.status
 	@missed=0; \

@@ -1,9 +1,7 @@
 # ============================================================================
 # timing.tcl : setup and hold of one level, mode and corner
 # ============================================================================
-# Run in sta from the TIMING_* variables that timing.py sets, one corner a
-# session. Writes figures.tsv and the path reports into TIMING_OUT, and stops
-# with exit status 1 on anything it can't read.
+# One corner a session. Stops with exit status 1 on anything it can't read.
 
 proc stop {message} {
   puts "timing: $message"
