@@ -55,8 +55,7 @@ model:
 # ----------------------------------------------------------------------------
 # Whole sign-off and hand-off views
 # ----------------------------------------------------------------------------
-# Outside CI: builds both levels, runs the sign-off command on each and the
-# project's own checks, and ends with one line per step.
+# Outside CI, because it builds both levels before signing them off.
 signoff:
 	bash $(ROOT)/scripts/run_signoff.sh
 
@@ -78,8 +77,8 @@ handoff: tile-views
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/cluster.mk cluster-views
 	$(MAKE) --no-print-directory handoff-files
 
-# Copies the built files alone, and lists them with the reports in the
-# manifest. The databases are the router's own, which OpenROAD can't read.
+# The databases are the router's own, which OpenROAD can't read.
+
 handoff-files:
 	@mkdir -p $(HANDOFF)/drp_tile $(HANDOFF)/drp_cluster
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.v \
