@@ -5,13 +5,6 @@
 # activity_sim.sh FILELIST TOP LOG FROM_PS SAIF SCOPE [PLUSARG...]
 #
 # Run from the project's root, where the benches find their case files.
-# FROM_PS "-" runs without activity. Timing checks and specify paths are off,
-# so the netlist runs at zero delay on the kit's models. One thread and a
-# fixed seed keep runs repeatable.
-#
-# The kit's flops start at a random state drawn from a fixed seed. Started
-# at X, the cluster top's synthesized netlist never raised rx_ready, and the
-# stress run stopped at the bench's watchdog.
 
 set -euo pipefail
 
@@ -23,7 +16,13 @@ saif=$5
 scope=$6
 shift 6
 
+# The netlist runs at zero delay on the kit's models, and one thread and a
+# fixed seed keep runs repeatable. Flops start at a random state drawn from
+# that seed, because started at X the cluster top's synthesized netlist never
+# raised rx_ready, and the stress run stopped at the bench's watchdog.
 options=(-f "$list" --top "$top" -nospecify --timescale 1ns/1ps --threads 1 --seed 1 -initreg random:1)
+
+# FROM_PS "-" runs without activity
 if [ "$from" != "-" ]; then
   options+=(--activity "$saif" --activity-scope "$scope" --activity-from "$from")
 fi

@@ -1,9 +1,9 @@
 # ============================================================================
 # cluster.mk : synthesis and layout runs of the cluster top
 # ============================================================================
-# make -f tools/cluster.mk cluster-place (or cluster-report) from the
-# project's root. The tile enters as a macro: gatesyn reads its slow view
-# beside the kit's libraries, and laypnr places the top's view of its LEF.
+# Run from the project's root. The tile enters as a macro, which gatesyn
+# reads by its slow view beside the kit's libraries and laypnr places by the
+# top's view of its LEF.
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(ROOT)/tools/tools.mk
@@ -261,7 +261,8 @@ $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png: $(CLUSTER_BUILD)/placed.def $(ROOT)/s
 $(CLUSTER_PICTURES)/$(CLUSTER)_routed.png: $(CLUSTER_BUILD)/final.done $(ROOT)/scripts/layout_picture.tcl
 	$(call cluster_picture,$(CLUSTER_RESULTS)/6_final.def,$@)
 
-# The routed picture; the placed one comes with the placement report.
+# routed picture only, since the placed one comes with the placement report
+
 cluster-picture: $(CLUSTER_PICTURES)/$(CLUSTER)_routed.png
 
 cluster-report: $(CLUSTER_PICTURES)/$(CLUSTER)_placed.png

@@ -8,10 +8,11 @@ EQUIV_WALL_S   ?= 1200
 
 # The checker refuses linked paths and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level down. Without the reset
-# named it searched the relation of the registers from any start and ran
-# out of time on the tile at its frozen outline; the tile's rst_n reaches
-# every register within three cycles, and eight are given. The stages that
-# synthesis writes are its hints; with them the proof took under a minute.
+# named it searched the relation of the registers from any start and ran out
+# of time on the tile at its frozen outline. The tile's rst_n reaches every
+# register within three cycles, and eight are given. The stages that
+# synthesis writes serve as hints, and with them the proof took under a
+# minute.
 TILE_EQUIV     = $(realpath $(TILE_BUILD))/equiv
 TILE_EQUIV_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

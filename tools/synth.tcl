@@ -1,8 +1,8 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of a hardened block
 # ============================================================================
-# Run from the project's root as gatesyn tools/synth.tcl; tools.mk sets the
-# SYNTH_* variables below in the environment.
+# Run from the project's root as gatesyn tools/synth.tcl, with the SYNTH_*
+# variables below set by tools.mk.
 
 set top       $::env(SYNTH_TOP)
 set rtl_files $::env(SYNTH_RTL)
@@ -15,7 +15,7 @@ file mkdir $reports
 # Libraries
 # ----------------------------------------------------------------------------
 # One slow-corner set per threshold flavour, in the releases that the layout
-# flow reads; the first read gives the units.
+# flow reads. The first read gives the units.
 set releases {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
 foreach flavour $::env(SYNTH_VT) {
   dict for {group release} $releases {

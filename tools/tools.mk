@@ -28,7 +28,7 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# The flow's make runs with the router in place of OpenROAD; it reads the
+# The flow's make runs with the router in place of OpenROAD and reads the
 # rest of its settings from the design's config.mk.
 PNR_FLOW_VARIABLES := OPENROAD_EXE=$(PNR_EXE)
 
