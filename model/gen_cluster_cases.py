@@ -462,7 +462,7 @@ def stable(tile, items):
 
 
 def random_payloads(rng, count):
-    """Payloads for a ring program; those of one pair have one word count."""
+    """Payloads for a ring program, with one word count in each pair."""
     words = [rng.choice((1, 1, 2, 3, 5, 8, 9, 12, 15, 17, 25)) for _ in range(PAIRS)]
     payloads = []
     for number in range(count):
@@ -476,7 +476,7 @@ def bank_chain_program(order, bases, column, lane):
     """Every word passes the three banks: each ME writes the row's input word
     under its keep bits at index + base, and one PE of one row puts out the
     old word it read there, with its own inverted byte in one lane. Pair k
-    shows the bank of row k; the last pair has every element off, so a
+    shows the bank of row k. The last pair has every element off, so a
     packet in it must leave the banks alone.
     """
     contexts = {}
@@ -559,7 +559,7 @@ def carry_exit_program():
 
 
 def carry_payload(rng, words, chained):
-    """Words for the carry exit program; the last carries out of PE 10, by
+    """Words for the carry exit program. The last carries out of PE 10, by
     the column carry alone when chained is set."""
     payload = bytearray()
     for number in range(words):
@@ -706,7 +706,7 @@ def case_core_reset():
     case.timeout(25)
     load_rewrite(case)
 
-    # One-cycle pulse between packets; the next packet waits through the reset
+    # One-cycle pulse, the next packet waiting through the reset
     case.tx_mode(TX_RANDOM, 200)
     frames(case, 20, (64, 110, 300))
     case.core_reset(1, CORE_PERIOD_PS)
@@ -811,14 +811,14 @@ def case_fab_reset():
     case.fab_reset(1, 3 * FAB_PERIOD_PS)
     restart(case)
 
-    # In the middle of an rx packet: the fabric drops the rest
+    # In the middle of an rx packet, whose rest the fabric drops
     frames(case, 12, (64, 110))
     stopped = packet_beats(descriptor(KIND_DATA, 0, 184), ipv4_frame(case.rng, 184))
     case.beats(stopped[:3])
     case.fab_reset(700, FAB_PERIOD_PS)
     restart(case)
 
-    # With a result open on tx: no closing beat follows
+    # With a result open on tx, and no closing beat after it
     case.tx_mode(TX_ALWAYS)
     frames(case, 4, (1500,))
     case.tx_inside()
@@ -1155,7 +1155,7 @@ def case_config():
     case.sync()
     case.cfg_check()
 
-    # Reload while halted: new addresses in the bank, then start
+    # Reload while halted, new addresses in the bank, then start
     program = rewrite_program(dst_mac=0x00163E112233, src_mac=0x5254000A0B0C)
     case.program = program
     case.load(program, ALL_TILES, program.load(halt_first=False))
@@ -1214,7 +1214,7 @@ def case_config():
     case.data(bytes(case.rng.getrandbits(8) for _ in range(8)))
     case.sync()
 
-    # Reads at ME 11's LFSR: on tile 5 enabled only in the stream context,
+    # Reads at ME 11's LFSR, on tile 5 enabled only in the stream context,
     # with the packet right behind the start or after an idle time, and on
     # tile 7 also in the wait context, after idle times long enough for the
     # node to stop the tile's clock
@@ -1230,8 +1230,8 @@ def case_config():
     lfsr_probes(case, 5, streaming, (0, 40, 0), case.rng)
     lfsr_probes(case, 7, waiting, (40, 120, 70), case.rng)
 
-    # A start that finds its own entry context fetched: the STRIDE pointer
-    # of tile 4's ME 11 must still go back to its base
+    # A start that finds its own entry context fetched, after which the
+    # STRIDE pointer of tile 4's ME 11 must still go back to its base
     stride = stride_program(banks)
     case.load(stride, 1 << 4)
     for _ in range(2):

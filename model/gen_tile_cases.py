@@ -92,7 +92,7 @@ class Op:
 
 
 def frame_words(frame):
-    """64-bit words and keep bits of a byte string; an empty one is one word."""
+    """64-bit words and keep bits of a byte string, one word if empty."""
     if not frame:
         return [(0, 0x00)]
     words = []
@@ -139,9 +139,9 @@ class Script:
         self.add(Op(OP_CLKEN, mode, value))
 
     def reset(self, cycles, clken_low=False, check_access=True, offer=None, again=False):
-        """rst_n low for `cycles` edges; `offer` is a word (data, keep, last,
-        cfg) offered at the first of them, and with `again` at the edge
-        after it as well, where the reset acts."""
+        """rst_n low for `cycles` edges. `offer` is a word (data, keep, last,
+        cfg) offered at the first of them, and with `again` also at the edge
+        after it, where the reset acts."""
         flags = (cycles | (int(clken_low) << 16) | (int(check_access) << 17)
                  | (int(again) << 20))
         if offer is None:
@@ -223,7 +223,7 @@ class Emulator:
     # --- run ---------------------------------------------------------------
 
     def run(self, ops, limit=400000):
-        """Runs until the driver has taken every op; more can be appended later."""
+        """Runs until the driver has taken every op. More can be appended later."""
         self.ops = ops
         while True:
             self.driver()
@@ -625,8 +625,8 @@ class Incremental:
         trial_ops = self.script.ops + ops
         copies = []
         for emulator in self.emulators:
-            # The logs only grow; copies start with empty ones to keep the
-            # copy cheap, and are joined back when the case is kept.
+            # The logs only grow, so copies start with empty ones to stay
+            # cheap and are joined back when the case is kept.
             saved = [getattr(emulator, name) for name in self.LOGS] + [emulator.ops]
             for name in self.LOGS:
                 setattr(emulator, name, [])
@@ -818,7 +818,7 @@ def build_reset(seed):
             script.packet(random_frame(rng, rng.choice(lengths)))
 
     def half_packet(words):
-        """Offers the first words of a frame; returns the next one."""
+        """Offers the first words of a frame and returns the next one."""
         frame = frame_words(random_frame(rng, 64))
         for data, keep in frame[:words]:
             script.word(data, keep)
@@ -827,8 +827,8 @@ def build_reset(seed):
 
     def after_reset(start_first=False):
         # The first word is offered as rst_n rises. A data packet gets an
-        # error result from the halted tile; a START first must find nothing
-        # left open.
+        # error result from the halted tile, and a START first must find
+        # nothing left open.
         if not start_first:
             script.packet(random_frame(rng, 64))
             script.sync()
@@ -977,7 +977,7 @@ def build_config(seed):
     data(3)
     script.sync()
 
-    # Records for contexts in the set are discarded; the program runs on
+    # Records for contexts in the set are discarded and the program runs on
     in_set = rec.element_record(2, 0, rec.pe_word(op=rec.PASSB, b_src=rec.B_ZERO,
                                                    d_byte=0, alu_merge=1, all=1))
     expect_error([in_set])
@@ -1016,7 +1016,7 @@ def build_config(seed):
     script.config([first.start()])
     script.sync()
 
-    # NOP does nothing; a bad record never blocks the records behind it
+    # NOP does nothing, and a bad record never blocks the ones behind it
     script.config([rec.nop_record(), rec.nop_record()])
     script.sync()
     script.config([0xB << 60, rec.element_record(CONTEXTS - 1, 0, 0), rec.nop_record()])
@@ -1024,7 +1024,7 @@ def build_config(seed):
     script.config([first.start()])
     script.sync()
 
-    # START replaces the program; the guard follows the new set at once
+    # START replaces the program and the guard follows the new set at once
     script.config([second.start(), rec.element_record(0, 1, 0),
                    rec.element_record(second.entry, 1, 0)])
     script.sync()
@@ -1083,7 +1083,7 @@ def build_config(seed):
     data(1)
     script.sync()
 
-    # Reload while halted: every record is taken, HALT clears cfg_error
+    # Reload while halted, every record taken and HALT clearing cfg_error
     script.config([rec.halt_record()])
     script.sync()
     reload = marker_program(0, 2, 0x33, 0x3C, 0x0000_7788_0000_0000)
@@ -1135,8 +1135,8 @@ def build_config(seed):
     data(1)
     script.sync()
 
-    # START over a program that feeds in every cycle: the old program's
-    # chosen contexts are dropped, so the words behind the START are the new
+    # START over a program that feeds in every cycle drops the old
+    # program's chosen contexts, so the words behind it are the new
     # program's
     feeder = Program("feeder", 7, {
         7: dict(flag_sel=rec.ALWAYS, next_set=7, next_clear=7, mask=rec.mask_of((0,)),
@@ -1157,7 +1157,7 @@ def build_config(seed):
     data(1)
     script.sync()
 
-    # HALT while the feed block after a last word is still set: the stream
+    # HALT while the feed block after a last word is still set. The stream
     # context hands over to a context without start that chooses itself, so
     # no start context runs after the packet. Data while halted, then START.
     parking = Program("parking", 0, {
@@ -1206,7 +1206,7 @@ def build_config(seed):
 def build_halt(seed):
     """A decision that leaves the in-use set halts the tile at the end of the
     cycle in which it is made, so only the first delay slot after the flag
-    executes and feeds; the rest of the packet is discarded and closed with
+    executes and feeds. The rest of the packet is discarded and closed with
     an error."""
     rng = random.Random(seed)
     script = Script("halt")
@@ -1257,8 +1257,8 @@ def build_halt(seed):
     leave_on(5, 3, 120, 5)
     leave_on(9, 1, 64, 9)
 
-    # A wait context that feeds, leaving the set on in_avail: the delay slot
-    # that runs before the halt takes words of the packet
+    # A wait context that feeds and leaves the set on in_avail, so the delay
+    # slot that runs before the halt takes words of the packet
     eager = Program("eager", 2, {
         2: dict(flag_sel=rec.IN_AVAIL, next_set=7, next_clear=2, mask=rec.mask_of((0,)),
                 feed=1, wait=1, start=1),
@@ -1308,8 +1308,8 @@ def build_delay(seed):
         script.packet(random_frame(rng, length))
     script.sync()
 
-    # One start context that feeds every word: packets back to back, word
-    # index from 0 in each and saturating at 15
+    # One start context that feeds every word, with packets back to back
+    # and the word index from 0 in each, saturating at 15
     stream = Program("stream", 0, {
         0: dict(flag_sel=rec.ALWAYS, next_set=0, next_clear=0,
                 mask=rec.mask_of((0, 1, 2, 4)), feed=1, wait=1, start=1),
@@ -1603,7 +1603,7 @@ FLAG_COUNTS = (0, 1, 2, 3, 1, 0, 2, 5, 1, 9, 12, 15, 0, 8)
 
 def flag_element(rng, element, case):
     """A configuration of the element under test whose flag event is frequent
-    enough to be seen; the event kind and count step through their values."""
+    enough to be seen. The event kind and count step through their values."""
     count = FLAG_COUNTS[case % len(FLAG_COUNTS)]
     if rec.is_me(element):
         fields = random_me(rng, [rec.FIXED, rec.INDEX, rec.STRIDE, rec.FIFO, rec.LIFO])
@@ -1721,7 +1721,7 @@ def link_probe_program(rng):
     Three chain contexts feed or not at random and are reached through the
     set or the clear branch at random, with a context of the other feed bit
     on the branch not taken. The judge chooses between two one-cycle
-    contexts, one of which steps ME 3's LFSR; the chain contexts write
+    contexts, one of which steps ME 3's LFSR. The chain contexts write
     ME 3's RANDOM read word into the words they feed, so every later packet
     shows how often the judge found the flag set.
     """

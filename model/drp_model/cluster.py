@@ -16,7 +16,7 @@ KIND_CONFIG = 1
 # ----------------------------------------------------------------------------
 
 def descriptor(kind, tiles=0, length=0, reserved=0):
-    """Descriptor word; reserved bits are ignored by the cluster."""
+    """Descriptor word, whose reserved bits the cluster ignores."""
     reserved_mask = ((1 << 60) - 1) & ~(0xFF << 40) & ~0xFFFF
     return ((kind & 0xF) << 60) | ((tiles & 0xFF) << 40) | (length & 0xFFFF) \
         | (reserved & reserved_mask)
@@ -33,7 +33,7 @@ def words_of_bytes(payload):
 
 
 def beats_of_words(words):
-    """Packet words as rx beats (data, keep, last); unused bytes are zero."""
+    """Packet words as rx beats (data, keep, last), unused bytes zero."""
     beats = []
     for first in range(0, len(words), LANES):
         group = words[first:first + LANES]
@@ -53,7 +53,7 @@ def packet_beats(head, payload):
 
 
 def words_of_beat(data, keep, last):
-    """Words of one rx beat; the last beat holds only words with keep bits."""
+    """Words of one rx beat. The last beat holds only words with keep bits."""
     words = []
     for lane in range(LANES):
         lane_keep = (keep >> (8 * lane)) & 0xFF
@@ -64,7 +64,7 @@ def words_of_beat(data, keep, last):
 
 
 class ResultBeat:
-    """One expected tx beat; compare has a bit for each data byte checked."""
+    """One expected tx beat, with a compare bit for each data byte checked."""
 
     __slots__ = ("data", "keep", "last", "error", "compare", "segment", "packet")
 
@@ -99,7 +99,7 @@ def pack_result(words, segment, packet, word_compare=0xFF):
 # ----------------------------------------------------------------------------
 
 def reset_tile(tile):
-    """rst_n low for one edge; the tile resets on the edge after it."""
+    """rst_n low for one edge. The tile resets on the edge after it."""
     tile.edge(rst_n=0)
     tile.edge(rst_n=1)
     return tile

@@ -36,7 +36,7 @@ def lfsr_step(value):
 
 
 def alu(op, a, b, carry_in):
-    """Result and carry out; None stands for an undefined operand."""
+    """Result and carry out, with None for an undefined operand."""
     if op in (rec.PASSA,) or op >= 13:
         return a, 0
     if op == rec.NOTA:
@@ -113,8 +113,8 @@ class Tile:
 
     The contract fixes the array, the context pipeline and the records. The
     buffers are sized by the implementation, so their depths and latencies
-    are options; a result that changes with them is not a property of the
-    contract.
+    are options, and a result that changes with them is not a property of
+    the contract.
     """
 
     def __init__(self, contexts=12, in_depth=4, in_latency=1, out_depth=8,
@@ -205,7 +205,7 @@ class Tile:
 
     def edge(self, rst_n=1, clk_en=1, in_valid=0, in_data=0, in_keep=0, in_last=0,
              in_cfg=0, out_ready=0):
-        """One rising edge of clk; returns (input taken, output word taken)."""
+        """One rising edge of clk, returning (input taken, output word taken)."""
         self.cycle += 1
 
         # The reset registers at the pin load rst_n on every edge, and the
@@ -387,7 +387,7 @@ class Tile:
             if (self.in_use >> decided) & 1:
                 next_fetch = decided
             else:
-                # Halt at the end of this cycle: the context executing now
+                # Halt at the end of this cycle. The context executing now
                 # completes and the fetched one never executes.
                 halt_now = True
         if isinstance(old_fetch, int):
@@ -488,7 +488,7 @@ class Tile:
     # ------------------------------------------------------------------
 
     def load_record(self, fields):
-        """Apply one record; True when it is discarded with an error."""
+        """Apply one record, True when it is discarded with an error."""
         kind = fields["kind"]
         if kind == rec.NOP:
             return False

@@ -3,11 +3,7 @@
 -- ============================================================================
 
 -- Sizes
--- A beat holds LANES words (four in the design). Data packets are anonymous
--- except one that the source may mark. Its result must reach tx once and
--- whole, and because any packet can be the marked one, no result can be
--- lost, repeated or cut. Order is checked by the tile that each result comes
--- from, which must follow the rotation.
+-- A beat holds LANES words (four in the design).
 
 const
   TILES    : 2;
@@ -685,6 +681,10 @@ end;
 -- ----------------------------------------------------------------------------
 -- Start and properties
 -- ----------------------------------------------------------------------------
+-- Data packets are anonymous except one that the source may mark. Its
+-- result must reach tx once and whole, and because any packet can be the
+-- marked one, no result can be lost, repeated or cut. Order is checked by
+-- the tile that each result comes from, which must follow the rotation.
 
 startstate
 begin

@@ -2,16 +2,6 @@
 # ============================================================================
 # run_models.sh : build and run the protocol models
 # ============================================================================
-#
-# Usage: model/murphi/run_models.sh [build_dir]
-# MODEL_ONLY=pattern limits the runs to names that contain the pattern.
-#
-# A run other than "pass" sets a constant that puts a known fault into the
-# model, and must stop on one of the named errors (separated by ";"), so that
-# every check is seen to fail once. The search runs on several threads, so
-# the error that it meets first can differ from run to run. A missing tool,
-# a failed build, a time-out or any other end makes the script exit with
-# status 1.
 
 set -u
 
@@ -31,6 +21,10 @@ done
 mkdir -p "$build" || exit 1
 
 # Runs: name | model | constant overrides | expected end
+# A run that expects an error plants a known fault, so that every check is
+# seen to fail once, and must stop on one of the errors listed (separated
+# by ";"). The search is multithreaded, so the first error met can differ
+# from run to run.
 runs='
 messages                 | cluster_messages.m |                              | pass
 messages_late_start      | cluster_messages.m | MUTATION=1                   | deadlock
@@ -74,8 +68,7 @@ rtl_no_falling_sample    | reset_handshake_rtl.m | MUTATION=15 RX_TRAFFIC=false 
 '
 
 # One run
-# Writes the model with its overrides, generates and compiles the checker,
-# runs it under the time limit and compares the end with the expected one.
+# A failed build, a time-out or any unexpected end fails the run.
 run_one() {
     name=$1
     model=$2
@@ -133,7 +126,7 @@ run_one() {
     printf '%s\n' "$result" | grep -q -F -e "$alternatives"
 }
 
-# All runs
+# All runs, or those whose names contain MODEL_ONLY
 rm -f "$build/failed.list"
 printf '%-26s %12s %7s  %s\n' "run" "states" "time" "result"
 printf '%s\n' "$runs" | while IFS='|' read -r name model overrides expected; do
