@@ -44,11 +44,10 @@ set_load 10.0 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The tile keeps 450 ps of the period for an input path and 350 ps for an
-# output path, counted from the mean clock arrival at its registers. An input
-# word fans out to four slot registers behind their load selects, which with
-# 350 ps left no room between setup at SS and hold at FF. The hold budget of
-# -40 ps lets the two levels differ by 40 ps in clock arrival without hold
-# buffers between them.
+# output path, from the mean clock arrival at its registers. An input word
+# fans out to four slot registers behind their load selects, and 350 ps left
+# no room between setup at SS and hold at FF. The hold budget of -40 ps
+# lets the levels differ by 40 ps in clock arrival without hold buffers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -10,8 +10,8 @@ create_clock -name clk -period 10000.0 [get_ports clk]
 set_clock_uncertainty -setup 300.0 [get_clocks clk]
 set_clock_uncertainty -hold  8.0   [get_clocks clk]
 
-# Scan shift is on in this mode: every flop takes its scan input and every
-# clock gate is held open by its test enable.
+# Scan shift is on in this mode, so every flop takes its scan input and
+# every clock gate is held open by its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
