@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl : cluster ports on the bottom and top edges, below the pocket
+# pins.tcl : cluster ports on the bottom and top edges
 # ============================================================================
 
 set block [ord::get_db_block]

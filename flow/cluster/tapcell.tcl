@@ -1,5 +1,5 @@
 # ============================================================================
-# tapcell.tcl : rows cut around the tiles, then taps and end caps
+# tapcell.tcl : rows cut around the tiles, taps and end caps
 # ============================================================================
 # The tiles are covers to the placers, so the stock row cutting does not see
 # them. Rows are cut here around the hard blockages over the L, and pieces
