@@ -27,7 +27,7 @@ import sys
 # Plan
 # ----------------------------------------------------------------------------
 # Two rows of four tiles. Channels stay under 10 um after the tiles are moved
-# by up to half a track onto the routing grid: the vertical ones are 184
+# by up to half a track onto the routing grid. The vertical ones are 184
 # sites wide and the horizontal one is 36 rows high. The core stands 8 rows
 # in from the die, and the tiles sit flush with the core's edges, so no short
 # rows are left beside them.

@@ -36,8 +36,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Cells and pockets
 # ----------------------------------------------------------------------------
-# Standard cells are counted where their centres lie: in one of the pockets
-# or elsewhere (channels and margins). Row area is counted alike.
+# Standard cells are counted by where their centres lie, in one of the
+# pockets or elsewhere (channels and margins). Row area is counted alike.
 set pockets {}
 foreach line [split [exec python3 $plan pockets --lef $::env(TILE_VIEW_LEF)] "\n"] {
   lassign $line name x1 y1 x2 y2

@@ -89,7 +89,7 @@ dict for {group chains} $groups {
 }
 
 # ----------------------------------------------------------------------------
-# Order: the clock tree depth first, latest clock first
+# Order by the clock tree, depth first and latest clock first
 # ----------------------------------------------------------------------------
 # A scan path that steps to an earlier clock gains that skew as hold slack,
 # and one that steps to a later clock loses it. Ordered by leaf centres in

@@ -108,7 +108,7 @@ foreach flop $flops {
 }
 
 # ----------------------------------------------------------------------------
-# Order: leaves in bands of 20 rows, flops of a leaf in bands of 2 rows
+# Order by leaves in bands of 20 rows, flops in bands of 2 rows
 # ----------------------------------------------------------------------------
 proc serpentine {items height} {
   set keyed {}

@@ -1,8 +1,8 @@
 # ============================================================================
 # write_views.tcl : timing view of the routed tile at one corner
 # ============================================================================
-# One corner a session: with several loaded, every view takes the slow
-# corner's clock-to-output. The constraints come without set_driving_cell,
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock-to-output. The constraints come without set_driving_cell,
 # which the model would otherwise count into every arc of the clock port.
 
 source $::env(TILE_COMMON)/libraries.tcl
