@@ -15,7 +15,7 @@ FLAT_TILE_NETLIST ?= $(FLAT_TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF    ?= $(FLAT_TILE_RESULTS)/6_final.spef
 
 # ----------------------------------------------------------------------------
-# Top netlist: routed, or synthesized for a trial
+# Top netlist, routed or synthesized for a trial
 # ----------------------------------------------------------------------------
 # FLAT_TRIAL=1 times the routed tiles under the top's synthesized netlist,
 # without the top's parasitics or clock tree, so the top's side of every

@@ -105,8 +105,9 @@ def main():
     # order the simulator takes its events in. Without it, Verilator took a
     # bit through two flops at one edge where clock gates stood between them.
     # An RVT flop or latch (repair may swap a lockup latch to RVT) takes the
-    # same delay: its kit model is renamed in a run-time copy of its file,
+    # same delay. Its kit model is renamed in a run-time copy of its file,
     # and the wrapper takes the kit's name.
+
     blocks = ["`timescale 1ns/1ps", ""]
     problems = []
     renamed = set()
