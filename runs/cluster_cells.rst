@@ -17,7 +17,8 @@ hold buffers on scan inputs, were cut at their cause. Each run below is
 ``build/drp_cluster`` in ``/var/cache/drp/cells``, made by ``cp -a``, with
 make's ``-o`` on the copy's synthesized netlist. The netlist of
 cluster-route-10 was therefore kept, and placement and every stage after
-it ran again. The tile's views are those of run tile-route-5.
+it ran again. The tile's views are those of run tile-route-5. The runs and
+their scripts are these.
 
 ==================  ======================================================
 Run                 Scripts
@@ -26,9 +27,9 @@ cluster-route-10    as recorded in ``cluster_route_7.rst`` (``db6abe2``)
 cluster-cells-1     the enable's tree of ``47fa00f`` and the scan order
                     of ``fe5fb4e``, with the closing scripts of
                     ``db6abe2``, so that only these two changes differ
-cluster-cells-2     the scripts of ``f972585``: the tree of RVT cells,
-                    with the routed hold pass on sign-off's extraction
-                    that ``430891c`` had added meanwhile
+cluster-cells-2     the scripts of ``f972585``, with the tree of RVT
+                    cells and the routed hold pass on sign-off's
+                    extraction that ``430891c`` had added meanwhile
 cluster-cells-3     leaves of at most 30 um and chain ends clocked with
                     the status registers (``c9b7a8f``)
 ==================  ======================================================
@@ -57,7 +58,7 @@ setup repair does, so repair cells that the placed DEF holds already form
 a class of their own. A hold buffer counts as scan when every pin that it
 reaches through repeaters is a scan input. The classes sum to every
 component of the DEF, and the cells (all but taps, fill and tiles) to the
-flow's own count. The script exits 1 when an instance fits no class: on
+flow's own count. The script exits 1 when an instance fits no class. On
 ``tests/cases/cell_classes/unknown.def``, whose instance ``mystery_0`` no
 step names, it fails and names it. Area is the LEF outline and leakage the
 state-independent figure of the TT Liberty files.
@@ -65,7 +66,7 @@ state-independent figure of the TT Liberty files.
 3 Results
 =========
 
-The cells of each class, from ``scripts/cell_classes.py``:
+The table gives the cells of each class, from ``scripts/cell_classes.py``.
 
 ========================  ==========  =======  =======  =======
 Class                     cluster-    cells-1  cells-2  cells-3
@@ -88,8 +89,8 @@ Fill                      113,975     115,797  115,367  114,365
 Tiles                     8           8        8        8
 ========================  ==========  =======  =======  =======
 
-Their area and leakage, before (cluster-route-10) and after
-(cluster-cells-3):
+The next table gives their area and leakage, before (cluster-route-10) and
+after (cluster-cells-3).
 
 ========================  ==========  ==========  ===========  ===========
 Class                     Area (um2)  Area (um2)  Leakage TT   Leakage TT
@@ -116,9 +117,9 @@ leakage for cluster-route-10, against 77.5 uW summed here from the
 state-independent figures. Run cluster-cells-2 gave 7,961.5 um2 and
 65.8 uW for its cells, and cluster-cells-1 7,986.9 um2 and 74.8 uW.
 
-Sign-off's timing group, worst slack in ns by endpoint (scan inputs, other
-register inputs, and ports and tile pins), from the ``sta.tsv`` of each
-mode and corner:
+The table below gives the worst slack in ns of sign-off's timing group by
+endpoint (scan inputs, other register inputs, and ports and tile pins),
+from the ``sta.tsv`` of each mode and corner.
 
 ==================================  ================  ===============
 Figure                              cluster-route-10  cluster-cells-3
@@ -133,10 +134,10 @@ Hold, func, FF, other registers     +0.0058           +0.0055
 Hold, shift, FF, worst              +0.0058           +0.0055
 ==================================  ================  ===============
 
-The timing group passes on cluster-cells-3, the port registers of ``clk``
-within 13.3 ps of their mean at SS (23.2 ps before) and no pin at a
-slew or capacitance limit, the worst 306.6 ps of slew on a functional
-flop's input at SS. The lines it printed:
+The timing group passes on cluster-cells-3. The port registers of ``clk``
+lie within 13.3 ps of their mean at SS (23.2 ps before), and no pin is at a
+slew or capacitance limit, the worst being 306.6 ps of slew on a functional
+flop's input at SS. The group printed the lines below.
 
 .. code-block:: text
 
@@ -163,25 +164,25 @@ hold +0.0049 ns. Both are mended in cluster-cells-3 (section 4).
 4 Causes and fixes
 ==================
 
-Scan-enable tree. The scan flop swap puts 15,464 enable pins on
-``scan_en``, and timing-driven global placement, whose repair buffers for
-slew, load and fanout as it goes, hung 6,924 repeaters on them. The stitch
-removed those, put the loads into 15 um bins behind 129 BUFx4f leaves,
-and ran ``repair_design`` with a fifth of each limit in hand. A bin held
-about 120 loads of 1.17 fF, about 140 fF before any wire against the 147 fF
-that BUFx4f keeps under its limit less the margin, so repair found 162
-slew and 79 capacitance violations and split the bins into chains of
-BUFx2 and BUFx3 up to 23 levels deep: 2,568 buffers in 157 nets, 2,464 of
-them on the enable (log of ``3_3_place_gp``). Neither Liberty nor the SDC
-sets a fanout limit, and the enable is a constant in both modes of the
-flow's SDC, so no timing repair touched it, and ``set_dont_touch`` kept the
-tree from later repairs. The cause was the size of the bins, which the
-margin made worse. The stitch now halves the loads by position until each
-part holds at most 32 (about 40 fF) and spans at most 30 um, and takes the
-leaves in eights the same way up to the port, all of RVT cells, which leak
-least, since the enable is static. Repair with the same margins then adds
-2 cells to the enable. Without the bound on span (cluster-cells-2) a leaf
-of 30 sparse loads across 123 um reached 335 ps of slew at SS on sign-off's
+Scan-enable tree. The scan flop swap puts 15,464 enable pins on ``scan_en``,
+and timing-driven global placement, whose repair buffers for slew, load and
+fanout as it goes, hung 6,924 repeaters on them. The stitch removed those,
+put the loads into 15 um bins behind 129 BUFx4f leaves, and ran
+``repair_design`` with a fifth of each limit in hand. A bin held about 120
+loads of 1.17 fF, about 140 fF before any wire against the 147 fF that
+BUFx4f keeps under its limit less the margin, so repair found 162 slew and
+79 capacitance violations and split the bins into chains of BUFx2 and BUFx3
+up to 23 levels deep, with 2,568 buffers in 157 nets and 2,464 of them on
+the enable (log of ``3_3_place_gp``). Neither Liberty nor the SDC sets a
+fanout limit, and the enable is a constant in both modes of the flow's SDC,
+so no timing repair touched it, and ``set_dont_touch`` kept the tree from
+later repairs. The cause was the size of the bins, which the margin made
+worse. The stitch now halves the loads by position until each part holds at
+most 32 (about 40 fF) and spans at most 30 um, and takes the leaves in
+eights the same way up to the port, all of RVT cells, which leak least,
+since the enable is static. Repair with the same margins then adds 2 cells
+to the enable. Without the bound on span (cluster-cells-2) a leaf of 30
+sparse loads across 123 um reached 335 ps of slew at SS on sign-off's
 extraction, against 320 ps allowed, and ``electrical`` failed on two enable
 pins. With it, 595 leaves and 743 cells in all, ``electrical`` passes.
 
@@ -220,17 +221,17 @@ to run, by more than these changes save.
 5 Findings
 ==========
 
-Scan inputs are timed in ``func`` too, at the core period, because the
-kit's scan flops check their scan input whatever the enable. Stepping to
-an earlier clock costs setup on those paths: setup repair put 310 cells on
+Scan inputs are timed in ``func`` too, at the core period, because the kit's
+scan flops check their scan input whatever the enable. Stepping to an
+earlier clock costs setup on those paths. Setup repair put 310 cells on
 paths that reach scan inputs alone in cluster-cells-3, against 144 in
 cluster-route-10. The worst scan input still has 280 ps of setup at SS.
 
 Timing-driven placement's repair builds the same deep chains of small
-buffers on functional nets of high fanout: 7,476 buffers after global
-placement in cluster-route-10, 297 of them behind one AND3 gate of
-synthesis. That class, 6,480 cells in cluster-cells-3, is the largest that
-the layout adds, and it was not changed here.
+buffers on functional nets of high fanout. After global placement in
+cluster-route-10 they held 7,476 buffers, 297 of them behind one AND3 gate
+of synthesis. That class, 6,480 cells in cluster-cells-3, is the largest
+that the layout adds, and it was not changed here.
 
 The repair on the routed top (``tools/eco_timing.tcl``) asks for 20 ps of
 hold on the router's extraction. In cluster-route-10, cluster-cells-1 and -2
@@ -242,9 +243,9 @@ by sign-off. In cluster-cells-2 and -3 the check on sign-off's extraction
 that ``430891c`` adds read +5.05 and +5.35 ps against its aim of 5 ps, so
 its own pass added nothing.
 
-Halving gives a power of two of parts, so 595 leaves went into 128 parts
-of 4 or 5 on the level above, not into 75 of 8: the tree has 146 BUFx8
-cells where about 90 would do.
+Halving gives a power of two of parts, so 595 leaves went into 128 parts of
+4 or 5 on the level above, not into 75 of 8. The tree therefore has 146
+BUFx8 cells where about 90 would do.
 
 6 Checked and not checked
 =========================

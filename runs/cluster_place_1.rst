@@ -12,10 +12,11 @@ Run cluster-pl-1
 ``make -f tools/cluster.mk cluster-report`` on commit ``b5845c8``, with the
 views that ``make tile-views`` wrote for the routed tile at 12 contexts (run
 tile-route-2). The top reads its own view of the tile, made by
-``flow/cluster/tile_view.py``: the tile is declared a cover macro, obstructed
-on M1 to M6 over the L only, with hard placement blockages over the L and
-rows cut around them, because neither placer admits cells inside a block's
-bounding box. The die follows from the tile's size: 489.89 x 241.92 um.
+``flow/cluster/tile_view.py``. In that view the tile is a cover macro,
+obstructed on M1 to M6 over the L only, with hard placement blockages over
+the L and rows cut around them, because neither placer admits cells inside a
+block's bounding box. The die follows from the tile's size, at
+489.89 x 241.92 um.
 
 2 Results
 =========

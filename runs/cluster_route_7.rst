@@ -18,16 +18,16 @@ pockets 102.8 ps after the mean arrival of the port registers at SS against
 with 8 threads in a folder of its own, on the views of run tile-route-5,
 and keeps the changes of the runs before it. Each was judged by
 ``signoff run --only structure,clocks,electrical,slack`` in a folder of its
-own.
+own. The table gives the change of each run.
 
 =================  ======================================================
 Run                Change
 =================  ======================================================
 cluster-route-7    every input buffered at its loads and every output that
                    a cell other than a buffer drives buffered in the
-                   nearest pocket (the port keeps its own net); every
+                   nearest pocket (the port keeps its own net), and every
                    ``cfg_error`` register, with its pin, moved to the top
-                   of the centre pocket, and the repeaters that placement
+                   of the centre pocket, with the repeaters that placement
                    had strung behind it removed
 cluster-route-8    each chain of the top ends on its flop in the centre
                    pocket nearest its scan output
@@ -41,8 +41,8 @@ cluster-route-10   the repair on the extracted routes keeps 20 ps of hold
 2 Results
 =========
 
-Setup and hold are the flow's final report (worst corner, mode ``func``);
-the last two columns are those of the command's run on the same layout.
+Setup and hold are the flow's final report (worst corner, mode ``func``).
+The last two columns are those of the command's run on the same layout.
 
 =================  ==========  =========  =========  ===========================  ==================
 Run                Setup WNS   Hold WNS   Route DRC  Port skew at SS, clk         Hold at FF (sign-off)
@@ -65,8 +65,8 @@ output port to a new net and left the old net, now between the tile pin and
 the buffer, with the port's name. The written netlist then read that net as
 the port itself, so the command found two drivers on four scan outputs and
 four loops through the buffers. The script now keeps every port on its own
-net and moves the driver instead; ``structure`` and ``electrical`` pass from
-cluster-route-7 on.
+net and moves the driver instead. The ``structure`` and ``electrical``
+checks pass from cluster-route-7 on.
 
 Port registers. Moving the ``cfg_error`` registers into the centre pocket
 did not close the clock check alone, because the first and last flops of
@@ -78,15 +78,15 @@ every chain on centre flops (cluster-route-9) no port register is over.
 
 Hold at FF. In cluster-route-9 the command's extraction read ten paths from
 the hub into the left pocket's skid registers 7.3 ps short of hold, where
-the flow's own extraction had them 5.9 ps over; their capture clock runs
+the flow's own extraction had them 5.9 ps over. Their capture clock runs
 97 ps along one long leaf into the side pocket. The repair on the routed
 database now keeps 20 ps of hold in hand. In cluster-route-10 that repair
 added 1,454 cells (44,774 in all, 8,362.8 um2), the command reads hold at
 +5.8 ps at FF and setup at +22.3 ps at SS, and the flow's global route is
 the same as that of cluster-route-9 (1,913 tracks of overflow), since the
-change comes after it. The gap of about 10 ps between the two extractions
-on these paths is not traced. The whole sign-off run of cluster-route-10
-is recorded in ``signoff_cluster_2.rst``.
+change comes after it. The gap of about 10 ps between the two extractions on
+these paths is not traced. The whole sign-off run of cluster-route-10 is
+recorded in ``signoff_cluster_2.rst``.
 
 A rebuild of the top from a clean folder at commit ``f2600e4``, whose
 scripts differ from those of cluster-route-10 in a comment only, with the

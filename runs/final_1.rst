@@ -66,7 +66,7 @@ empty build folder:
 
 It rebuilt the tile (run tile-route-6) and the top (run cluster-route-12),
 ran the sign-off command on each with ``--record``, and ran the project's
-own checks beside them. It took 60.5 minutes. Its lines:
+own checks beside them. It took 60.5 minutes and printed the lines below.
 
 .. code-block:: text
 
@@ -96,9 +96,10 @@ timed by ``set_max_delay`` alone. The accepted count became four
 (``c314ab1``), and ``make flat-timing`` in the same checkout with that
 change passed every session. The tile's layout is byte-identical to run
 tile-route-5's. ``lock`` is not applicable in a clean clone, which has no
-locked limits beside it; ``signoff lock`` in the repository passes.
+locked limits beside it, and ``signoff lock`` in the repository passes.
 
-The top's sign-off, with the figures it recorded in ``runs/signoff.csv``:
+The table compares the top's sign-off with that of run cluster-route-10,
+in the figures recorded in ``runs/signoff.csv``.
 
 =====================================  ==================  ==================
 Figure                                 cluster-route-10    cluster-route-12

@@ -251,4 +251,4 @@ reports/timing_top_shift_ss_setup_paths.txt   drp_cluster  SS, shift            
   name that made them, so the run names are given to make. In run final-1
   the same clean checkout built the layouts and wrote the manifest.
 - The databases in the hand-off folder are the router's own, which
-  OpenROAD can't read.
+  OpenROAD cannot read.

@@ -15,9 +15,9 @@ read hold at FF 11 to 18 ps lower on the registers at the end of these
 wires than the flow's own final timing did, and the repair on the routed
 database kept 20 ps of hold in hand to cover a gap that had not been traced
 (``cluster_route_7.rst``). The flow's final report gave +15.3 ps as the
-worst hold at FF, and sign-off +5.8 ps. This record traces the gap and
-gives run cluster-route-11, which times and repairs the top on sign-off's
-extraction.
+worst hold at FF, and sign-off +5.8 ps. The gap was traced to the two
+extractors, and run cluster-route-11 times and repairs the top on
+sign-off's extraction.
 
 2 Comparison
 ============
@@ -57,10 +57,10 @@ P3    flow       218.83   348.89   122.47       21.80        +22.47
 The capture clock arrives 12.4 to 19.5 ps later with sign-off's SPEF, and
 the launch clock 2.7 to 3.1 ps later, on the trunk that both share, so the
 skew into the capture register grows by 9.3 to 16.8 ps. The data paths
-change by 1.3 ps later to 2.6 ps earlier: cell delays fall by 2.7 to
-3.8 ps, since a driver sees less of a wire's capacitance behind its
-resistance, and wire delays move by under 2 ps. Clock reconvergence
-pessimism and library hold times agree within 0.4 ps.
+change by 1.3 ps later to 2.6 ps earlier. Cell delays fall by 2.7 to 3.8 ps,
+since a driver sees less of a wire's capacitance behind its resistance, and
+wire delays move by under 2 ps. Clock reconvergence pessimism and library
+hold times agree within 0.4 ps.
 
 The gap lies in the long wires of the capture clock. The nets keep the same
 resistance and capacitance in both files, within 1% and 4% on the wires
@@ -114,7 +114,7 @@ file. The clock wires into the side pockets are the longest of the top, so
 their registers lose the most.
 
 The other candidates were checked and ruled out, each by a session that
-changed that item alone:
+changed that item alone. The table gives each with its finding.
 
 ================================  =======================================================
 Candidate                         Finding
@@ -123,7 +123,7 @@ SPEF read once for all corners    the final report reads it with ``-corner`` for
                                   corner, and a session of one corner gives its figure
                                   (+15.26 ps)
 Extraction rules, corner, cuts    the router re-extracting the final database as the flow
-                                  does gives ``6_final.spef`` byte for byte; with
+                                  does gives ``6_final.spef`` byte for byte, and with
                                   sign-off's cut resistances set in the database instead
                                   of ``setRC.tcl``, without ``final_rc.tcl``, or with the
                                   tile's block view, the same nets come out unchanged
@@ -134,7 +134,7 @@ M8 and M9 values                  no signal uses them, and the SPEF is the same 
                                   them
 Tile's fast view                  ``drp_tile_fast.lib`` and ``views/drp_tile_ff.lib`` are
                                   the same file
-Clock wire model                  ``set_wire_rc -clock`` changes estimates only; the
+Clock wire model                  ``set_wire_rc -clock`` changes estimates only, and the
                                   routed SPEF is the same without it
 Derates                           both runs read the committed ``func.sdc``
 Sign-off's SEQ library copies     the clock gates' conditions that they drop leave the five
@@ -157,7 +157,7 @@ the name ``6_final.spef``, which the final report, the views, flat timing
 and power read.
 
 The repair hook after detailed routing keeps the router's repair with 20 ps
-of hold in hand, which now has a known reason: the router reads the pocket
+of hold in hand, which now has a known reason. The router reads the pocket
 ends up to 17.8 ps high (99th percentile above). It then writes the routed
 DEF, extracts it with ``final_rc.tcl``, reads that SPEF and, where an end is
 under ``ROUTED_HOLD_MARGIN``, repairs hold on it and places and routes the
@@ -202,13 +202,14 @@ Worst end at FF    before      +15.26        +5.80
 
 The flow's figures before are those of the OpenSTA session on its SPEF
 (section 2), since its final report lists only the five worst ends of each
-clock; after, they are its final report's. The capture column gives the
-clock's arrival at the capture register in the flow's and then sign-off's
-timing; after, the flow's is read in a session of the router set up as the
-final report is. The flow's final timing now differs from sign-off's by
-under 0.1 ps, the two timers' own difference on the same SPEF. Sign-off's
-timing group passed all 8 checks on run cluster-route-11, with setup at
-+22.3 ps (SS) and hold at +5.8 ps (FF), the figures of cluster-route-10.
+clock, and the figures after are its final report's. The capture column
+gives the clock's arrival at the capture register in the flow's and then
+sign-off's timing. After the change the flow's arrival is read in a session
+of the router set up as the final report is. The flow's final timing now
+differs from sign-off's by under 0.1 ps, the two timers' own difference on
+the same SPEF. Sign-off's timing group passed all 8 checks on run
+cluster-route-11, with setup at +22.3 ps (SS) and hold at +5.8 ps (FF), the
+figures of cluster-route-10.
 
 6 Commands and commits
 ======================
@@ -246,17 +247,16 @@ stage in ``tools/``).
 
 - Mode ``shift`` and the TT corner in the flow's own report, which times
   ``func`` at SS and FF only.
-- The hold pass on a layout where many ends fall short: it was tried on
-  five ends, and it keeps none of the repair's undo of rounds that leave
-  routing faults.
-- Setup. With sign-off's SPEF the flow's final report reads +15.61 ps at
-  SS on ``g_tile[7].u_tile/scan_in[2]``, against +22.3 ps in sign-off's
-  run, where the router's SPEF gave +31.1 ps. On this path, from a lockup
-  latch on the clock's falling edge to the tile's pin on the rising edge,
-  both timers agree on the arrivals within 0.1 ps, but the router credits
-  18.96 ps of clock reconvergence pessimism and sign-off 25.5 ps. The
-  flow's setup figure is now 6.6 ps pessimistic there; this was not
-  pursued.
+- The hold pass on a layout where many ends fall short. It was tried on five
+  ends, and it keeps none of the repair's undo of rounds that leave routing
+  faults.
+- Setup. With sign-off's SPEF the flow's final report reads +15.61 ps at SS
+  on ``g_tile[7].u_tile/scan_in[2]``, against +22.3 ps in sign-off's run,
+  where the router's SPEF gave +31.1 ps. On this path, from a lockup latch
+  on the clock's falling edge to the tile's pin on the rising edge, both
+  timers agree on the arrivals within 0.1 ps, but the router credits
+  18.96 ps of clock reconvergence pessimism and sign-off 25.5 ps. The flow's
+  setup figure is now 6.6 ps pessimistic there, which was not pursued.
 - The tile's flow, which still reports on the router's extraction. The same
   kind of gap may lie in its hold figures.
 - DRC, LVS and the other sign-off groups on run cluster-route-11, whose

@@ -12,11 +12,10 @@ Surviving mutants of the cluster bench
 The sign-off's mutant check of run cluster-route-10 (``mutants/mutants.csv``
 in the top's sign-off folder) left nine survivors: 6, 16, 22 and 27 of the
 draw over all modules, and 91, 92, 93, 98 and 100 of the draw in control
-logic. The check still met its bars, with 26 of 30 and 15 of 20 caught. This
-record gives, for each survivor, the directed test that catches it or the
-proof that it changes no output. Seven are caught by tests and two are
-proved equal, so none of them is left open. The draw and the design were
-left as they are.
+logic. The check still met its bars, with 26 of 30 and 15 of 20 caught. Each
+survivor has a directed test that catches it or a proof that it changes no
+output. Seven are caught by tests and two are proved equal, so none of them
+is left open. The draw and the design were left as they are.
 
 The check repeated on the RTL after the reset handshake changes of
 ``65132c4`` and ``668e611`` (section 7) left one new survivor, 15, in the
@@ -243,8 +242,8 @@ That a core reset lasts two cycles or more is proved on the reset control by
 ``scripts/mutants/core_reset_length.sby``, run in ``scripts/mutants`` with
 ``sby -f core_reset_length.sby``. It holds once the registers' power-up
 values have passed, for any behaviour of the fabric side, whose handshake
-bits are cut to free values. On the RTL of ``65132c4`` and of ``668e611`` it gives
-``successful proof by k-induction``.
+bits are cut to free values. On the RTL of ``65132c4`` and of ``668e611`` it
+gives ``successful proof by k-induction``.
 
 The bad inputs that each proof was seen to fail on are these.
 
@@ -280,12 +279,13 @@ for long packets, which fall towards one link's share of 42.5%.
 7 Repeated check
 ================
 
-The sign-off's mutant check was repeated on the sources of ``7c967df``
-with the command below. It caught 28 of 30 mutants of the draw over all
-modules and 19 of 20 of the draw in control logic, survivor 27 in the
-``core_reset`` run and survivor 98 in the ``rate`` run. The draw is that
-of run cluster-route-10, with one line number moved by the later RTL. Survivors 6 and 91 are left, which
-section 5 proves equal, and a new survivor 15 in the reset control.
+The sign-off's mutant check was repeated on the sources of ``7c967df`` with
+the command below. It caught 28 of 30 mutants of the draw over all modules
+and 19 of 20 of the draw in control logic, survivor 27 in the ``core_reset``
+run and survivor 98 in the ``rate`` run. The draw is that of run
+cluster-route-10, with one line number moved by the later RTL. Survivors 6
+and 91 are left, which section 5 proves equal, and a new survivor 15 in the
+reset control.
 
 .. code-block:: text
 
@@ -336,9 +336,9 @@ which they never do at once here, so it shows one pulse. The RTL holds
 ``core_reset`` at 1 until its pending sequence runs, and the mutant drops it
 one ``clk`` cycle after the pin's sample has fallen. In the ``fabric`` trace
 the fabric side leaves ``FAB_ACK`` just before its sample shows a second
-pulse of 1.6 ns, and sees the pulse from ``FAB_RUN``. The mutant's core side then enters
-``CORE_RUN`` with ``core_up`` 1 until the fabric side's request arrives, so
-its second sequence, and ``fab_clear`` with it, comes later.
+pulse of 1.6 ns, and sees the pulse from ``FAB_RUN``. The mutant's core side
+then enters ``CORE_RUN`` with ``core_up`` 1 until the fabric side's request
+arrives, so its second sequence, and ``fab_clear`` with it, comes later.
 
 The ``ready`` trace has the pattern of the ``mutant`` trace, with a high
 level of 1.2 ns. The fabric side sets no ``restart``, because it saw one
@@ -348,22 +348,22 @@ mutant's ``fab_enable_next`` rises at step 94, 10.4 ns after ``rst_n``
 rose, while the RTL's stays 0 in its second sequence. The trace also lowers
 both pins again at steps 84 and 89, which reach neither enable by step 94.
 
-The effect at the ports is therefore an earlier rise of ``rx_ready``, by
-the length of the second sequence that the RTL runs, after two ``rst_n``
-pulses of legal length whose gap the fabric side's samplers join. No beat can be taken before that rise,
-because ``rx_ready`` is 0 until then in both designs, and after it the core
-domain is empty and out of reset in both. This is reasoning from the traces
-and the RTL, not a run at the ports. Interface specification section 2.4
-asks that ``rx_ready`` stay 0 until every reset sequence has finished, a
-second pulse that arrives while the first sequence closes included, but
-gives no length of a sequence, so the bench cannot tell from the ports that
-the second sequence was skipped. A step could compare the time from the
-second pulse's rise to the rise of ``rx_ready`` with the sequence time that
-the calibrating pulse of ``reset_pulses`` measures, but that bound is taken
-from the design's own timing, not from a stated rule, and the step was not
-written. No proof of equal outputs is possible, because the outputs differ.
-Neither a catching test nor a proof could be done, and survivor 15 stays
-open.
+The effect at the ports is therefore an earlier rise of ``rx_ready``, by the
+length of the second sequence that the RTL runs, after two ``rst_n`` pulses
+of legal length whose gap the fabric side's samplers join. No beat can be
+taken before that rise, because ``rx_ready`` is 0 until then in both
+designs, and after it the core domain is empty and out of reset in both.
+This is reasoning from the traces and the RTL, not a run at the ports.
+Interface specification section 2.4 asks that ``rx_ready`` stay 0 until
+every reset sequence has finished, a second pulse that arrives while the
+first sequence closes included, but gives no length of a sequence, so the
+bench cannot tell from the ports that the second sequence was skipped. A
+step could compare the time from the second pulse's rise to the rise of
+``rx_ready`` with the sequence time that the calibrating pulse of
+``reset_pulses`` measures, but that bound is taken from the design's own
+timing, not from a stated rule, and the step was not written. No proof of
+equal outputs is possible, because the outputs differ. Neither a catching
+test nor a proof could be done, and survivor 15 stays open.
 
 The RTL handshake model's run ``rtl_pending_lost`` (``MUTATION=11``, the same
 change) also fails, after 77,623 states in 3 s, on "handshake idle with a
@@ -376,13 +376,13 @@ interface specification asks for.
 =========
 
 The tests were shown on the survivors alone, each on one instance. The reset
-length that the proof of survivor 91 takes is proved for the core side only from
-the registers' state after power-up has passed. The new steps were not run
-in gate-level simulation. For survivor 15, the sign-off's mutated netlist
-was not simulated with ``+signoff_mutant=15``, the bench was not changed or
-run, the miter was not run by k-induction or from power-up states other
-than all zeros, and the protocol model was run for ``rtl_pending_lost``
-alone (one thread, in a scratch folder).
+length that the proof of survivor 91 takes is proved for the core side only
+from the registers' state after power-up has passed. The new steps were not
+run in gate-level simulation. For survivor 15, the sign-off's mutated
+netlist was not simulated with ``+signoff_mutant=15``, the bench was not
+changed or run, the miter was not run by k-induction or from power-up states
+other than all zeros, and the protocol model was run for
+``rtl_pending_lost`` alone (one thread, in a scratch folder).
 
 10 Weaknesses
 =============

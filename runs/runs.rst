@@ -13,7 +13,7 @@ Every layout run that decided something is listed below, with the stage it
 reached. Slack is at the slow corner in mode ``func`` and hold at the fast
 corner, both in ns, and TNS is the setup TNS in ns. Runs before the clock
 tree use ideal clocks. The commit is the one whose RTL and scripts the run
-read; a ``+`` marks a run made with a change that the next commit holds.
+read, and a ``+`` marks a run made with a change that the next commit holds.
 
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 Run            Level   Stage         WNS      TNS     Hold     Overflow  DRC    Area (um2)  Commit
@@ -57,34 +57,48 @@ cluster-rt-12  top     sign-off      +0.048   0.000   +0.011   92        0      
 2 Records
 =========
 
-- ``tile_place_1.rst``: the first placement of the L-shaped tile
-- ``tile_route_1.rst``: the clock tree and routing of the tile, after a first
-  tree that missed setup at the root gate and hold on the scan chains
-- ``tile_route_2.rst``: the tile at 12 contexts on its larger outline
-- ``cluster_place_1.rst``: the top through global placement on the views of
-  the tile at 12 contexts
-- ``tile_route_3.rst``: runs tile-route-3 and -4, the input paths of the
-  tile between setup at SS and hold at FF
-- ``tile_route_5.rst``: the tile at its frozen outline, with the sign-off
-  run that passes
-- ``cluster_route_1.rst``: runs cluster-pl-2 to cluster-route-4, the top
-  from placement to a clean route (cluster-rt-N in the table)
-- ``signoff_cluster_1.rst``: the whole sign-off run of the top on run
-  cluster-route-5
-- ``cluster_route_7.rst``: runs cluster-route-7 to -10, a buffer at every
-  port and the top's port registers in the centre pocket
-- ``signoff_cluster_2.rst``: the whole sign-off run of the top on run
-  cluster-route-10
-- ``hold_correlation.rst``: run cluster-route-11, the cause of the gap in
-  hold between the top's final timing and sign-off, and the final timing
-  and routed hold repair on sign-off's extraction
-- ``cluster_cells.rst``: runs cluster-cells-1 to -3 (cluster-cl-N in the
-  table), the top's cells by class, with the scan enable's tree and the
-  scan order cut to what they need
-- ``mutants_tile.rst`` and ``mutants_cluster.rst``: the tests and proofs
-  that answer the surviving mutants of both benches
-- ``handoff_reports.rst``: power, IR per rail and timing in both modes for
-  the hand-off
-- ``final_1.rst``: runs cluster-integration-1 and -2 (cluster-it-N in the
-  table), and run final-1, the whole sign-off from a clean checkout that
-  rebuilt the tile (tile-route-6) and the top (cluster-route-12)
+Each record below gives one run or a group of runs.
+
+==========================  ===================================================
+Record                      Runs and content
+==========================  ===================================================
+``tile_place_1.rst``        the first placement of the L-shaped tile
+``tile_route_1.rst``        the clock tree and routing of the tile, after a
+                            first tree that missed setup at the root gate and
+                            hold on the scan chains
+``tile_route_2.rst``        the tile at 12 contexts on its larger outline
+``cluster_place_1.rst``     the top through global placement on the views of
+                            the tile at 12 contexts
+``tile_route_3.rst``        runs tile-route-3 and -4, the input paths of the
+                            tile between setup at SS and hold at FF
+``tile_route_5.rst``        the tile at its frozen outline, with the sign-off
+                            run that passes
+``cluster_route_1.rst``     runs cluster-pl-2 to cluster-route-4, the top from
+                            placement to a clean route (cluster-rt-N in
+                            section 1)
+``signoff_cluster_1.rst``   the whole sign-off run of the top on run
+                            cluster-route-5
+``cluster_route_7.rst``     runs cluster-route-7 to -10, a buffer at every
+                            port and the top's port registers in the centre
+                            pocket
+``signoff_cluster_2.rst``   the whole sign-off run of the top on run
+                            cluster-route-10
+``hold_correlation.rst``    run cluster-route-11, the cause of the gap in hold
+                            between the top's final timing and sign-off, and
+                            the final timing and routed hold repair on
+                            sign-off's extraction
+``cluster_cells.rst``       runs cluster-cells-1 to -3 (cluster-cl-N in
+                            section 1), the top's cells by class, with the scan
+                            enable's tree and the scan order cut to what they
+                            need
+``mutants_tile.rst``        the test that answers the surviving mutant of the
+                            tile bench, and the context switch timer
+``mutants_cluster.rst``     the tests and proofs that answer the surviving
+                            mutants of the cluster bench
+``handoff_reports.rst``     power, IR per rail and timing in both modes for
+                            the hand-off
+``final_1.rst``             runs cluster-integration-1 and -2 (cluster-it-N in
+                            section 1), and run final-1, the whole sign-off
+                            from a clean checkout that rebuilt the tile
+                            (tile-route-6) and the top (cluster-route-12)
+==========================  ===================================================

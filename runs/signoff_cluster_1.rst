@@ -18,7 +18,7 @@ tile-route-5, whose own whole run passes (``runs/tile_route_5.rst``).
 2 Results
 =========
 
-The checks that ran, with the lines that the command printed:
+The command printed the lines below for the checks that ran.
 
 .. code-block:: text
 
@@ -113,18 +113,18 @@ levels check, which reads the tile's passing run.
 
 Four items fail, and each stands in ``signoff/pending`` with its figure.
 The rows for ``clocks`` and ``electrical`` were entered after the run had
-read the pending list, so the run printed them as failed rather than open;
-the run was not repeated.
+read the pending list, so the run printed them as failed rather than open.
+The run was not repeated.
 
-- ``clocks``: the ``cfg_error`` registers of the two outer dispatch nodes
+- ``clocks``. The ``cfg_error`` registers of the two outer dispatch nodes
   arrive 102.8 ps behind the mean clock arrival at SS (limit 58.8 ps). They
   sit in the side pockets, furthest from the clock pin.
-- ``electrical``: six ports meet logic with no buffer: ``fab_rst_n``, whose
-  only load is a synchronizer's first stage, and scan outputs that tile
-  pins drive straight. The port buffer script covers inputs that reach
+- ``electrical``. Six ports meet logic with no buffer, namely ``fab_rst_n``,
+  whose only load is a synchronizer's first stage, and scan outputs that
+  tile pins drive straight. The port buffer script covers inputs that reach
   logic only.
-- ``macros`` and ``placement``: both take each tile as its bounding box, so
+- ``macros`` and ``placement``. Both take each tile as its bounding box, so
   the top's cells in the notches count as overlaps. The notches are where
   the specification places the dispatch nodes, so these rows are faults of
-  the command; ``make overlap-cluster`` finds no cell on any tile's L
-  (0 of 167,169).
+  the command. ``make overlap-cluster`` finds no cell on any tile's L (0 of
+  167,169).

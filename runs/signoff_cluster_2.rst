@@ -19,7 +19,7 @@ run took 59 minutes.
 2 Results
 =========
 
-The lines that the command printed, with long lines cut at 200 characters:
+The command printed the lines below, with long lines cut at 200 characters.
 
 .. code-block:: text
 
@@ -117,5 +117,5 @@ specification places the dispatch nodes, so both rows keep their reason,
 which starts with ``tool:``. ``make overlap-cluster`` finds none of the
 165,795 cells of this layout on any tile's L.
 
-DRC ran on 236 of the die's 1,176 windows, as the command draws them; the
+DRC ran on 236 of the die's 1,176 windows, as the command draws them. The
 rest of the die was not checked by the deck.

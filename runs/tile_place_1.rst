@@ -9,12 +9,13 @@ Run tile-place-1
 1 Run
 =====
 
-``make tile-def`` on commit ``eb75217``: synthesis, floorplan with scan swap,
-grid and pins, and global placement with scan stitching, with ``CONTEXTS`` at
-8. The outline follows from the synthesized area (3,734.9 um2 and 7,440
-flops): with scan flops and 10% of growth the cells need 4,705 um2, which at
-58% is an L of 8,112 um2, a bounding box of 104.0 um. Rounded to whole row
-pairs the box is 104.22 um with a 52.11 um notch at the upper right.
+The run is ``make tile-def`` on commit ``eb75217``, with ``CONTEXTS`` at 8.
+It covers synthesis, the floorplan with scan swap, grid and pins, and global
+placement with scan stitching. The outline follows from the synthesized area
+(3,734.9 um2 and 7,440 flops). With scan flops and 10% of growth the cells
+need 4,705 um2, which at 58% is an L of 8,112 um2 in a bounding box of
+104.0 um. Rounded to whole row pairs the box is 104.22 um with a 52.11 um
+notch at the upper right.
 
 2 Results
 =========
@@ -33,7 +34,7 @@ Setup WNS, TNS at SS (ideal clocks)  +37.6 ps, 0
 Hold WNS at FF (before the tree)     -33.9 ps, not repaired yet
 ===================================  =========================
 
-The worst paths of each stage, as the placed-tile report gives them:
+The placed-tile report gives the worst paths of each stage below.
 
 =====================================================  =======  ========
 Path                                                   Arrival  Slack
@@ -49,11 +50,11 @@ Register to output port                                190 ps   +124.7 ps
 3 Findings
 ==========
 
-The row stage is the longest path and the context pipeline's S1 and S2 stages
-have over 0.37 ns to spare, so the flag and pointer wires across the L are not
-the limit at this stage. ``in_valid`` and ``out_ready`` are not registered at
-their pins: they pass about eight gates to ``busy`` and the input slot gates,
-which takes 240 ps of the 350 ps port budget.
+The row stage is the longest path and the context pipeline's S1 and S2
+stages have over 0.37 ns to spare, so the flag and pointer wires across the
+L are not the limit at this stage. ``in_valid`` and ``out_ready`` are not
+registered at their pins. They pass about eight gates to ``busy`` and the
+input slot gates, which takes 240 ps of the 350 ps port budget.
 
 The placer did not keep the rows in their planned quadrants. Inclusive fences
 per quadrant stopped global placement (GPL-0303) and were taken out, so row 1

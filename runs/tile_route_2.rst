@@ -41,7 +41,7 @@ detailed routing ended with an empty violation report.
 
 The routed tile misses setup by 8.0 ps. Every failing endpoint is a word
 register of the input buffer fed from ``in_data`` under the 0.826 ns input
-budget.
+budget. The three worst are these.
 
 =========================================  ==========  ========  ========
 Endpoint                                   Required    Arrival   Slack

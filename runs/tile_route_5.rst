@@ -37,8 +37,8 @@ Power, stress workload    5.91 mW         sign-off, ``power``, TT
 DRC, router violations    0, 0            sign-off, ``drc``
 ========================  ==============  ==================================
 
-The verdict is SIGNOFF PASS. The run's lines, without the items that
-passed:
+The verdict is SIGNOFF PASS. The run printed the lines below, given here
+without the lines of the items that passed.
 
 .. code-block:: text
 
@@ -102,5 +102,5 @@ Every check passes. The notes say what the checks left out: LVS traced
 metal and vias to the cells' pins (the kit has no LVS deck), the DRC deck
 ran on 36 of 144 windows, equivalence was proved with ``scan_en`` at 0, the
 IR analysis fed the grid at the tile's own supply pins, and one control
-mutant survives (a HALT record whose unused bits look like a START, which
-changes only a register that the next START clears; not proved).
+mutant survives without a proof. It is a HALT record whose unused bits look
+like a START, which changes only a register that the next START clears.
