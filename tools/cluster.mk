@@ -63,7 +63,7 @@ $(TILE_VIEW): $(TILE_LEF) $(TILE_DEF) $(CLUSTER_FLOWDIR)/tile_view.py
 cluster-view: $(TILE_VIEW)
 
 # ----------------------------------------------------------------------------
-# Synthesis, with the tile as a macro
+# Synthesis with the tile as a macro
 # ----------------------------------------------------------------------------
 # the settings that synthesis takes from the layout's config.mk, rewritten
 # only when they change
@@ -115,7 +115,7 @@ $(CLUSTER_BUILD)/place.done: $(CLUSTER_BUILD)/place.sum
 cluster-place: $(CLUSTER_BUILD)/place.done
 
 # ----------------------------------------------------------------------------
-# Placed top as DEF, with its pockets, timing and congestion
+# Placed top as DEF
 # ----------------------------------------------------------------------------
 $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/place.done $(CLUSTER_FLOWDIR)/report_place.tcl $(CLUSTER_FLOWDIR)/fastroute.tcl $(CLUSTER_SDC)
 	@mkdir -p $(CLUSTER_BUILD)/reports
@@ -127,7 +127,7 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_BUILD)/place.done $(CLUSTER_FLOWDIR)/repo
 cluster-report: $(CLUSTER_BUILD)/placed.def
 
 # ----------------------------------------------------------------------------
-# Synthesis with the tile as a black box of its RTL ports
+# Synthesis with a black-box tile
 # ----------------------------------------------------------------------------
 # For the early constraint checks, which need no tile views.
 CLUSTER_BOX_NETLIST := $(CLUSTER_BUILD)/synth_box/$(CLUSTER).v
@@ -142,7 +142,7 @@ $(CLUSTER_BOX_NETLIST): $(CLUSTER_RTL) $(ROOT)/rtl/tile/drp_tile.sv $(CLUSTER_SD
 cluster-synth-box: $(CLUSTER_BOX_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Power sources of the sign-off's IR analysis
+# Feed points for sign-off's IR analysis
 # ----------------------------------------------------------------------------
 $(CLUSTER_BUILD)/reports/power_sources.toml: $(CLUSTER_BUILD)/placed.def $(TILE_VIEW) $(CLUSTER_FLOWDIR)/bumps.py $(CLUSTER_FLOWDIR)/floorplan.py
 	python3 $(CLUSTER_FLOWDIR)/bumps.py --def $(CLUSTER_BUILD)/placed.def --lef $(TILE_VIEW) -o $@
@@ -165,7 +165,7 @@ endef
 CLUSTER_CLOSING = $(CLUSTER_FLOWDIR)/closing.mk
 
 # ----------------------------------------------------------------------------
-# Detailed placement and clock tree, with timing repair behind it
+# Detailed placement and clock tree
 # ----------------------------------------------------------------------------
 CLUSTER_CTS_INPUTS = $(CLUSTER_BUILD)/place.done $(CLUSTER_CLOSING) $(ROOT)/tools/tools.mk $(CLUSTER_SDC) \
                      $(CLUSTER_FLOWDIR)/post_cts.tcl $(CLUSTER_FLOWDIR)/scan_reorder.tcl $(CLUSTER_FLOWDIR)/report_stage.tcl \
@@ -184,7 +184,7 @@ $(CLUSTER_BUILD)/cts.done: $(CLUSTER_BUILD)/cts.sum
 cluster-cts: $(CLUSTER_BUILD)/cts.done
 
 # ----------------------------------------------------------------------------
-# Global route, with timing repair on its wires
+# Global route
 # ----------------------------------------------------------------------------
 $(CLUSTER_BUILD)/grt.sum: $(CLUSTER_BUILD)/cts.done FORCE
 	$(call cluster_stamp,$(CLUSTER_BUILD)/cts.done)
@@ -211,7 +211,7 @@ $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/route.sum
 cluster-route: $(CLUSTER_BUILD)/route.done
 
 # ----------------------------------------------------------------------------
-# Final database, DEF, netlist, parasitics and GDS
+# Final results
 # ----------------------------------------------------------------------------
 # The routed DEF is extracted again by OpenRCX as sign-off extracts it, and
 # that SPEF takes the name 6_final.spef, which the final report, the views,
@@ -244,7 +244,7 @@ $(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/final.sum
 cluster-final: $(CLUSTER_BUILD)/final.done
 
 # ----------------------------------------------------------------------------
-# Pictures of the placed and the routed top
+# Pictures
 # ----------------------------------------------------------------------------
 CLUSTER_PICTURES = $(CLUSTER_BUILD)/pictures
 PICTURE_EXE     ?= openroad
@@ -286,7 +286,7 @@ $(CLUSTER_PICTURES)/$(CLUSTER)_grid.png: $(CLUSTER_RESULTS)/6_final.def $(ROOT)/
 cluster-plan-pictures: $(CLUSTER_PICTURES)/$(CLUSTER)_floorplan.png $(CLUSTER_PICTURES)/$(CLUSTER)_grid.png
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the routed top: abstract and timing at three corners
+# Hand-off views
 # ----------------------------------------------------------------------------
 # Each Liberty view is written in a session of its own, with the tile's view
 # of the same corner.
@@ -329,7 +329,7 @@ cluster-views: $(CLUSTER_VIEWS)/$(CLUSTER).lef \
                $(addprefix $(CLUSTER_VIEWS)/$(CLUSTER)_,ss.lib tt.lib ff.lib)
 
 # ----------------------------------------------------------------------------
-# The tile's view for the sign-off of the routed top
+# Tile view for sign-off
 # ----------------------------------------------------------------------------
 # The same view as the placers', as a block rather than a cover.
 TILE_SIGNOFF_VIEW := $(CLUSTER_BUILD)/views/drp_tile_block.lef
