@@ -11,8 +11,8 @@ Runs cluster-pl-2 to -route-5
 
 Each run is ``make -f tools/cluster.mk`` with 6 or 8 threads, up to the
 stage named in the table, on the tile's views of the same session. Runs up
-to cluster-cts-5 use the tile of run tile-route-4 (113.94 um); later runs
-use the frozen tile of run tile-route-5 (111.78 um). Each run kept the
+to cluster-cts-5 use the tile of run tile-route-4 (113.94 um), and later
+runs use the frozen tile of run tile-route-5 (111.78 um). Each run kept the
 changes of the runs before it, and the table gives what each changed.
 
 =================  ======================================================

@@ -10,15 +10,15 @@ Runs cluster-route-7 to -10
 ======
 
 The whole sign-off run of cluster-route-5 left two items of the top open
-besides the command's bounding-box faults: six ports with no buffer
-(``fab_rst_n`` and five scan outputs that tile pins drive), and the
+besides the command's bounding-box faults. These were six ports with no
+buffer (``fab_rst_n`` and five scan outputs that tile pins drive), and the
 ``cfg_error`` registers of the outer dispatch nodes, clocked in the side
 pockets 102.8 ps after the mean arrival of the port registers at SS against
-58.8 ps allowed. Each run below is ``make -f tools/cluster.mk cluster-final``
-with 8 threads in a folder of its own, on the views of run tile-route-5,
-and keeps the changes of the runs before it. Each was judged by
-``signoff run --only structure,clocks,electrical,slack`` in a folder of its
-own. The table gives the change of each run.
+58.8 ps allowed. Each run below is ``make -f tools/cluster.mk
+cluster-final`` with 8 threads in a folder of its own, on the views of run
+tile-route-5, and keeps the changes of the runs before it. Each was judged
+by ``signoff run --only structure,clocks,electrical,slack`` in a folder of
+its own. The table gives the change of each run.
 
 =================  ======================================================
 Run                Change

@@ -231,7 +231,7 @@ without it every stage from the floorplan on would have been redone. The
 route stage took 12 minutes 50 seconds on 4 threads, 9 minutes 10 seconds
 of it in the repair hook.
 
-``final_rc.tcl`` was seen to fail on a bad input: given a DEF that does
+``final_rc.tcl`` was seen to fail on a bad input. Given a DEF that does
 not exist, OpenROAD stopped with ORD-0003, exited with 1 and wrote no SPEF,
 which stops the make stage and the repair hook. Given the placed DEF of
 cluster-route-10, it warned that nothing was extracted (RCX-0107) and wrote

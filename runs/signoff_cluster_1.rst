@@ -101,7 +101,7 @@ The command printed the lines below for the checks that ran.
 3 Findings
 ==========
 
-The verdict is SIGNOFF FAIL. 26 checks pass: among them equivalence with
+The verdict is SIGNOFF FAIL. 26 checks pass, among them equivalence with
 synthesis and with the RTL, crossings, slack at SS, TT and FF in both modes
 (worst setup +72.5 ps, hold +5.7 ps), the constraints, gate-level
 simulation, mutants (26 of 30 random, 15 of 20 control), coverage (99.1% of
