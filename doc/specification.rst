@@ -67,9 +67,10 @@ CONTEXTS    Cells    Flops  Run
 
 The top synthesizes to 26,108 cells with 15,292 flops (sign-off of run
 cluster-route-12, commit ``b7ca364``, tile as a macro), against the
-customer's estimate of 14,000 and the plan's 24,000. The plan's figure is
-corrected to about 26,000 at synthesis. The queues and FIFOs that line rate
-needs at 72-byte packets are about 15,000 flops, as the plan derived, and
+customer's estimate of 14,000 and the 24,000 of the Eskilstuna-DRP
+implementation plan, section 10, which is corrected to about 26,000 at
+synthesis. The queues and FIFOs that line rate needs at 72-byte packets are
+about 15,000 flops, as that section derives, and
 the rest is the dispatcher, the merger and the eight dispatch nodes.
 
 Layout adds about 17,000 cells to the top, so that the routed top holds
@@ -205,7 +206,7 @@ corner. The three remaining quadrants hold rows 0, 1 and 2, so data flows
 from the input edge along one arm, through the corner quadrant, and out along
 the other arm. Nothing of the tile (cells, wires, straps) lies in the notch,
 where the top places the tile's dispatch node. All ports lie on the notch's
-two inner edges. The tile routes signals on M1 to M6. Its grid is M1 and M2
+two inner edges. The tile routes signals on M2 to M6. Its grid is M1 and M2
 rails with M5 and M6 straps that stop at the notch, and its supply pins are on
 M6.
 

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================
-Runs cluster-pl-2 to -route-5
+Runs cluster-pl-2 to -route-6
 ==============================
 
 1 Runs

@@ -73,7 +73,7 @@ Record                      Runs and content
                             tile between setup at SS and hold at FF
 ``tile_route_5.rst``        the tile at its frozen outline, with the sign-off
                             run that passes
-``cluster_route_1.rst``     runs cluster-pl-2 to cluster-route-4, the top from
+``cluster_route_1.rst``     runs cluster-pl-2 to cluster-route-6, the top from
                             placement to a clean route (cluster-rt-N in
                             section 1)
 ``signoff_cluster_1.rst``   the whole sign-off run of the top on run

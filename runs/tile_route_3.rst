@@ -57,5 +57,5 @@ register in the notch and a short wire, so the top gives 0.1 ns of its
 with margin. The budgets and their reasons are in the specification,
 section 6, and in ``constraints/drp_tile/func.sdc``.
 
-The sign-off command's whole run on tile-route-4 is recorded in
-``signoff_tile_1.rst``.
+No record was kept of the sign-off command's whole run on tile-route-4.
+Run tile-route-5's is in ``tile_route_5.rst``.
