@@ -347,7 +347,7 @@ ruleset kind : kind_t; m : 0..MASKS-1; payload : 0..PAYLOAD; colour : colour_t d
       for t : tile_t do b.mask[t] := mask_bit(m, t); endfor;
     endif;
 
-    -- Reference: who must receive it
+    -- Receivers in the reference
     if kind = DATA then
       b.colour := colour;
       if colour = MARKED then mark := FLIGHT; endif;
@@ -654,7 +654,7 @@ begin
   undefine tx_fifo;
   tx_fifo.count := 0;
 
-  -- Reference: only a result already at tx lives on
+  -- Only a result already at tx lives on in the reference
   for t : tile_t do
     undefine pending[t];
     pending[t].count := 0;

@@ -130,8 +130,8 @@ begin
   return tx.read_pointer = tx.write_sync[1];
 end;
 
--- Reference: a side counts as cleared once its pointers are zero while both
--- sides are in reset
+-- In the reference, a side counts as cleared once its pointers are zero
+-- while both sides are in reset
 procedure observe();
 begin
   if core_held() & fabric_stopped() then
@@ -140,7 +140,7 @@ begin
   endif;
 end;
 
--- Reference: progress
+-- Progress reference
 -- A round ends when both clocks have ticked since the last one. Once the
 -- pins have been quiet for ROUNDS rounds, both sides must be out of reset.
 procedure restart_rounds();
@@ -506,7 +506,7 @@ end;
 -- Start and properties
 -- ----------------------------------------------------------------------------
 
--- Power-up: both pins asserted
+-- Power-up with both pins asserted
 startstate
 begin
   core_pin := true;

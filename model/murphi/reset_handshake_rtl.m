@@ -5,7 +5,7 @@
 -- Each rule is one rising edge of clk or of fab_clk, or one pin edge, so
 -- the clocks and the pins interleave arbitrarily. The registers follow
 -- drp_reset_control, drp_fabric_rx, drp_fabric_tx and drp_async_fifo. The
--- core datapath is abstract: it may read the rx FIFO whenever it is not
+-- core datapath is abstract. It may read the rx FIFO whenever it is not
 -- empty, and write the tx FIFO whenever it is not full and the merger is not
 -- in reset, which covers every dispatcher and merger. After a clear it
 -- writes only once it has read a beat or is back in CORE_RUN, because the
@@ -211,10 +211,10 @@ begin
   endfor;
 end;
 
--- Reference: a pin pulse counts once a sampler has caught it. Its FIFOs
--- count as cleared once each side's pointers are zero while both sides are
--- held. A core side that has cleared its pointers and taken no beat since
--- counts as held, because it has nothing in flight.
+-- In the reference, a pin pulse counts once a sampler has caught it. Its
+-- FIFOs count as cleared once each side's pointers are zero while both
+-- sides are held. A core side that has cleared its pointers and taken no
+-- beat since counts as held, because it has nothing in flight.
 -- A pulse caught with both sides out of reset leaves rx_ready free until
 -- the fabric side samples it or leaves FAB_RUN (grace), because no
 -- synchronizer can tell the fabric side sooner. A pulse caught during a
@@ -236,7 +236,7 @@ begin
   endif;
 end;
 
--- Reference: progress
+-- Progress reference
 -- A round ends when both clocks have ticked since the last one. Once the
 -- pins have been quiet for ROUNDS rounds, both sides must be idle with
 -- every caught pulse cleared.
