@@ -18,7 +18,11 @@ read_spef $::env(CLUSTER_SPEF)
 read_sdc $::env(CLUSTER_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-report_worst_slack -max
-report_worst_slack -min
 write_timing_model -corner $corners -library_name $::env(CLUSTER_LIBRARY) \
   -cell_name [[ord::get_db_block] getName] $::env(CLUSTER_LIB)
+
+# Slack with the ports' driving cells, as sign-off reads it
+read_sdc $::env(CLUSTER_FULL_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min

@@ -17,7 +17,11 @@ read_spef $::env(TILE_SPEF)
 read_sdc $::env(TILE_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-report_worst_slack -max
-report_worst_slack -min
 write_timing_model -corner $corners -library_name $::env(TILE_LIBRARY) \
   -cell_name [[ord::get_db_block] getName] $::env(TILE_LIB)
+
+# Slack with the ports' driving cells, as sign-off reads it
+read_sdc $::env(TILE_FULL_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
