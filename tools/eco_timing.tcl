@@ -11,10 +11,13 @@
 # ----------------------------------------------------------------------------
 # laypnr spreads a wire's capacitance along it, where sign-off's OpenRCX puts
 # it at the far end, and so reads the long clock leaves into the side pockets
-# early. Hold at their ends read up to 18 ps higher here than at sign-off
-# (99th percentile of the pocket ends, run cluster-route-10). The 20 ps kept
-# in hand leave few ends for the pass below to mend.
-repair_routed_timing -setup_margin 5 -hold_margin 20 \
+# early: hold at their ends read up to 18 ps higher here than at sign-off
+# (99th percentile of the pocket ends, run cluster-route-10). Hold is left to
+# the pass below, on sign-off's extraction. With a 20 ps hold margin here,
+# the rounds that mended one input port end (-0.1 ps) also padded about 1,000
+# scan inputs that had 8 to 20 ps (run cluster-route-12: 1,037 scan hold
+# buffers, against 32 in cluster-cells-3).
+repair_routed_timing -setup_margin 5 -skip_hold \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin 10 -cap_margin 10]
 
