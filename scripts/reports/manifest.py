@@ -30,7 +30,7 @@ RULES = [
     ("6_final.gds", "all", "layout flow, final stage"),
     ("6_final.odb", "all", "layout flow, final stage"),
     ("6_final.v", "all", "layout flow, final stage"),
-    ("6_final.spef", "typical RC", "layout flow, final stage"),
+    ("6_final.spef", "typical RC", "OpenRCX extraction, final stage"),
     ("6_final.sdc", "func", "layout flow, final stage"),
     ("drp_tile.lef", "all", "make tile-views"),
     ("drp_cluster.lef", "all", "make -f tools/cluster.mk cluster-views"),
