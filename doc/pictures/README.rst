@@ -24,7 +24,7 @@ drp_cluster_grid.png       ``make cluster-plan-pictures``  ``scripts/cluster_pic
 1 Floorplan of the top
 ======================
 
-``drp_cluster_floorplan.png`` shows the routed top of run cluster-route-12.
+``drp_cluster_floorplan.png`` shows the routed top of run cluster-route-15.
 Each tile is drawn as its L, taken from the M1 obstruction of the top's view
 of the tile, and labelled with its instance and orientation. The pockets,
 as ``flow/cluster/floorplan.py`` gives them, are drawn in yellow and the
