@@ -5,19 +5,19 @@ drp_cluster,bench_frame_rate_pct_1500,41.33
 drp_cluster,bench_frame_rate_pct_64,100
 drp_cluster,bench_frame_rate_pct_9000,40.89
 drp_cluster,bench_line_rate_pct,100
-drp_cluster,cell_area_um2,8169.55
+drp_cluster,cell_area_um2,8066.5
 drp_cluster,core_area_um2,111258
 drp_cluster,die_area_um2,114345
 drp_cluster,excepted_endpoints,2336
 drp_cluster,exceptions,14
-drp_cluster,hold_slack_ns,0.011489
+drp_cluster,hold_slack_ns,0.007048
 drp_cluster,max_delays_ns,1
 drp_cluster,period_ns,1.176
-drp_cluster,power_mw,54.3602
-drp_cluster,setup_slack_ns,0.05367
-drp_cluster,synth_cells,26108
+drp_cluster,power_mw,54.1418
+drp_cluster,setup_slack_ns,0.084949
+drp_cluster,synth_cells,26368
 drp_cluster,timed_endpoints,63484
-drp_cluster,wire_length_um,711057
+drp_cluster,wire_length_um,642701
 drp_tile,bench_cycles,5486
 drp_tile,bench_line_rate_pct,100
 drp_tile,cell_area_um2,5412.8
