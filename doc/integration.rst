@@ -13,14 +13,16 @@ and the fabric clock ``fab_clk`` at 500 MHz. Port behaviour is given in the
 interface specification, and the floorplan and budgets are derived in the
 design specification.
 
-Unless a row names another run, the figures below come from run final-1,
-a build and sign-off of commit ``b7ca364`` from a clean checkout. It holds
-the layouts in ``build/drp_tile`` (run tile-route-6, whose DEF, netlist and
-SPEF are those of run tile-route-5 byte for byte) and ``build/drp_cluster``
-(run cluster-route-12), the sign-off command's runs on them and the
-project's own checks. The tile passes sign-off. The top is not signed
-off, because its run ends SIGNOFF OPEN with the two ``tool:`` items of
-section 10.
+Release 1.0 of the design is built from run release-1, a build and
+sign-off of commit ``ee16deb`` from a clean checkout, and unless a row names
+another run the figures below come from it. It holds the layouts in
+``build/drp_tile`` (run tile-route-8, whose DEF and netlist are those of run
+tile-route-5 byte for byte) and ``build/drp_cluster`` (run
+cluster-route-15), the sign-off command's runs on them and the project's
+own checks. The top's sign-off was stopped for lack of memory while the
+reports ran beside it, and ran again alone in the same checkout. The tile
+passes sign-off. The top is not signed off, because its run ends
+SIGNOFF OPEN with the two ``tool:`` items of section 10.
 
 1 Outline
 =========
@@ -32,7 +34,7 @@ The cluster is a rectangle with the tiles in two rows of four. The values
 below are printed by ``python3 flow/cluster/floorplan.py report`` (and its
 ``die``, ``core``, ``pockets`` and ``crossings`` commands) with ``--lef
 build/drp_cluster/views/drp_tile.lef``, and the die agrees with the
-``DIEAREA`` of the routed DEF of run cluster-route-12.
+``DIEAREA`` of the routed DEF of run cluster-route-15.
 
 ========================  ===================================================
 Item                      Value (um)
@@ -85,7 +87,7 @@ two crossings of that channel are closed to cells.
 The tile is its 111.78 um box less a notch of 55.89 um at the upper right in
 R0. The points below are printed by ``python3 flow/common/floorplan.py die``,
 ``core`` and ``notch``, and the die polygon is the ``DIEAREA`` of the routed
-DEF of run tile-route-6.
+DEF of run tile-route-8.
 
 ===============  ============================================================
 Item             Points (um)
@@ -104,7 +106,7 @@ Area of the L    9,371.1 um2
 Rows stop two rows inside the outline, so that no rail reaches an edge and
 no tile cell abuts a cell of the top. Nothing of the tile (cells, wires or
 straps) lies in the notch. The routed tile covers 57.8% of its L
-(``make metrics-tile`` on run tile-route-6).
+(``make metrics-tile`` on run tile-route-8).
 
 2 Pins
 ======
@@ -224,14 +226,14 @@ are these.
 ===============================  ========  =================  =====  ==========================
 Figure                           Tile      Cluster            Limit  Run
 ===============================  ========  =================  =====  ==========================
-Static IR drop, full load        0.26%     1.03%              0.6%,  sign-off of tile-route-6
-                                                              1.8%   and cluster-route-12
-Drop of both levels, 1.25 x      none      1.12%              3%     ``make reports``
-Power, full load, TT             5.91 mW   54.4 mW            none   sign-off, as above
-Power, full load, own script     6.07 mW   57.09 mW           none   ``make power-tile``,
+Static IR drop, full load        0.26%     0.72%              0.6%,  sign-off of tile-route-8
+                                                              1.8%   and cluster-route-15
+Drop of both levels, 1.25 x      none      1.11%              3%     ``make reports``
+Power, full load, TT             5.91 mW   54.1 mW            none   sign-off, as above
+Power, full load, own script     5.98 mW   56.09 mW           none   ``make power-tile``,
                                                                      ``power-cluster``
-Idle power, of full load         1.95%     4.66%              15%    same
-Two tiles busy, of full load     26.46%    20.56%             40%    same
+Idle power, of full load         1.97%     4.71%              15%    same
+Two tiles busy, of full load     26.48%    20.65%             40%    same
 ===============================  ========  =================  =====  ==========================
 
 The IR limits are the tile's and the top's shares of 3% at 1.25 times full
@@ -239,9 +241,9 @@ load (design specification, section 7). The hand-off figure is the drop
 that a tile's cells see at 1.25 times full load, the top's drop at the
 tile's supply pins and the tile's own added, on the worse rail (VSS). At
 sign-off each tile in the cluster counts with the 5.906 mW of its own run.
-The power scripts and ``make reports`` ran in run final-1 and agree. The
-top's worst drop lies under a clock buffer at the centre pocket's right
-edge (``clkbuf_leaf_8_clk``, 7.3 mV on VSS at full load).
+The power scripts and ``make reports`` ran in run release-1 and agree. In
+``make reports`` the top's worst drop at full load lies at the supply pins
+of ``g_tile[3].u_tile`` (4.70 mV on VSS, 0.67% of the supply).
 
 4 Clocks
 ========
@@ -274,27 +276,27 @@ that time. The values are the sign-off command's mean arrivals.
 =======  ===========  ======  ======  ======  ============================
 Level    Clock        SS      TT      FF      Run
 =======  ===========  ======  ======  ======  ============================
-Cluster  ``clk``      459 ps  337 ps  269 ps  sign-off of cluster-route-12
-Cluster  ``fab_clk``  218 ps  160 ps  130 ps  sign-off of cluster-route-12
-Tile     ``clk``      185 ps  138 ps  113 ps  sign-off of tile-route-6
+Cluster  ``clk``      401 ps  295 ps  236 ps  sign-off of cluster-route-15
+Cluster  ``fab_clk``  204 ps  149 ps  120 ps  sign-off of cluster-route-15
+Tile     ``clk``      185 ps  138 ps  113 ps  sign-off of tile-route-8
 =======  ===========  ======  ======  ======  ============================
 
-The eight port registers of ``clk`` lie within 14.4 ps of their mean (at
-SS), against 58.8 ps (5% of the period) allowed, and the 2,466 of
-``fab_clk`` within 9.0 ps (at FF), against 100 ps allowed (sign-off of run
-cluster-route-12). The minimum outside delay of ``rx`` and ``tx`` is 0 ps,
+The eight port registers of ``clk`` lie within 3.2 ps of their mean (at
+SS), against 58.8 ps (5% of the period) allowed, and the 2,465 of
+``fab_clk`` within 6.0 ps (at FF), against 100 ps allowed (sign-off of run
+cluster-route-15). The minimum outside delay of ``rx`` and ``tx`` is 0 ps,
 so a fabric clock that leads the mean arrival at the port registers comes
 out of their hold margin.
 
 Inside the cluster the tiles' clock pins are sinks of the top's tree beside
 the top's own flops, balanced against the tile's timing views. The tile's
 hold budget of -40 ps lets the two levels differ by 40 ps in clock arrival.
-Timed flat, the top and its eight tiles meet setup with +0.042 ns at SS and
-hold with +0.010 ns at FF, in both modes (``make flat-timing`` in run
-final-1, repeated at ``c314ab1``). The four endpoints that it leaves
-unconstrained are the first stages of the reset pins' synchronizers, the
-falling-edge sampler of ``rst_n`` included, which have no input delay and
-are timed by ``set_max_delay`` alone.
+Timed flat, the top and its eight tiles meet setup with +0.049 ns at SS and
+hold with +0.007 ns at FF, in both modes (``make flat-timing`` in run
+release-1). The four endpoints that it leaves unconstrained are the first
+stages of the reset pins' synchronizers, the falling-edge sampler of
+``rst_n`` included, which have no input delay and are timed by
+``set_max_delay`` alone.
 
 5 Resets
 ========
@@ -385,8 +387,8 @@ Other ports               functional                       not used, timed with 
 ========================  ===============================  ==================================
 
 The chains are listed below with the lengths that the scan shift through
-each routed netlist read (``make scan-tile`` on run tile-route-6, ``make
-scan-cluster`` on run cluster-route-12). Every chain of both levels shifted
+each routed netlist read (``make scan-tile`` on run tile-route-8, ``make
+scan-cluster`` on run cluster-route-15). Every chain of both levels shifted
 its pattern through in simulation. A chain inverts at each flop, and the
 last column gives the polarity from scan input to scan output.
 
@@ -472,34 +474,40 @@ otherwise count the driving cell into every arc of the clock ports. There
 is no view of the shift mode, which is timed from the netlist, SPEF and
 shift SDC. Each clock pin carries its tree as clock tree path arcs. The
 views leave out path exceptions given with ``-to`` or ``-through``, so they
-can be tighter than the block on those paths. The table gives the views
-with the worst slacks that each session read (``flow/common/write_views.tcl``
-for the tile in run tile-route-6, ``flow/cluster/write_views.tcl`` for the
-top in run cluster-route-12).
+can be tighter than the block on those paths. After writing the views,
+each session reads the level's full functional constraints and reports its
+worst slacks, which the table gives (``flow/common/write_views.tcl`` for
+the tile in run tile-route-8, ``flow/cluster/write_views.tcl`` for the top
+in run cluster-route-15).
 
 ======================  ======  ===============  ===================  ==============
 View                    Corner  Conditions       Tile view read       Setup, hold
 ======================  ======  ===============  ===================  ==============
-``drp_tile_ss.lib``     SS      0.63 V, 100 C    none                 +41.3, +32.4 ps
-``drp_tile_tt.lib``     TT      0.70 V, 25 C     none                 +144.5, +18.7 ps
-``drp_tile_ff.lib``     FF      0.77 V, 0 C      none                 +192.3, +9.9 ps
-``drp_cluster_ss.lib``  SS      0.63 V, 100 C    ``drp_tile_ss.lib``  +48.2, -6.3 ps
-``drp_cluster_tt.lib``  TT      0.70 V, 25 C     ``drp_tile_tt.lib``  +181.0, +7.1 ps
-``drp_cluster_ff.lib``  FF      0.77 V, 0 C      ``drp_tile_ff.lib``  +258.7, +5.2 ps
+``drp_tile_ss.lib``     SS      0.63 V, 100 C    none                 +40.4, +31.7 ps
+``drp_tile_tt.lib``     TT      0.70 V, 25 C     none                 +145.6, +18.5 ps
+``drp_tile_ff.lib``     FF      0.77 V, 0 C      none                 +192.0, +9.7 ps
+``drp_cluster_ss.lib``  SS      0.63 V, 100 C    ``drp_tile_ss.lib``  +79.5, +21.2 ps
+``drp_cluster_tt.lib``  TT      0.70 V, 25 C     ``drp_tile_tt.lib``  +225.2, +14.4 ps
+``drp_cluster_ff.lib``  FF      0.77 V, 0 C      ``drp_tile_ff.lib``  +250.5, +7.0 ps
 ======================  ======  ===============  ===================  ==============
 
-The top's SS session reads -6.3 ps of hold, where sign-off reads +25.7 ps
-at SS on the same SPEF (section 7.3). The session's constraints leave out
-the driving cell of the inputs, and the path was not traced.
+In run cluster-route-12 the top's SS session reported -6.3 ps of hold,
+where sign-off read +25.7 ps. That session reported slack on the view
+constraints, which leave out the inputs' driving cells. With the full
+constraints the top's sessions read hold as sign-off does, within 1.3 ps at
+each corner (+21.2 ps against +20.0 ps at SS, section 7.3), and the
+written views are the same with either file. Setup reads up to 5.4 ps
+lower than at sign-off in the top's sessions (SS), and up to 17.4 ps lower
+in the tile's (TT).
 
 7.3 Timing at sign-off
 ----------------------
 
 The sign-off command timed each level with its extracted parasitics in both
 modes at the three corners, the top with the tile's Liberty views (runs
-tile-route-6 and cluster-route-12). The worst slacks, in ps, are these. The
-hand-off timing report (``make reports``) gives the top's figures at SS
-and FF within 0.1 ps.
+tile-route-8 and cluster-route-15). The worst slacks, in ps, are these. The
+hand-off timing report (``make reports``) gives the top's setup at SS and
+hold at FF within 0.1 ps, and its hold at SS 1.0 ps higher (+21.0 ps).
 
 =======  =====  ==========  ==========  ==========  ======  ======  ======
 Level    Mode   Setup SS    Setup TT    Setup FF    Hold    Hold    Hold
@@ -507,8 +515,8 @@ Level    Mode   Setup SS    Setup TT    Setup FF    Hold    Hold    Hold
 =======  =====  ==========  ==========  ==========  ======  ======  ======
 Tile     func   +40.7       +163.0      +206.5      +31.7   +18.4   +9.7
 Tile     shift  +4,326.0    +4,449.3    +4,505.8    +31.7   +18.4   +9.7
-Cluster  func   +53.7       +184.3      +253.7      +25.7   +20.9   +11.5
-Cluster  shift  +499.5      +573.5      +601.7      +25.7   +20.9   +11.5
+Cluster  func   +84.9       +227.0      +250.6      +20.0   +14.5   +7.0
+Cluster  shift  +460.8      +575.0      +598.6      +20.0   +14.5   +7.0
 =======  =====  ==========  ==========  ==========  ======  ======  ======
 
 8 Tile abstract and notch
@@ -553,8 +561,8 @@ placement checks take each tile as its bounding box, so the top's cells in
 the notches count as overlaps. Those two rows stay in ``signoff/pending``
 with reasons that start with ``tool:`` (section 10). ``make overlap-cluster``
 stands in for them. It checks the routed top against each tile's L and
-finds none of the 167,281 cells of the top on an L, no two Ls overlapping
-and no L past the die edge (run cluster-route-12). A chip-level check that
+finds none of the 165,595 cells of the top on an L, no two Ls overlapping
+and no L past the die edge (run cluster-route-15). A chip-level check that
 takes the cluster's tiles as bounding boxes will report the same overlaps.
 
 9 Hand-off contents
@@ -565,67 +573,68 @@ into ``build/handoff`` (``handoff-files`` in the Makefile). ``make reports``
 writes the power, IR and timing reports into its ``reports`` folder
 (``scripts/reports/reports.mk``). Both write ``MANIFEST.csv``, which gives
 every file with its level, corner or mode, writer, run, commit and the
-first twelve digits of its SHA-256. Run final-1 ran ``make reports`` alone,
-so its manifest lists the 45 report files, all from runs tile-route-6 and
-cluster-route-12 at commit ``b7ca364``, and no layout file. The layout
-files below are therefore those that the Makefile's recipe copies, from the
-same runs.
+first twelve digits of its SHA-256. In run release-1 ``make handoff`` ran
+after ``make reports``, and its manifest lists 67 files, the 22 below and
+the 45 report files, all from runs tile-route-8 and cluster-route-15 at
+commit ``ee16deb``. The SDC files are the checkout's constraints, copied by
+``make handoff``.
 
 =====================================  =======  ==============================  ================
 File                                   Level    Corner or mode                  Run
 =====================================  =======  ==============================  ================
-``drp_tile/6_final.gds``               tile     none                            tile-route-6
-``drp_tile/6_final.odb``               tile     none, router's database         tile-route-6
-``drp_tile/6_final.v``                 tile     none, scan inserted             tile-route-6
-``drp_tile/6_final.spef``              tile     one extraction for all corners  tile-route-6
-``drp_tile/6_final.sdc``               tile     func, after routing             tile-route-6
-``drp_tile/drp_tile.lef``              tile     none                            tile-route-6
-``drp_tile/drp_tile_ss.lib``           tile     SS, func                        tile-route-6
-``drp_tile/drp_tile_tt.lib``           tile     TT, func                        tile-route-6
-``drp_tile/drp_tile_ff.lib``           tile     FF, func                        tile-route-6
-``drp_tile/drp_tile_func.sdc``         tile     func                            the checkout
-``drp_tile/drp_tile_shift.sdc``        tile     shift                           the checkout
-``drp_cluster/6_final.gds``            cluster  none, the tile's GDS merged in  cluster-route-12
-``drp_cluster/6_final.odb``            cluster  none, router's database         cluster-route-12
-``drp_cluster/6_final.v``              cluster  none, the tile as a cell        cluster-route-12
-``drp_cluster/6_final.spef``           cluster  one extraction for all corners  cluster-route-12
-``drp_cluster/6_final.sdc``            cluster  func, after routing             cluster-route-12
-``drp_cluster/drp_cluster.lef``        cluster  none                            cluster-route-12
-``drp_cluster/drp_cluster_ss.lib``     cluster  SS, func                        cluster-route-12
-``drp_cluster/drp_cluster_tt.lib``     cluster  TT, func                        cluster-route-12
-``drp_cluster/drp_cluster_ff.lib``     cluster  FF, func                        cluster-route-12
-``drp_cluster/drp_cluster_func.sdc``   cluster  func                            the checkout
-``drp_cluster/drp_cluster_shift.sdc``  cluster  shift                           the checkout
+``drp_tile/6_final.gds``               tile     none                            tile-route-8
+``drp_tile/6_final.odb``               tile     none, router's database         tile-route-8
+``drp_tile/6_final.v``                 tile     none, scan inserted             tile-route-8
+``drp_tile/6_final.spef``              tile     one extraction for all corners  tile-route-8
+``drp_tile/6_final.sdc``               tile     func, after routing             tile-route-8
+``drp_tile/drp_tile.lef``              tile     none                            tile-route-8
+``drp_tile/drp_tile_ss.lib``           tile     SS, func                        tile-route-8
+``drp_tile/drp_tile_tt.lib``           tile     TT, func                        tile-route-8
+``drp_tile/drp_tile_ff.lib``           tile     FF, func                        tile-route-8
+``drp_tile/drp_tile_func.sdc``         tile     func                            tile-route-8
+``drp_tile/drp_tile_shift.sdc``        tile     shift                           tile-route-8
+``drp_cluster/6_final.gds``            cluster  none, the tile's GDS merged in  cluster-route-15
+``drp_cluster/6_final.odb``            cluster  none, router's database         cluster-route-15
+``drp_cluster/6_final.v``              cluster  none, the tile as a cell        cluster-route-15
+``drp_cluster/6_final.spef``           cluster  one extraction for all corners  cluster-route-15
+``drp_cluster/6_final.sdc``            cluster  func, after routing             cluster-route-15
+``drp_cluster/drp_cluster.lef``        cluster  none                            cluster-route-15
+``drp_cluster/drp_cluster_ss.lib``     cluster  SS, func                        cluster-route-15
+``drp_cluster/drp_cluster_tt.lib``     cluster  TT, func                        cluster-route-15
+``drp_cluster/drp_cluster_ff.lib``     cluster  FF, func                        cluster-route-15
+``drp_cluster/drp_cluster_func.sdc``   cluster  func                            cluster-route-15
+``drp_cluster/drp_cluster_shift.sdc``  cluster  shift                           cluster-route-15
 ``reports/power.rst``, ``ir.rst``      both     TT, func                        both runs
 ``reports/timing.rst``                 both     SS and FF, func and shift       both runs
 =====================================  =======  ==============================  ================
 
-The top's ``6_final.spef`` is OpenRCX's extraction of the routed DEF
-(``flow/cluster/final_rc.tcl``), the extraction that sign-off uses, and the
-flow's final timing, the views, flat timing and power read it. The router's
-own extraction of the top is kept in the build folder as
-``6_final_router.spef`` and is not handed off. The tile's ``6_final.spef``
-is the router's extraction. The ``6_final.odb`` files are the router's own
-databases, which OpenROAD cannot read. ``make handoff`` does not copy the
-DEF files, nor the reports of the sign-off runs (power, IR and timing by
-mode and corner under ``build/signoff/<level>``).
+The ``6_final.spef`` of each level is OpenRCX's extraction of the routed DEF
+(``flow/common/final_rc.tcl`` for the tile, ``flow/cluster/final_rc.tcl``
+for the top), the extraction that sign-off uses, and the flow's final
+timing, the views, flat timing and power read it. The tile's equals
+sign-off's SS parasitics of run tile-route-8 line for line. The router's own
+extraction of each level is kept in the build folder as
+``6_final_router.spef`` and is not handed off. The ``6_final.odb`` files are
+the router's own databases, which OpenROAD cannot read. ``make handoff``
+does not copy the DEF files, nor the reports of the sign-off runs (power, IR
+and timing by mode and corner under ``build/signoff/<level>``).
 
 10 Open items
 =============
 
-The items below are open after run final-1. Each figure names its run.
+The items below are open after run release-1. Each figure names its run.
 
 ======================  ==================================  =============================
 Item                    Figure                              Run
 ======================  ==================================  =============================
-``macros:overlap``      120,386 overlaps (``tool:``)        sign-off of cluster-route-12
-``placement:legal``     17,205 overlaps (``tool:``)         sign-off of cluster-route-12
-Stand-in for both       0 of 167,281 cells on an L          ``make overlap-cluster`` on
-                                                            cluster-route-12
-Cluster mutants         28 of 30 random and 19 of 20        sign-off of cluster-route-12
+``macros:overlap``      121,406 overlaps (``tool:``)        sign-off of cluster-route-15
+``placement:legal``     17,066 overlaps (``tool:``)         sign-off of cluster-route-15
+Stand-in for both       0 of 165,595 cells on an L          ``make overlap-cluster`` on
+                                                            cluster-route-15
+Cluster mutants         28 of 30 random and 19 of 20        sign-off of cluster-route-15
                         control caught, survivor 15 open
 Handshake registers     24 registers without reset,         ``make fourstate-cluster`` on
-                        started from ten seeds              cluster-route-12
+                        started from ten seeds              cluster-route-15
 ======================  ==================================  =============================
 
 The two ``tool:`` rows are faults of the command, which takes each tile as
@@ -647,19 +656,30 @@ netlist.
 
 Two items of run cluster-route-10 are closed. The second ``rst_n`` pulse
 that could raise ``rx_ready`` between two reset sequences is handled by the
-RTL of commits ``65132c4`` and ``668e611``, which run cluster-route-12
+RTL of commits ``65132c4`` and ``668e611``, which run cluster-route-15
 holds, given the requirements of section 5. The bench's ``reset_pulses``
-run passes on it (sign-off of cluster-route-12). The gap in hold at FF
+run passes on it (sign-off of cluster-route-15). The gap in hold at FF
 between the flow's final timing and sign-off was traced to the two
 extractions. The router's own spreads a long wire's capacitance along it,
 while OpenRCX, which sign-off uses, puts most of it at the far node, so the
 long clock wires into the side pockets gave later capture clocks at
-sign-off. From run cluster-route-11 on, the top's final timing, views and
-routed hold repair read OpenRCX's extraction, and the repair keeps 5 ps of
-hold in hand instead of 20 ps. In run cluster-route-12 the flow's final
-report reads +11.1 ps of hold at FF and sign-off +11.5 ps.
+sign-off. From run cluster-route-11 on, the top's final timing and views
+read OpenRCX's extraction, and from run cluster-route-15 on hold is
+repaired only in the pass on that extraction, which aims at 5 ps. In run
+cluster-route-15 that pass reads +6.96 ps of hold and adds no cell, and
+sign-off reads +7.0 ps at FF.
+
+Two items of run final-1 are closed at their cause. The routed repair no
+longer keeps 20 ps of hold margin on the router's extraction, so the scan
+hold repair of the top came to 31 cells in run cluster-route-15, against
+1,037 in run cluster-route-12 (``scripts/cell_classes.py`` on the routed
+DEF). The top's pocket rails, which ended short of the last M5 strap in the
+tiles' halo, are now drawn on over it with their via stack, and the static
+drop of the top's worst rail at full load is 0.72% (sign-off of run
+cluster-route-15), or 0.67% in ``make reports``, against 1.03% in run
+cluster-route-12.
 
 The sign-off command's DRC deck ran on 236 of the top's 1,176 windows, and
 the rest of the die was not checked by it. The kit has no LVS deck, so LVS
 traced the GDS's metal and vias to the cells' pins and extracted no device
-(sign-off of run cluster-route-12).
+(sign-off of run cluster-route-15).
