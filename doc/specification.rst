@@ -65,16 +65,16 @@ CONTEXTS    Cells    Flops  Run
 12          25,206   9,328  ``make tile-synth``, ``CONTEXTS`` 12
 ==========  =======  =====  ==============================
 
-The top synthesizes to 26,108 cells with 15,292 flops (sign-off of run
-cluster-route-12, commit ``b7ca364``, tile as a macro), against the
-customer's estimate of 14,000 and the 24,000 of the Eskilstuna-DRP
-implementation plan, section 10, which is corrected to about 26,000 at
-synthesis. The queues and FIFOs that line rate needs at 72-byte packets are
-about 15,000 flops, as that section derives, and
-the rest is the dispatcher, the merger and the eight dispatch nodes.
+The top synthesizes to 26,368 cells with 15,292 flops (sign-off of run
+cluster-route-15 in run release-1, commit ``ee16deb``, tile as a macro),
+against the customer's estimate of 14,000 and the 24,000 of the
+Eskilstuna-DRP implementation plan, section 10, which is corrected to about
+26,000 at synthesis. The queues and FIFOs that line rate needs at 72-byte
+packets are about 15,000 flops, as that section derives, and the rest is the
+dispatcher, the merger and the eight dispatch nodes.
 
-Layout adds about 17,000 cells to the top, so that the routed top holds
-43,414 cells of 8,169.6 um2 (run cluster-route-12). The table gives them by
+Layout adds about 15,000 cells to the top, so that the routed top holds
+41,351 cells of 8,066.5 um2 (run cluster-route-15). The table gives them by
 class, as ``scripts/cell_classes.py`` sorts the routed DEF, with taps, fill
 and the eight tiles left out. Logic, flops, clock gates and port buffers
 come from the function and the ports. The scan-enable tree and the clock
@@ -83,18 +83,18 @@ tree come from the floorplan, and the repair classes from timing.
 ========================  ======  ==========  ===============
 Class                     Cells   Area (um2)  Leakage TT (uW)
 ========================  ======  ==========  ===============
-Logic                     10,282  1,172.6     5.16
-Flops and latches         15,316  5,579.8     40.33
-Clock gates               166     43.6        0.51
-Port buffers              439     51.1        1.19
-Scan-enable tree          732     93.8        0.23
-Clock tree                1,539   212.3       5.51
-Placement buffering       8,145   493.3       8.47
-Setup repair              1,492   107.0       2.49
-Slew repair               490     47.3        2.42
-Scan hold repair          1,037   61.1        0.06
-Functional hold repair    3,776   307.8       0.76
-Total                     43,414  8,169.6     67.13
+Logic                     10,716  1,204.2     4.028
+Flops and latches         15,316  5,579.8     40.005
+Clock gates               166     43.6        0.514
+Port buffers              442     51.4        1.177
+Scan-enable tree          726     93.1        0.228
+Clock tree                1,552   221.0       5.731
+Placement buffering       8,743   549.6       5.636
+Setup repair              81      7.2         0.041
+Slew repair               1,060   102.8       1.369
+Scan hold repair          31      2.6         0.006
+Functional hold repair    2,518   211.2       0.481
+Total                     41,351  8,066.5     59.214
 ========================  ======  ==========  ===============
 
 Two classes were cut at their cause in runs cluster-cells-1 to -3. The
@@ -102,14 +102,16 @@ scan-enable tree is built by halving its loads into leaves of at most 32
 loads and 30 um, where repair had chained 2,593 small buffers, and the
 chains follow the clock tree, latest clock first, where a scan order by
 position had taken 2,114 hold buffers (run cluster-route-10). Scan hold
-repair rose again to 1,037 buffers in run cluster-route-12, against 32 in
-run cluster-cells-3, because the repair on the routed top keeps 20 ps of
-hold margin and kept its rounds there (the record of run final-1).
+repair rose again to 1,037 buffers in run cluster-route-12, because the
+repair on the routed top kept 20 ps of hold margin on the router's
+extraction. Hold is now repaired only in the pass on sign-off's extraction,
+which aims at 5 ps (commit ``a5995a7``), and the scan hold repair of run
+cluster-route-15 is 31 cells.
 
-The whole cluster, the top and its eight tiles, holds 232,871 logic cells
-at synthesis (26,103 + 8 x 25,846, the sign-off's count at all levels) and
-43,414 + 8 x 28,969 = 275,166 cells after layout (runs tile-route-6 and
-cluster-route-12), against the customer's estimate of about 222,000.
+The whole cluster, the top and its eight tiles, holds 233,131 logic cells
+at synthesis (26,363 + 8 x 25,846, the sign-off's count at all levels) and
+41,351 + 8 x 28,969 = 273,103 cells after layout (runs tile-route-8 and
+cluster-route-15), against the customer's estimate of about 222,000.
 
 Every control register (valid bits, states, counters, pointers, flags) has a
 synchronous reset behind a two-stage reset synchronizer, because no ASAP7
@@ -334,9 +336,9 @@ again from the changed RTL. Its scan chain of ``fab_clk`` flops holds the
 two falling-edge flops. A falling-edge flop that follows a rising-edge one
 on a chain adds no shift cycle, so the two lead chain 11 (commit
 ``ede6b4d``), and a shift passes through all twelve chains (``make
-scan-cluster`` in run final-1). The sampler needs every ``rst_n`` pulse to
-last one ``clk`` period and ``fab_clk`` to keep a duty cycle between 45%
-and 55% (interface specification, section 2.4).
+scan-cluster`` on run cluster-route-15). The sampler needs every ``rst_n``
+pulse to last one ``clk`` period and ``fab_clk`` to keep a duty cycle
+between 45% and 55% (interface specification, section 2.4).
 
 The tile's outline follows from the routed tile at 12 contexts (run
 tile-route-4), whose standard cells, without fill and taps, cover
