@@ -40,7 +40,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - The merger starts a result when its last word is queued or the queue
        is full, and ``tx_valid`` may drop inside a result.
      - ``cluster:long`` (65, 110 and 9,000-byte results)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R2
      - serious
      - Three-beat packets through a two-beat asynchronous queue per tile ran
@@ -49,7 +49,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Two asynchronous FIFOs of eight beats, synchronous per-tile queues
        freed word by word and sized for a 72-byte packet.
      - ``cluster:rewrite``, ``bench_line_rate_pct`` at least 99.9
-     - 100% (run final-1)
+     - 100% (run release-1)
    * - R3
      - serious
      - A routing rewrite needs more edits per word than one merge per PE, and
@@ -58,7 +58,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        carry link from the PE above. The rewrite program is one streaming
        context and one wait context.
      - ``tile:rewrite`` at ``CONTEXTS`` 12, and 6, 8 and 12 by ``make contexts``
-     - passes (bench, run final-1), and ``make contexts`` 100% at 6, 8 and
+     - passes (bench, run release-1), and ``make contexts`` 100% at 6, 8 and
        12 (``b52c07f``)
    * - R4
      - serious
@@ -68,7 +68,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        ``cfg_error``, a transition out of it halts, and bank preloads need a
        halted tile.
      - ``tile:config``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R5
      - serious
      - The root gate opened only for traffic, so the tile's synchronous reset
@@ -79,7 +79,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        ``out_valid`` reset to 0.
      - ``tile:reset``, ``cluster:core_reset``, four-state simulation
        (``make fourstate-tile``, ``make fourstate-cluster``)
-     - passes (bench, four-state of both levels, run final-1)
+     - passes (bench, four-state of both levels, run release-1)
    * - R6
      - serious
      - After a core reset alone the fabric keeps sending an interrupted
@@ -87,7 +87,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - The fabric side's "inside a packet" bit survives the core reset, and
        beats are discarded through the next ``rx_last``.
      - ``cluster:core_reset`` (``rx`` stopped at beat 3 of 6)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R7
      - serious
      - Halted tiles after a reset took no words, data ahead of the start
@@ -95,7 +95,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Exactly one result per data packet. A halted tile answers with a
        one-word error result.
      - ``cluster:core_reset``, ``cluster:config``, ``tile:config``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R8
      - serious
      - A 90 um tile at 58% reaches 70 to 80% once scan and the clock tree and
@@ -104,7 +104,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        RTL freeze to land at 58%.
      - ``make check-floorplan`` (placed tile), ``make metrics-tile``
        (routed tile)
-     - 57.8% of the L (run tile-route-6)
+     - 57.8% of the L (run tile-route-8)
    * - R9
      - serious
      - Alternating VDD and VSS bumps on one 50 um grid double each bump's
@@ -114,8 +114,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - ``ir`` check of both levels at full load, the top with its bumps as
        the only sources, and ``make reports`` per rail at 1.25 times full
        load
-     - tile 0.26% and top 1.03%, and per rail at 1.25 times 1.09% and
-       1.12% (run final-1)
+     - tile 0.26% and top 0.72%, and per rail at 1.25 times 1.07% and
+       1.11% (run release-1)
    * - R10
      - serious
      - Registers on both sides of a short boundary wire left under 10 ps of
@@ -124,8 +124,8 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        setup and -0.04 ns for hold, the top's tree balanced against the
        routed tile's views, flat FF hold from the first top placement.
      - ``make flat-timing`` at SS and FF, both modes
-     - hold +9.9 ps at FF, +72.2 ps into and +14.4 ps out of the tiles
-       (run final-1, ``c314ab1``)
+     - hold +7.0 ps at FF, +64.2 ps into and +18.3 ps out of the tiles
+       (run release-1)
    * - R11
      - minor
      - 95% gating leaves about 3,000 flops ungated, and the top's registers
@@ -133,14 +133,14 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Every queue and FIFO slot is gated on its write, every link and
        pipeline register on its valid.
      - ``make metrics-tile``, ``make metrics-cluster``
-     - 99.94% (tile) and 99.51% (cluster) gated (run final-1)
+     - 99.94% (tile) and 99.51% (cluster) gated (run release-1)
    * - R12
      - minor
      - A crossing bound of one receiving period lets two Gray steps be in
        flight.
      - Every crossing and asynchronous input has ``set_max_delay`` of 1.0 ns.
      - ``sdc`` and ``constrained`` checks, ``cluster:rewrite``
-     - passes (``sdc`` and ``constrained``, run final-1)
+     - passes (``sdc`` and ``constrained``, run release-1)
    * - R13
      - minor
      - A one-cycle core reset pulse was seen in the fabric domain only about
@@ -149,7 +149,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - ``cluster:core_reset`` (one-cycle pulses at several phases),
        ``cluster:reset_pulses`` (second pulses of both pins around the
        close of the first sequence)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R14
      - minor
      - At ``CONTEXTS`` 6 or 12 some context numbers had no store and the
@@ -157,7 +157,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Context fields are four bits wide, and numbers of ``CONTEXTS`` or more
        are rejected with ``cfg_error``.
      - ``tile:config``, ``make contexts``
-     - passes (bench, run final-1), and ``make contexts`` as R3
+     - passes (bench, run release-1), and ``make contexts`` as R3
    * - R15
      - minor
      - The closing beat of a result cut by a reset could not be sent while
@@ -165,7 +165,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - The closing state is cleared only by ``fab_rst_n`` and is sent once
        ``tx_ready`` allows.
      - ``cluster:core_reset`` (``tx_ready`` low across the reset)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R16
      - minor
      - A streaming context that tested only input availability pushed into a
@@ -174,7 +174,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        already chosen.
      - ``tile:gaps``, ``cluster:long``, ``cluster:programs`` (``in_avail``
        program)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R17
      - minor
      - An element gated off in one context missed the fetch of the next
@@ -182,7 +182,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - The configuration register is clocked under the fetched context's
        mask, the datapath under the executing one's.
      - ``tile:mask``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R18
      - minor
      - With ``busy`` meaning "program loaded" every root gate stays open at
@@ -190,7 +190,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - ``busy`` is low when the tile loops in a wait context with empty
        buffers.
      - ``tile:idle``, ``cluster:idle``, ``make power-cluster``
-     - idle 4.66% of 57.09 mW (run final-1)
+     - idle 4.71% of 56.09 mW (run release-1)
    * - R19
      - serious
      - A program stepping one context per word position needs nine or more
@@ -199,7 +199,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        index. The link feeds only with room for every word in flight. The
        ``in_last_taken`` flag.
      - ``tile:rewrite``, ``tile:gaps``, ``cluster:rewrite``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R20
      - serious
      - ``busy`` registered from the present state let a one-word packet to a
@@ -207,7 +207,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - ``busy`` is registered from the next state, and ``clk_en`` is held for
        four cycles after any link transfer.
      - ``cluster:sleep``, ``tile:clken``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R21
      - serious
      - A long frame passes one 64-bit link with 64 bytes of queue, so the
@@ -216,14 +216,14 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
        tile, beyond the top's size, because whole packets travel on one
        64-bit link. The rate per frame size is stated.
      - ``cluster:long`` rate table
-     - 70.8%, 41.3% and 40.9% (run final-1), as stated
+     - 70.8%, 41.3% and 40.9% (run release-1), as stated
    * - R22
      - minor
      - A loop exiting on its own flag runs two iterations past it.
      - The two delay slots are part of the programming model, and element
        flags fire at a programmable count.
      - ``tile:delay``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R23
      - minor
      - A reload of a waiting program always dropped the wait context, and
@@ -231,14 +231,14 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - A halted tile accepts every record, commands clear ``cfg_error``, and
        the guard reads registered state.
      - ``tile:config``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R24
      - minor
      - One idle cycle at each change of tile in the merger gave 66.7% of line
        rate on two-beat results.
      - The merger moves to the next tile without an idle cycle.
      - ``cluster:rewrite``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - R25
      - minor
      - Two busy tiles cannot come from data traffic, because the rotation
@@ -246,7 +246,7 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - Two tiles run the stress program, started by configuration, and six
        are idle.
      - ``cluster:two_tiles``, ``make power-cluster``
-     - two tiles 20.56% of full load (run final-1)
+     - two tiles 20.65% of full load (run release-1)
 
 3 Second review
 ===============
@@ -274,7 +274,7 @@ rule of the interface specification and a directed test.
        fed. A halt with a packet partly fed discards the rest and closes the
        result with one error word.
      - ``tile:config`` (halt mid-packet), ``cluster:config``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - S2
      - serious
      - The two delay slots after ``last`` fed words of the next packet under
@@ -282,7 +282,7 @@ rule of the interface specification and a directed test.
      - Feeding is blocked after a word with ``last`` until a context marked
        ``start`` executes.
      - ``tile:delay`` (back-to-back packets after an output stall)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - S3
      - serious
      - A halt or start command acted while the previous packet's tail was
@@ -291,7 +291,7 @@ rule of the interface specification and a directed test.
      - Commands wait until every earlier data word has left and no result is
        open. A start discards the old program's chosen contexts.
      - ``tile:config`` (two-pass program followed by halt and start)
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
    * - S4
      - serious
      - A core reset moved the ``tx`` FIFO's write pointer three Gray bits at
@@ -300,7 +300,7 @@ rule of the interface specification and a directed test.
      - The core side holds its pointers until the fabric side acknowledges
        that it has stopped, and both sides clear before either is released.
      - protocol model of the reset handshake, ``cluster:core_reset``
-     - passes (bench, run final-1, and ``make model``, ``9ae88ee``)
+     - passes (bench, run release-1, and ``make model``, ``9ae88ee``)
    * - S5
      - serious
      - A masked row kept its output valid bit set, so the last word of a
@@ -308,7 +308,7 @@ rule of the interface specification and a directed test.
      - Valid bits are clocked in every cycle, outside the mask gates, and
        cleared when there is no word.
      - ``tile:mask``
-     - passes (bench, run final-1)
+     - passes (bench, run release-1)
 
 4 Closure
 =========
@@ -335,7 +335,7 @@ stated as open.
      - Die area is a goal of both levels' limits, 12,495 um2 for the tile
        and 114,350 um2 for the top.
      - ``goals`` check of both levels, ``signoff lock``
-     - 12,494.8 and 114,344.5 um2, both met (run final-1)
+     - 12,494.8 and 114,344.5 um2, both met (run release-1)
    * - C2
      - serious
      - A second short ``rst_n`` pulse at the close of the first reset
@@ -346,7 +346,7 @@ stated as open.
      - ``cluster:reset_pulses`` (116 pulse pairs), the RTL handshake model
        (``make model``)
      - fails on ``5d694f4`` (6 pairs) and ``65132c4`` (5), passes from
-       ``668e611`` and in run final-1
+       ``668e611`` and in run release-1
    * - C3
      - serious
      - Mutants survived the benches of both levels with only an argument
@@ -355,7 +355,7 @@ stated as open.
        the draw stay as they are.
      - ``runs/mutants_cluster.rst``, ``runs/mutants_tile.rst``
      - tile 30 of 30 and 20 of 20, cluster 28 of 30 and 19 of 20, with 6
-       and 91 proved and 15 open (run final-1)
+       and 91 proved and 15 open (run release-1)
    * - C4
      - minor
      - Hold at FF read 10 to 13 ps lower at sign-off than in the flow on
@@ -364,7 +364,8 @@ stated as open.
        it at the far end. The top's final timing and its last hold pass use
        OpenRCX, as sign-off does.
      - ``runs/hold_correlation.rst``
-     - flow +11.1 ps, sign-off +11.5 ps at FF (run final-1)
+     - flow +6.96 ps on sign-off's extraction, sign-off +7.0 ps at FF
+       (run release-1)
    * - C5
      - minor
      - About 2,600 buffers served the static scan enable and about 2,100
@@ -372,7 +373,8 @@ stated as open.
      - The enable's tree is built by halving its loads, and chains follow
        the clock tree, latest clock first.
      - ``runs/cluster_cells.rst``, ``scripts/cell_classes.py``
-     - 732 and 1,037 buffers, 43,414 cells in all (run final-1)
+     - 726 and 31 buffers, 41,351 cells in all (run release-1, hold
+       repaired on sign-off's extraction alone from ``a5995a7``)
    * - C6
      - minor
      - The command's overlap and legality checks take each tile as its
@@ -382,33 +384,35 @@ stated as open.
        pending, and the project's own check also finds two Ls overlapping
        or an L past the die edge.
      - ``make overlap-cluster``, ``make overlap-cases`` (CI)
-     - 0 of 167,281 cells on an L, 4 of 4 cases as expected (run final-1)
+     - 0 of 165,595 cells on an L (run release-1), 4 of 4 cases as
+       expected (run final-1)
    * - C7
      - serious
      - No whole run from a clean checkout had shown that both levels
        rebuild from committed files.
      - ``make signoff`` builds both levels in a clean clone and runs the
        command and the project's own checks on them.
-     - run final-1
+     - runs final-1 and release-1
      - tile SIGNOFF PASS, top SIGNOFF OPEN on the two ``tool:`` rows
+       (run release-1)
    * - C8
      - serious
      - The falling-edge flops of C2 sat inside chain 11, which then shifted
        in fewer cycles than it has flops.
      - Falling-edge flops lead their chain (``ede6b4d``).
      - ``make scan-cluster``
-     - 12 of 12 chains shift (run final-1)
+     - 12 of 12 chains shift (run release-1)
    * - C9
      - serious
      - A port that one buffer read before the port script ran lost that
        buffer to setup repair, and logic met the port.
      - A buffer found at a port is kept as placed (``55a2269``).
      - ``electrical`` check
-     - passes (run final-1)
+     - passes (run release-1)
    * - C10
      - serious
      - A chain head behind a clock gate lay 79 ps after the port
        registers' mean at SS once routed.
      - Chain ends come from plain clock branches first (``b7ca364``).
      - ``clocks`` check
-     - 14.4 ps against 58.8 allowed (run final-1)
+     - 3.2 ps against 58.8 allowed (run release-1)
