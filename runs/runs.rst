@@ -52,6 +52,10 @@ cluster-it-1   top     routed        +0.067   0.000   +0.006   n/a       0      
 cluster-it-2   top     routed        +0.066   0.000   +0.009   n/a       0      8,265.2     ``ce6ed52`` +
 tile-route-6   tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``b7ca364``
 cluster-rt-12  top     sign-off      +0.048   0.000   +0.011   92        0      8,169.6     ``b7ca364``
+cluster-rt-13  top     routed        +0.070   0.000   +0.009   n/a       0      8,076.5     ``416a361`` +
+cluster-rt-14  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``416a361`` +
+tile-route-8   tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``ee16deb``
+cluster-rt-15  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``ee16deb``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -101,4 +105,8 @@ Record                      Runs and content
                             section 1), and run final-1, the whole sign-off
                             from a clean checkout that rebuilt the tile
                             (tile-route-6) and the top (cluster-route-12)
+``release_1.rst``           runs cluster-route-13 and -14 (cluster-rt-N in
+                            section 1), the last fixes, and run release-1, the
+                            release's whole sign-off from a clean checkout
+                            (tile-route-8, cluster-route-15)
 ==========================  ===================================================

@@ -12,110 +12,132 @@ stream.
 
 ![Floorplan of the cluster](doc/pictures/drp_cluster_floorplan.png)
 
-The routed cluster (run cluster-route-12): eight tiles, each an L of
-111.78 um, and the top's cells in the pockets that the tiles' notches form.
-The routed tile and the routed top are in
+The picture shows the routed cluster of run cluster-route-15, with eight
+tiles, each an L of 111.78 um, and the top's cells in the pockets that the
+tiles' notches form. The routed tile and the routed top are in
 [doc/pictures/drp_tile_routed.png](doc/pictures/drp_tile_routed.png) and
 [doc/pictures/drp_cluster_routed.png](doc/pictures/drp_cluster_routed.png).
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design files are those of
+commit `ee16deb`, on which run release-1 built both levels from a clean
+checkout and ran the whole sign-off (`runs/release_1.rst`). The release
+holds the RTL, the testbenches, the constraints of both modes, the layout
+flow and the scripts that rebuild the tile (run tile-route-8) and the top
+(run cluster-route-15), and the records of every run. `make handoff`
+copies from a build the databases, GDS, LEF, Liberty views at SS, TT and
+FF, netlists, SPEF and SDC of both levels, with the power, IR and timing
+reports and a manifest of 67 files.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `drp_tile` | SIGNOFF PASS, 26 passed | SIGNOFF PASS, 27 passed |
+| `drp_cluster` | SIGNOFF OPEN, 27 passed, open placement and macros | SIGNOFF FAIL, 28 passed, failed placement and macros |
+
+The tile is signed off. The top is not, because the command's placement
+and macro checks take each tile as its bounding box and count the top's
+cells in the notches as overlaps. The two rows stand in `signoff/pending`
+with reasons that start with `tool:`, and the project's own overlap check
+(`make overlap-cluster`) stands in for them. A release run allows no open
+row, so the top's release verdict is a failure on those two rows alone.
+The other open items are listed under "Closed and open" below.
+
 ## State
 
-The design is **not signed off**. Run final-1, the whole sign-off from a
-clean checkout of commit `b7ca364` (`make signoff`, `runs/final_1.rst`),
-rebuilt both levels from committed files. The tile ends **SIGNOFF PASS**
-(run tile-route-6, whose DEF, netlist and parasitics are byte-identical to those of tile-route-5). The top ends **SIGNOFF
-OPEN** with 27 checks passed (run cluster-route-12), among them timing at
-every corner in both modes, the clock tree and port registers, a buffer at
-every port, gate-level simulation, equivalence, crossings, power, IR, DRC
-and LVS as the command runs them for ASAP7. The two items left open are
-faults of the command, which takes each tile as its bounding box, and they
-stand in `signoff/pending` with reasons that start with `tool:`. The RTL is
-frozen, with the two changes after the freeze listed in the specification,
-section 9.
-
-The table gives each target with its measured figure and the run that made
-it. Every figure comes from run final-1 on `b7ca364` unless a row names
-another run.
+Every figure in the table comes from run release-1 on commit `ee16deb`
+unless a row names another run. The run was `make signoff` from a clean
+checkout with an empty build folder, then `make reports` and `make
+handoff`. The top's sign-off step of `make signoff` was stopped by the
+kernel's out-of-memory killer after 816 s, because `make reports` and the
+tile's release run ran beside it, and the same step was run again alone in
+that checkout. The table gives each target with its measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, sign-off of cluster-route-12 |
-| Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of tile-route-6 |
-| Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of tile-route-6 |
-| Top setup WNS, worst corner and mode | at least 0 | +0.054 ns | sign-off of cluster-route-12 |
-| Top hold WNS, worst corner and mode | at least 0 | +0.011 ns | sign-off of cluster-route-12 |
-| Tile cells, synthesis and routed | about 26,000 | 25,851 at `CONTEXTS` 12, 28,969 routed | sign-off of tile-route-6 |
-| Top cells, synthesis and routed | about 14,000 | 26,108, 43,414 routed | sign-off of cluster-route-12 |
-| Cells of the cluster, all levels | about 222,000 | 232,871 logic cells at synthesis, 275,166 routed | sign-off of cluster-route-12, `make metrics-cluster` |
+| Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, sign-off of cluster-route-15 |
+| Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of tile-route-8 |
+| Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of tile-route-8 |
+| Top setup WNS, worst corner and mode | at least 0 | +0.085 ns | sign-off of cluster-route-15 |
+| Top hold WNS, worst corner and mode | at least 0 | +0.007 ns | sign-off of cluster-route-15 |
+| Tile cells, synthesis and routed | about 26,000 | 25,851 at `CONTEXTS` 12, 28,969 routed | sign-off of tile-route-8 |
+| Top cells, synthesis and routed | about 14,000 | 26,368, 41,351 routed | sign-off of cluster-route-15 |
+| Cells of the cluster, all levels | about 222,000 | 233,131 logic cells at synthesis, 273,103 routed | sign-off of cluster-route-15, `make metrics-cluster` |
 | Die area (frozen outline) | at most 12,495 and 114,350 um2 | 12,494.8 and 114,344.5 um2 | `goals` of both levels |
 | Utilization of the L, routed tile | 58% | 57.8% | `make metrics-tile` |
-| Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of tile-route-6 |
-| Static IR drop, top at full load | at most 1.8% (top's share) | 1.03%, bumps as the only sources | sign-off of cluster-route-12 |
-| Static IR drop per rail at a tile's cells, 1.25 x full load | at most 3% | VDD 1.09%, VSS 1.12% | `make reports` |
-| Port registers' clock arrival, top | within 5% of the period of the mean | 14.4 ps from the mean against 58.8 ps at SS | sign-off of cluster-route-12 |
-| SLVT share of cells | at most 35% | 3.70% (tile), 3.47% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` |
+| Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of tile-route-8 |
+| Static IR drop, top at full load | at most 1.8% (top's share) | 0.72%, bumps as the only sources | sign-off of cluster-route-15 |
+| Static IR drop per rail at a tile's cells, 1.25 x full load | at most 3% | VDD 1.07%, VSS 1.11% | `make reports` |
+| Port registers' clock arrival, top | within 5% of the period of the mean | 6.0 ps from the mean against 58.8 ps at SS | sign-off of cluster-route-15 |
+| SLVT share of cells | at most 35% | 3.70% (tile), 3.29% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` |
 | Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
-| Idle power | at most 15% of full load | 4.66% of 57.09 mW (cluster), 1.95% (tile) | `make power-cluster`, `power-tile` |
-| Two tiles busy | at most 40% of full load | 20.56% | `make power-cluster` |
-| Flat timing, top and eight tiles | at least 0 | setup +0.042 ns (SS), hold +0.010 ns (FF), both modes | `make flat-timing`, repeated at `c314ab1` |
+| Idle power | at most 15% of full load | 4.71% of 56.09 mW (cluster), 1.97% (tile) | `make power-cluster`, `power-tile` |
+| Two tiles busy | at most 40% of full load | 20.65% | `make power-cluster` |
+| Flat timing, top and eight tiles | at least 0 | setup +0.049 ns (SS), hold +0.007 ns (FF), both modes | `make flat-timing` |
 | Mutants caught, all and control | at least 85% and 70% | tile 30/30 and 20/20, cluster 28/30 and 19/20 | sign-off of both levels |
 
-Long frames pass one 64-bit tile link, so their rate falls: the cluster bench
-measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at 9,000
-(`+test=rate`). Line rate at 1,500 bytes would need about 860 bytes of queue
-per tile, which the architecture of whole packets on one link does not allow.
+Long frames pass one 64-bit tile link, so their rate falls. The cluster
+bench measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at
+9,000 (`+test=rate`). Line rate at 1,500 bytes would need about 860 bytes
+of queue per tile, which the architecture of whole packets on one link
+does not allow.
 
 ## Closed and open
 
 Closed, with the run that shows it:
 
-- The tile passes every check of the sign-off command at its frozen outline
-  (run tile-route-6), including gate-level simulation, equivalence,
-  crossings, both modes at SS and FF, IR, DRC and LVS as the command runs
-  them for ASAP7.
-- The top passes every check but the two `tool:` rows (run cluster-route-12):
-  equivalence with synthesis and with the RTL, gate-level simulation, the
-  bench's twelve runs with 99.1% of lines and 99.2% of branches, mutants,
+- The tile passes every check of the sign-off command at its frozen
+  outline, in a normal and in a release run (tile-route-8), including
+  gate-level simulation, equivalence, crossings, both modes at SS and FF,
+  IR, DRC and LVS as the command runs them for ASAP7.
+- The top passes every check but the two `tool:` rows (cluster-route-15).
+  These include equivalence with synthesis and with the RTL, gate-level
+  simulation, the bench's twelve runs with 99.1% of lines and 99.2% of branches, mutants,
   crossings, setup and hold at SS, TT and FF in both modes, the clock tree
-  and the port registers' arrival, a buffer at every port, the constraints,
-  power, IR with the bumps as the only sources, routing, DRC on 236 of
-  1,176 windows, LVS as the command runs it, the levels check and the
-  frozen outline's goals.
+  and the port registers' arrival, a buffer at every port, the
+  constraints, power, IR with the bumps as the only sources, routing, DRC
+  on 236 of 1,176 windows, LVS as the command runs it, the levels check and
+  the frozen outline's goals.
+- The top's pocket rails now reach the last M5 strap in the tiles' halo,
+  which took the top's drop from 1.03% (cluster-route-12) to 0.72%.
+- Hold is repaired on sign-off's extraction alone, which took the scan
+  hold repair from 1,037 cells (cluster-route-12) to 31.
+- The tile's SPEF, views and flat timing read OpenRCX's extraction, the
+  one sign-off uses. The -6.3 ps of hold that the top's SS view session
+  read came from the view constraints, which leave out the inputs'
+  driving cells, and the session now also reports slack with the full
+  constraints.
 - A second short `rst_n` pulse at the close of a reset sequence no longer
-  lets `rx_ready` rise: the RTL was changed after freeze (specification,
-  section 9) and the cluster bench run `+test=reset_pulses` checks 116
-  pulse pairs of both pins in every order. The RTL handshake model fails on
-  the old RTL and passes on the new, and each of its checks was seen to
+  lets `rx_ready` rise. The RTL was changed after freeze (specification,
+  section 9), and the cluster bench run `+test=reset_pulses` checks 116
+  pulse pairs of both pins in every order. The RTL handshake model fails
+  on the old RTL and passes on the new, and each of its checks was seen to
   fail on a planted fault (`make model`, `doc/protocol_models.rst`).
-- Every mutant that survived the earlier runs has a directed test or a
-  proof (`runs/mutants_cluster.rst`, `runs/mutants_tile.rst`).
-- The top's final timing and its last hold repair use the extraction that
-  sign-off uses, and read hold at FF within 0.4 ps of it
-  (`runs/hold_correlation.rst`).
-- The top's cells are counted by class in the specification, section 2;
-  the scan enable's tree and the scan order were cut at their cause
-  (`runs/cluster_cells.rst`).
+- Every mutant that survived the earlier runs but one has a directed test
+  or a proof (`runs/mutants_cluster.rst`, `runs/mutants_tile.rst`).
 - The top and its eight tiles meet setup and hold flat, each tile with its
   own parasitics (`make flat-timing`).
 - No cell of the top lies on any tile's L, no two Ls overlap and no L
-  passes the die edge (`make overlap-cluster`, 0 of 167,281 cells), and the
-  check fails on each of its bad cases (`make overlap-cases`, in CI).
-- Scan chains are stitched at both levels, and a shift passes through every
-  chain of both routed netlists (`make scan-tile`, `make scan-cluster`).
+  passes the die edge (`make overlap-cluster`, 0 of 165,595 cells), and
+  the check fails on each of its bad cases (`make overlap-cases`, in CI).
+- Scan chains are stitched at both levels, and a shift passes through
+  every chain of both routed netlists (`make scan-tile`, `make
+  scan-cluster`).
 - No control output stays unknown after reset in the four-state runs of
   both levels (`make fourstate-tile`, `make fourstate-cluster`).
 - The hand-off reports give power, IR per rail and timing in both modes
   from the final netlists, and `make handoff` copies both levels with a
-  manifest (`runs/handoff_reports.rst`).
+  manifest (`runs/release_1.rst`).
 
-Open (`signoff/pending`):
+Open in `signoff/pending`:
 
 - The command's macro and placement checks take each tile as its bounding
   box, so the top's cells in the notches, which the floorplan requires,
-  count as overlaps (120,386 and 17,205 on run cluster-route-12). A view
-  with the L on the OVERLAP layer was tried and changed neither count,
-  since the kit defines no such layer. The project's own check (`make
-  overlap-cluster`) stands in for them.
+  count as overlaps (121,406 and 17,066 on cluster-route-15).
+  Version 1.6d of the command counts the same. A view with the L on the
+  OVERLAP layer was tried and changed neither count, since the kit defines
+  no such layer. The project's own check (`make overlap-cluster`) stands
+  in for them.
 
 Open, not in the command's checks:
 
@@ -125,21 +147,15 @@ Open, not in the command's checks:
   was found (`runs/mutants_cluster.rst`, section 8). Mutants 6 and 91 are
   proved equal by the project's own scripts, which the command does not
   read.
-- Scan hold repair came to 1,037 buffers in run cluster-route-12, against
-  32 in run cluster-cells-3, kept by the routed repair's 20 ps hold margin
-  while it raised one input port path (`runs/final_1.rst`, section 4).
-- The top's static drop rose from 0.72% to 1.03%, within its 1.8%, because
-  a large clock buffer sits at the tip of a pocket row's rail stub that no
-  strap feeds (`runs/final_1.rst`, section 4). Neither this nor the scan
-  hold buffers is fixed yet.
-- The top's Liberty view at SS reports -6.3 ps of hold in its own session,
-  where sign-off reads +25.7 ps; not traced.
 - The four-state run of the top seeds the 24 registers of the reset
   handshake, which have no reset, and the two falling-edge samplers start
   unknown.
 - The falling-edge sampler needs every `rst_n` pulse to last one `clk`
   period and `fab_clk` to keep a duty cycle between 45% and 55%
   (interface specification, section 2.4).
+- In a clean build, `make signoff` draws the tile's placed picture but not
+  its routed one, because the picture target decides before the tile is
+  routed. `make tile-picture` afterwards draws it.
 
 ## Use
 
@@ -151,10 +167,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the tile's flow through global placement, the
 equivalence of the placed tile with its RTL, the sign-off command's early
 checks on both levels, the floorplan check and the overlap check's own
-cases, and closes with a line
-`checks: N passed, M failed`.
+cases. It closes with a line `checks: N passed, M failed`.
 
-Other targets:
+The other targets are these.
 
 | Target | Result |
 |---|---|
@@ -165,7 +180,7 @@ Other targets:
 | `make signoff` | both levels built, the sign-off command on each, and the project's own checks |
 | `make reports` | power, IR per rail and timing in both modes from the final layouts, into `build/handoff/reports` |
 | `make handoff` | databases, GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
-| `make overlap-cluster`, `overlap-cases` | no top cell on a tile's L, no L over another or past the die; the check's own cases |
+| `make overlap-cluster`, `overlap-cases` | no top cell on a tile's L, no L over another or past the die, and the check's own cases |
 | `make scan-tile`, `scan-cluster` | a shift through every scan chain of the routed netlists |
 | `make fourstate-tile`, `fourstate-cluster` | a four-state simulation in which no control output stays unknown after reset |
 | `make flat-timing` | the top and its eight tiles timed flat, each tile with its own parasitics |
@@ -176,8 +191,8 @@ Other targets:
 | `make contexts` | the tile's rewrite bench at `CONTEXTS` 6, 8 and 12 |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 
-`build/` should be a link to a folder outside the checkout, for example under
-`/var/cache`.
+`build/` should be a link to a folder outside the checkout, for example
+under `/var/cache`.
 
 ## Tools
 
@@ -189,19 +204,20 @@ their versions and the step that each runs are listed in
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the design, its pipeline,
-  floorplan, clocking, budgets and RTL freeze
-- [doc/interface.rst](doc/interface.rst): ports, formats and behaviour at the
-  ports of both levels
-- [doc/programs.rst](doc/programs.rst): the tile's programming model and the
-  reference programs
-- [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models and
-  what they found
-- [doc/layout.rst](doc/layout.rst): the tile's layout
-- [doc/design_review.rst](doc/design_review.rst): review findings and the
-  test or run that covers each
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [runs/](runs/runs.rst): the table of runs and their records
+- [doc/specification.rst](doc/specification.rst) gives the design, its
+  pipeline, floorplan, clocking, budgets and RTL freeze.
+- [doc/interface.rst](doc/interface.rst) gives the ports, formats and
+  behaviour at the ports of both levels.
+- [doc/programs.rst](doc/programs.rst) gives the tile's programming model
+  and the reference programs.
+- [doc/protocol_models.rst](doc/protocol_models.rst) gives the protocol
+  models and what they found.
+- [doc/layout.rst](doc/layout.rst) describes the tile's layout.
+- [doc/design_review.rst](doc/design_review.rst) lists the review findings
+  and the test or run that covers each.
+- [doc/integration.rst](doc/integration.rst) holds the notes for chip
+  integration.
+- [runs/](runs/runs.rst) holds the table of runs and their records.
 
-The figures above come from run final-1 on commit `b7ca364`, as the table
-names them.
+The figures above come from run release-1 on commit `ee16deb`, as the
+table names them.
