@@ -224,5 +224,6 @@ tile's own, 5.995 mV on VDD and 6.204 mV on VSS at full load, scaled by
 - In a clean build, ``make signoff`` leaves out the tile's routed picture,
   because ``tile-picture`` decides on it when make reads the makefile,
   before the tile is routed. ``make tile-picture`` drew it afterwards.
+  Commit ``7ff3da9``, after the release, draws it in the same call.
 - The DRC deck ran on a drawn sample of the top's windows, not the whole
   die, as in every earlier sign-off of the top.

@@ -153,9 +153,10 @@ Open, not in the command's checks:
 - The falling-edge sampler needs every `rst_n` pulse to last one `clk`
   period and `fab_clk` to keep a duty cycle between 45% and 55%
   (interface specification, section 2.4).
-- In a clean build, `make signoff` draws the tile's placed picture but not
-  its routed one, because the picture target decides before the tile is
-  routed. `make tile-picture` afterwards draws it.
+- In run release-1, `make signoff` drew the tile's placed picture but not
+  its routed one, because the picture target decided before the tile was
+  routed. `make tile-picture` drew it afterwards, and commit `7ff3da9`, after
+  the release, draws it in the same call.
 
 ## Use
 
