@@ -19,7 +19,20 @@ SIGNOFF_CORES ?= 8
 EARLY_CORES   ?= 4
 CHECK_OUT     ?= $(ROOT)/build/check
 
-.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model signoff handoff handoff-files overlap-cluster overlap-cases
+.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model signoff handoff handoff-files overlap-cluster overlap-cases kit-lef
+
+# ----------------------------------------------------------------------------
+# Run-time technology LEF
+# ----------------------------------------------------------------------------
+# The kit's technology LEF with an OVERLAP layer declared, which both sign-off
+# configurations read so that the tile's L is its outline there.
+KIT_TECH_LEF = $(ROOT)/build/kit/asap7_tech_overlap.lef
+
+$(KIT_TECH_LEF): $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ROOT)/flow/common/overlap_tech.py
+	@mkdir -p $(dir $@)
+	python3 $(ROOT)/flow/common/overlap_tech.py $< $@
+
+kit-lef: $(KIT_TECH_LEF)
 
 # ----------------------------------------------------------------------------
 # Continuous-integration checks
@@ -27,19 +40,19 @@ CHECK_OUT     ?= $(ROOT)/build/check
 check:
 	bash $(ROOT)/tests/run_checks.sh
 
-bench-tile:
+bench-tile: $(KIT_TECH_LEF)
 	$(SIGNOFF) run signoff/drp_tile.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_tile.bench
 
-bench-cluster:
+bench-cluster: $(KIT_TECH_LEF)
 	$(SIGNOFF) run signoff/drp_cluster.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_cluster.bench
 
-early-tile: $(TILE_BUILD)/placed.def
+early-tile: $(TILE_BUILD)/placed.def $(KIT_TECH_LEF)
 	$(SIGNOFF) run signoff/drp_tile.toml --early $< \
 	  -j $(EARLY_CORES) --out $(CHECK_OUT)/drp_tile.early
 
-early-cluster: $(CLUSTER_BOX_NETLIST)
+early-cluster: $(CLUSTER_BOX_NETLIST) $(KIT_TECH_LEF)
 	$(SIGNOFF) run signoff/drp_cluster.toml --early $< \
 	  -j $(EARLY_CORES) --out $(CHECK_OUT)/drp_cluster.early
 

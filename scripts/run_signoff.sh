@@ -33,7 +33,7 @@ own_checks() {
 }
 
 # Tile layout and views, which the top reads
-step build-tile make --no-print-directory tile-final tile-views tile-picture TILE_THREADS="$layout_threads"
+step build-tile make --no-print-directory tile-final tile-views tile-picture kit-lef TILE_THREADS="$layout_threads"
 
 # The tile's sign-off and own checks run beside the top's layout
 (

@@ -9,6 +9,16 @@ design = "designs/drp_cluster.json"
 [vars]
 top = "build/drp_cluster"
 
+# The kit's technology LEF with an OVERLAP layer declared, written by
+# flow/common/overlap_tech.py, and the kit's cell LEFs after it: the tile's
+# sign-off view states its L on that layer.
+[platform]
+lef = ["build/kit/asap7_tech_overlap.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef"]
+
 [files]
 synth = "$top/synth/drp_cluster.v"
 def = "$top/results/asap7/drp_cluster/base/6_final.def"

@@ -5,6 +5,16 @@
 include = "signoff/drp_tile.limits.toml"
 design = "designs/drp_tile.json"
 
+# The kit's technology LEF with an OVERLAP layer declared, written by
+# flow/common/overlap_tech.py, and the kit's cell LEFs after it. The top's
+# sign-off reads the same list.
+[platform]
+lef = ["build/kit/asap7_tech_overlap.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef"]
+
 [files]
 synth = "build/drp_tile/synth/drp_tile.v"
 def = "build/drp_tile/results/asap7/drp_tile/base/6_final.def"

@@ -14,8 +14,8 @@ routing layer up to the tile's top one over the whole L and nowhere else;
 above it the top routes M7 and lays its supply straps. On a pin's layer the
 obstruction leaves a window from the pin to the notch, so that the pin is
 reached from the notch without crossing it. Other layers are clipped to the
-L, and OVERLAP shapes, which the kit's technology does not define, are
-dropped. The notch is taken from the die polygon of the tile's DEF.
+L, and the abstract's own OVERLAP shapes are dropped. The notch is taken
+from the die polygon of the tile's DEF.
 
 A window is wider than its pin by three minimum spacings of its layer on
 every side, which takes in the neighbouring tracks beside the pin. With one
@@ -25,7 +25,12 @@ pin to the notch, so the top's wiring there lies on the tile's pin track.
 
 With --block the view keeps CLASS BLOCK. The sign-off of the routed top
 reads that copy, because it counts a cover as no macro and then finds no
-tile to take power and timing from.
+tile to take power and timing from. That copy also states the L as
+obstructions on the OVERLAP layer, the rectangles that make up the L and
+nothing over the notch, which is how LEF gives a rectilinear block its
+outline. It is read with the technology LEF that overlap_tech.py writes,
+which declares that layer; the kit's own declares none, and a reader of it
+drops those shapes.
 """
 
 import argparse
@@ -154,8 +159,9 @@ def l_boxes(size, notch):
     return subtract((0.0, 0.0) + size, notch)
 
 
-def rewrite_obstructions(lines, size, notch, top_layer, windows):
-    """Replace the OBS block: routing layers by the L, others clipped to it."""
+def rewrite_obstructions(lines, size, notch, top_layer, windows, overlap):
+    """Replace the OBS block: routing layers by the L, others clipped to it,
+    and with overlap the L on the OVERLAP layer."""
     top_index = ROUTING_ORDER.index(top_layer)
     routing = ROUTING_ORDER[: top_index + 1]
     out = []
@@ -171,6 +177,10 @@ def rewrite_obstructions(lines, size, notch, top_layer, windows):
         if inside and stripped == "END":
             inside = False
             out.append("  OBS\n")
+            if overlap:
+                out.append("    LAYER OVERLAP ;\n")
+                for piece in l_boxes(size, notch):
+                    out.append("     RECT " + " ".join(number(v) for v in piece) + " ;\n")
             for name in routing:
                 out.append(f"    LAYER {name} ;\n")
                 pieces = l_boxes(size, notch)
@@ -237,7 +247,7 @@ def main():
     size = (float(size[0].group(1)), float(size[0].group(2)))
 
     windows = pin_windows(lines, notch)
-    out, kept = rewrite_obstructions(lines, size, notch, args.top_layer, windows)
+    out, kept = rewrite_obstructions(lines, size, notch, args.top_layer, windows, args.block)
     if kept == 0:
         sys.exit(f"tile_view: no obstruction of the L is left in {args.lef}")
 
@@ -246,7 +256,8 @@ def main():
         handle.writelines(out)
     opened = sum(len(boxes) for boxes in windows.values())
     print(f"tile_view: notch {' '.join(number(v) for v in notch)}, {kept} obstruction shapes, "
-          f"{opened} pin windows, none above {args.top_layer}")
+          f"{opened} pin windows, none above {args.top_layer}"
+          + (f", the L as {len(l_boxes(size, notch))} OVERLAP rectangles" if args.block else ""))
 
 
 if __name__ == "__main__":
