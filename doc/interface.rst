@@ -496,6 +496,99 @@ are correct beats of that result, and the closing beat follows them. Nothing
 else is sent at ``tx`` until new results arrive. Each tile's ``rst_n`` is
 the core reset, registered in its dispatch node.
 
+A reset sequence passes through the steps of the next table. A step that
+follows an event of the other domain, or a pin, waits for a two-stage
+synchronizer, so it takes two to three cycles of its own clock, depending on
+where the event falls between that clock's edges. A step that follows two
+events waits for the later one. The sequence of an ``rst_n`` pulse starts at
+step 1, and that of a ``fab_rst_n`` pulse at step 0.
+
+=====  ================================================  ========================================
+Step   Event                                             Cycles
+=====  ================================================  ========================================
+0      fabric side holds, raises its request and drops   2 to 3 ``fab_clk`` after ``fab_rst_n`` is
+       ``rx_ready`` (``FAB_HOLD``)                       asserted
+1      core side holds and raises its request            2 to 3 ``clk`` after ``rst_n`` is
+       (``CORE_HOLD``)                                   asserted, or after step 0
+2      fabric side acknowledges (``FAB_ACK``)            2 to 3 ``fab_clk`` after step 1
+3      core side clears its pointers (``CORE_CLEAR``)    2 to 3 ``clk`` after step 2
+4      core side drops its request (``CORE_DONE``)       1 ``clk`` after step 3, and 2 to 3
+                                                         ``clk`` after ``rst_n`` is released
+5      fabric side leaves reset and drops its            2 to 3 ``fab_clk`` after step 4, and
+       acknowledge                                       after ``fab_rst_n`` is released
+6      core side leaves reset (``CORE_RUN``)             2 to 3 ``clk`` after step 5
+7      ``rx_ready`` rises                                2 to 3 ``fab_clk`` after step 6
+=====  ================================================  ========================================
+
+The sums of the steps give the bounds in the next table, for one pulse that
+finds both sides out of reset. They run from the pin's assertion or release
+to the rising ``fab_clk`` edge at which ``rx_ready`` rises. The earliest
+rise is the later of the two earliest figures, and the latest rise is the
+later of the two latest figures. The times are those of the stated clocks.
+
+=============  ===================  ===================  ====================  ===================
+Pin            Earliest from        Earliest from        Latest from           Latest from
+               assertion            release              assertion             release
+=============  ===================  ===================  ====================  ===================
+``rst_n``      7 ``clk`` +          4 ``clk`` +          10 ``clk`` +          6 ``clk`` +
+               6 ``fab_clk``        4 ``fab_clk``        9 ``fab_clk``         6 ``fab_clk``
+               (20.23 ns)           (12.70 ns)           (29.76 ns)            (19.06 ns)
+``fab_rst_n``  7 ``clk`` +          2 ``clk`` +          10 ``clk`` +          3 ``clk`` +
+               8 ``fab_clk``        4 ``fab_clk``        12 ``fab_clk``        6 ``fab_clk``
+               (24.23 ns)           (10.35 ns)           (35.76 ns)            (15.53 ns)
+=============  ===================  ===================  ====================  ===================
+
+No tighter figure holds for every phase of the two clocks. The lower end of
+each crossing is reached when the event comes just before an edge of the
+receiving clock, and the upper end when it comes just after one, so every
+crossing carries one cycle of uncertainty. Edges that coincide count as the
+upper end. The figures hold at the stated frequencies, at which the fabric
+side's own sample of ``rst_n`` has put it in ``FAB_HOLD`` before the core
+request arrives, so that step 2 takes no extra cycle. Any other ratio of the
+clocks needs the sums checked again.
+
+A second pulse either joins the running sequence or starts one of its own.
+An ``rst_n`` pulse that the core side's synchronizer shows before step 4,
+and a ``fab_rst_n`` pulse that the fabric side's shows before step 5, joins
+it and holds that step until the pulse's release. A later pulse starts its
+own sequence once the running one has reached step 5. The core side keeps an
+``rst_n`` pulse that it shows after step 4 pending, and the fabric side
+restarts after its acknowledge on an ``rst_n`` pulse that it samples while
+acknowledging. The next table gives the latest step 4 and step 5 of a
+sequence, from the pulse that started it.
+
+=============  ==============================  ==============================
+First pin      Latest step 4                   Latest step 5
+=============  ==============================  ==============================
+``rst_n``      7 ``clk`` + 3 ``fab_clk`` from  7 ``clk`` + 6 ``fab_clk`` from
+               assertion, 3 ``clk`` from       assertion, 3 ``clk`` +
+               release                         3 ``fab_clk`` from release
+``fab_rst_n``  7 ``clk`` + 6 ``fab_clk`` from  7 ``clk`` + 9 ``fab_clk`` from
+               assertion                       assertion, 3 ``fab_clk`` from
+                                               release
+=============  ==============================  ==============================
+
+A second pulse surely starts its own sequence in either of two cases.
+
+- It is asserted no earlier than one cycle of its pin's clock before the
+  latest step 4 (``rst_n``) or step 5 (``fab_rst_n``) of the first pulse.
+- It is an ``rst_n`` pulse that follows a first ``rst_n`` pulse of at least
+  4 ``clk`` + 3 ``fab_clk`` cycles (10.70 ns) after a high level longer than
+  one ``clk`` period. Step 3 then comes before the first release, so step 4
+  comes before the core side shows the second pulse.
+
+For two pulses, ``rx_ready`` rises no earlier than each of the earliest
+figures that apply: that of the first pulse from its assertion, that of
+each pulse from its release, and, for a second pulse that surely starts its
+own sequence, that of the second pulse from its assertion. It rises no later
+than 10 ``clk`` + 10 ``fab_clk`` cycles (31.76 ns) after the later of the two
+pulses' latest step 5, each taken from the table above as if that pulse had
+started the sequence. A second sequence takes one ``fab_clk`` cycle more
+from step 5 than a first one takes from step 1, because the fabric side
+passes ``FAB_HOLD`` on its way to ``FAB_ACK``. The figures are for the rise
+that ends the last sequence, the first rise more than three ``fab_clk``
+cycles after the last assertion.
+
 2.5 Clock enables and status
 ----------------------------
 
