@@ -179,17 +179,18 @@ class Case:
         self.after_reset()
 
     def reset_pair(self, first, second, delay_ps, first_width_ps, offset_ps=0,
-                   second_width_ps=0, calibrate=False):
+                   second_width_ps=0, calibrate=False, after_release=False):
         """Two reset pulses, the second placed against the close of the
         first one's sequence, followed by the packet held at rx across them.
 
         With second None there is one pulse. A calibrating step measures the
         close for pulses of the first kind, and later steps place their
-        second pulse offset_ps from it. The packet's beats follow this step,
-        and the model sees them after both resets.
+        second pulse offset_ps from it. With after_release the offset counts
+        from the first pulse's release instead. The packet's beats follow
+        this step, and the model sees them after both resets.
         """
         flags = first | (int(second or 0) << 1) | (int(second is not None) << 2) \
-            | (int(calibrate) << 3)
+            | (int(calibrate) << 3) | (int(after_release) << 4)
         fields = flags | (delay_ps << 32) | (first_width_ps << 64) \
             | ((offset_ps & 0xFFFFFFFF) << 96) | (second_width_ps << 128)
         self.step(OP_RESET_PAIR, 0, 0, (fields, 0, False))
@@ -889,6 +890,22 @@ def reset_pairs(case, first, second, count, widths, rng):
         case.sync()
 
 
+def joined_pairs(case, count, rng):
+    """A long rst_n pulse that reaches the clear step before its release,
+    then a high level of little more than one clk period and a short pulse.
+    The fabric side's samplers often join the two pulses, so only the core
+    side's pending pulse gives the second one its own sequence."""
+    for number in range(count):
+        frames(case, 2, (64, 110))
+        first_width = rng.choice((10, 12, 16)) * CORE_PERIOD_PS
+        gap = CORE_PERIOD_PS + 100 + number * 53 % 700
+        case.reset_pair(PIN_CORE, PIN_CORE, 200 + number * 331 % FAB_PERIOD_PS, first_width,
+                        gap, rng.choice((1, 1, 2, 3)) * CORE_PERIOD_PS, after_release=True)
+        case.held_packet(held_payload(rng))
+        case.start(ALL_TILES)
+        case.sync()
+
+
 def case_reset_pulses():
     case = Case("reset_pulses", "second reset pulses as the first sequence closes", 22)
     case.timeout(60)
@@ -914,6 +931,9 @@ def case_reset_pulses():
     reset_pairs(case, PIN_FABRIC, PIN_FABRIC, 20, (fabric, fabric), rng)
     reset_pairs(case, PIN_CORE, PIN_FABRIC, 24, (long_core, fabric), rng)
     reset_pairs(case, PIN_FABRIC, PIN_CORE, 24, (long_fabric, core), rng)
+
+    # Second core pulses that only the core side sees apart from the first
+    joined_pairs(case, 10, random.Random(2202))
     case.frame(64)
     case.sync()
     case.cfg_check()

@@ -200,6 +200,173 @@ module drp_cluster_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Reset to ready latency
+  // --------------------------------------------------------------------------
+
+  localparam int PIN_CORE   = 0;
+  localparam int PIN_FABRIC = 1;
+
+  // Earliest rise of rx_ready after a pin's assertion and release, and the
+  // latest close of a sequence (the fabric side leaves reset) after the
+  // assertion and release of the pulse that started it, in cycles of clk
+  // and of fab_clk for each pin
+  localparam int EARLY_ASSERT_CLK [2]       = '{7, 7};
+  localparam int EARLY_ASSERT_FAB_CLK [2]   = '{6, 8};
+  localparam int EARLY_RELEASE_CLK [2]      = '{4, 2};
+  localparam int EARLY_RELEASE_FAB_CLK [2]  = '{4, 4};
+  localparam int CLOSE_ASSERT_CLK [2]       = '{7, 7};
+  localparam int CLOSE_ASSERT_FAB_CLK [2]   = '{6, 9};
+  localparam int CLOSE_RELEASE_CLK [2]      = '{3, 0};
+  localparam int CLOSE_RELEASE_FAB_CLK [2]  = '{3, 3};
+
+  // Latest drop of the core request, and the length of a first rst_n pulse
+  // that is held until the core side clears
+  localparam int CLEAR_ASSERT_CLK [2]       = '{7, 7};
+  localparam int CLEAR_ASSERT_FAB_CLK [2]   = '{3, 6};
+  localparam int CLEAR_RELEASE_CLK          = 3;
+  localparam int HELD_CLK                   = 4;
+  localparam int HELD_FAB_CLK               = 3;
+
+  // From the latest close to the rise, with one sequence and with a second
+  // sequence after it
+  localparam int TAIL_CLK                   = 3;
+  localparam int TAIL_FAB_CLK               = 3;
+  localparam int SECOND_CLK                 = 10;
+  localparam int SECOND_FAB_CLK             = 10;
+
+  // A rise this soon after a pin falls ends an earlier sequence
+  localparam int OLD_RISE_CYCLES = 3;
+
+  localparam realtime LATENCY_TOLERANCE = 0.001ns;
+
+  logic    latency_armed = 1'b0;
+  logic    episode_open = 1'b0;
+  logic    pin_low [2] = '{1'b1, 1'b1};
+  logic    first_released;
+  logic    late_reported;
+  int      episode_pulses;
+  int      first_kind;
+  int      latency_checks = 0;
+  int      pulses_seen = 0;
+  int      own_second = 0;
+  realtime pin_asserted_at [2];
+  realtime first_assert;
+  realtime first_release;
+  realtime latest_fall;
+  realtime earliest_rise;
+  realtime latest_close;
+  realtime early_margin = 1.0e9;
+  realtime late_margin = 1.0e9;
+
+  function automatic realtime cycles(input int core, input int fabric);
+    return core * core_period_ns * 1ns + fabric * fab_period_ns * 1ns;
+  endfunction
+
+  function automatic realtime later(input realtime a, input realtime b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic realtime latest_rise();
+    if (episode_pulses == 1)
+      return latest_close + cycles(TAIL_CLK, TAIL_FAB_CLK);
+    return latest_close + cycles(SECOND_CLK, SECOND_FAB_CLK);
+  endfunction
+
+  // A second pulse starts its own sequence once the first sequence has
+  // passed the step that waits for that pin
+  function automatic logic own_sequence(input int kind, input realtime now);
+    realtime clear;
+    realtime close;
+    if (kind == PIN_CORE) begin
+      if (first_kind == PIN_FABRIC)
+        clear = first_assert + cycles(CLEAR_ASSERT_CLK[PIN_FABRIC], CLEAR_ASSERT_FAB_CLK[PIN_FABRIC]);
+      else
+        clear = later(first_assert + cycles(CLEAR_ASSERT_CLK[PIN_CORE], CLEAR_ASSERT_FAB_CLK[PIN_CORE]),
+                      first_release + cycles(CLEAR_RELEASE_CLK, 0));
+      if ((first_kind == PIN_FABRIC || first_released) && now + cycles(1, 0) >= clear) return 1'b1;
+      return first_kind == PIN_CORE && first_released
+             && first_release - first_assert >= cycles(HELD_CLK, HELD_FAB_CLK)
+             && now - first_release > cycles(1, 0);
+    end
+    close = later(first_assert + cycles(CLOSE_ASSERT_CLK[first_kind], CLOSE_ASSERT_FAB_CLK[first_kind]),
+                  first_release + cycles(CLOSE_RELEASE_CLK[first_kind], CLOSE_RELEASE_FAB_CLK[first_kind]));
+    return first_released && now + cycles(0, 1) >= close;
+  endfunction
+
+  task automatic pin_asserted(input int kind);
+    realtime now;
+    now = $realtime;
+    pin_low[kind] = 1'b1;
+    if ($realtime > 0.0ns) pulses_seen++;
+    if (!latency_armed) return;
+    if (!episode_open) begin
+      episode_open = 1'b1;
+      episode_pulses = 0;
+      first_kind = kind;
+      first_assert = now;
+      first_released = 1'b0;
+      late_reported = 1'b0;
+      earliest_rise = 0.0ns;
+      latest_close = 0.0ns;
+    end
+    episode_pulses++;
+    if (episode_pulses == 1) begin
+      earliest_rise = now + cycles(EARLY_ASSERT_CLK[kind], EARLY_ASSERT_FAB_CLK[kind]);
+    end else if (episode_pulses == 2 && own_sequence(kind, now)) begin
+      earliest_rise = later(earliest_rise, now + cycles(EARLY_ASSERT_CLK[kind], EARLY_ASSERT_FAB_CLK[kind]));
+      own_second++;
+    end
+    pin_asserted_at[kind] = now;
+    latest_fall = now;
+  endtask
+
+  task automatic pin_released(input int kind);
+    realtime now;
+    now = $realtime;
+    pin_low[kind] = 1'b0;
+    if (!episode_open) return;
+    if (kind == first_kind && !first_released) begin
+      first_release = now;
+      first_released = 1'b1;
+    end
+    earliest_rise = later(earliest_rise, now + cycles(EARLY_RELEASE_CLK[kind], EARLY_RELEASE_FAB_CLK[kind]));
+    latest_close = later(latest_close,
+                         later(pin_asserted_at[kind] + cycles(CLOSE_ASSERT_CLK[kind], CLOSE_ASSERT_FAB_CLK[kind]),
+                               now + cycles(CLOSE_RELEASE_CLK[kind], CLOSE_RELEASE_FAB_CLK[kind])));
+  endtask
+
+  always @(negedge rst_n) pin_asserted(PIN_CORE);
+  always @(negedge fab_rst_n) pin_asserted(PIN_FABRIC);
+  always @(posedge rst_n) pin_released(PIN_CORE);
+  always @(posedge fab_rst_n) pin_released(PIN_FABRIC);
+
+  // The first rise ends the power-up reset and arms the check
+  always @(posedge rx_ready) begin
+    if (!latency_armed) begin
+      latency_armed = 1'b1;
+    end else if (episode_open && !pin_low[PIN_CORE] && !pin_low[PIN_FABRIC]
+                 && $realtime - latest_fall > cycles(0, OLD_RISE_CYCLES)) begin
+      episode_open = 1'b0;
+      latency_checks++;
+      early_margin = ($realtime - earliest_rise < early_margin) ? $realtime - earliest_rise : early_margin;
+      late_margin = (latest_rise() - $realtime < late_margin) ? latest_rise() - $realtime : late_margin;
+      if ($realtime < earliest_rise - LATENCY_TOLERANCE)
+        fail($sformatf("rx_ready rose %0.3f ns after the last of %0d reset pins fell, before the earliest bound at %0.3f ns",
+                       $realtime - latest_fall, episode_pulses, earliest_rise - latest_fall));
+    end
+  end
+
+  // A rise after the latest bound is reported at the edge that passes it
+  always @(posedge fab_clk) begin
+    if (episode_open && !pin_low[PIN_CORE] && !pin_low[PIN_FABRIC] && !late_reported
+        && $realtime > latest_rise() + LATENCY_TOLERANCE) begin
+      late_reported = 1'b1;
+      fail($sformatf("rx_ready has not risen %0.3f ns after the last of %0d reset pins fell, past the latest bound at %0.3f ns",
+                     $realtime - latest_fall, episode_pulses, latest_rise() - latest_fall));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Result checker
   // --------------------------------------------------------------------------
 
@@ -501,9 +668,6 @@ module drp_cluster_tb;
   // Reset pairs
   // --------------------------------------------------------------------------
 
-  localparam int PIN_CORE   = 0;
-  localparam int PIN_FABRIC = 1;
-
   // A pair step that has not finished after this many fabric cycles has hung
   localparam int PAIR_LIMIT = 600;
 
@@ -583,6 +747,7 @@ module drp_cluster_tb;
     int           second_kind;
     logic         two;
     logic         calibrate;
+    logic         after_release;
     realtime      first_fall;
     realtime      second_delay;
     realtime      rise_time;
@@ -611,6 +776,7 @@ module drp_cluster_tb;
     second_kind = int'(entry[1]);
     two = entry[2];
     calibrate = entry[3];
+    after_release = entry[4];
     delay_ps = int'(entry[63:32]);
     first_width_ps = int'(entry[95:64]);
     offset_ps = int'($signed(entry[127:96]));
@@ -627,7 +793,10 @@ module drp_cluster_tb;
     #(delay_ps * 1ps);
 
     first_fall = $realtime;
-    second_delay = sequence_close[first_kind] + offset_ps * 1ps;
+    if (after_release)
+      second_delay = first_width_ps * 1ps + offset_ps * 1ps;
+    else
+      second_delay = sequence_close[first_kind] + offset_ps * 1ps;
     if (second_delay < 0.1ns) second_delay = 0.1ns;
     pin_falls = 0;
     pulse(first_kind, 0.0ns, first_width_ps * 1ps);
@@ -724,8 +893,11 @@ module drp_cluster_tb;
         fabric_reset = 1'b0;
       end
 
-      // A packet taken before the last fall is offered again only after it
-      if (!blocked && settled_for < 0 && !(stale && seen < (two ? 2 : 1))) begin
+      // A packet taken before the last fall is offered again only after it.
+      // A fabric pin that fell since the edge blocks rx at once, because the
+      // fall is counted only at the next edge.
+      if (!blocked && !(pin_falls != seen && pin_kind == PIN_FABRIC) && settled_for < 0
+          && !(stale && seen < (two ? 2 : 1))) begin
         beat = script[pc + 1 + next];
         rx_valid = 1'b1;
         rx_data  = beat[255:0];
@@ -937,6 +1109,13 @@ module drp_cluster_tb;
     if (pairs_before + pairs_after > 0)
       $display("%0d second pulses fell before the first sequence ended, %0d after it",
                pairs_before, pairs_after);
+    if (episode_open)
+      fail("rx_ready did not rise after the last reset pulse");
+    if (pulses_seen > 0 && latency_checks == 0)
+      fail("reset pulses were given but no reset sequence was checked against the latency bounds");
+    if (latency_checks > 0)
+      $display("%0d reset sequences checked against the latency bounds, %0d second pulses with a sequence of their own, margins %0.3f ns to the earliest and %0.3f ns to the latest",
+               latency_checks, own_second, early_margin, late_margin);
     $display("FIGURE cycles %0d", core_cycles);
     $display("%0d rx beats, %0d tx beats, %0d results, %0d closing beats, %0d fabric cycles",
              rx_beats, tx_beats, results_seen, closing_beats, fab_cycles);
