@@ -20,9 +20,10 @@ is left open. The draw and the design were left as they are.
 The check repeated on the RTL after the reset handshake changes of
 ``65132c4`` and ``668e611`` (section 7) left one new survivor, 15, in the
 reset control. It changes the reset control's outputs, and its only effect
-found at the cluster's ports is an earlier rise of ``rx_ready`` that no
-stated rule bounds, so it is neither caught nor proved equal and stays open
-(section 8).
+found at the cluster's ports is an earlier rise of ``rx_ready``, which no
+stated rule bounded then (section 8). The interface specification now
+bounds that rise, and the ``reset_pulses`` run catches the survivor
+(section 11).
 
 2 Method
 ========
@@ -82,9 +83,9 @@ Mutant   Draw      Change (instance)                                Answer      
                    (tile 4)
 98       control   merger's ``active`` inverted in ``can_read``     ``rate`` run        ``7c967df``
 100      control   ME enable stuck at 1 (tile 5, ME 11)             ``config`` run      ``8368c61``
-15       all       ``core_pending_next`` stuck at 0, so a pin       open, ``rx_ready``  ``942fe39``
-                   sampled in ``CORE_DONE`` is not kept pending     rises sooner, no
-                   (repeated check on ``7c967df``)                  stated rule broken
+15       all       ``core_pending_next`` stuck at 0, so a pin       ``reset_pulses``    ``7bce584``
+                   sampled in ``CORE_DONE`` is not kept pending     run, latency bound
+                   (repeated check on ``7c967df``)                  of ``rx_ready``
 =======  ========  ===============================================  ==================  =========
 
 4 Tests
@@ -400,11 +401,10 @@ other than all zeros, and the protocol model was run for
   the start of the run (70.95% from the random start).
 - The model's result words for the step of 27 carry zeros where the masked
   ME's word goes, and only the equality of the two results is checked.
-- The specification gives no length of a reset sequence, so the earlier
+- The specification gave no length of a reset sequence, so the earlier
   rise of ``rx_ready`` that survivor 15 gives after two joined ``rst_n``
-  pulses breaks no checkable rule. A stated lower bound, or a rule that
-  every caught pulse reach the fabric side as a pulse of its own, would let
-  a bench step catch it.
+  pulses broke no checkable rule. Section 11 states that bound and catches
+  the survivor.
 - The miter's clocks are 1.2 and 2.0 ns in steps of 0.2 ns, not 1.176 ns,
   so phases that the real ratio gives between these steps were not searched.
   The search is bounded at 40 ns and starts from all registers at 0.
@@ -412,3 +412,124 @@ other than all zeros, and the protocol model was run for
   both have seen it high, so a high level of one ``clk`` period, which the
   core side always catches, can be missed there. The RTL then relies on
   ``core_pending`` alone to give the second pulse its sequence.
+
+11 Latency bound for survivor 15
+================================
+
+Survivor 15 stayed open because no stated rule bounded the time from a
+reset pulse to the rise of ``rx_ready`` (section 8). Section 2.4 of the
+interface specification (commit ``3221ea3``) now derives that time from the
+steps of the reset handshake. Each step that waits for the other domain or
+a pin takes two to three cycles of its own clock, and the sums give the
+earliest and latest rise after each pin's assertion and release. A second
+pulse starts a sequence of its own once the first sequence has passed the
+step that waits for that pin, which the specification bounds from the
+first pulse's edges. The bound that the survivor breaks is the earliest
+rise after such a second ``rst_n`` pulse, 7 ``clk`` + 6 ``fab_clk`` cycles
+(20.23 ns) after its assertion.
+
+The bench (commit ``7bce584``) judges, in every run, the rise of
+``rx_ready`` that ends each group of reset pulses against the earliest and
+latest bounds, computed from the pins' edges and the stated cycle counts.
+The ``reset_pulses`` run gains ten pairs in which ``rst_n`` stays low for 10
+to 16 ``clk`` periods, past the core side's clear, rises for 1.28 to 1.75 ns
+and falls again for one to three ``clk`` periods. The fabric side's two
+samplers usually join such a gap, so that only the core side's pending
+pulse starts the second sequence. Survivor 15 drops that pulse and lets
+``rx_ready`` rise 3 to 7 ns before the bound. The first failing lines on
+the hand-made mutant (section 2) in a copy of ``7bce584``, from both starts,
+are these. With the error limit raised in a scratch copy of the bench, 9 of
+the 10 pairs fail. A trace of the tenth shows that the fabric side's
+samplers saw the gap there and set its restart, so the fabric side ran the
+second sequence and the survivor changed nothing at the ports.
+
+.. code-block:: text
+
+   15 (reset_pulses):  [11423000] ERROR rx_ready rose 14.664 ns after the last of 2 reset pins fell, before the earliest bound at 20.232 ns
+   15 (random start):  [11463000] ERROR rx_ready rose 14.664 ns after the last of 2 reset pins fell, before the earliest bound at 20.232 ns
+
+Each new check was also seen to fail on other scratch RTL, as the table
+shows. The unmodified RTL passes all twelve runs from a zero and a random
+start.
+
+==========================================  ===========================================
+Bad input                                   First failing check
+==========================================  ===========================================
+``core_up`` delayed by four ``clk`` cycles  latest bound (29.76 ns after one ``rst_n``)
+``rx_ready`` never raised after the second  latest bound, then an open sequence at the
+acknowledge                                 end of the run
+``rx_ready`` never raised                   no reset sequence judged (a scratch case of
+                                            two core resets and no traffic)
+==========================================  ===========================================
+
+The least margins on the RTL were 2.59 ns to the earliest and 2.35 ns to the
+latest bound in ``reset_pulses`` (175 sequences from the random start),
+2.82 and 2.27 ns in ``core_reset`` and 3.90 and 3.96 ns in ``fab_reset``.
+Fifteen scratch variants of ``reset_pulses`` with other seeds, random pins,
+widths and gaps (about 1,840 sequences, not committed) found no violation,
+with least margins of 1.65 and 1.60 ns. One of them showed a beat offered
+on ``rx`` after a second fabric pulse that fell between a ``fab_clk`` edge
+and the bench's input skew, and the bench now blocks ``rx`` at once.
+
+The sign-off's mutant check was repeated on ``7bce584`` with the command
+below. The table compares it with the check of section 7.
+
+.. code-block:: text
+
+   signoff run signoff/drp_cluster.toml --only lock,design,bench,coverage,mutants -j 3 --out OUT
+
+The check passed and caught survivor 15 in the ``reset_pulses`` run. Its
+run on the sign-off's mutated netlist with ``+signoff_mutant=15`` gave the
+same first line as the hand-made mutant from the random start. Survivors 6
+and 91, which section 5 proves equal, are left, and no other mutant
+survives. All sixteen bench items passed, with 99.13% of lines and 99.21%
+of branches covered.
+
+==================  ==================================  ==================================
+Figure              Section 7 (``7c967df``)             This check (``7bce584``)
+==================  ==================================  ==================================
+Draw over all       28 of 30 caught                     29 of 30 caught
+modules
+Draw in control     19 of 20 caught                     19 of 20 caught
+logic
+Survivors           6, 15 and 91                        6 and 91
+Survivor 15         survived                            caught, ``reset_pulses``
+Time of the check   1071 s (``-j 3``)                   1055 s (``-j 3``)
+==================  ==================================  ==================================
+
+12 Not run and weaknesses
+=========================
+
+The new steps were not run in gate-level simulation, since the check's
+``--only`` list leaves that out, and ``make check`` was not run. The bounds
+were derived by hand from the RTL and checked by simulation, not proved,
+and the miter of section 8 was not run against them. No clock ratio other
+than the stated one was run. The protocol model was not changed or run.
+
+- The figures hold at the stated frequencies only. Two orderings rest on
+  the ratio of the clocks. The fabric side's own sample of ``rst_n`` puts
+  it in ``FAB_HOLD`` as little as about 0.35 ns ahead of the earliest edge
+  at which the core request can move it on, and the sample of a first
+  ``rst_n`` pulse comes before the acknowledge, so one pulse sets no
+  restart.
+- The survivor is caught only where the fabric side joins the two pulses,
+  in 9 of the 10 new pairs. A case holds at most 255 resets, so no more
+  pairs fit into ``reset_pulses``.
+- The rule for a second pulse with its own sequence is applied to the
+  second pulse of a group alone. Third and later pulses are judged by their
+  release bounds and by the first pulse's bound.
+- The latest bound for two pulses, 10 ``clk`` + 10 ``fab_clk`` cycles after
+  the later close, is loose. It reaches about 50 ns after the first
+  assertion, against 29.76 ns for one ``rst_n`` pulse.
+- The bench's clocks are ideal and ``fab_clk`` has a duty cycle of 50%, so
+  the 45% to 55% that section 2.4 allows is not exercised. Edges that
+  coincide resolve in the simulator's order, and the bench allows 1 ps of
+  rounding at each bound.
+- A ``fab_rst_n`` pulse that comes while the fabric side acknowledges joins
+  the running sequence, while the core side, already past its clear, does
+  not clear again. The specification states that behaviour, but whether it
+  meets the rule that a pulse on either pin resets both sides of both FIFOs
+  was not judged.
+- Section 2.4 says that ``rx_ready`` falls within three ``fab_clk`` cycles
+  of either pin's assertion, and the bench still allows six after
+  ``rst_n``. That allowance was left as it was.
