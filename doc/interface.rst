@@ -583,9 +583,10 @@ each pulse from its release, and, for a second pulse that surely starts its
 own sequence, that of the second pulse from its assertion. It rises no later
 than 10 ``clk`` + 10 ``fab_clk`` cycles (31.76 ns) after the later of the two
 pulses' latest step 5, each taken from the table above as if that pulse had
-started the sequence. A second sequence takes one ``fab_clk`` cycle more
-from step 5 than a first one takes from step 1, because the fabric side
-passes ``FAB_HOLD`` on its way to ``FAB_ACK``. The figures are for the rise
+started the sequence. A second sequence takes up to one ``fab_clk`` cycle
+more from step 5 than the sequence of one ``rst_n`` pulse takes from its
+assertion, because the fabric side passes ``FAB_HOLD`` on its way to
+``FAB_ACK``. The figures are for the rise
 that ends the last sequence, the first rise more than three ``fab_clk``
 cycles after the last assertion.
 
