@@ -65,6 +65,10 @@ contexts:
 model:
 	bash $(ROOT)/model/murphi/run_models.sh
 
+.PHONY: powerup
+powerup:
+	bash $(ROOT)/formal/reset_powerup/run_powerup.sh
+
 # ----------------------------------------------------------------------------
 # Whole sign-off and hand-off views
 # ----------------------------------------------------------------------------

@@ -1,0 +1,325 @@
+// ============================================================================
+// reset_powerup_env.sv : clocks, reset pulses and checks of the proof
+// ============================================================================
+
+`ifndef CORE_PULSE_MIN
+`define CORE_PULSE_MIN 11
+`endif
+`ifndef CORE_PULSE_SAMPLED
+`define CORE_PULSE_SAMPLED 1
+`endif
+`ifndef FAB_PULSE_MIN
+`define FAB_PULSE_MIN 20
+`endif
+`ifndef FAB_HIGH_MIN
+`define FAB_HIGH_MIN 9
+`endif
+`ifndef FAB_HIGH_MAX
+`define FAB_HIGH_MAX 11
+`endif
+`ifndef SETTLE_EDGES
+`define SETTLE_EDGES 30
+`endif
+
+module reset_powerup_env (
+  input  logic       clk_stretch,
+  input  logic [3:0] fab_high_pick,
+  input  logic       rst_n,
+  input  logic       fab_rst_n,
+  output logic       clk,
+  output logic       fab_clk,
+  input  logic       core_run,
+  input  logic       fabric_run,
+  input  logic       pins_settled,
+  input  logic       core_idle,
+  input  logic       fabric_idle,
+  input  logic       ports_clear,
+  input  logic       core_reset,
+  input  logic       core_clear,
+  input  logic       fab_hold,
+  input  logic       fab_clear,
+  input  logic       rx_valid,
+  input  logic       rx_ready,
+  input  logic       rx_accept,
+  input  logic       tx_ready,
+  input  logic       tx_read,
+  input  logic       tx_valid
+);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // One solver step is 0.1 ns. Each clk period is 11 or 12 steps, chosen
+  // freely, which covers 1.176 ns with every drift of phase against fab_clk.
+  // fab_clk has a period of 20 steps and is high for 9 to 11 of them, chosen
+  // again every cycle. Both counters start anywhere, so the phases are free.
+  logic [3:0] clk_count;
+  logic [4:0] fab_count;
+  logic [3:0] fab_high;
+
+  always @($global_clock) begin
+    if (clk_count == 4'd11 || (clk_count == 4'd10 && !clk_stretch)) begin
+      clk_count <= 4'd0;
+    end else begin
+      clk_count <= clk_count + 4'd1;
+    end
+    fab_count <= (fab_count == 5'd19) ? 5'd0 : fab_count + 5'd1;
+    if (fab_count == 5'd19) begin
+      fab_high <= fab_high_pick;
+    end
+  end
+
+  always @* begin
+    assume (clk_count <= 4'd11);
+    assume (fab_count <= 5'd19);
+    assume (fab_high >= `FAB_HIGH_MIN && fab_high <= `FAB_HIGH_MAX);
+  end
+
+  assign clk     = (clk_count >= 4'd6);
+  assign fab_clk = (fab_count < {1'b0, fab_high});
+
+  // Edges as the design's registers take them. A register clocked at step t
+  // takes the value its input had at step t-1.
+  logic clk_past     = 1'b1;
+  logic fab_clk_past = 1'b1;
+  logic clk_rise;
+  logic fab_rise;
+
+  always @($global_clock) begin
+    clk_past     <= clk;
+    fab_clk_past <= fab_clk;
+  end
+
+  assign clk_rise = clk && !clk_past;
+  assign fab_rise = fab_clk && !fab_clk_past;
+
+  // ==========================================================================
+  // Reset pins
+  // ==========================================================================
+  // Each pin gives one low pulse at a free time, possibly from step 0, and
+  // stays high after it. An rst_n pulse lasts 11 steps or more and spans a
+  // rising clk edge, a fab_rst_n pulse lasts 20 steps or more.
+  logic       rst_n_past     = 1'b1;
+  logic       fab_rst_n_past = 1'b1;
+  logic       core_pulsed    = 1'b0;
+  logic       fab_pulsed     = 1'b0;
+  logic [4:0] core_low       = 5'd0;
+  logic [4:0] fab_low        = 5'd0;
+  logic       core_sampled   = 1'b0;
+  logic       core_fall;
+  logic       core_release;
+  logic       fab_fall;
+  logic       fab_release;
+
+  assign core_fall    = rst_n_past && !rst_n;
+  assign core_release = !rst_n_past && rst_n;
+  assign fab_fall     = fab_rst_n_past && !fab_rst_n;
+  assign fab_release  = !fab_rst_n_past && fab_rst_n;
+
+  always @($global_clock) begin
+    rst_n_past     <= rst_n;
+    fab_rst_n_past <= fab_rst_n;
+    core_pulsed    <= core_pulsed || core_fall;
+    fab_pulsed     <= fab_pulsed || fab_fall;
+    core_low       <= rst_n ? 5'd0 : (core_low == 5'(`CORE_PULSE_MIN)) ? core_low : core_low + 5'd1;
+    fab_low        <= fab_rst_n ? 5'd0 : (fab_low == 5'(`FAB_PULSE_MIN)) ? fab_low : fab_low + 5'd1;
+    core_sampled   <= !rst_n && (core_sampled || (clk_rise && !rst_n_past));
+  end
+
+`ifdef WARM_START
+  initial assume (rst_n && fab_rst_n && pins_settled && core_idle && fabric_idle);
+`endif
+
+  always @* begin
+    assume (!(core_fall && core_pulsed));
+    assume (!(fab_fall && fab_pulsed));
+    if (core_release) begin
+      assume (core_low >= `CORE_PULSE_MIN);
+      if (`CORE_PULSE_SAMPLED) assume (core_sampled || clk_rise);
+    end
+    if (fab_release) begin
+      assume (fab_low >= `FAB_PULSE_MIN);
+    end
+  end
+
+  // Link partner
+  // The partner neither sends on rx nor takes from tx from the assertion of
+  // fab_rst_n until rx_ready is seen at 0, as interface specification
+  // section 2.4 asks.
+  logic partner_quiet = 1'b0;
+
+  always @($global_clock) begin
+    partner_quiet <= (partner_quiet || fab_fall) && rx_ready;
+  end
+
+  always @* begin
+    if ((partner_quiet || fab_fall) && rx_ready) begin
+      assume (!rx_valid);
+      assume (!tx_ready);
+    end
+  end
+
+  // ==========================================================================
+  // Reset window
+  // ==========================================================================
+  // A window opens when either pin falls. It closes once both pins and their
+  // samplers are high and both sides run again, each side having been held
+  // and cleared since the last assertion and since the last beat at a port.
+  logic       busy           = 1'b0;
+  logic       closed_once    = 1'b0;
+  logic       fab_in_window  = 1'b0;
+  logic [1:0] edges          = 2'd0;
+  logic [1:0] fab_pin_edges  = 2'd0;
+  logic       core_cleared   = 1'b0;
+  logic       fab_cleared    = 1'b0;
+  logic       core_held      = 1'b0;
+  logic       fab_held       = 1'b0;
+  logic       core_seen_clear = 1'b0;
+  logic       fab_seen_clear  = 1'b0;
+  logic [4:0] quiet          = 5'd0;
+
+  logic core_reset_past = 1'b0;
+  logic core_clear_past = 1'b0;
+  logic fab_hold_past   = 1'b0;
+  logic fab_clear_past  = 1'b0;
+  logic rx_accept_past  = 1'b0;
+  logic tx_read_past    = 1'b0;
+
+  always @($global_clock) begin
+    core_reset_past <= core_reset;
+    core_clear_past <= core_clear;
+    fab_hold_past   <= fab_hold;
+    fab_clear_past  <= fab_clear;
+    rx_accept_past  <= rx_accept;
+    tx_read_past    <= tx_read;
+  end
+
+  logic assertion;
+  logic transfer;
+  logic grace_over;
+  logic fab_grace_over;
+  logic close;
+
+  assign assertion = core_fall || fab_fall;
+  assign transfer  = fab_rise && (rx_accept_past || tx_read_past);
+
+  // rx_ready must be 0 after the third rising fab_clk edge that has seen a
+  // pin asserted, and tx_valid likewise after fab_rst_n.
+  assign grace_over     = busy && (edges == 2'd3 || (edges == 2'd2 && fab_rise));
+  assign fab_grace_over = fab_in_window && (fab_pin_edges == 2'd3 || (fab_pin_edges == 2'd2 && fab_rise));
+
+  assign close = busy && rst_n && fab_rst_n && pins_settled && core_run && fabric_run &&
+                 core_cleared && fab_cleared && core_held && fab_held;
+
+  always @($global_clock) begin
+    if (assertion && !busy) begin
+      edges <= 2'd0;
+    end else if (busy && fab_rise && edges != 2'd3) begin
+      edges <= edges + 2'd1;
+    end
+    if (fab_fall) begin
+      fab_pin_edges <= 2'd0;
+    end else if (fab_in_window && fab_rise && fab_pin_edges != 2'd3) begin
+      fab_pin_edges <= fab_pin_edges + 2'd1;
+    end
+
+    if (assertion) begin
+      busy         <= 1'b1;
+      core_cleared <= 1'b0;
+      fab_cleared  <= 1'b0;
+      core_held    <= 1'b0;
+      fab_held     <= 1'b0;
+    end else begin
+      core_cleared <= (core_cleared || (clk_rise && core_clear_past)) && !transfer;
+      fab_cleared  <= (fab_rise && fab_clear_past) || (fab_cleared && !transfer);
+      core_held    <= core_held || (clk_rise && core_reset_past);
+      fab_held     <= fab_held || (fab_rise && fab_hold_past);
+    end
+    if (fab_fall) begin
+      fab_in_window <= 1'b1;
+    end else if (close) begin
+      fab_in_window <= 1'b0;
+    end
+    if (assertion && !busy) begin
+      core_seen_clear <= 1'b0;
+      fab_seen_clear  <= 1'b0;
+    end else begin
+      core_seen_clear <= (core_seen_clear || (clk_rise && core_clear_past)) && !transfer;
+      fab_seen_clear  <= (fab_rise && fab_clear_past) || (fab_seen_clear && !transfer);
+    end
+    if (close) begin
+      busy        <= 1'b0;
+      closed_once <= 1'b1;
+    end
+
+    if (!rst_n || !fab_rst_n) begin
+      quiet <= 5'd0;
+    end else if (fab_rise && quiet != 5'(`SETTLE_EDGES)) begin
+      quiet <= quiet + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @* begin
+`ifdef CHECK_RX
+    // rx closed
+    if (grace_over) begin
+      assert (!rx_accept);
+    end
+`endif
+
+`ifdef CHECK_TX
+    // tx closed
+    if (grace_over) begin
+      assert (!tx_read);
+    end
+    if (fab_grace_over && busy) begin
+      assert (!tx_valid);
+    end
+`endif
+
+`ifdef CHECK_PORT_BITS
+    if (close && fab_in_window) begin
+      assert (ports_clear);
+    end
+`endif
+
+`ifdef CHECK_ORDER
+    // Clear order
+    if (grace_over) begin
+      assert (!core_clear || fab_hold);
+      if (clk_rise && core_reset_past && !core_reset) assert (core_seen_clear && fab_seen_clear);
+      if (fab_rise && fab_hold_past && !fab_hold) assert (core_seen_clear && fab_seen_clear);
+    end
+`endif
+
+`ifdef CHECK_SETTLE
+    // Reset state reached and kept
+    if (closed_once && !busy) begin
+      assert (core_run && fabric_run);
+    end
+    if (core_pulsed && fab_pulsed && quiet == 5'(`SETTLE_EDGES)) begin
+      assert (!busy && pins_settled && core_idle && fabric_idle);
+    end
+`endif
+  end
+
+  // Both orders and an overlap of the pulses
+  logic overlap    = 1'b0;
+  logic core_first = 1'b0;
+
+  always @($global_clock) begin
+    overlap    <= overlap || (!rst_n && !fab_rst_n);
+    core_first <= core_first || (core_fall && !fab_pulsed && !fab_fall);
+  end
+
+  always @* begin
+    cover (close && core_pulsed && fab_pulsed && overlap);
+    cover (close && core_pulsed && fab_pulsed && !overlap && core_first);
+    cover (close && core_pulsed && fab_pulsed && !overlap && !core_first);
+  end
+
+endmodule
