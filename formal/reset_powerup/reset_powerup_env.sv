@@ -168,7 +168,7 @@ module reset_powerup_env (
   logic       busy           = 1'b0;
   logic       closed_once    = 1'b0;
   logic       fab_in_window  = 1'b0;
-  logic [1:0] edges          = 2'd0;
+  logic [2:0] edges          = 3'd0;
   logic [1:0] fab_pin_edges  = 2'd0;
   logic       core_cleared   = 1'b0;
   logic       fab_cleared    = 1'b0;
@@ -176,6 +176,8 @@ module reset_powerup_env (
   logic       fab_held       = 1'b0;
   logic       core_seen_clear = 1'b0;
   logic       fab_seen_clear  = 1'b0;
+  logic       core_clean      = 1'b0;
+  logic       fab_clean       = 1'b0;
   logic [4:0] quiet          = 5'd0;
 
   logic core_reset_past = 1'b0;
@@ -195,17 +197,27 @@ module reset_powerup_env (
   end
 
   logic assertion;
+  logic both_clean;
   logic transfer;
   logic grace_over;
+  logic tx_grace_over;
   logic fab_grace_over;
   logic close;
 
-  assign assertion = core_fall || fab_fall;
-  assign transfer  = fab_rise && (rx_accept_past || tx_read_past);
+  // A side is clean once it has cleared its pointers at an edge after one at
+  // which it was held, both since the last assertion. A tx read before both
+  // sides are clean counts as a beat of the reset, one after it as a new
+  // result.
+  assign assertion  = core_fall || fab_fall;
+  assign both_clean = core_clean && fab_clean;
+  assign transfer   = fab_rise && (rx_accept_past || (tx_read_past && !both_clean));
 
   // rx_ready must be 0 after the third rising fab_clk edge that has seen a
-  // pin asserted, and tx_valid likewise after fab_rst_n.
-  assign grace_over     = busy && (edges == 2'd3 || (edges == 2'd2 && fab_rise));
+  // pin asserted, and tx_valid likewise after fab_rst_n. Reads of the tx FIFO
+  // may go on for six edges, which section 2.4 allows for the beats of an
+  // open result.
+  assign grace_over     = busy && (edges >= 3'd3 || (edges == 3'd2 && fab_rise));
+  assign tx_grace_over  = busy && (edges == 3'd6 || (edges == 3'd5 && fab_rise));
   assign fab_grace_over = fab_in_window && (fab_pin_edges == 2'd3 || (fab_pin_edges == 2'd2 && fab_rise));
 
   assign close = busy && rst_n && fab_rst_n && pins_settled && core_run && fabric_run &&
@@ -213,9 +225,9 @@ module reset_powerup_env (
 
   always @($global_clock) begin
     if (assertion && !busy) begin
-      edges <= 2'd0;
-    end else if (busy && fab_rise && edges != 2'd3) begin
-      edges <= edges + 2'd1;
+      edges <= 3'd0;
+    end else if (busy && fab_rise && edges != 3'd6) begin
+      edges <= edges + 3'd1;
     end
     if (fab_fall) begin
       fab_pin_edges <= 2'd0;
@@ -229,7 +241,11 @@ module reset_powerup_env (
       fab_cleared  <= 1'b0;
       core_held    <= 1'b0;
       fab_held     <= 1'b0;
+      core_clean   <= 1'b0;
+      fab_clean    <= 1'b0;
     end else begin
+      core_clean   <= core_clean || (clk_rise && core_clear_past && core_held);
+      fab_clean    <= fab_clean || (fab_rise && fab_clear_past && fab_held);
       core_cleared <= (core_cleared || (clk_rise && core_clear_past)) && !transfer;
       fab_cleared  <= (fab_rise && fab_clear_past) || (fab_cleared && !transfer);
       core_held    <= core_held || (clk_rise && core_reset_past);
@@ -272,11 +288,11 @@ module reset_powerup_env (
 `endif
 
 `ifdef CHECK_TX
-    // tx closed
-    if (grace_over) begin
+    // tx closed until both sides are clean
+    if (tx_grace_over && !both_clean) begin
       assert (!tx_read);
     end
-    if (fab_grace_over && busy) begin
+    if (fab_grace_over && busy && !both_clean) begin
       assert (!tx_valid);
     end
 `endif

@@ -120,7 +120,7 @@ module reset_powerup_top (
   assign fabric_idle = fabric_run && (u_control.u_core_sync.stage1 == 2'b01) &&
                        (u_control.u_core_sync.stage2 == 2'b01);
 
-  assign ports_clear = !u_rx.packet_open && !u_rx.discard && !tx_valid && !u_tx.open && !u_tx.close_owed;
+  assign ports_clear = !u_rx.packet_open && !u_rx.discard;
 
   // ==========================================================================
   // Clocks, pins and checks
