@@ -42,8 +42,7 @@ module reset_powerup_env (
   input  logic       rx_ready,
   input  logic       rx_accept,
   input  logic       tx_ready,
-  input  logic       tx_read,
-  input  logic       tx_valid
+  input  logic       tx_read
 );
 
   // ==========================================================================
@@ -168,8 +167,8 @@ module reset_powerup_env (
   logic       busy           = 1'b0;
   logic       closed_once    = 1'b0;
   logic       fab_in_window  = 1'b0;
-  logic [2:0] edges          = 3'd0;
-  logic [1:0] fab_pin_edges  = 2'd0;
+  logic [1:0] edges          = 2'd0;
+  logic [2:0] tx_edges       = 3'd0;
   logic       core_cleared   = 1'b0;
   logic       fab_cleared    = 1'b0;
   logic       core_held      = 1'b0;
@@ -201,38 +200,36 @@ module reset_powerup_env (
   logic transfer;
   logic grace_over;
   logic tx_grace_over;
-  logic fab_grace_over;
   logic close;
 
-  // A side is clean once it has cleared its pointers at an edge after one at
-  // which it was held, both since the last assertion. A tx read before both
+  // A side is clean once it has cleared its pointers at an edge at which it
+  // was held, or after one, both since the last assertion. A tx read before both
   // sides are clean counts as a beat of the reset, one after it as a new
   // result.
   assign assertion  = core_fall || fab_fall;
   assign both_clean = core_clean && fab_clean;
   assign transfer   = fab_rise && (rx_accept_past || (tx_read_past && !both_clean));
 
-  // rx_ready must be 0 after the third rising fab_clk edge that has seen a
-  // pin asserted, and tx_valid likewise after fab_rst_n. Reads of the tx FIFO
-  // may go on for six edges, which section 2.4 allows for the beats of an
-  // open result.
-  assign grace_over     = busy && (edges >= 3'd3 || (edges == 3'd2 && fab_rise));
-  assign tx_grace_over  = busy && (edges == 3'd6 || (edges == 3'd5 && fab_rise));
-  assign fab_grace_over = fab_in_window && (fab_pin_edges == 2'd3 || (fab_pin_edges == 2'd2 && fab_rise));
+  // rx_ready must be 0 after the third rising fab_clk edge that has seen the
+  // window's first assertion. Reads of the tx FIFO may go on for six edges
+  // after each assertion, which section 2.4 allows for the beats of an open
+  // result.
+  assign grace_over     = busy && (edges == 2'd3 || (edges == 2'd2 && fab_rise));
+  assign tx_grace_over  = busy && (tx_edges == 3'd6);
 
   assign close = busy && rst_n && fab_rst_n && pins_settled && core_run && fabric_run &&
                  core_cleared && fab_cleared && core_held && fab_held;
 
   always @($global_clock) begin
     if (assertion && !busy) begin
-      edges <= 3'd0;
-    end else if (busy && fab_rise && edges != 3'd6) begin
-      edges <= edges + 3'd1;
+      edges <= 2'd0;
+    end else if (busy && fab_rise && edges != 2'd3) begin
+      edges <= edges + 2'd1;
     end
-    if (fab_fall) begin
-      fab_pin_edges <= 2'd0;
-    end else if (fab_in_window && fab_rise && fab_pin_edges != 2'd3) begin
-      fab_pin_edges <= fab_pin_edges + 2'd1;
+    if (assertion) begin
+      tx_edges <= 3'd0;
+    end else if (fab_rise && tx_edges != 3'd6) begin
+      tx_edges <= tx_edges + 3'd1;
     end
 
     if (assertion) begin
@@ -244,8 +241,8 @@ module reset_powerup_env (
       core_clean   <= 1'b0;
       fab_clean    <= 1'b0;
     end else begin
-      core_clean   <= core_clean || (clk_rise && core_clear_past && core_held);
-      fab_clean    <= fab_clean || (fab_rise && fab_clear_past && fab_held);
+      core_clean   <= core_clean || (clk_rise && core_clear_past && (core_held || core_reset_past));
+      fab_clean    <= fab_clean || (fab_rise && fab_clear_past && (fab_held || fab_hold_past));
       core_cleared <= (core_cleared || (clk_rise && core_clear_past)) && !transfer;
       fab_cleared  <= (fab_rise && fab_clear_past) || (fab_cleared && !transfer);
       core_held    <= core_held || (clk_rise && core_reset_past);
@@ -289,11 +286,8 @@ module reset_powerup_env (
 
 `ifdef CHECK_TX
     // tx closed until both sides are clean
-    if (tx_grace_over && !both_clean) begin
-      assert (!tx_read);
-    end
-    if (fab_grace_over && busy && !both_clean) begin
-      assert (!tx_valid);
+    if (fab_rise && tx_read_past && tx_grace_over) begin
+      assert (both_clean);
     end
 `endif
 

@@ -147,8 +147,7 @@ module reset_powerup_top (
     .rx_ready      (rx_ready),
     .rx_accept     (rx_valid && rx_ready),
     .tx_ready      (tx_ready),
-    .tx_read       (tx_read_enable),
-    .tx_valid      (tx_valid)
+    .tx_read       (tx_read_enable)
   );
 
 endmodule

@@ -28,7 +28,7 @@ rm -f "$build"/*.result
 runs='
 settle      | pass |
 rx          | miss | assert (!rx_accept);
-tx          | miss | assert (!tx_read);
+tx          | miss | assert (both_clean);
 order       | miss | if (clk_rise && core_reset_past && !core_reset) assert (core_seen_clear && fab_seen_clear);
 ports_warm  | pass |
 short_pulse | fail | assert (core_run && fabric_run);
