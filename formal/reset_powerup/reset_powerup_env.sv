@@ -177,6 +177,8 @@ module reset_powerup_env (
   logic       fab_seen_clear  = 1'b0;
   logic       core_clean      = 1'b0;
   logic       fab_clean       = 1'b0;
+  logic       core_seen_held  = 1'b0;
+  logic       fab_seen_held   = 1'b0;
   logic [4:0] quiet          = 5'd0;
 
   logic core_reset_past = 1'b0;
@@ -203,9 +205,9 @@ module reset_powerup_env (
   logic close;
 
   // A side is clean once it has cleared its pointers at an edge at which it
-  // was held, or after one, both since the last assertion. A tx read before both
-  // sides are clean counts as a beat of the reset, one after it as a new
-  // result.
+  // was held, or after one, both since the window opened. A pulse that joins
+  // a running sequence clears nothing again. A tx read before both sides are
+  // clean counts as a beat of the reset, one after it as a new result.
   assign assertion  = core_fall || fab_fall;
   assign both_clean = core_clean && fab_clean;
   assign transfer   = fab_rise && (rx_accept_past || (tx_read_past && !both_clean));
@@ -238,11 +240,7 @@ module reset_powerup_env (
       fab_cleared  <= 1'b0;
       core_held    <= 1'b0;
       fab_held     <= 1'b0;
-      core_clean   <= 1'b0;
-      fab_clean    <= 1'b0;
     end else begin
-      core_clean   <= core_clean || (clk_rise && core_clear_past && (core_held || core_reset_past));
-      fab_clean    <= fab_clean || (fab_rise && fab_clear_past && (fab_held || fab_hold_past));
       core_cleared <= (core_cleared || (clk_rise && core_clear_past)) && !transfer;
       fab_cleared  <= (fab_rise && fab_clear_past) || (fab_cleared && !transfer);
       core_held    <= core_held || (clk_rise && core_reset_past);
@@ -256,9 +254,17 @@ module reset_powerup_env (
     if (assertion && !busy) begin
       core_seen_clear <= 1'b0;
       fab_seen_clear  <= 1'b0;
+      core_seen_held  <= 1'b0;
+      fab_seen_held   <= 1'b0;
+      core_clean      <= 1'b0;
+      fab_clean       <= 1'b0;
     end else begin
+      core_clean      <= core_clean || (clk_rise && core_clear_past && (core_reset_past || core_seen_held));
+      fab_clean       <= fab_clean || (fab_rise && fab_clear_past && (fab_hold_past || fab_seen_held));
       core_seen_clear <= (core_seen_clear || (clk_rise && core_clear_past)) && !transfer;
       fab_seen_clear  <= (fab_rise && fab_clear_past) || (fab_seen_clear && !transfer);
+      core_seen_held  <= core_seen_held || (clk_rise && core_reset_past);
+      fab_seen_held   <= fab_seen_held || (fab_rise && fab_hold_past);
     end
     if (close) begin
       busy        <= 1'b0;
