@@ -45,11 +45,16 @@ step build-cluster make --no-print-directory -f tools/cluster.mk cluster-final c
                         cluster-picture cluster-sources cluster-signoff-view CLUSTER_THREADS="$layout_threads"
 wait "$tile_lane"
 
-# The top's sign-off beside its own checks
-step signoff-cluster signoff run signoff/drp_cluster.toml -j "$cluster_cores" "${record[@]}" &
-cluster_lane=$!
-own_checks scan-cluster fourstate-cluster flat-timing overlap-cluster metrics-cluster power-cluster
-wait "$cluster_lane"
+# The top's own checks in two lanes, then its sign-off alone. One step of
+# the sign-off holds about 22 GB, and with flat timing and the metrics beside
+# it the kernel stopped the sign-off for lack of memory.
+(
+  own_checks scan-cluster fourstate-cluster overlap-cluster power-cluster
+) &
+own_lane=$!
+own_checks flat-timing metrics-cluster
+wait "$own_lane"
+step signoff-cluster signoff run signoff/drp_cluster.toml -j "$cluster_cores" "${record[@]}"
 
 # Summary in a fixed order
 failed=0
