@@ -1,0 +1,259 @@
+.. ==========================================================================
+.. reset_powerup.rst : reset pulses from every power-up state
+.. ==========================================================================
+
+======================================
+Reset pulses from every power-up state
+======================================
+
+1 Check
+=======
+
+The reset handshake of ``drp_reset_control`` and its synchronizers hold 24
+registers without reset, and the two falling-edge samplers of ``rst_n`` have
+none either. The four-state simulation of the top seeds them from a few
+seeds. The formal check in ``formal/reset_powerup`` starts instead from every
+value of every register of ``drp_reset_control``, ``drp_fabric_rx`` and
+``drp_fabric_tx``, those with a reset included, and lets one legal pulse
+arrive on each pin at any time. It reads the RTL files unchanged.
+``make powerup`` runs its tasks through ``run_powerup.sh``, which takes the
+build folder as its argument (``build/powerup`` by default), runs three
+tasks at a time and fails unless every task ends as the next table expects.
+
+The tasks are listed in the next table.
+
+============  ==============================================  ==========  ========
+Task          Property                                        Engine      Expected
+============  ==============================================  ==========  ========
+settle        reset state reached and kept (section 3)        PDR         pass
+rx            no ``rx`` beat in a reset, packet bits          BMC, 400    miss
+tx            no ``tx`` FIFO read before both sides clear     BMC, 400    miss
+order         clear order of section 2.4                      BMC, 400    miss
+ports_warm    ``rx`` and ``tx`` as above, from reset state    PDR         pass
+short_pulse   settle, ``rst_n`` pulse of 0.4 ns allowed       BMC, 400    fail
+fab_pin_cut   settle, fabric pin sample tied to 0             BMC, 400    fail
+cover         both orders and an overlap reach the end        cover, 300  pass
+============  ==============================================  ==========  ========
+
+A miss is a check that fails on the RTL and stays in, listed in section 5.
+Every run that must fail has to stop on the assertion line that the script
+names, so a failure for another reason is not taken as expected.
+
+2 Model
+=======
+
+One solver step is 0.1 ns. Each ``clk`` period is 11 or 12 steps, chosen
+freely at every cycle, so every phase drift of a 1.176 ns clock against
+``fab_clk`` is covered (rounding the edges of a 1.176 ns clock to the step
+gives exactly such periods). ``fab_clk`` has a period of 20 steps and is high
+for 9, 10 or 11 of them, chosen at every cycle, which is the duty cycle of
+45% to 55% that interface specification section 2.4 asks for. Both phases
+start free.
+
+The registers of the design have no initial value. The multiclock flow
+takes each register's input at the step before its clock edge, so a pin
+that changes in the step of an edge is sampled after it, and the free clock
+periods let a sampler see a changing signal on either side of an edge.
+No further metastability is modelled.
+
+Each pin gives at most one low pulse, at any step, possibly from step 0, and
+then stays high. An ``rst_n`` pulse lasts 11 steps or more and spans a
+rising ``clk`` edge, which is the specification's one ``clk`` period on the step grid.
+A ``fab_rst_n`` pulse lasts 20 steps or more. Pulses may overlap or come in
+either order, and a pulse may be of any length.
+
+The FIFOs and the core datapath are left out. The ``rx`` FIFO's level, the
+``tx`` FIFO's empty flag and its last bit are free inputs, so every content
+is covered, including some that the core datapath may never produce.
+``rx_valid`` and ``tx_ready`` are free, except that the link partner sends
+and takes nothing from the assertion of ``fab_rst_n`` until ``rx_ready`` is
+seen at 0 (section 2.4). The kit's clock gate is replaced by a latch model
+(``clock_gate_model.sv``), which only clocks the ``tx`` data register.
+
+3 Reset window and reset state
+==============================
+
+A window opens when either pin is asserted. It closes when both pins are
+high, every stage of the three pin samplers and of the falling-edge sampler
+is 1, both sides run, and since the last assertion each side has been held
+(``core_reset`` or ``fab_hold`` at one of its clock edges) and cleared
+(``core_clear`` or ``fab_clear`` at one of its edges) with no port transfer
+after the clear. A side is clean once it has cleared at an edge at which it
+was held, or after one, since the window opened, because a pulse that joins
+a running sequence clears nothing again (section 2.4). A transfer is an ``rx``
+beat accepted, or a ``tx`` FIFO read while the two sides are not both clean.
+The sides run in the states and outputs of the next table.
+
+===========  ==================================================================
+Side         Running state
+===========  ==================================================================
+core         ``CORE_RUN``, ``core_pending`` 0, ``core_request`` 0,
+             ``core_reset`` 0, ``core_up`` 1, ``core_clear`` 0
+fabric       ``FAB_RUN``, ``restart`` 0, ``fab_request`` 0, ``fab_ack`` 0,
+             ``fab_hold`` 0, ``fab_clear`` 0, ``fab_reset`` 0,
+             ``fab_enable_next`` 1, ``core_pin_seen_q`` 0
+===========  ==================================================================
+
+The reset state is both running states with the handshake synchronizers at
+rest, which holds ``{fab_ack, fab_request}`` at 00 in both stages on the core
+side and ``{core_request, core_up}`` at 01 in both stages on the fabric
+side.
+
+The checks of each task are given in the next table. The ``rx`` grace is
+the three rising ``fab_clk`` edges after the window's first assertion within
+which section 2.4 lets ``rx_ready`` fall. The ``tx`` grace is six edges
+after each assertion, within which section 2.4 lets the fabric side present
+beats of an open result.
+
+============  ================================================================
+Task          Assertion
+============  ================================================================
+rx            no ``rx_valid && rx_ready`` in a window after the ``rx`` grace,
+              and at the close of a window that holds a ``fab_rst_n``
+              assertion both ``rx`` packet bits at 0
+tx            no ``tx`` FIFO read (``read_enable`` at a ``fab_clk`` edge) in
+              a window after the ``tx`` grace while the two sides are not
+              both clean
+order         after the ``rx`` grace, ``core_clear`` only with ``fab_hold``,
+              and neither ``core_reset`` nor ``fab_hold`` falls before both
+              sides have cleared since the window opened
+settle        once a window has closed, both sides run until the next
+              assertion, and once both pins have pulsed and have been high
+              for 30 rising ``fab_clk`` edges (60 ns) no window is open and
+              the design is in the reset state
+============  ================================================================
+
+The bound of 60 ns is looser than the 41.3 ns that section 2.4 gives for two
+pulses from the later release (3 ``clk`` + 3 ``fab_clk`` to the latest step
+5, then 10 ``clk`` + 10 ``fab_clk``). That figure is not checked here.
+
+4 Results
+=========
+
+The runs of the next table are ``POWERUP_TIME_LIMIT=2400
+formal/reset_powerup/run_powerup.sh /var/cache/drp/h_powerup/final4``,
+which is what ``make powerup`` runs with another build folder and a time
+limit of 40 minutes instead of 90, on the RTL and scripts of commit
+``a00995d``. Times are wall-clock seconds, with three tasks at a time on one
+thread each. The step is that of the first failed assertion, or for
+``cover`` the steps at which its three covers (an overlap, ``rst_n`` first,
+``fab_rst_n`` first) were reached, each with a closed window after both
+pulses.
+
+============  =========  =============  ========
+Task          Result     Step           Time
+============  =========  =============  ========
+settle        open       none           > 780 s
+rx            fails      52 (5.2 ns)    7 s
+tx            fails      121 (12.1 ns)  9 s
+order         fails      41 (4.1 ns)    3 s
+ports_warm    open       none           > 780 s
+short_pulse   fails      25 (2.5 ns)    3 s
+fab_pin_cut   fails      61 (6.1 ns)    17 s
+cover         reached    135, 135, 155  593 s
+============  =========  =============  ========
+
+settle and ports_warm had no result when this record was written,
+after 780 s of PDR each. Earlier runs of ports_warm on fec32c7 and
+521a37f found counterexamples after 687 s and 1,883 s, both on tx
+reads that the handshake allows, which led to the changes of e4bbc3b and
+a00995d. Earlier runs of settle on fec32c7 and 521a37f were
+stopped after 20 and 43 minutes without a result, when the monitor changed.
+
+5 Listed misses
+===============
+
+All three misses come from power-up values of the handshake and its
+synchronizers, with which one side finishes a sequence that the other side
+has not joined. The RTL was not changed.
+
+``rx``. At power-up the core side is in ``CORE_DONE`` and reaches
+``CORE_RUN`` at 0.1 ns with ``core_up`` 1, and the fabric side is in
+``FAB_ACK`` with its ``core_up`` sample at 1 and both of its ``rst_n``
+samples (``core_pin_seen`` and ``core_pin_seen_q``) at 1. ``rst_n`` is low
+from 0 to 1.1 ns and ``fab_rst_n`` from 2.0 to 4.0 ns. The core side shows
+its pin at 1.2 ns and enters ``CORE_HOLD`` at 2.3 ns and ``CORE_CLEAR`` at
+4.7 ns. The fabric side's falling-edge sample shows ``rst_n`` from 2.1 to
+4.1 ns, but ``core_pin_seen_q`` holds 1 at every rising edge, so no restart
+is set. At 5.2 ns neither the core request nor the ``fab_rst_n`` sample has
+reached the fabric side's state logic, so it leaves ``FAB_ACK`` and
+``rx_ready`` rises on the stale ``core_up`` sample. It stays 1 for one
+``fab_clk`` cycle, and a beat is accepted while the core side is in
+``CORE_CLEAR``. Section 2.4 can also be read to make the partner wait for a
+fall of ``rx_ready`` after ``fab_rst_n``. A scratch copy of the check of
+``521a37f`` (the same ``rx`` check) with that rule fails the ``rx`` task at the same step, because
+``rx_ready`` falls in the step in which ``fab_rst_n`` is asserted in its
+trace, and rises again at 5.2 ns.
+
+``tx``. At power-up the core side is in ``CORE_DONE`` with ``core_reset``
+0 and its acknowledge sample at 1, its pin synchronizer holds a 0 that shows
+as a short ``rst_n`` pulse although ``rst_n`` stays high, and the fabric
+side is in ``FAB_HOLD`` with a request of 1 in its synchronizer. Only
+``fab_rst_n`` is pulsed, from 0 to 2.0 ns. The fabric side passes to
+``FAB_ACK`` at 0.1 ns on the stale request and clears its pointers there,
+leaves ``FAB_ACK`` at 6.1 ns once its pin sample has fallen, and drops
+``fab_hold``. The core side keeps the phantom pulse pending in
+``CORE_DONE``, with ``core_reset`` 1 from 1.9 ns, and enters ``CORE_HOLD``
+only at 8.6 ns, after the acknowledge sample falls. It has not cleared by
+12.1 ns, when the fabric side reads the ``tx`` FIFO, whose core-side
+pointers still hold power-up values.
+
+``order``. At power-up the core side is in ``CORE_CLEAR`` with its pin
+sample at 1 and the fabric side in ``FAB_RUN``. ``fab_rst_n`` is low from 0
+to past the end of the trace and ``rst_n`` from 0.1 to 1.2 ns. The core side
+leaves ``CORE_CLEAR`` at 4.1 ns, at the first edge after its pin sample
+falls, and drops ``core_reset`` in ``CORE_DONE``, while the fabric side has
+only just entered ``FAB_HOLD`` and has not cleared. By the RTL, the core
+side then enters ``CORE_HOLD`` again on the fabric request, so the end
+state is not affected (the trace ends at the failure). Section 2.4's rule
+that neither side leaves reset before both are cleared does not hold from
+this power-up state.
+
+6 Bad inputs
+============
+
+``short_pulse`` allows an ``rst_n`` pulse of 0.4 ns that need not span a
+``clk`` edge. In its trace the pulse (0 to 0.4 ns) is missed by every
+sampler, a sequence run by power-up values closes the window at 2.2 ns, and
+a stale core request takes the fabric side out of ``FAB_RUN`` at 2.5 ns.
+``fab_pin_cut`` ties the fabric side's pin sample (``fab_pin``) to 0 after
+elaboration, so a ``fab_rst_n`` pulse does nothing. Its trace has only a
+``fab_rst_n`` pulse (0 to 2.0 ns), power-up values run a sequence that
+closes the window at 5.7 ns, and a stale core request takes the fabric side
+out of ``FAB_RUN`` at 6.1 ns. Both fail on the assertion that both sides
+keep running after a window has closed. The script itself was
+seen to fail on a time-out: ``POWERUP_ONLY=settle POWERUP_TIME_LIMIT=5``
+ends with ``settle`` as ``time-out`` and exit status 1.
+
+7 Not covered
+=============
+
+- Metastability beyond the choice of side that the free clock periods give.
+- Clock ratios other than about 1.176 to 2.0 ns, and clocks that stop.
+- ``rst_n`` pulses between 1.176 ns and 1.1 ns on the step grid are taken
+  as 11 steps with a ``clk`` edge, not as their real length.
+- More than one pulse on a pin, so the pending and restart paths are
+  reached only through power-up values and the second pin.
+- The FIFO pointers and the core datapath. The clear order is checked on
+  the handshake's outputs, not on the pointers, and a beat read from the
+  ``tx`` FIFO is not followed into the output or the core.
+- ``tx_valid`` after ``fab_rst_n``. A check that it stays 0 failed on a beat
+  loaded before a second assertion, which section 2.4 allows, and was
+  dropped rather than refined.
+- The latency bounds of section 2.4.
+- The netlist. The check reads the RTL only.
+- CI does not run ``make powerup``.
+
+8 Weaknesses
+============
+
+- The window, its close and the clean sides are this check's own reading of
+  section 2.4, not a rule stated there. The ``tx`` criterion was relaxed
+  four times (commits ``e4bbc3b``, ``521a37f`` and ``a00995d``) after traces
+  that the handshake allows, two of them from ``ports_warm``, so a fault
+  that only shows in those corners would pass.
+- The ``tx`` miss rests on power-up values of the ``tx`` FIFO's core-side
+  pointers, which the check leaves free through the empty flag. The ``rx``
+  and ``order`` misses need no FIFO value.
+- The bad inputs fail on the assertion that both sides keep running, not on
+  the bound of 60 ns.
