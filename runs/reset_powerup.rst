@@ -143,22 +143,28 @@ pulses.
 ============  =========  =============  ========
 Task          Result     Step           Time
 ============  =========  =============  ========
-settle        open       none           > 780 s
+settle        time-out   none           2,400 s
 rx            fails      52 (5.2 ns)    7 s
 tx            fails      121 (12.1 ns)  9 s
 order         fails      41 (4.1 ns)    3 s
-ports_warm    open       none           > 780 s
+ports_warm    time-out   none           2,400 s
 short_pulse   fails      25 (2.5 ns)    3 s
 fab_pin_cut   fails      61 (6.1 ns)    17 s
 cover         reached    135, 135, 155  593 s
 ============  =========  =============  ========
 
-settle and ports_warm had no result when this record was written,
-after 780 s of PDR each. Earlier runs of ports_warm on fec32c7 and
-521a37f found counterexamples after 687 s and 1,883 s, both on tx
-reads that the handshake allows, which led to the changes of e4bbc3b and
-a00995d. Earlier runs of settle on fec32c7 and 521a37f were
-stopped after 20 and 43 minutes without a result, when the monitor changed.
+Neither ``settle`` nor ``ports_warm`` ended within the limit. PDR was
+stopped after 2,400 s on each with neither a proof nor a counterexample, and
+the script ended with exit status 1 ("2 run(s) did not end as expected").
+So the reset state is not shown to be reached from every power-up state,
+and the ports are not shown closed from the reset state. Earlier runs of
+``ports_warm`` on ``fec32c7`` and ``521a37f`` found counterexamples after
+687 s and 1,883 s, both on ``tx`` reads that the handshake allows, which led
+to the changes of ``e4bbc3b`` and ``a00995d``. Earlier runs of ``settle`` on
+``fec32c7`` and ``521a37f`` were stopped after 20 and 43 minutes without a
+result, when the monitor changed. A k-induction run of ``settle`` (smtbmc
+with Yices, depth 100, in a scratch copy of ``fec32c7``) failed its
+induction step, as expected for a bound of 600 steps.
 
 5 Listed misses
 ===============
@@ -181,9 +187,9 @@ reached the fabric side's state logic, so it leaves ``FAB_ACK`` and
 ``fab_clk`` cycle, and a beat is accepted while the core side is in
 ``CORE_CLEAR``. Section 2.4 can also be read to make the partner wait for a
 fall of ``rx_ready`` after ``fab_rst_n``. A scratch copy of the check of
-``521a37f`` (the same ``rx`` check) with that rule fails the ``rx`` task at the same step, because
+``521a37f`` with that rule fails the ``rx`` task at 5.2 ns as well, because
 ``rx_ready`` falls in the step in which ``fab_rst_n`` is asserted in its
-trace, and rises again at 5.2 ns.
+trace.
 
 ``tx``. At power-up the core side is in ``CORE_DONE`` with ``core_reset``
 0 and its acknowledge sample at 1, its pin synchronizer holds a 0 that shows
@@ -221,9 +227,10 @@ elaboration, so a ``fab_rst_n`` pulse does nothing. Its trace has only a
 ``fab_rst_n`` pulse (0 to 2.0 ns), power-up values run a sequence that
 closes the window at 5.7 ns, and a stale core request takes the fabric side
 out of ``FAB_RUN`` at 6.1 ns. Both fail on the assertion that both sides
-keep running after a window has closed. The script itself was
-seen to fail on a time-out: ``POWERUP_ONLY=settle POWERUP_TIME_LIMIT=5``
-ends with ``settle`` as ``time-out`` and exit status 1.
+keep running after a window has closed. The script itself was seen to fail
+on a time-out on ``fec32c7``, where ``POWERUP_ONLY=settle
+POWERUP_TIME_LIMIT=5`` ended with ``settle`` as ``time-out`` and exit
+status 1.
 
 7 Not covered
 =============
