@@ -17,6 +17,9 @@
 `ifndef FAB_HIGH_MAX
 `define FAB_HIGH_MAX 11
 `endif
+`ifndef POWER_ON_AGAIN
+`define POWER_ON_AGAIN 1
+`endif
 `ifndef SETTLE_EDGES
 `define SETTLE_EDGES 30
 `endif
@@ -129,9 +132,51 @@ module reset_powerup_env (
   initial assume (rst_n && fab_rst_n && pins_settled && core_idle && fabric_idle);
 `endif
 
+  // Power-on hold
+  // With POWER_ON_EDGES both pins are low from step 0 and each stays low
+  // through that many rising edges of its own clock. The hold counts as the
+  // first pulse, so each pin may give one more unless POWER_ON_AGAIN is 0.
+  logic core_spent;
+  logic fab_spent;
+
+`ifdef POWER_ON_EDGES
+  logic       core_on       = 1'b1;
+  logic       fab_on        = 1'b1;
+  logic [5:0] core_on_edges = 6'd0;
+  logic [5:0] fab_on_edges  = 6'd0;
+  logic       core_again    = 1'b0;
+  logic       fab_again     = 1'b0;
+
+  always @($global_clock) begin
+    core_on    <= core_on && !core_release;
+    fab_on     <= fab_on && !fab_release;
+    core_again <= core_again || (core_fall && core_pulsed);
+    fab_again  <= fab_again || (fab_fall && fab_pulsed);
+    if (core_on && clk_rise && !rst_n_past && core_on_edges != 6'(`POWER_ON_EDGES)) begin
+      core_on_edges <= core_on_edges + 6'd1;
+    end
+    if (fab_on && fab_rise && !fab_rst_n_past && fab_on_edges != 6'(`POWER_ON_EDGES)) begin
+      fab_on_edges <= fab_on_edges + 6'd1;
+    end
+  end
+
+  initial assume (!rst_n && !fab_rst_n);
+
   always @* begin
-    assume (!(core_fall && core_pulsed));
-    assume (!(fab_fall && fab_pulsed));
+    if (core_on && core_release) assume (core_on_edges == 6'(`POWER_ON_EDGES));
+    if (fab_on && fab_release) assume (fab_on_edges == 6'(`POWER_ON_EDGES));
+  end
+
+  assign core_spent = `POWER_ON_AGAIN ? core_again : core_pulsed;
+  assign fab_spent  = `POWER_ON_AGAIN ? fab_again : fab_pulsed;
+`else
+  assign core_spent = core_pulsed;
+  assign fab_spent  = fab_pulsed;
+`endif
+
+  always @* begin
+    assume (!(core_fall && core_spent));
+    assume (!(fab_fall && fab_spent));
     if (core_release) begin
       assume (core_low >= `CORE_PULSE_MIN);
       if (`CORE_PULSE_SAMPLED) assume (core_sampled || clk_rise);

@@ -26,14 +26,19 @@ rm -f "$build"/*.result
 # is a bad input. Both must stop on the assert line named, so that a run
 # that fails for another reason is not taken as expected.
 runs='
-settle      | pass |
-rx          | miss | assert (!rx_accept);
-tx          | miss | assert (both_clean);
-order       | miss | if (clk_rise && core_reset_past && !core_reset) assert (core_seen_clear && fab_seen_clear);
-ports_warm  | pass |
-short_pulse | fail | assert (core_run && fabric_run);
-fab_pin_cut | fail | assert (core_run && fabric_run);
-cover       | pass |
+settle        | pass |
+rx            | miss | assert (!rx_accept);
+tx            | miss | assert (both_clean);
+order         | miss | if (clk_rise && core_reset_past && !core_reset) assert (core_seen_clear && fab_seen_clear);
+ports_warm    | pass |
+short_pulse   | fail | assert (core_run && fabric_run);
+fab_pin_cut   | fail | assert (core_run && fabric_run);
+cover         | pass |
+rx_hold       | pass |
+tx_hold       | miss | assert (both_clean);
+order_hold    | miss | if (fab_rise && fab_hold_past && !fab_hold) assert (core_seen_clear && fab_seen_clear);
+rx_hold_again | miss | assert (!rx_accept);
+rx_hold_short | fail | assert (!rx_accept);
 '
 
 # One run
@@ -66,12 +71,12 @@ run_one() {
     printf '%s|%s|%s|%s\n' "$result" "$seconds" "$step" "$text" >"$build/$name.result"
 }
 
-# All runs, or those whose names contain POWERUP_ONLY, at most $jobs at once
+# All runs, or those named in POWERUP_ONLY, at most $jobs at once
 names=()
 while IFS='|' read -r name expected check; do
     name=$(echo $name)
     [ -n "$name" ] || continue
-    case "$name" in *"${POWERUP_ONLY:-}"*) ;; *) continue ;; esac
+    case " ${POWERUP_ONLY:-$name} " in *" $name "*) ;; *) continue ;; esac
     names+=("$name")
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         sleep 1
@@ -80,10 +85,15 @@ while IFS='|' read -r name expected check; do
 done <<<"$runs"
 wait
 
+if [ "${#names[@]}" -eq 0 ]; then
+    echo "run_powerup: no run named '${POWERUP_ONLY:-}'" >&2
+    exit 1
+fi
+
 # Summary
 failures=0
 misses=0
-printf '%-12s %-9s %-9s %7s %6s  %s\n' "run" "expected" "result" "time" "step" "check"
+printf '%-14s %-9s %-9s %7s %6s  %s\n' "run" "expected" "result" "time" "step" "check"
 while IFS='|' read -r name expected check; do
     name=$(echo $name)
     [ -n "$name" ] || continue
@@ -98,7 +108,7 @@ while IFS='|' read -r name expected check; do
         step="-"
         text=""
     fi
-    printf '%-12s %-9s %-9s %6ss %6s  %s\n' "$name" "$expected" "$result" "$seconds" "$step" "$text"
+    printf '%-14s %-9s %-9s %6ss %6s  %s\n' "$name" "$expected" "$result" "$seconds" "$step" "$text"
     case "$expected" in
         pass)
             [ "$result" = "pass" ] || failures=$((failures + 1)) ;;
