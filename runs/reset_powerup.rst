@@ -22,20 +22,26 @@ tasks at a time and fails unless every task ends as the next table expects.
 
 The tasks are listed in the next table.
 
-============  ==============================================  ==========  ========
-Task          Property                                        Engine      Expected
-============  ==============================================  ==========  ========
-settle        reset state reached and kept (section 3)        PDR         pass
-rx            no ``rx`` beat in a reset, packet bits          BMC, 400    miss
-tx            no ``tx`` FIFO read before both sides clear     BMC, 400    miss
-order         clear order of section 2.4                      BMC, 400    miss
-ports_warm    ``rx`` and ``tx`` as above, from reset state    PDR         pass
-short_pulse   settle, ``rst_n`` pulse of 0.4 ns allowed       BMC, 400    fail
-fab_pin_cut   settle, fabric pin sample tied to 0             BMC, 400    fail
-cover         both orders and an overlap reach the end        cover, 300  pass
-============  ==============================================  ==========  ========
+==============  ==============================================  ==========  ========
+Task            Property                                        Engine      Expected
+==============  ==============================================  ==========  ========
+settle          reset state reached and kept (section 3)        PDR         pass
+rx              no ``rx`` beat in a reset, packet bits          BMC, 400    miss
+tx              no ``tx`` FIFO read before both sides clear     BMC, 400    miss
+order           clear order of section 2.4                      BMC, 400    miss
+ports_warm      ``rx`` and ``tx`` as above, from reset state    PDR         pass
+short_pulse     settle, ``rst_n`` pulse of 0.4 ns allowed       BMC, 400    fail
+fab_pin_cut     settle, fabric pin sample tied to 0             BMC, 400    fail
+cover           both orders and an overlap reach the end        cover, 300  pass
+rx_hold         ``rx`` after a power-on hold (section 9)        BMC, 400    pass
+tx_hold         ``tx`` after a power-on hold                    BMC, 400    miss
+order_hold      ``order`` after a power-on hold                 BMC, 400    miss
+rx_hold_again   ``rx``, hold and one more pulse on each pin     BMC, 400    miss
+rx_hold_short   ``rx_hold`` with a hold of four edges           BMC, 400    fail
+==============  ==============================================  ==========  ========
 
-A miss is a check that fails on the RTL and stays in, listed in section 5.
+A miss is a check that fails on the RTL and stays in, listed in section 5
+(section 9 for the hold tasks).
 Every run that must fail has to stop on the assertion line that the script
 names, so a failure for another reason is not taken as expected.
 
@@ -264,3 +270,182 @@ status 1.
   and ``order`` misses need no FIFO value.
 - The bad inputs fail on the assertion that both sides keep running, not on
   the bound of 60 ns.
+
+9 Power-on hold
+===============
+
+9.1 Rule
+--------
+
+Every miss of section 5 starts with a pin that pulses briefly right at
+power-up, while a chip normally holds both resets from power-on. The
+``_hold`` tasks add that rule to the model of section 2. Both pins are low
+from step 0, and each stays low through N rising edges of its own clock
+(``POWER_ON_EDGES``). The hold counts as the pin's one pulse. With
+``POWER_ON_AGAIN`` set, as in ``rx_hold_again``, each pin may give one more
+pulse of the kind section 2 allows after its release. The window, the grace
+and the checks are those of section 3, so the hold opens a window at step 0.
+With N = 8 ``rst_n`` is low for at least 7.9 ns and ``fab_rst_n`` for at
+least 14.2 ns, and either may stay low for longer.
+
+The tasks are listed in the next table. All run BMC with ABC's ``bmc3`` to
+400 steps, because the SMT engine of the other tasks is far slower under the
+hold. On ``rx`` with N = 4 and one more pulse allowed, it had reached
+step 168 without a failure after 314 s, where ``bmc3`` found the failure at
+step 201 in 27 s.
+
+==============  =====  ==============  ==========  ========
+Task            N      Further pulse   Checks      Expected
+==============  =====  ==============  ==========  ========
+rx_hold         8      none            ``rx``      pass
+tx_hold         8      none            ``tx``      miss
+order_hold      8      none            ``order``   miss
+rx_hold_again   8      one a pin       ``rx``      miss
+rx_hold_short   4      none            ``rx``      fail
+==============  =====  ==============  ==========  ========
+
+9.2 Results
+-----------
+
+The runs of the next table are ``POWERUP_ONLY="rx_hold tx_hold order_hold
+rx_hold_again rx_hold_short" POWERUP_JOBS=2 POWERUP_TIME_LIMIT=2700
+formal/reset_powerup/run_powerup.sh /var/cache/drp/h_poweron/hold`` on
+commit ``820a8fa``, two tasks at a time on one thread each.
+
+==============  ====================  =============  ========
+Task            Result                Step           Time
+==============  ====================  =============  ========
+rx_hold         time-out              none to 358    2,700 s
+tx_hold         fails                 221 (22.1 ns)  6 s
+order_hold      fails                 201 (20.1 ns)  67 s
+rx_hold_again   fails                 281 (28.1 ns)  168 s
+rx_hold_short   fails                 201 (20.1 ns)  39 s
+==============  ====================  =============  ========
+
+``rx_hold`` had reached step 358 without a failure when the script stopped
+it at its limit of 2,700 s, so it is undecided at 400 steps, and the script
+ended with exit status 1 for that reason alone. Each step took more than
+30 s near the end. A PDR run of the same task from a scratch ``.sby`` was
+stopped after 1,200 s without a result.
+
+Other hold lengths were run from scratch ``.sby`` files with the same script
+lines and the environment of ``820a8fa``, one task at a time. The next table
+gives the step of the first failed assertion, or the bound reached without
+one, with the run's time. The run with N = 6 was stopped before its bound.
+Runs marked SMT used ``smtbmc yices``, the others ``abc bmc3``.
+
+===  =============  =====================  ================  ================
+N    Further pulse  ``rx``                 ``tx``            ``order``
+===  =============  =====================  ================  ================
+4    one a pin      201, 28 s              141, 14 s (SMT)   67, 8 s (SMT)
+4    none           201, 29 s              not run           not run
+6    none           none to 297, 1,451 s   not run           not run
+8    one a pin      281, 160 s             221, 5 s          201, 44 s
+16   one a pin      none to 400, 195 s     381, 334 s (SMT)  361, 262 s
+16   one a pin      441 of 600, 280 s      not run           not run
+16   none           none to 400, 177 s     not run           not run
+===  =============  =====================  ================  ================
+
+The ``order`` run with N = 4 fails on the fall of ``core_reset`` before both
+sides have cleared, after ``rst_n`` is released at 4.1 ns and pulses again
+at 5.1 ns. All other ``order`` runs fail on the fall of ``fab_hold``. With
+N = 16 the ``fab_rst_n`` hold alone lasts at least 30.2 ns, so a bound of
+400 steps checks little after the release. The run to 600 steps finds the
+``rx_hold_again`` pattern there.
+
+No hold length that was tried removes the ``tx`` and ``order`` misses, and
+no length can, because the power-up state that section 9.3 gives for them is
+kept for as long as either pin is held. With one more pulse allowed, ``rx``
+fails at every length tried. Without one it fails at N = 4, passes to
+400 steps at N = 16, where that bound checks little after the release, and
+at N = 8 had no failure up to step 358, short of the bound. So no power-on
+rule of this kind was found that removes the misses, and the counterexamples
+stay in as listed misses.
+
+9.3 Listed misses under the hold
+--------------------------------
+
+``tx_hold`` and ``order_hold``. At power-up the core side is in
+``CORE_DONE`` with its acknowledge sample at 1, and the fabric side is in
+``FAB_HOLD`` (``tx_hold``) or ``FAB_ACK`` (``order_hold``) with a request of
+1 in its synchronizer. The fabric side acknowledges the stale request at
+0.1 ns. From then on the core side waits in ``CORE_DONE`` for the
+acknowledge to drop, with the pin pulse pending, and the fabric side waits
+in ``FAB_ACK`` for its pin to be released. ``core_pin_seen_q`` is 1 once the
+fabric side acknowledges, so no restart is set. The pair keeps this state
+for as long as either pin is held, and ``core_clear`` is never asserted.
+After the release the fabric side leaves ``FAB_ACK`` at 20.1 ns and drops
+``fab_hold`` before the core side has cleared, which ``order_hold`` fails
+on, and reads the ``tx`` FIFO at 22.1 ns, which ``tx_hold`` fails on. The
+core side starts its pending sequence only after the acknowledge has
+dropped. The same power-up state fails at N = 16 at 36.1 ns (``order``) and
+38.1 ns (``tx``), so a longer hold only moves the failure later.
+
+``rx_hold_again``. At power-up the core side is in ``CORE_CLEAR`` and the
+fabric side is in ``FAB_HOLD`` with a stale request sample, which it
+acknowledges at 0.1 ns. ``rst_n`` is released at 9.9 ns and pulses again
+from 10.7 to 11.8 ns, which joins the running sequence. The fabric side
+leaves ``FAB_ACK`` at 20.1 ns and the core side reaches ``CORE_RUN`` at
+22.4 ns. A ``fab_rst_n`` pulse from 25.6 to 27.6 ns falls before the window
+of the hold has closed, so it gets no grace of its own. ``rx_ready`` was 0
+when it was asserted, so the link partner model may send at once, and
+``rx_ready`` rises at 28.1 ns on the hold's ``core_up``, in the same step in
+which the fabric side's pin sample shows the new pulse. A beat is accepted
+there. The same pattern fails at N = 4 (20.1 ns) and N = 16 (44.1 ns, bound
+600). A scratch copy of the environment in which the partner also stays
+quiet for three rising ``fab_clk`` edges after the assertion of
+``fab_rst_n`` fails at the same step with N = 8 (155 s), on an ``rst_n``
+pulse from 25.0 to 26.1 ns instead, with ``rx_ready`` rising at 28.1 ns
+while the core side is in ``CORE_HOLD``. Section 2.4 bounds only a rise
+later than three ``fab_clk`` cycles after an assertion, so this miss rests
+on the check's single grace per window, which a pulse before the hold's
+window has closed does not renew.
+
+9.4 Bad input
+-------------
+
+``rx_hold_short`` is ``rx_hold`` with a hold of four edges. In its trace the
+fabric side starts in ``FAB_ACK`` and leaves it at 2.1 ns on stale samples,
+before its pin sample shows the hold. The core side enters ``CORE_CLEAR`` at
+3.6 ns on that acknowledge. After the release of ``rst_n`` it drops its
+request from 7.0 to 8.1 ns on its way through ``CORE_DONE`` back to
+``CORE_HOLD``. The fabric side, in ``FAB_ACK`` again since 8.1 ns, takes
+that as the end of the sequence and leaves it at 12.1 ns. ``rx_ready`` rises
+for one cycle at 20.1 ns on ``core_up`` while the core side is already in a
+second sequence, and a beat is accepted. So the assertion of ``rx_hold`` can
+fail under the hold rule, and its result at N = 8 depends on the hold's
+length.
+
+9.5 Not covered
+---------------
+
+- A proof. Every result is bounded, at 400 steps (40 ns) unless stated,
+  and a hold that ends late leaves its sequence unchecked beyond the bound.
+- ``settle`` under the hold. BMC to 800 steps with N = 8 and no further
+  pulse (scratch ``.sby``, ``abc bmc3``) found no failure up to step 741
+  (640 s), which covers the first assertion of ``settle``. The second
+  applies only from step 742, 30 ``fab_clk`` edges after the earliest
+  release of ``fab_rst_n``, and the run was stopped after 1,073 s without
+  passing that step.
+- A further pulse that comes only after the hold's window has closed, and
+  holds of different lengths on the two pins.
+- A cover of the hold tasks. Their environment is shown to reach a beat
+  accepted after the hold by ``rx_hold_again`` and ``rx_hold_short``, which
+  share it.
+- Hold lengths other than 4, 6, 8 and 16 edges.
+
+9.6 Weaknesses
+--------------
+
+- The other hold lengths and the partner variant were run from scratch
+  ``.sby`` files outside the repository, so ``make powerup`` does not repeat
+  them.
+- Which ``order`` assertion fails first is the solver's choice of trace.
+  Another version of ABC may stop on the fall of ``core_reset`` instead of
+  ``fab_hold``, which the script would report as an unexpected end.
+- ``rx_hold_short`` is a shorter hold, not a planted fault. It shows that
+  the ``rx`` assertion can fail under the hold rule, not that every fault of
+  the handshake is caught.
+- The hold counts rising edges that sample the pin low, so its length in
+  nanoseconds depends on the clock phase at step 0.
+- ``rx_hold`` is slow, and adds more than 45 minutes to ``make powerup``.
