@@ -292,7 +292,7 @@ The tasks are listed in the next table. All run BMC with ABC's ``bmc3`` to
 400 steps, because the SMT engine of the other tasks is far slower under the
 hold. On ``rx`` with N = 4 and one more pulse allowed, it had reached
 step 168 without a failure after 314 s, where ``bmc3`` found the failure at
-step 201 in 27 s.
+step 201 in 28 s.
 
 ==============  =====  ==============  ==========  ========
 Task            N      Further pulse   Checks      Expected
