@@ -533,13 +533,19 @@ Hand-off abstract  ``build/drp_tile/views/drp_tile.lef``           BLOCK  M1 to 
 Placement view     ``build/drp_cluster/views/drp_tile.lef``        COVER  M1 to M6 over the whole
                                                                           L, a window from each
                                                                           pin to the notch
-Sign-off view      ``build/drp_cluster/views/drp_tile_block.lef``  BLOCK  as the placement view
+Sign-off view      ``build/drp_cluster/views/drp_tile_block.lef``  BLOCK  as the placement view, and
+                                                                          the L as two OVERLAP
+                                                                          rectangles
 =================  ==============================================  =====  ==========================
 
 The abstract as written from the routed database obstructs the notch on
 all layers, and M7 to M9 over the whole box. ``flow/common/abstract_notch.py``
 clips it to the L and adds the OVERLAP shapes. The kit's technology LEF
-defines no OVERLAP layer, so a reader of that LEF drops them.
+declares no OVERLAP layer, so a reader of that LEF drops them. ``make
+kit-lef`` writes a copy of it with the layer declared and nothing else
+changed (``build/kit/asap7_tech_overlap.lef``), which both levels' sign-off
+reads. An integrator who reads the tile's abstract should read it with such
+a technology LEF.
 
 The placers treat a block as its bounding box, so the top places and routes
 by its own view of the tile (``flow/cluster/tile_view.py``). That view is a
@@ -556,10 +562,14 @@ pocket, and the ``cfg_error`` registers of all eight nodes are placed there
 too, below their pins.
 
 The sign-off command reads the block view, since it counts a cover as no
-macro and then finds no tile to take power and timing from. Its macro and
-placement checks take each tile as its bounding box, so the top's cells in
-the notches count as overlaps. Those two rows stay in ``signoff/pending``
-with reasons that start with ``tool:`` (section 10). ``make overlap-cluster``
+macro and then finds no tile to take power and timing from. With the
+OVERLAP layer declared, the overlap test of its legality check takes the L
+as the tile's footprint and finds no cell on it, but the same check's
+padding test and the macro check still take each tile as its bounding box,
+so the top's cells in the notches count (``runs/overlap_layer.rst``). Those
+two rows stay in ``signoff/pending`` with reasons that start with ``tool:``
+(section 10). The layout keeps the cover, because the detailed placer ends
+with the same padding test and would fail at every tile placed as a block. ``make overlap-cluster``
 stands in for them. It checks the routed top against each tile's L and
 finds none of the 165,595 cells of the top on an L, no two Ls overlapping
 and no L past the die edge (run cluster-route-15). A chip-level check that
@@ -622,37 +632,52 @@ and timing by mode and corner under ``build/signoff/<level>``).
 10 Open items
 =============
 
-The items below are open after run release-1. Each figure names its run.
+The items below are open after run release-1.1. Each figure names its run.
 
 ======================  ==================================  =============================
 Item                    Figure                              Run
 ======================  ==================================  =============================
-``macros:overlap``      121,406 overlaps (``tool:``)        sign-off of cluster-route-15
-``placement:legal``     17,066 overlaps (``tool:``)         sign-off of cluster-route-15
+``macros:overlap``      121,406 overlaps (``tool:``)        sign-off of cluster-route-16
+``placement:legal``     padding fails at each of the 8      sign-off of cluster-route-16
+                        tiles, no overlap (``tool:``)
 Stand-in for both       0 of 165,595 cells on an L          ``make overlap-cluster`` on
-                                                            cluster-route-15
-Cluster mutants         28 of 30 random and 19 of 20        sign-off of cluster-route-15
-                        control caught, survivor 15 open
-Handshake registers     24 registers without reset,         ``make fourstate-cluster`` on
-                        started from ten seeds              cluster-route-15
+                                                            cluster-route-16
+Cluster mutants         29 of 30 random and 19 of 20        sign-off of cluster-route-16
+                        control caught, 6 and 91 proved
+                        equal by own scripts
+Handshake registers     three misses from power-up values,  ``make powerup`` on
+                        settling not proved                 ``6ae63ba``
 ======================  ==================================  =============================
 
-The two ``tool:`` rows are faults of the command, which takes each tile as
-its bounding box. A sign-off view that states the L as an OVERLAP
-obstruction left both counts as they were on run cluster-route-10, because
-the kit's technology LEF defines no OVERLAP layer.
+The two ``tool:`` rows are faults of the command. With the tile's L stated
+on an OVERLAP layer that a run-time copy of the technology LEF declares,
+the overlap test of the legality check accepts the L, but its padding test
+and the macro check still take each tile as its bounding box
+(``runs/overlap_layer.rst``). A chip-level check that takes the cluster's
+tiles as bounding boxes will report the same.
 
-The mutant check leaves three survivors (``runs/mutants_cluster.rst``,
-sections 5 and 8). Survivors 6 and 91 are proved equal, 91 for resets of two
-cycles or more. Survivor 15 ties ``core_pending_next`` in the reset control
-to 0. After two ``rst_n`` pulses whose gap the fabric side's samplers join,
-``rx_ready`` then rises earlier, by the length of the second reset sequence
-that the RTL runs. No beat can be taken before that rise, and the interface
-specification gives no length of a sequence, so no bench step catches it. A
-proof of equal outputs is not possible, because the outputs differ. Power-up
-from unknown values of the handshake registers, which have no reset by
-design, is covered by the ten seeds alone, on the RTL and the routed
-netlist.
+Mutant 15, which survived release 1.0, is caught. Interface specification
+section 2.4 states the earliest and latest rise of ``rx_ready`` after a
+reset, and the cluster bench checks them on every reset. Survivors 6 and 91
+are proved equal, 91 for resets of two cycles or more
+(``runs/mutants_cluster.rst``, section 5).
+
+The 24 registers of the reset handshake have no reset by design. A formal
+check of the RTL starts them from every value and gives each pin one legal
+pulse (``runs/reset_powerup.rst``). From some of those values one side
+finishes a sequence that the other has not joined, and an ``rx`` beat can
+be accepted, or a ``tx`` FIFO word read, before both sides have cleared.
+Holding both pins asserted from power-on does not remove them. With both
+pins held for 4 to 16 edges of their clocks, the ``tx`` read and the early
+leave from reset remain, because a stale acknowledge from power-up keeps
+the core side from clearing while the pins are held. A fix needs a change
+of the RTL, which this release does not make. Until then the integrator
+should not take the first reset after power-up as a clean reset of the
+FIFOs. A second reset of both pins, given once ``rx_ready`` has risen,
+starts from the running state, from which the protocol models of the RTL
+handshake pass (``doc/protocol_models.rst``). This is reasoning from those
+models, whose start is the running state with both FIFOs empty; it was not
+checked from the state that the first reset leaves.
 
 Two items of run cluster-route-10 are closed. The second ``rst_n`` pulse
 that could raise ``rx_ready`` between two reset sequences is handled by the

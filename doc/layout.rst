@@ -94,4 +94,6 @@ File                  Content
 
 The abstract as written obstructs the notch on every layer and M7 to M9 over
 the whole die. The notch part is removed, and the OVERLAP shapes need a
-technology LEF that defines the layer, which the kit's does not.
+technology LEF that declares the layer, which the kit's does not. ``make
+kit-lef`` writes a copy of the kit's with that layer added, which sign-off
+reads.

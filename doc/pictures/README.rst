@@ -24,7 +24,10 @@ drp_cluster_grid.png       ``make cluster-plan-pictures``  ``scripts/cluster_pic
 1 Floorplan of the top
 ======================
 
-``drp_cluster_floorplan.png`` shows the routed top of run cluster-route-15.
+``drp_cluster_floorplan.png`` shows the routed top of run cluster-route-16
+(run release-1.1). Every picture here was drawn again from the layouts of
+run release-1.1 (tile-route-9 and cluster-route-16) and came out byte for
+byte as drawn from those of run release-1.
 Each tile is drawn as its L, taken from the M1 obstruction of the top's view
 of the tile, and labelled with its instance and orientation. The pockets,
 as ``flow/cluster/floorplan.py`` gives them, are drawn in yellow and the
