@@ -583,37 +583,37 @@ into ``build/handoff`` (``handoff-files`` in the Makefile). ``make reports``
 writes the power, IR and timing reports into its ``reports`` folder
 (``scripts/reports/reports.mk``). Both write ``MANIFEST.csv``, which gives
 every file with its level, corner or mode, writer, run, commit and the
-first twelve digits of its SHA-256. In run release-1 ``make handoff`` ran
+first twelve digits of its SHA-256. In run release-1.1 ``make handoff`` ran
 after ``make reports``, and its manifest lists 67 files, the 22 below and
-the 45 report files, all from runs tile-route-8 and cluster-route-15 at
-commit ``ee16deb``. The SDC files are the checkout's constraints, copied by
+the 45 report files, all from runs tile-route-9 and cluster-route-16 at
+commit ``6ae63ba``. The SDC files are the checkout's constraints, copied by
 ``make handoff``.
 
 =====================================  =======  ==============================  ================
 File                                   Level    Corner or mode                  Run
 =====================================  =======  ==============================  ================
-``drp_tile/6_final.gds``               tile     none                            tile-route-8
-``drp_tile/6_final.odb``               tile     none, router's database         tile-route-8
-``drp_tile/6_final.v``                 tile     none, scan inserted             tile-route-8
-``drp_tile/6_final.spef``              tile     one extraction for all corners  tile-route-8
-``drp_tile/6_final.sdc``               tile     func, after routing             tile-route-8
-``drp_tile/drp_tile.lef``              tile     none                            tile-route-8
-``drp_tile/drp_tile_ss.lib``           tile     SS, func                        tile-route-8
-``drp_tile/drp_tile_tt.lib``           tile     TT, func                        tile-route-8
-``drp_tile/drp_tile_ff.lib``           tile     FF, func                        tile-route-8
-``drp_tile/drp_tile_func.sdc``         tile     func                            tile-route-8
-``drp_tile/drp_tile_shift.sdc``        tile     shift                           tile-route-8
-``drp_cluster/6_final.gds``            cluster  none, the tile's GDS merged in  cluster-route-15
-``drp_cluster/6_final.odb``            cluster  none, router's database         cluster-route-15
-``drp_cluster/6_final.v``              cluster  none, the tile as a cell        cluster-route-15
-``drp_cluster/6_final.spef``           cluster  one extraction for all corners  cluster-route-15
-``drp_cluster/6_final.sdc``            cluster  func, after routing             cluster-route-15
-``drp_cluster/drp_cluster.lef``        cluster  none                            cluster-route-15
-``drp_cluster/drp_cluster_ss.lib``     cluster  SS, func                        cluster-route-15
-``drp_cluster/drp_cluster_tt.lib``     cluster  TT, func                        cluster-route-15
-``drp_cluster/drp_cluster_ff.lib``     cluster  FF, func                        cluster-route-15
-``drp_cluster/drp_cluster_func.sdc``   cluster  func                            cluster-route-15
-``drp_cluster/drp_cluster_shift.sdc``  cluster  shift                           cluster-route-15
+``drp_tile/6_final.gds``               tile     none                            tile-route-9
+``drp_tile/6_final.odb``               tile     none, router's database         tile-route-9
+``drp_tile/6_final.v``                 tile     none, scan inserted             tile-route-9
+``drp_tile/6_final.spef``              tile     one extraction for all corners  tile-route-9
+``drp_tile/6_final.sdc``               tile     func, after routing             tile-route-9
+``drp_tile/drp_tile.lef``              tile     none                            tile-route-9
+``drp_tile/drp_tile_ss.lib``           tile     SS, func                        tile-route-9
+``drp_tile/drp_tile_tt.lib``           tile     TT, func                        tile-route-9
+``drp_tile/drp_tile_ff.lib``           tile     FF, func                        tile-route-9
+``drp_tile/drp_tile_func.sdc``         tile     func                            tile-route-9
+``drp_tile/drp_tile_shift.sdc``        tile     shift                           tile-route-9
+``drp_cluster/6_final.gds``            cluster  none, the tile's GDS merged in  cluster-route-16
+``drp_cluster/6_final.odb``            cluster  none, router's database         cluster-route-16
+``drp_cluster/6_final.v``              cluster  none, the tile as a cell        cluster-route-16
+``drp_cluster/6_final.spef``           cluster  one extraction for all corners  cluster-route-16
+``drp_cluster/6_final.sdc``            cluster  func, after routing             cluster-route-16
+``drp_cluster/drp_cluster.lef``        cluster  none                            cluster-route-16
+``drp_cluster/drp_cluster_ss.lib``     cluster  SS, func                        cluster-route-16
+``drp_cluster/drp_cluster_tt.lib``     cluster  TT, func                        cluster-route-16
+``drp_cluster/drp_cluster_ff.lib``     cluster  FF, func                        cluster-route-16
+``drp_cluster/drp_cluster_func.sdc``   cluster  func                            cluster-route-16
+``drp_cluster/drp_cluster_shift.sdc``  cluster  shift                           cluster-route-16
 ``reports/power.rst``, ``ir.rst``      both     TT, func                        both runs
 ``reports/timing.rst``                 both     SS and FF, func and shift       both runs
 =====================================  =======  ==============================  ================
@@ -622,7 +622,7 @@ The ``6_final.spef`` of each level is OpenRCX's extraction of the routed DEF
 (``flow/common/final_rc.tcl`` for the tile, ``flow/cluster/final_rc.tcl``
 for the top), the extraction that sign-off uses, and the flow's final
 timing, the views, flat timing and power read it. The tile's equals
-sign-off's SS parasitics of run tile-route-8 line for line. The router's own
+sign-off's SS parasitics of run tile-route-9 line for line. The router's own
 extraction of each level is kept in the build folder as
 ``6_final_router.spef`` and is not handed off. The ``6_final.odb`` files are
 the router's own databases, which OpenROAD cannot read. ``make handoff``

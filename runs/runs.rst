@@ -56,6 +56,8 @@ cluster-rt-13  top     routed        +0.070   0.000   +0.009   n/a       0      
 cluster-rt-14  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``416a361`` +
 tile-route-8   tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``ee16deb``
 cluster-rt-15  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``ee16deb``
+tile-route-9   tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``6ae63ba``
+cluster-rt-16  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``6ae63ba``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -108,5 +110,13 @@ Record                      Runs and content
 ``release_1.rst``           runs cluster-route-13 and -14 (cluster-rt-N in
                             section 1), the last fixes, and run release-1, the
                             release's whole sign-off from a clean checkout
-                            (tile-route-8, cluster-route-15)
+                            (tile-route-8, cluster-route-15) of release 1.0,
+                            commit ``ee16deb``
+``overlap_layer.rst``       the tile's L on a declared OVERLAP layer, judged on
+                            release-1's routed top
+``reset_powerup.rst``       the formal check of the reset handshake from every
+                            power-up value
+``release_1_1.rst``         run release-1.1, the whole sign-off of release 1.1,
+                            commit ``6ae63ba``, from a clean checkout
+                            (tile-route-9, cluster-route-16)
 ==========================  ===================================================
