@@ -355,7 +355,8 @@ stated as open.
        the draw stay as they are.
      - ``runs/mutants_cluster.rst``, ``runs/mutants_tile.rst``
      - tile 30 of 30 and 20 of 20, cluster 28 of 30 and 19 of 20, with 6
-       and 91 proved and 15 open (run release-1)
+       and 91 proved and 15 open (run release-1); cluster 29 of 30 and 19
+       of 20, 15 caught (run release-1.1, V5)
    * - C4
      - minor
      - Hold at FF read 10 to 13 ps lower at sign-off than in the flow on
@@ -416,3 +417,98 @@ stated as open.
      - Chain ends come from plain clock branches first (``b7ca364``).
      - ``clocks`` check
      - 3.2 ps against 58.8 allowed (run release-1)
+
+5 Release 1.1
+=============
+
+The work for release 1.1 took up the items below, each with the run or
+check that covers it. The release changed no RTL and no floorplan. Run
+release-1.1 repeated the runs that sections 2 to 4 name for release-1, and
+each gave the same result, apart from the cluster's mutants (V5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - V1
+     - minor
+     - The kit's technology LEF declares no OVERLAP layer, so a view that
+       states the tile's L on it loses the shapes.
+     - ``flow/common/overlap_tech.py`` writes a run-time copy with the layer
+       added and nothing else changed, named in both sign-off
+       configurations. The layouts do not read it.
+     - the script's own comparison with the kit's file, ``runs/overlap_layer.rst``
+     - the diff is the added layer alone; both levels' DEF and netlist equal
+       release 1.0's (run release-1.1)
+   * - V2
+     - minor
+     - The tile's sign-off view gave the L on routing layers only.
+     - ``tile_view.py --block`` adds the two rectangles of the L on the
+       OVERLAP layer. The layout keeps the cover view, whose placement
+       the padding test would otherwise fail at every tile.
+     - ``macros`` check (``lef/drp_tile``), ``runs/overlap_layer.rst``
+     - passes; the layout log reads 31 layers (run release-1.1)
+   * - V3
+     - minor
+     - The command's macro and legality checks take each tile as its
+       bounding box.
+     - Judged on release 1.0's routed top before the release run. Both rows
+       stay, with both attempts and their counts in their reasons.
+     - ``signoff run --only macros,placement``
+     - ``placement:legal`` has no overlap and fails its padding test at each
+       of the 8 tiles; ``macros:overlap`` stays at 121,406 (release-1's top,
+       and run release-1.1)
+   * - V4
+     - minor
+     - The project's overlap check stood in for both rows.
+     - It stays in ``make signoff`` as the stand-in, since neither row
+       passes, with its cases in CI.
+     - ``make overlap-cluster``, ``make overlap-cases``
+     - 0 of 165,595 cells on an L (run release-1.1); 4 of 4 cases as expected
+       (CI on ``fec32c7``)
+   * - V5
+     - serious
+     - Mutant 15 of the top survived, because no stated rule bounded the
+       time from a reset to the rise of ``rx_ready``.
+     - Interface specification section 2.4 states the earliest and latest
+       rise for each pin and for two pulses, and the cluster bench checks
+       both on every reset.
+     - cluster bench ``reset_pulses``, ``core_reset``, ``fab_reset``;
+       ``mutants`` check
+     - 29 of 30 and 19 of 20 caught, 15 caught by ``reset_pulses`` (run
+       release-1.1)
+   * - V6
+     - serious
+     - The 24 registers of the reset handshake without reset were covered
+       by ten simulation seeds alone.
+     - A formal check starts from every register value and gives each pin
+       one legal pulse, in any order. Its misses stay listed, and the RTL
+       was not changed.
+     - ``make powerup``, ``runs/reset_powerup.rst``
+     - three misses (``rx``, ``tx``, ``order``) from power-up values; settling
+       not proved; no power-on hold of 4 to 16 edges removes the ``tx`` and
+       ``order`` misses; the target fails (``81133c1``)
+   * - V7
+     - minor
+     - The README named release 1.0 by a tag that a clone of main does not
+       hold.
+     - The README and the run records name each release by its commit.
+     - README, ``runs/release_1_1.rst``
+     - release 1.0 is ``ee16deb``, release 1.1 is ``6ae63ba``
+   * - V8
+     - serious
+     - Release 1.0's top sign-off was stopped for memory, and so were the
+       first two attempts of release 1.1, with the top's own checks beside
+       it.
+     - ``make signoff`` runs the top's own checks first and its sign-off
+       alone, and the release run took each step alone.
+     - run release-1.1
+     - ``make signoff`` 14 of 14 steps passed in 89 minutes; tile SIGNOFF
+       PASS (27, release 28), top SIGNOFF OPEN on the two ``tool:`` rows
+       (28, release FAIL with 29 passed) (run release-1.1)

@@ -12,69 +12,98 @@ stream.
 
 ![Floorplan of the cluster](doc/pictures/drp_cluster_floorplan.png)
 
-The picture shows the routed cluster of run cluster-route-15, with eight
+The picture shows the routed cluster of run cluster-route-16, with eight
 tiles, each an L of 111.78 um, and the top's cells in the pockets that the
 tiles' notches form. The routed tile and the routed top are in
 [doc/pictures/drp_tile_routed.png](doc/pictures/drp_tile_routed.png) and
 [doc/pictures/drp_cluster_routed.png](doc/pictures/drp_cluster_routed.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its design files are those of
-commit `ee16deb`, on which run release-1 built both levels from a clean
-checkout and ran the whole sign-off (`runs/release_1.rst`). The release
-holds the RTL, the testbenches, the constraints of both modes, the layout
-flow and the scripts that rebuild the tile (run tile-route-8) and the top
-(run cluster-route-15), and the records of every run. `make handoff`
-copies from a build the databases, GDS, LEF, Liberty views at SS, TT and
-FF, netlists, SPEF and SDC of both levels, with the power, IR and timing
+Release 1.1 is commit `6ae63ba`. On that commit run release-1.1 built both
+levels from a clean checkout with an empty build folder, ran `make
+signoff`, `make reports` and `make handoff` one at a time, and then
+`signoff run --release` on each level (`runs/release_1_1.rst`). The records
+of the run, and the power-on hold tasks of the formal reset check, were
+added in the commits after it. The RTL, the floorplan and
+the layout flow are those of release 1.0, and both levels' DEF and netlist
+equal release 1.0's byte for byte. The release holds the RTL, the
+testbenches, the constraints of both modes, the layout flow and the
+scripts that rebuild the tile (run tile-route-9) and the top (run
+cluster-route-16), and the records of every run. `make handoff` copies
+from a build the databases, GDS, LEF, Liberty views at SS, TT and FF,
+netlists, SPEF and SDC of both levels, with the power, IR and timing
 reports and a manifest of 67 files.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `drp_tile` | SIGNOFF PASS, 26 passed | SIGNOFF PASS, 27 passed |
-| `drp_cluster` | SIGNOFF OPEN, 27 passed, open placement and macros | SIGNOFF FAIL, 28 passed, failed placement and macros |
+| `drp_tile` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `drp_cluster` | SIGNOFF OPEN, 28 passed, open placement and macros | SIGNOFF FAIL, 29 passed, failed placement and macros |
 
 The tile is signed off. The top is not, because the command's placement
-and macro checks take each tile as its bounding box and count the top's
-cells in the notches as overlaps. The two rows stand in `signoff/pending`
-with reasons that start with `tool:`, and the project's own overlap check
-(`make overlap-cluster`) stands in for them. A release run allows no open
-row, so the top's release verdict is a failure on those two rows alone.
-The other open items are listed under "Closed and open" below.
+and macro checks take each tile as its bounding box, so the top's cells in
+the notches count. The two rows stand in `signoff/pending` with reasons
+that start with `tool:`, and a release run allows no open row, so the top's
+release verdict is a failure on those two rows alone.
+
+Changes from release 1.0:
+
+- Sign-off reads a run-time copy of the kit's technology LEF that declares
+  an OVERLAP layer (`make kit-lef`), and the tile's sign-off view states its
+  L on that layer. The legality check then finds no overlap (17,066 in
+  release 1.0) and fails only its padding test, once for each tile, and the
+  macro check still counts 121,406 (`runs/overlap_layer.rst`).
+- Interface specification section 2.4 states the earliest and latest rise
+  of `rx_ready` after a reset, and the cluster bench checks both bounds on
+  every reset. Mutant 15 is now caught, and the top's draw is 29 of 30 and
+  19 of 20 (`runs/mutants_cluster.rst`, section 11).
+- A formal check starts the reset handshake from every power-up value
+  (`make powerup`, `runs/reset_powerup.rst`). It finds three cases in which
+  a side finishes a sequence that the other has not joined (listed below),
+  and no hold of both pins at power-on removes two of them.
+- `make signoff` runs the top's own checks before its sign-off, which now
+  runs alone, because the kernel's out-of-memory killer stopped that
+  sign-off in two attempts of the release run, with other checks beside it.
+- Releases are named by their commit in this file and in `runs/`.
+
+Release 1.0 is commit `ee16deb`, on which run release-1 ran
+(`runs/release_1.rst`). Its records were added up to commit `9df313e`, and
+it still builds from `ee16deb`. Its verdicts were SIGNOFF PASS for the tile
+in both runs, and for the top SIGNOFF OPEN and a release failure on the
+same two rows.
 
 ## State
 
-Every figure in the table comes from run release-1 on commit `ee16deb`
+Every figure in the table comes from run release-1.1 on commit `6ae63ba`
 unless a row names another run. The run was `make signoff` from a clean
 checkout with an empty build folder, then `make reports` and `make
-handoff`. The top's sign-off step of `make signoff` was stopped by the
-kernel's out-of-memory killer after 816 s, because `make reports` and the
-tile's release run ran beside it, and the same step was run again alone in
-that checkout. The table gives each target with its measured figure.
+handoff`, each alone. Its layouts are runs tile-route-9 and
+cluster-route-16, whose DEF and netlist equal those of release 1.0's
+tile-route-9 and cluster-route-16. The table gives each target with its
+measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, sign-off of cluster-route-15 |
-| Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of tile-route-8 |
-| Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of tile-route-8 |
-| Top setup WNS, worst corner and mode | at least 0 | +0.085 ns | sign-off of cluster-route-15 |
-| Top hold WNS, worst corner and mode | at least 0 | +0.007 ns | sign-off of cluster-route-15 |
-| Tile cells, synthesis and routed | about 26,000 | 25,851 at `CONTEXTS` 12, 28,969 routed | sign-off of tile-route-8 |
-| Top cells, synthesis and routed | about 14,000 | 26,368, 41,351 routed | sign-off of cluster-route-15 |
-| Cells of the cluster, all levels | about 222,000 | 233,131 logic cells at synthesis, 273,103 routed | sign-off of cluster-route-15, `make metrics-cluster` |
+| Cluster line rate, 64-byte frames | at least 99.9% | 100% | cluster bench `+test=rewrite`, sign-off of cluster-route-16 |
+| Tile setup WNS at SS, func | at least 0 | +0.041 ns | sign-off of tile-route-9 |
+| Tile hold WNS at FF, func | at least 0 | +0.010 ns | sign-off of tile-route-9 |
+| Top setup WNS, worst corner and mode | at least 0 | +0.085 ns | sign-off of cluster-route-16 |
+| Top hold WNS, worst corner and mode | at least 0 | +0.007 ns | sign-off of cluster-route-16 |
+| Tile cells, synthesis and routed | about 26,000 | 25,851 at `CONTEXTS` 12, 28,969 routed | sign-off of tile-route-9 |
+| Top cells, synthesis and routed | about 14,000 | 26,368, 41,351 routed | sign-off of cluster-route-16 |
+| Cells of the cluster, all levels | about 222,000 | 233,131 logic cells at synthesis, 273,103 routed | sign-off of cluster-route-16, `make metrics-cluster` |
 | Die area (frozen outline) | at most 12,495 and 114,350 um2 | 12,494.8 and 114,344.5 um2 | `goals` of both levels |
 | Utilization of the L, routed tile | 58% | 57.8% | `make metrics-tile` |
-| Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of tile-route-8 |
-| Static IR drop, top at full load | at most 1.8% (top's share) | 0.72%, bumps as the only sources | sign-off of cluster-route-15 |
+| Static IR drop, tile at full load | at most 0.6% (tile's share) | 0.26% | sign-off of tile-route-9 |
+| Static IR drop, top at full load | at most 1.8% (top's share) | 0.72%, bumps as the only sources | sign-off of cluster-route-16 |
 | Static IR drop per rail at a tile's cells, 1.25 x full load | at most 3% | VDD 1.07%, VSS 1.11% | `make reports` |
-| Port registers' clock arrival, top | within 5% of the period of the mean | 6.0 ps from the mean against 58.8 ps at SS | sign-off of cluster-route-15 |
+| Port registers' clock arrival, top | within 5% of the period of the mean | 6.0 ps from the mean against 58.8 ps at SS | sign-off of cluster-route-16 |
 | SLVT share of cells | at most 35% | 3.70% (tile), 3.29% (cluster with its tiles) | `make metrics-tile`, `metrics-cluster` |
 | Flops behind clock gates | at least 95% | 99.94% (tile), 99.51% (cluster) | same |
 | Idle power | at most 15% of full load | 4.71% of 56.09 mW (cluster), 1.97% (tile) | `make power-cluster`, `power-tile` |
 | Two tiles busy | at most 40% of full load | 20.65% | `make power-cluster` |
 | Flat timing, top and eight tiles | at least 0 | setup +0.049 ns (SS), hold +0.007 ns (FF), both modes | `make flat-timing` |
-| Mutants caught, all and control | at least 85% and 70% | tile 30/30 and 20/20, cluster 28/30 and 19/20 | sign-off of both levels |
+| Mutants caught, all and control | at least 85% and 70% | tile 30/30 and 20/20, cluster 29/30 and 19/20 | sign-off of both levels |
 
 Long frames pass one 64-bit tile link, so their rate falls. The cluster
 bench measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at
@@ -87,18 +116,22 @@ does not allow.
 Closed, with the run that shows it:
 
 - The tile passes every check of the sign-off command at its frozen
-  outline, in a normal and in a release run (tile-route-8), including
+  outline, in a normal and in a release run (tile-route-9), including
   gate-level simulation, equivalence, crossings, both modes at SS and FF,
   IR, DRC and LVS as the command runs them for ASAP7.
-- The top passes every check but the two `tool:` rows (cluster-route-15).
+- The top passes every check but the two `tool:` rows (cluster-route-16).
   These include equivalence with synthesis and with the RTL, gate-level
   simulation, the bench's twelve runs with 99.1% of lines and 99.2% of branches, mutants,
   crossings, setup and hold at SS, TT and FF in both modes, the clock tree
   and the port registers' arrival, a buffer at every port, the
   constraints, power, IR with the bumps as the only sources, routing, DRC
   on 236 of 1,176 windows, LVS as the command runs it, the levels check and
-  the frozen outline's goals.
-- The top's pocket rails now reach the last M5 strap in the tiles' halo,
+  the frozen outline's goals. The `lock` check passes at both levels.
+- Mutant 15 of the top is caught. Interface specification section 2.4
+  states the earliest and latest rise of `rx_ready` after a reset, and the
+  cluster bench checks both bounds on every reset (`runs/mutants_cluster.rst`,
+  section 11).
+- The top's pocket rails reach the last M5 strap in the tiles' halo,
   which took the top's drop from 1.03% (cluster-route-12) to 0.72%.
 - Hold is repaired on sign-off's extraction alone, which took the scan
   hold repair from 1,037 cells (cluster-route-12) to 31.
@@ -113,13 +146,15 @@ Closed, with the run that shows it:
   pulse pairs of both pins in every order. The RTL handshake model fails
   on the old RTL and passes on the new, and each of its checks was seen to
   fail on a planted fault (`make model`, `doc/protocol_models.rst`).
-- Every mutant that survived the earlier runs but one has a directed test
-  or a proof (`runs/mutants_cluster.rst`, `runs/mutants_tile.rst`).
+- Every mutant that survived the earlier runs has a directed test or a
+  proof (`runs/mutants_cluster.rst`, `runs/mutants_tile.rst`).
 - The top and its eight tiles meet setup and hold flat, each tile with its
   own parasitics (`make flat-timing`).
 - No cell of the top lies on any tile's L, no two Ls overlap and no L
   passes the die edge (`make overlap-cluster`, 0 of 165,595 cells), and
   the check fails on each of its bad cases (`make overlap-cases`, in CI).
+  With the OVERLAP layer declared, the overlap test of the command's
+  legality check agrees and finds no cell on an L.
 - Scan chains are stitched at both levels, and a shift passes through
   every chain of both routed netlists (`make scan-tile`, `make
   scan-cluster`).
@@ -127,36 +162,40 @@ Closed, with the run that shows it:
   both levels (`make fourstate-tile`, `make fourstate-cluster`).
 - The hand-off reports give power, IR per rail and timing in both modes
   from the final netlists, and `make handoff` copies both levels with a
-  manifest (`runs/release_1.rst`).
+  manifest (`runs/release_1_1.rst`).
 
 Open in `signoff/pending`:
 
-- The command's macro and placement checks take each tile as its bounding
-  box, so the top's cells in the notches, which the floorplan requires,
-  count as overlaps (121,406 and 17,066 on cluster-route-15).
-  Version 1.6d of the command counts the same. A view with the L on the
-  OVERLAP layer was tried and changed neither count, since the kit defines
-  no such layer. The project's own check (`make overlap-cluster`) stands
-  in for them.
+- The command's macro check takes each tile as its bounding box, so the
+  top's cells in the notches, which the floorplan requires, count as
+  overlaps (121,406 on cluster-route-16). Its legality check, with the
+  tile's L stated on the OVERLAP layer that the run-time technology LEF
+  declares, finds no overlap but fails its padding test once for each
+  tile, because that test also scans a block's bounding box
+  (`runs/overlap_layer.rst`). The project's own check (`make
+  overlap-cluster`) stands in for both rows.
 
 Open, not in the command's checks:
 
-- Cluster mutant 15 (the pending term of the reset control) survives. Its
-  only effect found at the ports is an earlier rise of `rx_ready` after two
-  legal pulses, which no stated rule bounds, so neither a test nor a proof
-  was found (`runs/mutants_cluster.rst`, section 8). Mutants 6 and 91 are
-  proved equal by the project's own scripts, which the command does not
-  read.
-- The four-state run of the top seeds the 24 registers of the reset
-  handshake, which have no reset, and the two falling-edge samplers start
-  unknown.
+- From some power-up values of the reset handshake's registers, which have
+  no reset, one legal pulse on each pin lets one side finish a sequence
+  that the other has not joined. The formal check (`make powerup`) finds
+  an `rx` beat accepted and a `tx` FIFO read before both sides have
+  cleared, and a side leaving reset before the other has cleared
+  (`runs/reset_powerup.rst`, section 5). Its proofs that the handshake
+  settles did not end, so the target fails. The RTL was not changed in
+  this release. The four-state run of the top seeds those registers from
+  ten seeds, and the two falling-edge samplers start unknown.
+- Mutants 6 and 91 of the top are proved equal by the project's own
+  scripts, which the command does not read.
 - The falling-edge sampler needs every `rst_n` pulse to last one `clk`
   period and `fab_clk` to keep a duty cycle between 45% and 55%
-  (interface specification, section 2.4).
-- In run release-1, `make signoff` drew the tile's placed picture but not
-  its routed one, because the picture target decided before the tile was
-  routed. `make tile-picture` drew it afterwards, and commit `7ff3da9`, after
-  the release, draws it in the same call.
+  (interface specification, section 2.4). The stated bounds on the rise
+  of `rx_ready` hold at 850 and 500 MHz only.
+- Interface specification section 2.4 lets `rx_ready` fall within three
+  `fab_clk` cycles of either pin, and the cluster bench allows six after
+  `rst_n`.
+- DRC at the top runs on a drawn sample of 236 of its 1,176 windows.
 
 ## Use
 
@@ -191,6 +230,8 @@ The other targets are these.
 | `make equiv-tile` | the placed tile proved equal to its RTL |
 | `make contexts` | the tile's rewrite bench at `CONTEXTS` 6, 8 and 12 |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
+| `make powerup` | the formal check of the reset handshake from every power-up value (SymbiYosys) |
+| `make kit-lef` | the kit's technology LEF with an OVERLAP layer, which sign-off reads, into `build/kit` |
 
 `build/` should be a link to a folder outside the checkout, for example
 under `/var/cache`.
@@ -220,5 +261,5 @@ their versions and the step that each runs are listed in
   integration.
 - [runs/](runs/runs.rst) holds the table of runs and their records.
 
-The figures above come from run release-1 on commit `ee16deb`, as the
+The figures above come from run release-1.1 on commit `6ae63ba`, as the
 table names them.
