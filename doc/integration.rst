@@ -667,7 +667,7 @@ check of the RTL starts them from every value and gives each pin one legal
 pulse (``runs/reset_powerup.rst``). From some of those values one side
 finishes a sequence that the other has not joined, and an ``rx`` beat can
 be accepted, or a ``tx`` FIFO word read, before both sides have cleared.
-Holding both pins asserted from power-on does not remove them. With both
+Holding both pins asserted from power-on does not remove all of them. With both
 pins held for 4 to 16 edges of their clocks, the ``tx`` read and the early
 leave from reset remain, because a stale acknowledge from power-up keeps
 the core side from clearing while the pins are held. A fix needs a change

@@ -182,9 +182,10 @@ Open, not in the command's checks:
   that the other has not joined. The formal check (`make powerup`) finds
   an `rx` beat accepted and a `tx` FIFO read before both sides have
   cleared, and a side leaving reset before the other has cleared
-  (`runs/reset_powerup.rst`, section 5). Its proofs that the handshake
-  settles did not end, so the target fails. The RTL was not changed in
-  this release. The four-state run of the top seeds those registers from
+  (`runs/reset_powerup.rst`, section 5). A hold of both pins from
+  power-on for 4 to 16 edges of their clocks leaves the `tx` and the early
+  leave. Its proofs that the handshake settles did not end, so the target
+  fails. A fix needs a change of the RTL, which this release does not make. The four-state run of the top seeds those registers from
   ten seeds, and the two falling-edge samplers start unknown.
 - Mutants 6 and 91 of the top are proved equal by the project's own
   scripts, which the command does not read.
