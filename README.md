@@ -183,8 +183,8 @@ Open, not in the command's checks:
   an `rx` beat accepted and a `tx` FIFO read before both sides have
   cleared, and a side leaving reset before the other has cleared
   (`runs/reset_powerup.rst`, section 5). A hold of both pins from
-  power-on for 4 to 16 edges of their clocks leaves the `tx` and the early
-  leave. Its proofs that the handshake settles did not end, so the target
+  power-on for 4 to 16 edges of their clocks leaves the `tx` read and the
+  early leave from reset in place. Its proofs that the handshake settles did not end, so the target
   fails. A fix needs a change of the RTL, which this release does not make. The four-state run of the top seeds those registers from
   ten seeds, and the two falling-edge samplers start unknown.
 - Mutants 6 and 91 of the top are proved equal by the project's own
