@@ -65,6 +65,15 @@ contexts:
 model:
 	bash $(ROOT)/model/murphi/run_models.sh
 
+# ----------------------------------------------------------------------------
+# ECO 1: the frozen sources with the ECO's patches applied
+# ----------------------------------------------------------------------------
+ECO1_SRC ?= $(ROOT)/build/eco1/src
+
+.PHONY: eco1-src
+eco1-src:
+	bash $(ROOT)/eco/apply.sh $(ROOT)/eco/eco1 $(ECO1_SRC)
+
 .PHONY: powerup
 powerup:
 	bash $(ROOT)/formal/reset_powerup/run_powerup.sh
