@@ -13,6 +13,9 @@ include $(ROOT)/scripts/flat_timing.mk
 include $(ROOT)/scripts/metrics/metrics.mk
 include $(ROOT)/tools/sim.mk
 include $(ROOT)/scripts/reports/reports.mk
+include $(ROOT)/tools/eco1.mk
+include $(ROOT)/eco/eco1.mk
+include $(ROOT)/formal/reset_powerup/powerup.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
@@ -73,10 +76,6 @@ ECO1_SRC ?= $(ROOT)/build/eco1/src
 .PHONY: eco1-src
 eco1-src:
 	bash $(ROOT)/eco/apply.sh $(ROOT)/eco/eco1 $(ECO1_SRC)
-
-.PHONY: powerup
-powerup:
-	bash $(ROOT)/formal/reset_powerup/run_powerup.sh
 
 # ----------------------------------------------------------------------------
 # Whole sign-off and hand-off views

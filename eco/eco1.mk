@@ -1,0 +1,3 @@
+# ============================================================================
+# eco1.mk : ECO 1 layout checks and sign-off of the cluster top
+# ============================================================================
