@@ -6,6 +6,7 @@ FLAT_OUT         ?= /var/cache/drp/flat
 FLAT_STA         ?= sta
 FLAT_SESSIONS    ?= func_slow func_fast shift_slow shift_fast
 FLAT_TIMEOUT     ?= 5400
+FLAT_JOBS        ?=
 FLAT_TILE_COPIES ?= 8
 
 FLAT_TILE_RESULTS ?= $(ROOT)/build/drp_tile/results/asap7/drp_tile/base
@@ -51,9 +52,10 @@ FLAT_LIMITS_shift ?= 4 0
 # run in progress rewrites before its stamp. The top's routed files have no
 # rule of their own, so make stops at once while they are missing.
 FLAT_TILE_BUILD ?= $(ROOT)/build/drp_tile
+FLAT_TOP_STAMP  ?= $(FLAT_TOP_BUILD)/final.done
 FLAT_STAMPED     = $(FLAT_TILE_BUILD)/final.done:$(FLAT_TILE_RESULTS)/6_final.v \
                    $(FLAT_TILE_BUILD)/final.done:$(FLAT_TILE_RESULTS)/6_final.spef \
-                   $(if $(FLAT_TOP_FILES),$(addprefix $(FLAT_TOP_BUILD)/final.done:,$(FLAT_TOP_FILES)))
+                   $(if $(FLAT_TOP_FILES),$(addprefix $(FLAT_TOP_STAMP):,$(FLAT_TOP_FILES)))
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_TOP_FILES)
@@ -64,10 +66,35 @@ flat-timing: $(FLAT_TOP_FILES)
 	done
 	FLAT_COMMAND='$(strip make flat-timing $(MAKEOVERRIDES))' \
 	FLAT_RUN=$(FLAT_RUN) FLAT_TRIAL='$(FLAT_TRIAL)' FLAT_OUT=$(FLAT_OUT)/$(FLAT_RUN) \
-	FLAT_SESSIONS='$(FLAT_SESSIONS)' FLAT_STA=$(FLAT_STA) FLAT_TIMEOUT=$(FLAT_TIMEOUT) \
+	FLAT_SESSIONS='$(FLAT_SESSIONS)' FLAT_JOBS='$(FLAT_JOBS)' FLAT_STA=$(FLAT_STA) FLAT_TIMEOUT=$(FLAT_TIMEOUT) \
 	FLAT_TILE_COPIES=$(FLAT_TILE_COPIES) FLAT_LIBRARIES=$(ROOT)/flow/common/libraries.tcl \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
 	FLAT_CONSTRAINTS=$(ROOT)/constraints/drp_cluster \
 	FLAT_LIMITS_func='$(FLAT_LIMITS_func)' FLAT_LIMITS_shift='$(FLAT_LIMITS_shift)' \
 	ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) bash $(ROOT)/scripts/flat_timing.sh
+
+# ----------------------------------------------------------------------------
+# ECO 1 top
+# ----------------------------------------------------------------------------
+# The ECO's routed top is timed with release 1.1's tile. ECO1_BUILD and
+# ECO1_RESULTS are the ECO stage's (eco/eco1.mk), and its last stamp must be
+# newer than the top's files. The metrics and reports targets of the ECO
+# use the same test.
+ECO1_FINAL_STAMP ?= $(ECO1_BUILD)/final.done
+ECO1_TOP_FILES    = $(addprefix $(ECO1_RESULTS)/6_final.,v def spef)
+
+define eco1_final
+	@if [ -z '$(ECO1_RESULTS)' ]; then echo "ECO 1: ECO1_RESULTS is not set"; exit 1; fi
+	@for file in $(ECO1_TOP_FILES); do \
+	  if [ ! -f $$file ] || [ ! $(ECO1_FINAL_STAMP) -nt $$file ]; then \
+	    echo "ECO 1: $$file is missing, or $(ECO1_FINAL_STAMP) is missing or older"; exit 1; fi; \
+	done
+endef
+
+.PHONY: flat-timing-eco1
+flat-timing-eco1:
+	$(eco1_final)
+	$(MAKE) --no-print-directory flat-timing FLAT_RUN=eco1 \
+	  FLAT_TILE_BUILD=$(TILE_BUILD) FLAT_TILE_RESULTS=$(TILE_RESULTS) \
+	  FLAT_TOP_BUILD=$(ECO1_BUILD) FLAT_TOP_RESULTS=$(ECO1_RESULTS) FLAT_TOP_STAMP=$(ECO1_FINAL_STAMP)

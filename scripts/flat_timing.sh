@@ -47,8 +47,17 @@ if [ -z "${FLAT_SESSIONS// }" ]; then
   echo "flat timing: no session is named" | tee -a "$summary"
   exit 1
 fi
+# FLAT_JOBS, when set, bounds the sessions that run at once
+jobs_at_once=${FLAT_JOBS:-0}
+if [[ ! $jobs_at_once =~ ^[0-9]+$ ]]; then
+  echo "flat timing: FLAT_JOBS is not a count: $jobs_at_once" | tee -a "$summary"
+  exit 1
+fi
 declare -A pids
 for session in $FLAT_SESSIONS; do
+  while [ "$jobs_at_once" -gt 0 ] && [ "$(jobs -rp | wc -l)" -ge "$jobs_at_once" ]; do
+    sleep 5
+  done
   mode=${session%_*}
   corner=${session#*_}
   limits=FLAT_LIMITS_$mode

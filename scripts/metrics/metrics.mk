@@ -13,9 +13,10 @@ METRICS_SIM      := $(ROOT)/tools/activity_sim.sh
 METRICS_TILE_BUILD      ?= $(ROOT)/build/drp_tile
 METRICS_CLUSTER_BUILD   ?= $(ROOT)/build/drp_cluster
 METRICS_TILE_RESULTS     = $(METRICS_TILE_BUILD)/results/asap7/drp_tile/base
-METRICS_CLUSTER_RESULTS  = $(METRICS_CLUSTER_BUILD)/results/asap7/drp_cluster/base
+METRICS_CLUSTER_RESULTS ?= $(METRICS_CLUSTER_BUILD)/results/asap7/drp_cluster/base
+METRICS_BENCH_ROOT      ?= $(ROOT)
 
-.PHONY: power-tile power-cluster metrics-tile metrics-cluster
+.PHONY: power-tile power-cluster metrics-tile metrics-cluster power-eco1 metrics-eco1 overlap-eco1
 
 # $(call metrics_finished,build folder): fail while a flow is running there
 define metrics_finished
@@ -23,10 +24,13 @@ define metrics_finished
 	  echo "$(1): the layout flow has not finished"; exit 2; fi
 endef
 
-# $(call metrics_same_tile,build folder): fail when the tile files that the
-# top's flow stamped have changed since
+# $(call metrics_same_tile,build folder,tile build folder): fail when the
+# tile files that the top's flow stamped have changed since. The stamp holds
+# the paths of the checkout that ran the flow, so each file is looked up
+# below the tile build given, which lets a copied build be read.
 define metrics_same_tile
-	@stamped=$$(grep /drp_tile/ $(1)/final.sum 2>/dev/null); \
+	@stamped=$$(awk -v tile=$(2) 'start = index($$2, "/drp_tile/") { print $$1 "  " tile "/" substr($$2, start + 10) }' \
+	  $(1)/final.sum 2>/dev/null); \
 	if [ -n "$$stamped" ] && ! echo "$$stamped" | sha256sum --check --status; then \
 	  echo "$(1): the top's layout read another run of the tile"; exit 2; fi
 endef
@@ -43,6 +47,7 @@ power-cluster:
 	python3 $(METRICS)/power.py --level cluster --simulator $(METRICS_SIM) --sta $(METRICS_STA) \
 	  --threads $(METRICS_THREADS) --out $(METRICS_OUT)/cluster_power \
 	  --tile-build $(METRICS_TILE_BUILD) --cluster-build $(METRICS_CLUSTER_BUILD) \
+	  --cluster-results $(METRICS_CLUSTER_RESULTS) --bench-root $(METRICS_BENCH_ROOT) \
 	  --flow-home $(FLOW_HOME)
 
 # ----------------------------------------------------------------------------
@@ -85,7 +90,7 @@ METRICS_CLUSTER_PARTS   = $(shell [ -f $(METRICS_CLUSTER_NETLIST) ] && python3 $
 metrics-cluster:
 	$(call metrics_finished,$(METRICS_TILE_BUILD))
 	$(call metrics_finished,$(METRICS_CLUSTER_BUILD))
-	$(call metrics_same_tile,$(METRICS_CLUSTER_BUILD))
+	$(call metrics_same_tile,$(METRICS_CLUSTER_BUILD),$(METRICS_TILE_BUILD))
 	@status=0; \
 	python3 $(METRICS)/gated_flops.py --top drp_cluster --clock clk --clock fab_clk --name cluster \
 	  $(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST) || status=1; \
@@ -98,3 +103,26 @@ metrics-cluster:
 	else $(call metrics_clock_tree,cluster,drp_cluster,$(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST),$(ROOT)/constraints/drp_cluster/func.sdc,$(METRICS_CLUSTER_SPEF),$(METRICS_CLUSTER_PARTS),clk fab_clk) \
 	  || status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO 1 top
+# ----------------------------------------------------------------------------
+# The cluster's targets on the ECO's routed top, with release 1.1's tile,
+# views and bump list from TILE_BUILD and CLUSTER_BUILD. The bench comes
+# from the patched copy of the sources, and the release's own figures stay
+# in their folders. eco1_final is in scripts/flat_timing.mk.
+METRICS_ECO1 = METRICS_TILE_BUILD=$(TILE_BUILD) METRICS_CLUSTER_BUILD=$(CLUSTER_BUILD) \
+               METRICS_CLUSTER_RESULTS=$(ECO1_RESULTS) METRICS_OUT=$(METRICS_OUT)/eco1
+
+metrics-eco1:
+	$(eco1_final)
+	$(MAKE) --no-print-directory metrics-cluster $(METRICS_ECO1)
+
+power-eco1:
+	$(eco1_final)
+	$(MAKE) --no-print-directory power-cluster $(METRICS_ECO1) METRICS_BENCH_ROOT=$(ECO1_SRC)
+
+# Cells on an L, with the tile's view of the release
+overlap-eco1:
+	$(eco1_final)
+	$(MAKE) --no-print-directory overlap-cluster CLUSTER_RESULTS=$(ECO1_RESULTS)

@@ -8,14 +8,17 @@ at TT for full load, idle and two tiles busy.
 
     power.py --level tile --simulator tools/activity_sim.sh --out DIR
     power.py --level cluster --simulator tools/activity_sim.sh --out DIR
+    power.py --level cluster ... --cluster-results DIR --bench-root DIR
 
 The tile's two-tile figure is built from its own runs, two tiles at full
 load and six idle. The cluster's power is its top, read with the tiles left
 empty, and each tile copy on its own activity with the tile's routed
 netlist and parasitics. --json writes every part's internal, switching,
 leakage and clock network power for each run, and --instances each leaf
-cell's power. Exits 1 when a share is over its limit, and 2 when a file, a
-window, a run or a report can't be read.
+cell's power. --cluster-results reads the top's routed files from another
+folder than its build's, such as an ECO's, and --bench-root reads the bench
+files from a patched copy of the sources. Exits 1 when a share is over its
+limit, and 2 when a file, a window, a run or a report can't be read.
 """
 
 import argparse
@@ -83,7 +86,8 @@ def tile_level(args):
 
 def cluster_level(args):
     tile = tile_level(args)
-    results = os.path.join(args.cluster_build, "results", "asap7", "drp_cluster", "base")
+    results = args.cluster_results or os.path.join(args.cluster_build, "results", "asap7",
+                                                   "drp_cluster", "base")
     return {
         "name": "cluster",
         "top": "drp_cluster",
@@ -161,14 +165,21 @@ def describe(path):
 
 def check_tile_run(level):
     """The top's flow stamps the tile's files that it read. A tile rerun
-    since then would pair the top with another tile."""
+    since then would pair the top with another tile.
+
+    The stamp holds the paths of the checkout that ran the flow, so each
+    file is looked up below the tile build given here, which lets a copied
+    build be read."""
     summed = os.path.join(level["builds"][0], "final.sum")
     if not os.path.exists(summed):
         return
     with open(summed) as handle:
         for line in handle:
-            digest, _, path = line.strip().partition("  ")
-            if "/drp_tile/" in path and (not os.path.isfile(path) or sha256(path) != digest):
+            digest, _, stamped = line.strip().partition("  ")
+            if "/drp_tile/" not in stamped:
+                continue
+            path = os.path.join(level["builds"][1], stamped.split("/drp_tile/", 1)[1])
+            if not os.path.isfile(path) or sha256(path) != digest:
                 raise PowerError(f"the top's layout read another run of {path}")
 
 
@@ -280,7 +291,12 @@ def prepare(level, args):
         with open(path) as source, open(copy, "w") as target:
             target.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", source.read()))
         files.append(copy)
-    files += [os.path.join(ROOT, path) for path in bench["files"]]
+    for path in bench["files"]:
+        found = os.path.join(args.bench_root, path)
+        if not os.path.isfile(found):
+            raise PowerError(f"can't read {found}")
+        print(f"read {describe(found)}")
+        files.append(found)
     files.append(os.path.join(HERE, f"{level['wrapper']}.sv"))
     listing = os.path.join(folder, "files.f")
     with open(listing, "w") as handle:
@@ -421,6 +437,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tile-build", default=os.path.join(ROOT, "build", "drp_tile"))
     parser.add_argument("--cluster-build", default=os.path.join(ROOT, "build", "drp_cluster"))
+    parser.add_argument("--cluster-results", help="the top's routed files, if not in the build")
+    parser.add_argument("--bench-root", default=ROOT, help="folder that the bench files are read from")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--sim-timeout", type=int, default=3600)
@@ -432,6 +450,7 @@ def main():
     args.groups = {}
     args.out = os.path.abspath(args.out)
     args.simulator = os.path.abspath(args.simulator)
+    args.bench_root = os.path.abspath(args.bench_root)
 
     level = tile_level(args) if args.level == "tile" else cluster_level(args)
     name = level["name"]

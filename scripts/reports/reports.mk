@@ -16,18 +16,19 @@ REPORTS_STA           ?= sta
 REPORTS_OPENROAD      ?= openroad
 HANDOFF               ?= $(ROOT)/build/handoff
 
-REPORTS_TILE_RESULTS    = $(REPORTS_TILE_BUILD)/results/asap7/drp_tile/base
-REPORTS_CLUSTER_RESULTS = $(REPORTS_CLUSTER_BUILD)/results/asap7/drp_cluster/base
-REPORTS_PLATFORM        = $(FLOW_HOME)/platforms/asap7
-REPORTS_LEFS            = $(REPORTS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-                          $(foreach flavour,R L SL,$(REPORTS_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+REPORTS_TILE_RESULTS     = $(REPORTS_TILE_BUILD)/results/asap7/drp_tile/base
+REPORTS_CLUSTER_RESULTS ?= $(REPORTS_CLUSTER_BUILD)/results/asap7/drp_cluster/base
+REPORTS_BENCH_ROOT      ?= $(ROOT)
+REPORTS_PLATFORM         = $(FLOW_HOME)/platforms/asap7
+REPORTS_LEFS             = $(REPORTS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                           $(foreach flavour,R L SL,$(REPORTS_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 # The top's wires on M8 and M9 take the values of its own flow, since the
 # kit has none for them.
 REPORTS_RC = $(REPORTS_PLATFORM)/setRC.tcl
 REPORTS_TOP_RC = $(REPORTS_RC) $(ROOT)/flow/cluster/final_rc.tcl
 
-.PHONY: reports reports-power reports-ir reports-timing reports-write
+.PHONY: reports reports-power reports-ir reports-timing reports-write reports-eco1
 
 # ----------------------------------------------------------------------------
 # All reports
@@ -66,7 +67,8 @@ reports-power:
 	$(call reports_step,python3 $(ROOT)/scripts/metrics/power.py --level cluster \
 	  --simulator $(ROOT)/tools/activity_sim.sh --sta $(REPORTS_STA) --threads $(REPORTS_THREADS) \
 	  --out $(REPORTS_WORK)/cluster_power --tile-build $(REPORTS_TILE_BUILD) \
-	  --cluster-build $(REPORTS_CLUSTER_BUILD) --flow-home $(FLOW_HOME) \
+	  --cluster-build $(REPORTS_CLUSTER_BUILD) --cluster-results $(REPORTS_CLUSTER_RESULTS) \
+	  --bench-root $(REPORTS_BENCH_ROOT) --flow-home $(FLOW_HOME) \
 	  --json $(REPORTS_WORK)/cluster_power.json --instances); \
 	$(reports_end)
 
@@ -94,7 +96,8 @@ reports-ir:
 reports-timing:
 	@mkdir -p $(REPORTS_WORK); status=0; \
 	$(call reports_step,python3 $(REPORTS)/timing.py --tile-build $(REPORTS_TILE_BUILD) \
-	  --cluster-build $(REPORTS_CLUSTER_BUILD) --sta $(REPORTS_STA) --threads $(REPORTS_THREADS) \
+	  --cluster-build $(REPORTS_CLUSTER_BUILD) --cluster-results $(REPORTS_CLUSTER_RESULTS) \
+	  --sta $(REPORTS_STA) --threads $(REPORTS_THREADS) \
 	  --out $(REPORTS_WORK)/timing --json $(REPORTS_WORK)/timing.json); \
 	$(reports_end)
 
@@ -112,3 +115,20 @@ reports-write:
 	  done; \
 	done; \
 	$(reports_end)
+
+# ----------------------------------------------------------------------------
+# Reports of the ECO 1 top
+# ----------------------------------------------------------------------------
+# The ECO's routed top with release 1.1's tile, views and bump list, and the
+# bench of the patched copy. The work and report folders are the ECO's own,
+# so the release's hand-off stays as it is. eco1_final is in
+# scripts/flat_timing.mk.
+REPORTS_ECO1_RUN     ?= eco-1
+REPORTS_ECO1_WORK    ?= $(ROOT)/build/eco1/reports
+REPORTS_ECO1_HANDOFF ?= $(ROOT)/build/eco1/handoff
+
+reports-eco1:
+	$(eco1_final)
+	$(MAKE) --no-print-directory reports REPORTS_TILE_BUILD=$(TILE_BUILD) REPORTS_CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	  REPORTS_CLUSTER_RESULTS=$(ECO1_RESULTS) REPORTS_BENCH_ROOT=$(ECO1_SRC) \
+	  REPORTS_CLUSTER_RUN=$(REPORTS_ECO1_RUN) REPORTS_WORK=$(REPORTS_ECO1_WORK) HANDOFF=$(REPORTS_ECO1_HANDOFF)

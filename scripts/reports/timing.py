@@ -10,8 +10,10 @@ of each mode as JSON.
     timing.py --tile-build build/drp_tile --cluster-build build/drp_cluster \\
               --out DIR --json timing.json --threads 3
 
-Setup is taken at SS, hold at SS and FF. Exits 1 when a check has negative
-slack and 2 when an input, a session or a report can't be read.
+--cluster-results reads the top's routed files from another folder than its
+build's, such as an ECO's. Setup is taken at SS, hold at SS and FF. Exits 1
+when a check has negative slack and 2 when an input, a session or a report
+can't be read.
 """
 
 import argparse
@@ -42,7 +44,7 @@ class TimingError(Exception):
 # ----------------------------------------------------------------------------
 def sessions(args):
     tile = os.path.join(args.tile_build, "results", "asap7", "drp_tile", "base")
-    top = os.path.join(args.cluster_build, "results", "asap7", "drp_cluster", "base")
+    top = args.cluster_results or os.path.join(args.cluster_build, "results", "asap7", "drp_cluster", "base")
     views = os.path.join(args.tile_build, "views")
     found = []
     for level in LEVELS:
@@ -159,6 +161,7 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--tile-build", default=os.path.join(ROOT, "build", "drp_tile"))
     parser.add_argument("--cluster-build", default=os.path.join(ROOT, "build", "drp_cluster"))
+    parser.add_argument("--cluster-results", help="the top's routed files, if not in the build")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=5400)
