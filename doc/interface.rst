@@ -453,32 +453,42 @@ result longer than its tile's egress queue streams with gaps.
 2.4 Resets
 ----------
 
-Each domain's reset pin is asserted asynchronously and released through a
-two-stage synchronizer. Each domain passes its own reset to the other by a
-request and acknowledge pair, so a pulse of one cycle on either pin resets
-both sides of both FIFOs. A pulse must last at least one period of its own
-clock (1.176 ns on ``rst_n``), and ``fab_clk`` must keep a duty cycle
-between 45% and 55%. The fabric side then sees every ``rst_n`` pulse on one
-of its two clock edges, since no more than 1.1 ns passes between them. The
-FIFO pointers of both sides are cleared only after the fabric side has
-stopped reading ``tx`` and accepting ``rx``, and neither side leaves reset
-before both are cleared.
+Neither reset pin acts asynchronously. No scan flop of the kit has an
+asynchronous clear, so each pin is sampled as data by a two-stage
+synchronizer on the clock of its own domain, and both its assertion and its
+release take effect two to three cycles of that clock after the pin
+changes. A reset therefore acts only while its clock runs. The fabric side
+also samples ``rst_n``, on both ``fab_clk`` edges. Each domain passes its
+own reset to the other by a request and acknowledge pair, so a pulse on
+either pin resets both sides of both FIFOs. A pulse must last at least one
+period of its own clock (1.176 ns on ``rst_n``, 2.0 ns on ``fab_rst_n``),
+and ``fab_clk`` must keep a duty cycle between 45% and 55%. The fabric side
+then sees every ``rst_n`` pulse on one of its two clock edges, since no more
+than 1.1 ns passes between them. The FIFO pointers of both sides are
+cleared only after the fabric side has stopped reading ``tx`` and accepting
+``rx``, and neither side leaves reset before both are cleared. The steps and
+bounds below are those of the cluster from release 1.2 on, and section 2.4.3
+gives those of release 1.1.
 
 A reset of either domain drops every packet in flight in the core domain,
 resets every tile (so each is halted with its stores kept), and sets both
 rotations back to tile 0. ``rx_ready`` and ``tx_valid`` come straight from
-registers, so no path runs from a reset pin to a port. The fabric side
-samples both pins through synchronizers (``rst_n`` on both ``fab_clk``
-edges), so ``rx_ready`` falls within three ``fab_clk`` cycles of either
-pin's assertion. From then on it stays 0 until every reset sequence has
-finished, a second pulse that arrives while the first sequence closes
-included, so ``rx_ready`` never rises later than three ``fab_clk`` cycles
-after a pin is asserted while a sequence is pending or running. A beat
-accepted after ``rst_n`` falls belongs to a packet in flight, and that
-packet is discarded through its ``rx_last``. Because ``fab_rst_n`` is
-asserted only with the fabric's own reset of both ends of the link, the
-fabric must neither send on ``rx`` nor take from ``tx`` from the assertion
-of ``fab_rst_n`` until ``rx_ready`` has fallen.
+registers, so no path runs from a reset pin to a port. The fabric side holds
+at the third rising ``fab_clk`` edge after ``fab_rst_n`` falls. After
+``rst_n`` falls it holds at the second rising edge if the pin falls while
+``fab_clk`` is high, through the falling-edge sample, and at the third
+otherwise. ``rx_ready`` falls at that edge, which comes 2 to 3 ``fab_clk``
+cycles after the assertion of ``fab_rst_n`` and 1.45 to 2.55 cycles after
+that of ``rst_n`` at the limits of the duty cycle, so within three
+``fab_clk`` cycles of either pin's assertion. From that edge ``rx_ready``
+stays 0 until the sequence after the last pulse has ended. A rise that ends
+an earlier sequence can still come at an edge before it. A beat accepted
+after ``rst_n`` falls belongs to a packet in flight, and that packet is
+discarded through its ``rx_last``. Because ``fab_rst_n`` is asserted only
+with the fabric's own reset of both ends of the link, the fabric must
+neither send on ``rx`` nor take from ``tx`` from the assertion of
+``fab_rst_n`` through the third rising ``fab_clk`` edge after it, at which
+``rx_ready`` and ``tx_valid`` are 0.
 
 The fabric side keeps two bits that only ``fab_rst_n`` clears.
 
@@ -488,20 +498,175 @@ The fabric side keeps two bits that only ``fab_rst_n`` clears.
   ``tx`` is closed, once ``tx_ready`` allows, by one beat with ``tx_last`` 1,
   ``tx_error`` 1, ``tx_keep`` 0 and ``tx_data`` 0.
 
-A beat presented on ``tx`` is never withdrawn. Until the fabric side learns
-of a core reset (within six ``fab_clk`` cycles), it may still present beats
-of the open result that the core side wrote into the ``tx`` FIFO before its
-reset took effect (up to three ``clk`` cycles after ``rst_n`` falls). They
-are correct beats of that result, and the closing beat follows them. Nothing
-else is sent at ``tx`` until new results arrive. Each tile's ``rst_n`` is
-the core reset, registered in its dispatch node.
+A beat presented on ``tx`` is never withdrawn. Up to the edge at which the
+fabric side holds after a core reset (the edge at which ``rx_ready``
+falls), it may still load and present beats of the open result that the
+core side wrote into the ``tx`` FIFO before its reset took effect (up to
+three ``clk`` cycles after ``rst_n`` falls). They are correct beats of that
+result, and the closing beat follows them. Nothing else is sent at ``tx``
+until new results arrive. Each tile's ``rst_n`` is the core reset,
+registered in its dispatch node.
 
 A reset sequence passes through the steps of the next table. A step that
 follows an event of the other domain, or a pin, waits for a two-stage
 synchronizer, so it takes two to three cycles of its own clock, depending on
-where the event falls between that clock's edges. A step that follows two
-events waits for the later one. The sequence of an ``rst_n`` pulse starts at
-step 1, and that of a ``fab_rst_n`` pulse at step 0.
+where the event falls between that clock's edges. A step that follows
+several events waits for the latest. While a side's pin sample is asserted,
+that side is held in its hold state from any state, with its request raised
+(and on the fabric side its acknowledge dropped). The sequence of a
+``fab_rst_n`` pulse starts at step 0. That of an ``rst_n`` pulse starts at
+step 1, and the fabric side takes step 0 on its own samples of the pin
+before the core request reaches it.
+
+=====  ================================================  ========================================
+Step   Event                                             Cycles
+=====  ================================================  ========================================
+0      fabric side holds, raises its request and drops   2 to 3 ``fab_clk`` after ``fab_rst_n`` is
+       ``rx_ready`` (``FAB_HOLD``)                       asserted, 1.45 to 2.55 ``fab_clk`` after
+                                                         ``rst_n`` is asserted
+1      core side holds and raises its request            2 to 3 ``clk`` after ``rst_n`` is
+       (``CORE_HOLD``)                                   asserted, or after step 0
+2      fabric side acknowledges and clears its           2 to 3 ``fab_clk`` after step 1, 3 to 4
+       pointers (``FAB_ACK``)                            ``fab_clk`` after ``rst_n`` is released,
+                                                         2 to 3 ``fab_clk`` after ``fab_rst_n``
+                                                         is released
+3      core side clears its pointers (``CORE_CLEAR``)    2 to 3 ``clk`` after step 2
+4      core side drops its request and leaves reset      1 ``clk`` after step 3
+       (``CORE_DONE``)
+5      fabric side leaves reset and drops its            2 to 3 ``fab_clk`` after step 4
+       acknowledge (``FAB_RUN``)
+6      core side raises ``core_up`` (``CORE_RUN``)       2 to 3 ``clk`` after step 5
+7      ``rx_ready`` rises                                2 to 3 ``fab_clk`` after step 6
+=====  ================================================  ========================================
+
+Step 2 waits for two rising ``fab_clk`` edges that both see ``rst_n``
+released, so it comes exactly at the fourth rising edge after the release
+of ``rst_n``, and at the third after that of ``fab_rst_n``, when that is
+later than its other conditions. After its pin's release the core side
+takes step 3 only on an acknowledge that rises after it has seen the
+acknowledge low, so an acknowledge left high by an older sequence cannot
+clear it. Step 4 follows step 3 by exactly one ``clk`` cycle, and the core
+side clears its pointers in that cycle and the one before it. Every other
+step is a bound with one cycle of uncertainty. Its lower end is reached when
+the event comes just before an edge of the receiving clock, and its upper
+end when it comes just after one. Edges that coincide count as the upper
+end.
+
+The sums of the steps give the bounds in the next table, for one pulse that
+finds both sides out of reset. They run from the pin's assertion or release
+to the rising ``fab_clk`` edge at which ``rx_ready`` rises. The earliest
+rise is the later of the two earliest figures, and the latest rise is the
+later of the two latest figures. The times are those of the stated clocks.
+
+=============  ===================  ===================  ====================  ===================
+Pin            Earliest from        Earliest from        Latest from           Latest from
+               assertion            release              assertion             release
+=============  ===================  ===================  ====================  ===================
+``rst_n``      7 ``clk`` +          5 ``clk`` +          10 ``clk`` +          7 ``clk`` +
+               6 ``fab_clk``        7 ``fab_clk``        9 ``fab_clk``         10 ``fab_clk``
+               (20.23 ns)           (19.88 ns)           (29.76 ns)            (28.23 ns)
+``fab_rst_n``  7 ``clk`` +          5 ``clk`` +          10 ``clk`` +          7 ``clk`` +
+               8 ``fab_clk``        6 ``fab_clk``        12 ``fab_clk``        9 ``fab_clk``
+               (24.23 ns)           (17.88 ns)           (35.76 ns)            (26.23 ns)
+=============  ===================  ===================  ====================  ===================
+
+These figures are bounds for every phase of the two clocks. At fixed periods
+the phases of successive crossings are tied, so the steps need not all reach
+their limits in one sequence, and a rise may come well inside the bounds.
+The figures hold at the stated frequencies, at which the fabric side holds
+on its own samples of ``rst_n`` (after 2.55 ``fab_clk`` cycles at most)
+before the core request can reach it (after 2 ``clk`` + 2 ``fab_clk``
+cycles at least). Any other ratio of the clocks needs the sums checked
+again. The next table gives the latest step 5 of a sequence from the pulse
+that started it. Steps 6 and 7 then take 2 to 3 cycles of each clock.
+
+=============  ==============================  ==============================
+Pin            Latest step 5 from assertion    Latest step 5 from release
+=============  ==============================  ==============================
+``rst_n``      7 ``clk`` + 6 ``fab_clk``       4 ``clk`` + 7 ``fab_clk``
+               (20.23 ns)                      (18.70 ns)
+``fab_rst_n``  7 ``clk`` + 9 ``fab_clk``       4 ``clk`` + 6 ``fab_clk``
+               (26.23 ns)                      (16.70 ns)
+=============  ==============================  ==============================
+
+A pulse that arrives while a sequence runs takes its own side back to its
+hold state, and the sequence runs again from there.
+
+- An ``rst_n`` pulse takes the core side to ``CORE_HOLD`` 2 to 3 ``clk``
+  after its assertion, from any state. The fabric side leaves ``FAB_RUN`` at
+  its next hold edge or stays in ``FAB_HOLD``. In ``FAB_ACK`` it keeps its
+  acknowledge until its samples show ``rst_n`` released and then returns to
+  ``FAB_HOLD``. It acknowledges again only at the fourth rising ``fab_clk``
+  edge after the release, and the core side clears again only on that
+  acknowledge.
+- A ``fab_rst_n`` pulse takes the fabric side to ``FAB_HOLD`` at the third
+  rising ``fab_clk`` edge after its assertion, from any state and with its
+  acknowledge dropped, and keeps it there until the third after the
+  release. The core side returns to ``CORE_HOLD`` on the fabric side's
+  request, through ``CORE_CLEAR`` and ``CORE_DONE`` if it has already taken
+  an acknowledge.
+
+Both sides therefore clear after the release of the last pulse. For two or
+more pulses, ``rx_ready`` stays 0 from the edge at which the fabric side
+holds on the first until the last sequence ends. It rises no earlier than
+the smaller of the pulses' earliest figures from their assertions, and no
+earlier than the earliest figure of each pulse from its release. It rises
+no later than the latest figures of every
+pulse, from its assertion and from its release, extended by 7 ``clk`` +
+6 ``fab_clk`` cycles (20.23 ns), the longest run from step 2 to step 7. The
+extension allows for one more sequence, because a pulse whose samples reach
+the two sides while they change state can leave one side a sequence behind
+the other, and the handshake then runs once more to bring them together.
+
+2.4.1 Power-on
+~~~~~~~~~~~~~~
+
+The registers of the handshake and its synchronizers have no reset, so they
+start from any value. The chip's power-on reset must meet the following
+rule.
+
+- ``clk`` and ``fab_clk`` both run from power-on.
+- ``rst_n`` and ``fab_rst_n`` are both low from power-on, and each stays low
+  for at least 8 rising edges of its own clock (more than 8.2 ns on
+  ``rst_n`` and 14 ns on ``fab_rst_n``).
+- The pins may then be released in either order.
+
+Under this rule the pin samples take effect by the third rising edge of each
+clock. Before the third rising ``fab_clk`` edge after power-on the ports may
+show power-up values, and the link partner's rule above (nothing sent on
+``rx`` or taken from ``tx`` through the third rising ``fab_clk`` edge after
+``fab_rst_n`` is asserted) keeps any beat from being taken or sent. From
+that edge ``rx_ready`` and ``tx_valid`` are 0 until the sequence ends. Both
+sides then reach their reset state, in which both are out of reset with
+both FIFOs cleared and no request or acknowledge raised. ``rx_ready`` first
+rises within the release figures of the bounds table, taken from each pin's
+release. It rises no earlier than both 5 ``clk`` + 7 ``fab_clk`` cycles
+after the release of ``rst_n`` and 5 ``clk`` + 6 ``fab_clk`` cycles after
+that of ``fab_rst_n``. It rises no later than the later of 7 ``clk`` +
+10 ``fab_clk`` cycles (28.23 ns) after the release of ``rst_n`` and 7
+``clk`` + 9 ``fab_clk`` cycles (26.23 ns) after that of ``fab_rst_n``.
+
+2.4.2 One pulse after power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first reset that is a single legal pulse on one pin, with the other pin
+high, brings the handshake from any power-up state to its reset state.
+Transfers and the clear order during that first sequence are not
+guaranteed, because the other side runs on power-up values until the
+pulse's samples reach it. The first reset after power-on must therefore
+meet the rule of section 2.4.1.
+
+2.4.3 Release 1.1
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 samples the pins in the same way and has the same ports, pulse
+rules and partner rules, but its handshake steps differ. The core side
+clears while its pin may still be held and leaves ``CORE_CLEAR`` at the
+pin's release. The fabric side acknowledges while its own pin is held and
+waits in ``FAB_ACK`` for the release. A pulse that reaches a running
+sequence joins it or is kept pending. Release 1.1 states no power-on rule,
+and its first reset after power-up is not promised to clear both FIFOs. Its
+steps are given in the next table.
 
 =====  ================================================  ========================================
 Step   Event                                             Cycles
@@ -520,11 +685,8 @@ Step   Event                                             Cycles
 7      ``rx_ready`` rises                                2 to 3 ``fab_clk`` after step 6
 =====  ================================================  ========================================
 
-The sums of the steps give the bounds in the next table, for one pulse that
-finds both sides out of reset. They run from the pin's assertion or release
-to the rising ``fab_clk`` edge at which ``rx_ready`` rises. The earliest
-rise is the later of the two earliest figures, and the latest rise is the
-later of the two latest figures. The times are those of the stated clocks.
+The sums of these steps give the bounds of the next table for one pulse
+that finds both sides out of reset, read as the bounds table above.
 
 =============  ===================  ===================  ====================  ===================
 Pin            Earliest from        Earliest from        Latest from           Latest from
@@ -538,24 +700,15 @@ Pin            Earliest from        Earliest from        Latest from           L
                (24.23 ns)           (10.35 ns)           (35.76 ns)            (15.53 ns)
 =============  ===================  ===================  ====================  ===================
 
-No tighter figure holds for every phase of the two clocks. The lower end of
-each crossing is reached when the event comes just before an edge of the
-receiving clock, and the upper end when it comes just after one, so every
-crossing carries one cycle of uncertainty. Edges that coincide count as the
-upper end. The figures hold at the stated frequencies, at which the fabric
-side's own sample of ``rst_n`` has put it in ``FAB_HOLD`` before the core
-request arrives, so that step 2 takes no extra cycle. Any other ratio of the
-clocks needs the sums checked again.
-
-A second pulse either joins the running sequence or starts one of its own.
-An ``rst_n`` pulse that the core side's synchronizer shows before step 4,
-and a ``fab_rst_n`` pulse that the fabric side's shows before step 5, joins
-it and holds that step until the pulse's release. A later pulse starts its
-own sequence once the running one has reached step 5. The core side keeps an
-``rst_n`` pulse that it shows after step 4 pending, and the fabric side
-restarts after its acknowledge on an ``rst_n`` pulse that it samples while
-acknowledging. The next table gives the latest step 4 and step 5 of a
-sequence, from the pulse that started it.
+In release 1.1 an ``rst_n`` pulse that the core side's synchronizer shows
+before step 4, and a ``fab_rst_n`` pulse that the fabric side's shows before
+step 5, joins the running sequence and holds that step until the pulse's
+release. A later pulse starts its own sequence once the running one has
+reached step 5. The core side keeps an ``rst_n`` pulse that it shows after
+step 4 pending, and the fabric side restarts after its acknowledge on an
+``rst_n`` pulse that it samples while acknowledging. The next table gives
+the latest step 4 and step 5 of a release 1.1 sequence, from the pulse that
+started it.
 
 =============  ==============================  ==============================
 First pin      Latest step 4                   Latest step 5
@@ -568,7 +721,8 @@ First pin      Latest step 4                   Latest step 5
                                                release
 =============  ==============================  ==============================
 
-A second pulse surely starts its own sequence in either of two cases.
+A second pulse surely starts its own sequence in release 1.1 in either of
+two cases.
 
 - It is asserted no earlier than one cycle of its pin's clock before the
   latest step 4 (``rst_n``) or step 5 (``fab_rst_n``) of the first pulse.
@@ -577,18 +731,15 @@ A second pulse surely starts its own sequence in either of two cases.
   one ``clk`` period. Step 3 then comes before the first release, so step 4
   comes before the core side shows the second pulse.
 
-For two pulses, ``rx_ready`` rises no earlier than each of the earliest
-figures that apply: that of the first pulse from its assertion, that of
-each pulse from its release, and, for a second pulse that surely starts its
-own sequence, that of the second pulse from its assertion. It rises no later
-than 10 ``clk`` + 10 ``fab_clk`` cycles (31.76 ns) after the later of the two
-pulses' latest step 5, each taken from the table above as if that pulse had
-started the sequence. A second sequence takes up to one ``fab_clk`` cycle
-more from step 5 than the sequence of one ``rst_n`` pulse takes from its
-assertion, because the fabric side passes ``FAB_HOLD`` on its way to
-``FAB_ACK``. The figures are for the rise
-that ends the last sequence, the first rise more than three ``fab_clk``
-cycles after the last assertion.
+For two pulses in release 1.1, ``rx_ready`` rises no earlier than each of
+the earliest figures that apply: that of the first pulse from its
+assertion, that of each pulse from its release, and, for a second pulse that
+surely starts its own sequence, that of the second pulse from its
+assertion. It rises no later than 10 ``clk`` + 10 ``fab_clk`` cycles
+(31.76 ns) after the later of the two pulses' latest step 5, each taken from
+the table above as if that pulse had started the sequence. The figures are
+for the rise that ends the last sequence, the first rise more than three
+``fab_clk`` cycles after the last assertion.
 
 2.5 Clock enables and status
 ----------------------------
