@@ -94,7 +94,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted asynchronously and released through each domain's reset synchronizer"
+reason = "reset pins, sampled as data for both assertion and release by a two-stage synchronizer on each domain's clock, and rst_n also by the fabric side's samplers on both fab_clk edges"
 
 # ----------------------------------------------------------------------------
 # Clock offsets
