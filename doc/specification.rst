@@ -328,7 +328,36 @@ Commit       Change                            Reason
                                                pin fell. Every pulse of one
                                                ``clk`` period or more is now
                                                caught, and the run passes.
+``0f670ae``  ECO 1 on release 1.1's routed     The formal power-up check fails
+             top, as a patch of                on release 1.1
+             ``drp_reset_control`` that        (``runs/reset_powerup.rst``).
+             ``make eco1-src`` applies to a    From power-up values of the
+             copy of the frozen RTL            handshake, which no pin resets,
+             (``eco/eco1/10_rtl.patch``).      one side finishes a sequence
+             While its pin sample is           that the other has not joined.
+             asserted, each side is held in    An ``rx`` beat is accepted at
+             its hold state with its request   5.2 ns while the core side is in
+             raised. The core side clears      ``CORE_CLEAR``. A ``tx`` FIFO
+             only on an acknowledge that       read at 12.1 ns uses core-side
+             rises after it has seen the       pointers that still hold
+             acknowledge low since its         power-up values. The core side
+             release. The fabric side          leaves reset at 4.1 ns before
+             acknowledges only after two       the fabric side has cleared. A
+             rising edges that see ``rst_n``   power-on hold of both pins does
+             released, and an ``rst_n`` pulse  not help, because a stale
+             seen while it acknowledges sends  ``FAB_ACK`` and ``CORE_DONE``
+             it back through ``FAB_HOLD``. No  pair wait for each other as long
+             flip-flop, reset or port is       as a pin is held, and
+             added, and the tile is            ``fab_hold`` then falls at 20.1
+             unchanged. The steps, bounds and  ns before the core side has
+             power-on rule are in interface    cleared.
+             specification, section 2.4.
 ===========  ================================  ================================
+
+ECO 1 leaves the RTL, benches and scripts of release 1.1 as they are, so
+that ``make`` still rebuilds that release. Its patches are applied in name
+order, without fuzz, to a copy of ``rtl/`` and ``tb/`` in
+``build/eco1/src`` (``make eco1-src``).
 
 The top's layouts up to run cluster-route-10 were made from the RTL before
 ``65132c4``. Run cluster-route-12 (commit ``b7ca364``) lays the top out
