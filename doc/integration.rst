@@ -301,13 +301,17 @@ stages of the reset pins' synchronizers, the falling-edge sampler of
 5 Resets
 ========
 
-Both reset pins of the cluster are asserted asynchronously, with no timing
-relation to either clock, and each is released through a two-stage
-synchronizer on the clock of its domain. Each domain passes its reset to the
-other by a request and acknowledge pair
-(``rtl/cluster/drp_reset_control.sv``), so either pin resets both sides of
-both FIFOs. The chip must meet the following requirements, which the
-interface specification states in section 2.4.
+Both reset pins of the cluster may change with no timing relation to
+either clock, but neither acts asynchronously. No scan flop of the kit has
+an asynchronous clear, so each pin is sampled as data by a two-stage
+synchronizer on the clock of its domain, and its assertion and its release
+both take effect two to three cycles of that clock later. A reset therefore
+needs its clock running. Each domain passes its reset to the other by a
+request and acknowledge pair (``rtl/cluster/drp_reset_control.sv``), so
+either pin resets both sides of both FIFOs. The chip must meet the following
+requirements, which the interface specification states in section 2.4. The
+power-on rule applies from release 1.2 on, whose handshake is that of ECO 1
+(design specification, section 9).
 
 ======================  ===================================================
 Requirement             Value
@@ -315,7 +319,26 @@ Requirement             Value
 Pulse on ``rst_n``      at least one ``clk`` period (1.176 ns)
 Pulse on ``fab_rst_n``  at least one ``fab_clk`` period (2.000 ns)
 ``fab_clk`` duty cycle  between 45% and 55%
+Power-on                both clocks running, both pins low from power-on,
+                        each for at least 8 rising edges of its own clock,
+                        then released in either order
+Link after              nothing sent on ``rx`` or taken from ``tx`` from
+``fab_rst_n``           the assertion through the third rising ``fab_clk``
+                        edge after it
 ======================  ===================================================
+
+The handshake's registers and synchronizers have no reset and start from any
+value. The power-on rule is what brings them to a known state, so the
+chip's power-on reset must hold both pins low until each clock has given at
+least 8 rising edges. Under the rule, ``rx_ready`` and ``tx_valid`` are 0
+from the third rising ``fab_clk`` edge after power-on until the handshake
+has finished, and ``rx_ready`` first rises 19.88 to 28.23 ns after the
+release of ``rst_n`` and 17.88 to 26.23 ns after that of ``fab_rst_n``,
+whichever is later for each bound. A first reset that pulses only one pin
+also brings the handshake to its reset state, but transfers and the clear
+order during it are not guaranteed. The rule takes both clocks as running
+from power-on. A clock that starts later is not covered by it, because the
+pin samples on that clock act only once it runs.
 
 The fabric side samples ``rst_n`` on both edges of ``fab_clk``, with two
 flops on the falling edge. With the duty cycle above, no more than 1.1 ns
@@ -343,7 +366,9 @@ Reset            Effect, asserted alone
                  packet, inside a ``tx`` result), which only this pin
                  clears. It is asserted only with the fabric's own reset of
                  both ends of the link, and the fabric must neither send on
-                 ``rx`` nor take from ``tx`` until ``rx_ready`` has fallen.
+                 ``rx`` nor take from ``tx`` through the third rising
+                 ``fab_clk`` edge after the assertion, at which
+                 ``rx_ready`` has fallen.
 Tile ``rst_n``   Driven by the tile's dispatch node from the core reset,
                  registered in the node. It is synchronous inside the tile.
                  In reset its root gate and element gates are on and
@@ -671,9 +696,10 @@ Holding both pins asserted from power-on does not remove all of them. With both
 pins held for 4 to 16 edges of their clocks, the ``tx`` read and the early
 leave from reset remain, because a stale acknowledge from power-up keeps
 the core side from clearing while the pins are held. A fix needs a change
-of the RTL, which this release does not make. Until then the integrator
-should not take the first reset after power-up as a clean reset of the
-FIFOs. A second reset of both pins, given once ``rx_ready`` has risen,
+of the RTL, which release 1.1 does not make. ECO 1 makes it for release
+1.2, with the power-on rule of section 5 (design specification, section 9).
+With release 1.1 the integrator should not take the first reset after
+power-up as a clean reset of the FIFOs. A second reset of both pins, given once ``rx_ready`` has risen,
 starts from the running state, from which the protocol models of the RTL
 handshake pass (``doc/protocol_models.rst``). This is reasoning from those
 models, whose start is the running state with both FIFOs empty; it was not
