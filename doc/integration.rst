@@ -699,9 +699,10 @@ the core side from clearing while the pins are held. A fix needs a change
 of the RTL, which release 1.1 does not make. ECO 1 makes it for release
 1.2, with the power-on rule of section 5 (design specification, section 9).
 With release 1.1 the integrator should not take the first reset after
-power-up as a clean reset of the FIFOs. A second reset of both pins, given once ``rx_ready`` has risen,
-starts from the running state, from which the protocol models of the RTL
-handshake pass (``doc/protocol_models.rst``). This is reasoning from those
+power-up as a clean reset of the FIFOs. A second reset of both pins,
+given once ``rx_ready`` has risen, starts from the running state, from
+which the protocol models of the RTL handshake pass
+(``doc/protocol_models.rst``). This is reasoning from those
 models, whose start is the running state with both FIFOs empty; it was not
 checked from the state that the first reset leaves.
 
