@@ -546,11 +546,11 @@ later than its other conditions. After its pin's release the core side
 takes step 3 only on an acknowledge that rises after it has seen the
 acknowledge low, so an acknowledge left high by an older sequence cannot
 clear it. Step 4 follows step 3 by exactly one ``clk`` cycle, and the core
-side clears its pointers in that cycle and the one before it. Every other
-step is a bound with one cycle of uncertainty. Its lower end is reached when
-the event comes just before an edge of the receiving clock, and its upper
-end when it comes just after one. Edges that coincide count as the upper
-end.
+side's clear is asserted in that cycle and in the cycle before step 3.
+Every other step is a bound with one cycle of uncertainty. Its lower end is
+reached when the event comes just before an edge of the receiving clock,
+and its upper end when it comes just after one. Edges that coincide count
+as the upper end.
 
 The sums of the steps give the bounds in the next table, for one pulse that
 finds both sides out of reset. They run from the pin's assertion or release
