@@ -27,12 +27,16 @@ SIM_CLUSTER_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
 SIM_TILE_PLACED     := $(SIM_BUILD)/netlists/drp_tile_placed.v
 SIM_CLUSTER_PLACED  := $(SIM_BUILD)/netlists/drp_cluster_placed.v
 
-SIM_TILE_RTL    = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
-SIM_CLUSTER_RTL = $(SIM_TILE_RTL) $(sort $(wildcard $(ROOT)/rtl/cluster/*.sv))
+# SIM_RTL_ROOT holds the rtl/ of the RTL runs, the checkout's unless an
+# ECO's patched copy is named
+SIM_RTL_ROOT   ?= $(ROOT)
+SIM_TILE_RTL    = $(sort $(wildcard $(SIM_RTL_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(SIM_RTL_ROOT)/rtl/tile/*.sv))
+SIM_CLUSTER_RTL = $(SIM_TILE_RTL) $(sort $(wildcard $(SIM_RTL_ROOT)/rtl/cluster/*.sv))
 
 SIM_COMMIT = $$(git -C $(ROOT) rev-parse --short HEAD)
 
 .PHONY: scan-tile scan-cluster fourstate-tile fourstate-cluster sim-tile-placed sim-cluster-placed
+.PHONY: scan-cluster-eco1 fourstate-cluster-eco1 powerup-sim powerup-traces
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -133,6 +137,147 @@ fourstate-cluster:
 	  $(call fourstate_run,$@,netlist_seed$$seed,drp_cluster_fourstate_tb,$(SIM_CLUSTER_NETLIST) $(SIM_TILE_NETLIST),$(FOURSTATE_LOADER) $(SIM_CLUSTER_NETLIST) $(SIM_TILE_NETLIST) > seed.log 2>&1,-I . +fourstate_seed=$$seed) || true; \
 	done
 	$(call fourstate_close,$@,$(FOURSTATE_STEPS),RTL and netlist from seeds $(FOURSTATE_SEEDS))
+
+# ----------------------------------------------------------------------------
+# ECO 1 top
+# ----------------------------------------------------------------------------
+# The same runs on the ECO's routed top and patched RTL, with release 1.1's
+# tile, in a build folder of their own
+ECO1_SRC         ?= $(ROOT)/build/eco1/src
+SIM_ECO1_RESULTS ?= $(if $(ECO1_RESULTS),$(ECO1_RESULTS),$(ROOT)/build/eco1/drp_cluster/results/asap7/drp_cluster/base)
+SIM_ECO1         = SIM_CLUSTER_NETLIST=$(SIM_ECO1_RESULTS)/6_final.v SIM_RTL_ROOT=$(ECO1_SRC) SIM_BUILD=$(SIM_BUILD)/eco1
+
+scan-cluster-eco1:
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/sim.mk scan-cluster $(SIM_ECO1)
+
+fourstate-cluster-eco1:
+	@[ -f $(ECO1_SRC)/rtl/cluster/drp_reset_control.sv ] || { echo "$@: FAIL, no patched sources in $(ECO1_SRC) (make eco1-src)"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/sim.mk fourstate-cluster $(SIM_ECO1)
+
+# ----------------------------------------------------------------------------
+# Power-up of the reset handshake
+# ----------------------------------------------------------------------------
+# The handshake, the fabric ports and both FIFOs' pointers start from values
+# drawn from each seed, or from X, under the power-on rule, on the patched
+# sources of ECO 1 (make eco1-src). The close runs then give pairs of
+# pulses after the power-on sequence. POWERUP_SRC=$(ROOT) runs release 1.1,
+# and POWERUP_MODE=long the runs of the record.
+POWERUP_SRC  ?= $(ECO1_SRC)
+POWERUP_MODE ?= short
+POWERUP_JOBS ?= 3
+
+ifeq ($(POWERUP_MODE),long)
+POWERUP_SEEDS       ?= $(shell seq 1 200)
+POWERUP_X_SEEDS     ?= $(shell seq 1 20)
+POWERUP_CLOSE_SEEDS ?= $(shell seq 1 12)
+POWERUP_TRIALS      ?= 3000
+else
+POWERUP_SEEDS       ?= $(shell seq 1 24)
+POWERUP_X_SEEDS     ?= 1 2 3 4
+POWERUP_CLOSE_SEEDS ?= 1 2 3
+POWERUP_TRIALS      ?= 200
+endif
+
+POWERUP_BENCH = $(ROOT)/tests/fourstate/drp_cluster_powerup_tb.sv
+POWERUP_RTL   = $(sort $(wildcard $(1)/rtl/common/*.sv)) $(sort $(wildcard $(1)/rtl/tile/*.sv)) \
+                $(sort $(wildcard $(1)/rtl/cluster/*.sv))
+
+# $(call powerup_prepare,check,folder,source root): file list and loader
+define powerup_prepare
+	@[ -f $(3)/rtl/cluster/drp_reset_control.sv ] || { echo "$(1): FAIL, no sources in $(3) (make eco1-src)"; exit 1; }
+	@mkdir -p $(2) && cd $(2) && \
+	python3 $(ROOT)/scripts/sim_cells.py --cells cells.v --list files.f $(call POWERUP_RTL,$(3)) > cells.log 2>&1 && \
+	python3 $(ROOT)/scripts/fourstate_seed.py --top drp_cluster --bench $(POWERUP_BENCH) --out fourstate_seed.svh > seed.log 2>&1 || \
+	{ cat $(2)/cells.log $(2)/seed.log; echo "$(1): FAIL, no file list or loader in $(2)"; exit 1; }
+	@echo "$(1): $(3)/rtl, commit $(SIM_COMMIT)"
+endef
+
+# Runs named on standard input, one "NAME PLUSARGS" a line, a log each
+POWERUP_RUN = xargs -P $(POWERUP_JOBS) -L 1 sh -c 'name=$$0; \
+              $(SIM_EXE) sim -f files.f $(POWERUP_BENCH) --top drp_cluster_powerup_tb $(SIM_OPTIONS) -I . "$$@" > $$name.log 2>&1; true'
+
+# $(call powerup_verdicts,names): a run passes only on its own pass line
+define powerup_verdicts
+	failed=""; \
+	for name in $(1); do \
+	  grep -q '^powerup: pass' $$name.log 2> /dev/null && continue; \
+	  failed="$$failed $$name"; \
+	  { grep -E '^powerup: (miss|FAIL|[0-9]+ misses)|FATAL|error' $$name.log || tail -n 5 $$name.log; } | head -n 6 | sed "s/^/$$name: /"; \
+	done
+endef
+
+POWERUP_NAMES = $(addprefix seed,$(POWERUP_SEEDS)) $(addprefix x,$(POWERUP_X_SEEDS)) $(addprefix close,$(POWERUP_CLOSE_SEEDS))
+
+powerup-sim:
+	@[ $(words $(POWERUP_SEEDS) $(POWERUP_X_SEEDS)) -ge 3 ] || { echo "$@: FAIL, fewer than three power-on runs"; exit 1; }
+	@[ -z "$(POWERUP_CLOSE_SEEDS)" ] || [ $(POWERUP_TRIALS) -ge 4 ] || { echo "$@: FAIL, fewer trials than pin pairings"; exit 1; }
+	@rm -rf $(SIM_BUILD)/$@
+	$(call powerup_prepare,$@,$(SIM_BUILD)/$@,$(POWERUP_SRC))
+	@cd $(SIM_BUILD)/$@ && { \
+	  for seed in $(POWERUP_SEEDS); do echo "seed$$seed +powerup_seed=$$seed"; done; \
+	  for seed in $(POWERUP_X_SEEDS); do echo "x$$seed +powerup_seed=$$seed +powerup_x"; done; \
+	  for seed in $(POWERUP_CLOSE_SEEDS); do echo "close$$seed +powerup_seed=$$seed +powerup_trials=$(POWERUP_TRIALS)"; done; \
+	} | $(POWERUP_RUN)
+	@cd $(SIM_BUILD)/$@ && $(call powerup_verdicts,$(POWERUP_NAMES)); \
+	rises=$$(grep -h '^powerup: rx_ready rises' *.log | awk '{ print $$4 }' | sort -n | sed -n '1p;$$p' | paste -sd' ' -); \
+	echo "$@: power-on rise of rx_ready $${rises% *} to $${rises#* } ns after the later release"; \
+	if [ -n "$(POWERUP_CLOSE_SEEDS)" ]; then \
+	  grep -h '^powerup: close .* then ' $(addsuffix .log,$(addprefix close,$(POWERUP_CLOSE_SEEDS))) | \
+	  awk '{ sub(/,$$/, "", $$5); key = $$3 " then " $$5; trials[key] += $$6; missed[key] += $$8; extra[key] += $$10 } \
+	       END { for (key in trials) printf "$@: close %s, %d trials, %d missed, %d extra rises\n", key, trials[key], missed[key], extra[key] }' | sort; \
+	  [ $$(grep -h '^powerup: close .* then ' $(addsuffix .log,$(addprefix close,$(POWERUP_CLOSE_SEEDS))) | wc -l) -eq $$((4 * $(words $(POWERUP_CLOSE_SEEDS)))) ] || \
+	    failed="$$failed close-summary"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; \
+	echo "$@: pass, $(words $(POWERUP_SEEDS)) seeded and $(words $(POWERUP_X_SEEDS)) X starts, $(words $(POWERUP_CLOSE_SEEDS)) close runs of $(POWERUP_TRIALS) trials"
+
+# Replayed traces of the reset power-up record. Each trace must fail its
+# listed check on release 1.1's RTL. On the patched sources a trace under
+# the power-on rule must pass all four results (rx, tx, order, settle),
+# while a trace outside it (a first pulse from power-up, or an rst_n pulse
+# shorter than a clk period) is only reported, as section 2.4.2 promises
+# nothing there. Each trace's register values then start the power-on rule
+# for POWERUP_CASE_SEEDS seeds, which must pass on the patched sources.
+# Every register outside the seeded ones starts at 0 in a replay, because
+# the traces leave the datapath out.
+POWERUP_CASES      ?= single_rx:rx:outside single_tx:tx:outside single_order:order:outside \
+                      hold_tx:tx:under hold_order:order:under hold_rx_again:rx:under
+POWERUP_CASE_SEEDS ?= 1 2 3 4
+POWERUP_CASE_DIR    = $(ROOT)/tests/cases/powerup
+
+powerup-traces:
+	@rm -rf $(SIM_BUILD)/$@
+	$(call powerup_prepare,$@,$(SIM_BUILD)/$@/frozen,$(ROOT))
+	$(call powerup_prepare,$@,$(SIM_BUILD)/$@/patched,$(POWERUP_SRC))
+	@for source in frozen patched; do \
+	  cd $(SIM_BUILD)/$@/$$source && for item in $(POWERUP_CASES); do \
+	    name=$${item%%:*}; echo "$$name +powerup_case=$(POWERUP_CASE_DIR)/$$name.case --x-initial 0"; \
+	    for seed in $(POWERUP_CASE_SEEDS); do \
+	      echo "$${name}_rule$$seed +powerup_case=$(POWERUP_CASE_DIR)/$$name.case +powerup_case_rule +powerup_seed=$$seed"; \
+	    done; \
+	  done | $(POWERUP_RUN); \
+	done
+	@cd $(SIM_BUILD)/$@ && failed=""; \
+	for item in $(POWERUP_CASES); do \
+	  name=$${item%%:*}; rest=$${item#*:}; check=$${rest%%:*}; kind=$${rest#*:}; \
+	  frozen=$$(sed -n 's/^powerup: result \([a-z]*\) \([a-z]*\).*/\2/p' frozen/$$name.log | paste -sd, -); \
+	  patched=$$(sed -n 's/^powerup: result \([a-z]*\) \([a-z]*\).*/\2/p' patched/$$name.log | paste -sd, -); \
+	  grep -q "^powerup: result $$check fail" frozen/$$name.log || failed="$$failed frozen/$$name"; \
+	  [ "$$kind" = outside ] || [ "$$patched" = pass,pass,pass,pass ] || failed="$$failed patched/$$name"; \
+	  [ "$$(echo $$patched | tr , '\n' | wc -l)" -eq 4 ] || failed="$$failed patched/$$name"; \
+	  rule_passed=0; frozen_rule_passed=0; \
+	  for seed in $(POWERUP_CASE_SEEDS); do \
+	    if grep -q '^powerup: pass' patched/$${name}_rule$$seed.log; then rule_passed=$$((rule_passed + 1)); \
+	    else failed="$$failed patched/$${name}_rule$$seed"; fi; \
+	    ! grep -q '^powerup: pass' frozen/$${name}_rule$$seed.log || frozen_rule_passed=$$((frozen_rule_passed + 1)); \
+	  done; \
+	  echo "$$name: release 1.1 $${frozen:-no result} (must fail $$check), patched $${patched:-no result} ($$kind the power-on rule)"; \
+	  echo "  from its registers under the rule: patched $$rule_passed, release 1.1 $$frozen_rule_passed of $(words $(POWERUP_CASE_SEEDS)) seeds pass"; \
+	  grep -h '^powerup: miss' frozen/$$name.log | head -n 2 | sed 's/^powerup:/  release 1.1/'; \
+	  grep -h '^powerup: miss' patched/$$name.log | head -n 2 | sed 's/^powerup:/  patched/'; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; \
+	echo "$@: pass, $(words $(POWERUP_CASES)) traces fail on release 1.1 and meet their listings on $(POWERUP_SRC)"
 
 # ----------------------------------------------------------------------------
 # Netlists of the placed levels
