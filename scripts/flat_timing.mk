@@ -47,10 +47,11 @@ FLAT_LIMITS_shift ?= 4 0
 # ----------------------------------------------------------------------------
 # Target
 # ----------------------------------------------------------------------------
-# The final stamps are tested here, not made, so that the check never starts
-# a layout run. A stamp must be newer than the level's routed files, which a
-# run in progress rewrites before its stamp. The top's routed files have no
-# rule of their own, so make stops at once while they are missing.
+# The routed files and their final stamps are tested here, never made, so
+# that the check never starts a layout run. They are not prerequisites,
+# because the ECO 1 stage has rules for its top's files, which would rebuild
+# the ECO's layout from a flat timing target. A stamp must be newer than the
+# level's routed files, which a run in progress rewrites before its stamp.
 FLAT_TILE_BUILD ?= $(ROOT)/build/drp_tile
 FLAT_TOP_STAMP  ?= $(FLAT_TOP_BUILD)/final.done
 FLAT_STAMPED     = $(FLAT_TILE_BUILD)/final.done:$(FLAT_TILE_RESULTS)/6_final.v \
@@ -58,9 +59,10 @@ FLAT_STAMPED     = $(FLAT_TILE_BUILD)/final.done:$(FLAT_TILE_RESULTS)/6_final.v 
                    $(if $(FLAT_TOP_FILES),$(addprefix $(FLAT_TOP_STAMP):,$(FLAT_TOP_FILES)))
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_TOP_FILES)
+flat-timing:
 	@for pair in $(FLAT_STAMPED); do \
 	  stamp=$${pair%%:*}; file=$${pair#*:}; \
+	  if [ ! -f $$file ]; then echo "flat timing: $$file is missing"; exit 1; fi; \
 	  if [ ! $$stamp -nt $$file ]; then \
 	    echo "flat timing: $$stamp is missing or older than $$file, so that level is not final"; exit 1; fi; \
 	done
