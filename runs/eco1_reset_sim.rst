@@ -1,0 +1,285 @@
+.. ==========================================================================
+.. eco1_reset_sim.rst : ECO 1 reset handshake in simulation
+.. ==========================================================================
+
+===================================
+ECO 1 reset handshake in simulation
+===================================
+
+1 Runs
+======
+
+The reset handshake of ECO 1 is simulated at the cluster's pins in three
+ways. The power-up bench (``tests/fourstate/drp_cluster_powerup_tb.sv``)
+simulates the whole top in four states. It starts the handshake, the fabric
+ports and both FIFOs' pointers from values drawn from a seed, or from X,
+and powers the cluster on by the rule of interface specification, section
+2.4.1. Its close runs then give pairs of legal pulses. The same bench
+replays the failing traces of the record "Reset pulses from every power-up
+state". The cluster testbench of the patched copy, which the sign-off
+runs, is changed by ``eco/eco1/20_bench.patch`` (section 5).
+
+Every run reads either release 1.1's RTL (``rtl/``) or the copy that
+``make eco1-src`` writes with the RTL patch of commit ``0f670ae``, and the
+benches of commit ``c38d56a``. The targets are given in the next table,
+with their times on this machine.
+
+=========================================  ===========================================  ========
+Target                                     Runs                                         Time
+=========================================  ===========================================  ========
+``make powerup-sim``                       24 seeded and 4 X starts, 3 close runs of    28 s
+                                           200 trials, 3 at a time
+``make powerup-sim POWERUP_MODE=long``     200 seeded and 20 X starts, 4 at a time,     120 s
+                                           without close runs
+the same, close runs only                  12 close runs of 3,000 trials, 3 at a time   150 s
+``make powerup-traces``                    6 traces on both sources, each also from     38 s
+                                           its registers under the rule for 4 seeds
+sign-off ``--only bench,mutants``          12 runs of the cluster testbench, then the   58 s,
+                                           mutants' run with no mutant on               151 s
+=========================================  ===========================================  ========
+
+``POWERUP_SRC`` names the sources (the patched copy by default), and
+``POWERUP_SRC=$(ROOT)`` runs release 1.1. The sign-off run was made from a
+copy of the project at commit ``f529719`` whose ``build/eco1/src`` is the
+patched copy, because the checkout's build folder holds release 1.1's build.
+
+2 Power-on
+==========
+
+The power-on rule is drawn anew for every seed: the clock phases, the
+``fab_clk`` duty cycle between 45% and 55%, holds of 8 to 20 ``clk`` edges
+and 8 to 16 ``fab_clk`` edges, the pin released first, and a gap of up to
+8 ns before the other. The checks of each run are listed in the next table.
+
+========  ====================================================================
+Check     Miss
+========  ====================================================================
+ports     from the third rising ``fab_clk`` edge, ``rx_ready`` or
+          ``tx_valid`` not 0 before the first rise, a rise outside the release
+          figures of section 2.4.1, or after the rise a port or the handshake
+          leaving the reset state within 64 edges
+rx        an ``rx`` beat accepted before the sequence has ended
+tx        a ``tx`` FIFO read before both sides have cleared
+order     the core side clearing while the fabric side does not hold, or a
+          side leaving reset before both sides have cleared
+========  ====================================================================
+
+The results of ``make powerup-sim POWERUP_MODE=long POWERUP_CLOSE_SEEDS=``
+on commit ``c38d56a`` are given in the next table. The rise is taken from
+the later release.
+
+=============  ==============  ============  =================================
+Sources        Runs            Passed        First rise of ``rx_ready``
+=============  ==============  ============  =================================
+patched copy   200 seeded, 20  all           20.078 to 26.007 ns
+               from X
+release 1.1    200 seeded, 20  none          12.078 to 37.112 ns
+               from X
+=============  ==============  ============  =================================
+
+Every run on the patched copy rises within the figures of section 2.4.1.
+Release 1.1 follows the steps of section 2.4.3, so every run misses those
+figures (149 too early, 71 too late).
+Seeds 114, 127 and 166 also fail the order check on release 1.1, and seed
+166 the tx check, the misses of the power-up record under a hold.
+
+3 Close pulses
+==============
+
+After the power-on sequence has settled, each trial gives a legal pulse and
+then a second one, asserted 0 to 15 ns after the first is released. Trial
+N uses the pin pairing N mod 4, and draws the widths (one period to one
+period plus 5 ns), the gap, a start of up to 4 ns, and the duty cycle (every
+fourth trial at 45% or 55%). No single sequence ends sooner than 17.88 ns
+after its release, so the second pulse always finds the first sequence
+running. A trial misses when any of the following holds.
+
+- ``rx_ready`` is not 0 at the third rising ``fab_clk`` edge after either
+  assertion.
+- ``rx_ready`` rises, outside the three edges after an assertion, while the
+  core side is not in ``CORE_RUN``, or falls outside them.
+- A rise inside the second pulse's three edges comes before the first
+  pulse's own earliest figure.
+- ``rx_ready`` rises more than once outside those edges.
+- The last rise is outside the bounds for two pulses of section 2.4.
+- The handshake has not settled in the reset state within 120 edges.
+- ``tx_valid`` is not 0, or the order check of section 2 fails.
+
+The results of the close runs of ``make powerup-sim POWERUP_MODE=long``
+on the patched copy (commit ``a3841b1``) are given in the next table.
+
+============================  ======  ======  ===========  =====================
+First then second pin         Trials  Missed  Extra rises  Gaps of missed trials
+============================  ======  ======  ===========  =====================
+``rst_n``, ``rst_n``           9,000     106          185  3.274 to 6.189 ns
+``rst_n``, ``fab_rst_n``       9,000     957        1,717  2.061 to 9.541 ns
+``fab_rst_n``, ``rst_n``       9,000      95          132  2.632 to 9.310 ns
+``fab_rst_n``, ``fab_rst_n``   9,000     941        1,577  1.663 to 12.438 ns
+============================  ======  ======  ===========  =====================
+
+Every run failed. The misses counted 9,575 of the close checks and 9,868 of
+the order check. No last rise came before the earliest bound (2.170 ns of
+margin at the least), and missed trials rose up to 20.3 ns after the latest.
+The first missed trial of seed 1 printed these lines.
+
+.. code-block:: text
+
+   powerup: miss order at 1176.953 ns in trial 19: core side clears while the fabric side does not hold
+   powerup: miss close at 1183.546 ns: trial 19 (fab_rst_n then fab_rst_n, gap 8.349 ns): rx_ready rises with the core side in state 1, not CORE_RUN
+   powerup: miss close at 1187.546 ns: trial 19 (fab_rst_n then fab_rst_n, gap 8.349 ns): rx_ready falls with no pulse in its grace
+   powerup: miss close at 1221.596 ns: trial 19 (fab_rst_n then fab_rst_n, gap 8.349 ns): rx_ready rises 1 extra times
+
+In the trace of that trial ``fab_rst_n`` is low from 1153.673 to 1157.364
+ns and again from 1165.713 to 1168.864 ns. The fabric side leaves
+``FAB_HOLD`` at 1175.496 ns, while the core side has already started
+another sequence at 1174.601 ns and clears from 1175.777 ns with
+``fab_hold`` at 0. The two sides then stay one sequence apart.
+``rx_ready`` rises at 1183.496 ns with the core side in ``CORE_HOLD``,
+falls at 1187.496 ns, and rises for good at 1211.496 ns after one more
+sequence. This is the two-pulse fault of the RTL patch, and the runs stay
+failing until the patch is revised. The patch was not changed for this
+record.
+
+4 Replayed traces
+=================
+
+A case file in ``tests/cases/powerup`` holds one counterexample of the
+reset power-up check: the values of the 99 seeded registers at step 0 and
+every change of the clocks, pins and link inputs, in steps of 0.1 ns.
+``tests/fourstate/powerup_case.py`` writes it from the trace. The check
+leaves the FIFOs out, so the case starts the ``tx`` FIFO with four words,
+which its read side already shows. Each trace is also started from its
+register values under the power-on rule for four seeds. The results of
+``make powerup-traces`` on commit ``a3841b1`` are given in the next table,
+as rx, tx, order and settle.
+
+===================  ==============  ============  ============  ==========
+Trace                Record          Release 1.1   Patched copy  Under the
+                                                                 rule
+===================  ==============  ============  ============  ==========
+``single_rx``        rx, 5.2 ns      fail, pass,   fail, pass,   4 of 4
+                                     fail, pass    fail, pass
+``single_tx``        tx, 12.1 ns     pass, fail,   pass, pass,   4 of 4
+                                     fail, pass    pass, pass
+``single_order``     order, 4.1 ns   pass, pass,   pass, pass,   4 of 4
+                                     fail, pass    pass, pass
+``hold_tx``          tx, 22.1 ns     pass, fail,   pass, pass,   4 of 4
+                                     fail, pass    pass, pass
+``hold_order``       order, 20.1 ns  pass, fail,   pass, pass,   4 of 4
+                                     fail, pass    pass, pass
+``hold_rx_again``    rx, 28.1 ns     fail, pass,   pass, pass,   4 of 4
+                                     pass, pass    pass, pass
+===================  ==============  ============  ============  ==========
+
+Every trace fails its own check on release 1.1, and every trace under the
+power-on rule passes on the patched copy, in its replay and from its
+registers. Release 1.1 passes none of the 24 starts under the rule, mostly
+on the bounds of section 2.4.1. ``hold_rx_again`` was written again from
+the check's task ``rx_hold_again`` on commit ``941af77``, which failed at
+step 281 after 249 s, as in the record.
+
+The bench judges a beat at the edge that accepts it and a read at the edge
+that takes it. The ``rx`` misses therefore show one ``fab_clk`` edge after
+the record's step (7.2 and 30.1 ns), and the release of a side one edge
+later (5.3 and 22.1 ns). The ``tx`` read of ``hold_tx`` shows at 26.1 ns,
+not 22.1 ns, because the replayed FIFO's read side shows its words two
+edges after ``fab_hold`` falls, where the check's empty flag is free.
+
+``single_rx`` still fails rx and order on the patched copy. Its
+``rst_n`` pulse lasts 1.1 ns, shorter than a ``clk`` period, and is followed
+0.9 ns later by a ``fab_rst_n`` pulse, both from power-up values. This
+is outside the rule of section 2.4.1 and the single pulse of section 2.4.2,
+so no result is promised, and the target only reports it. The three
+``single`` traces must fail on release 1.1, and the three ``hold`` traces,
+which keep the rule, must pass all four results on the patched copy.
+
+5 Sign-off bench
+================
+
+``eco/eco1/20_bench.patch`` changes the cluster testbench of the patched
+copy only, at its pins, as listed in the next table.
+
+====================  =======================================================
+Item                  Change
+====================  =======================================================
+Power-on              both pins low from power-on for the fewest edges that
+                      section 2.4.1 allows, released in the order and at the
+                      duty cycle (45% or 55%) that the test's name selects,
+                      so the twelve runs share the four cases
+Power-on ports        ``rx_ready`` and ``tx_valid`` 0 from the third rising
+                      ``fab_clk`` edge to the first rise, which must come
+                      after both releases and within the release figures
+Duty cycle            every reset step alternates between 45% and 55%
+                      ``fab_clk`` high time, and traffic runs at 50%
+Fall of ``rx_ready``  0 at the third rising ``fab_clk`` edge after the fall of
+                      either pin, where release 1.1's bench allowed six after
+                      ``rst_n``
+Old ``tx`` beats      presented up to the third edge after ``rst_n`` falls,
+                      where release 1.1's bench allowed six
+Rise bounds           the earliest and latest figures of section 2.4, with the
+                      extension for more than one pulse
+====================  =======================================================
+
+The sign-off's bench check passed 11 of the 12 runs. ``reset_pulses``
+failed on the two-pulse fault of section 3.
+
+.. code-block:: text
+
+   [6865000] ERROR rx_ready rose 16.040 ns after the last of 2 reset pins fell, before the earliest bound at 19.880 ns
+   [6871000] ERROR rx_ready rose 10 cycles after a reset pin fell and fell again before the last reset sequence ended, 2 beats taken
+
+The patched RTL meets the fall of section 2.4 within three ``fab_clk``
+cycles in every run, so the figure and the RTL agree. The runs take 92 s one
+after another when built as the sign-off builds them, and 58 s in the
+sign-off's check, more than the 40 s that the sign-off asks of all runs
+together. ``core_reset`` and ``fab_reset`` also passed from six random
+starts each of the RTL (``+verilator+rand+reset+2``).
+
+6 Bad inputs
+============
+
+Each check was seen to fail on the inputs of the next table.
+
+==========================  ==================================================  ===========================
+Check                       Bad input                                           Seen
+==========================  ==================================================  ===========================
+power-up ports, bounds      release 1.1, 200 seeded and 20 X starts             220 of 220 fail
+power-up order and tx       release 1.1, seeds 114, 127, 166                    order 3, tx 1
+close checks                the RTL patch of ``0f670ae``                        2,099 of 36,000 trials
+third-edge fall, power-up   scratch bench with two edges, seed 2                fails at the first trials
+  bench
+replayed traces             release 1.1                                         6 of 6 fail their check
+fall at the third edge,     scratch bench with two edges, patched copy          8 misses in each of 3 runs
+  sign-off bench
+latest bounds, sign-off     scratch bench with each latest figure 5             3 of 3 runs fail
+  bench                     ``fab_clk`` cycles short
+earliest bounds, sign-off   release 1.1                                         12 of 12 runs fail
+  bench
+power-on ports, sign-off    scratch bench judging from the first edge, random   15 of 32 fail
+  bench                     start (``idle``, 32 seeds)
+==========================  ==================================================  ===========================
+
+7 Misses and open items
+=======================
+
+- The close runs and the sign-off's ``reset_pulses`` fail on the RTL patch
+  of ``0f670ae`` (sections 3 and 5). They are the check of the revised
+  patch, which ``make eco1-src`` and the same targets rerun.
+- The sign-off's mutants check did not run. With no mutant on,
+  ``reset_pulses`` fails, so the check stops before the draw. It waits for
+  the revised patch.
+- ``single_rx`` fails rx and order on the patched copy, outside the rule
+  (section 4).
+
+8 Not covered
+=============
+
+- Netlists. The power-up bench and the replays read the RTL only, and the
+  ECO's routed netlist did not exist for these runs.
+- Clock ratios other than 1.176 to 2.0 ns, and metastability.
+- Pulses more than 15 ns apart, more than two pulses in a trial, and close
+  pulses from X starts.
+- The latest bound for several pulses is read as the latest of all their
+  figures, extended by 20.23 ns. Read as the earliest of them, it could not
+  be met by a second pulse that is released late.
+- The sign-off's gate-level runs of the bench, which need the ECO's netlist.
