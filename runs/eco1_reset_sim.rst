@@ -248,6 +248,9 @@ power-up order and tx       release 1.1, seeds 114, 127, 166                    
 close checks                the RTL patch of ``0f670ae``                        2,099 of 36,000 trials
 third-edge fall, power-up   scratch bench with two edges, seed 2                fails at the first trials
   bench
+reset state after the       scratch bench with an ``rst_n`` pulse 20 edges      fails at the next edge
+  power-on rise             after the rise, seed 4
+close settle limit          scratch bench with a limit of 10 edges, seed 4      3 of 4 trials fail
 replayed traces             release 1.1                                         6 of 6 fail their check
 fall at the third edge,     scratch bench with two edges, patched copy          8 misses in each of 3 runs
   sign-off bench
@@ -258,6 +261,10 @@ earliest bounds, sign-off   release 1.1                                         
 power-on ports, sign-off    scratch bench judging from the first edge, random   15 of 32 fail
   bench                     start (``idle``, 32 seeds)
 ==========================  ==================================================  ===========================
+
+Three checks of the close runs were not seen to fail: an unknown
+``rx_ready``, ``tx_valid`` not 0, and a trial whose rises all fall inside
+the three edges after an assertion.
 
 7 Misses and open items
 =======================
