@@ -78,6 +78,29 @@ eco1-src:
 	bash $(ROOT)/eco/apply.sh $(ROOT)/eco/eco1 $(ECO1_SRC)
 
 # ----------------------------------------------------------------------------
+# ECO 1: the top's own checks on the ECO's layout
+# ----------------------------------------------------------------------------
+# The checks run one at a time, because flat timing, the metrics and power
+# each hold several GB. Every check runs, and the target fails at the end if
+# one failed. reports-eco1 runs the power script, with its idle and two-tile
+# limits, before the drop per rail, so power-eco1 is not listed again.
+ECO1_CHECKS     ?= overlap-eco1 scan-cluster-eco1 fourstate-cluster-eco1 metrics-eco1 flat-timing-eco1 reports-eco1
+ECO1_CHECKS_LOG ?= $(ROOT)/build/eco1/checks
+
+.PHONY: eco1-checks
+eco1-checks:
+	$(eco1_final)
+	@mkdir -p $(ECO1_CHECKS_LOG); failed=0; \
+	for check in $(ECO1_CHECKS); do \
+	  start=$$(date +%s); result=pass; \
+	  $(MAKE) --no-print-directory $$check > $(ECO1_CHECKS_LOG)/$$check.log 2>&1 || { result=FAIL; failed=$$((failed + 1)); }; \
+	  printf '%-24s %-4s %6d s\n' $$check $$result $$(( $$(date +%s) - start )); \
+	  [ $$result = pass ] || tail -n 5 $(ECO1_CHECKS_LOG)/$$check.log | sed 's/^/    /'; \
+	done; \
+	echo "eco1-checks: $$(( $(words $(ECO1_CHECKS)) - failed )) passed, $$failed failed, logs in $(ECO1_CHECKS_LOG)"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Whole sign-off and hand-off views
 # ----------------------------------------------------------------------------
 # Outside CI, because it builds both levels before signing them off.
