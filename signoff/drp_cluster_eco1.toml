@@ -2,7 +2,8 @@
 # drp_cluster_eco1.toml : sign-off configuration of the ECO 1 top
 # ============================================================================
 
-include = ["signoff/drp_cluster.limits.toml", "signoff/drp_cluster.sources.toml"]
+include = ["signoff/drp_cluster.limits.toml", "signoff/drp_cluster.sources.toml",
+           "signoff/drp_cluster_eco1.frozen.toml"]
 design = "designs/drp_cluster_eco1.json"
 
 # Release 1.1's build gives the frozen start and the tile, and the ECO's own
@@ -113,7 +114,8 @@ reason = "lockup latches between tile scan chains, open while clk is low, which 
 # ----------------------------------------------------------------------------
 
 # Every flop, port, pin and tree cell of release 1.1 keeps its place. The
-# changed registers' new cones are the only new logic.
+# cells that the change removes are listed in the included exceptions,
+# which the ECO stage writes from its records.
 [frozen]
 start = "$top/results/asap7/drp_cluster/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -150,3 +152,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1040
+
+# ----------------------------------------------------------------------------
+# Generated views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/drp_cluster_eco1.frozen.toml"
+built = "$eco/eco/drp_cluster_eco1.frozen.toml"
