@@ -1,0 +1,464 @@
+// ============================================================================
+// powerup_env.sv : clocks, reset pins and checks of the ECO 1 proofs
+// ============================================================================
+
+`ifndef CORE_PULSE_MIN
+`define CORE_PULSE_MIN 11
+`endif
+`ifndef CORE_PULSE_SAMPLED
+`define CORE_PULSE_SAMPLED 1
+`endif
+`ifndef FAB_PULSE_MIN
+`define FAB_PULSE_MIN 20
+`endif
+`ifndef FAB_HIGH_MIN
+`define FAB_HIGH_MIN 9
+`endif
+`ifndef FAB_HIGH_MAX
+`define FAB_HIGH_MAX 11
+`endif
+`ifndef POWER_ON_EDGES
+`define POWER_ON_EDGES 8
+`endif
+`ifndef RX_GRACE
+`define RX_GRACE 3
+`endif
+`ifndef TX_GRACE
+`define TX_GRACE 6
+`endif
+`ifndef SETTLE_EDGES
+`define SETTLE_EDGES 30
+`endif
+
+module powerup_env (
+  input  logic       clk_stretch,
+  input  logic [3:0] fab_high_pick,
+  input  logic       rst_n,
+  input  logic       fab_rst_n,
+  output logic       clk,
+  output logic       fab_clk,
+  input  logic       core_run,
+  input  logic       fabric_run,
+  input  logic       pins_settled,
+  input  logic       core_idle,
+  input  logic       fabric_idle,
+  input  logic       ports_clear,
+  input  logic       core_reset,
+  input  logic       core_clear,
+  input  logic       fab_hold,
+  input  logic       fab_clear,
+  input  logic       rx_valid,
+  input  logic       rx_ready,
+  input  logic       rx_accept,
+  input  logic       tx_ready,
+  input  logic       tx_read
+);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // One solver step is 0.1 ns. Each clk period is 11 or 12 steps, chosen
+  // freely, and fab_clk has a period of 20 steps, high for 9 to 11 of them.
+  logic [3:0] clk_count;
+  logic [4:0] fab_count;
+  logic [3:0] fab_high;
+
+  always @($global_clock) begin
+    if (clk_count == 4'd11 || (clk_count == 4'd10 && !clk_stretch)) begin
+      clk_count <= 4'd0;
+    end else begin
+      clk_count <= clk_count + 4'd1;
+    end
+    fab_count <= (fab_count == 5'd19) ? 5'd0 : fab_count + 5'd1;
+    if (fab_count == 5'd19) begin
+      fab_high <= fab_high_pick;
+    end
+  end
+
+  always @* begin
+    assume (clk_count <= 4'd11);
+    assume (fab_count <= 5'd19);
+    assume (fab_high >= `FAB_HIGH_MIN && fab_high <= `FAB_HIGH_MAX);
+  end
+
+  assign clk     = (clk_count >= 4'd6);
+  assign fab_clk = (fab_count < {1'b0, fab_high});
+
+  // Edges as the registers take them
+  logic clk_past     = 1'b1;
+  logic fab_clk_past = 1'b1;
+  logic clk_rise;
+  logic fab_rise;
+
+  always @($global_clock) begin
+    clk_past     <= clk;
+    fab_clk_past <= fab_clk;
+  end
+
+  assign clk_rise = clk && !clk_past;
+  assign fab_rise = fab_clk && !fab_clk_past;
+
+  // ==========================================================================
+  // Reset pins
+  // ==========================================================================
+  // Every low pulse is legal: an rst_n pulse lasts 11 steps or more and
+  // spans a rising clk edge, a fab_rst_n pulse lasts 20 steps or more.
+  logic       rst_n_past     = 1'b1;
+  logic       fab_rst_n_past = 1'b1;
+  logic       core_pulsed    = 1'b0;
+  logic       fab_pulsed     = 1'b0;
+  logic       core_sampled   = 1'b0;
+  logic       core_fab_sampled = 1'b0;
+  logic       fab_sampled    = 1'b0;
+  logic       fab_clk_fall;
+  logic       core_fall;
+  logic       core_release;
+  logic       fab_fall;
+  logic       fab_release;
+  logic       core_edges_ok;
+  logic       fab_edges_ok;
+
+  assign fab_clk_fall = !fab_clk && fab_clk_past;
+  assign core_fall    = rst_n_past && !rst_n;
+  assign core_release = !rst_n_past && rst_n;
+  assign fab_fall     = fab_rst_n_past && !fab_rst_n;
+  assign fab_release  = !fab_rst_n_past && fab_rst_n;
+
+  always @($global_clock) begin
+    rst_n_past       <= rst_n;
+    fab_rst_n_past   <= fab_rst_n;
+    core_pulsed      <= core_pulsed || core_fall;
+    fab_pulsed       <= fab_pulsed || fab_fall;
+    core_sampled     <= !rst_n && (core_sampled || (clk_rise && !rst_n_past));
+    core_fab_sampled <= !rst_n && (core_fab_sampled || ((fab_rise || fab_clk_fall) && !rst_n_past));
+    fab_sampled      <= !fab_rst_n && (fab_sampled || (fab_rise && !fab_rst_n_past));
+  end
+
+  // Pulse samples
+  // A legal rst_n pulse is sampled low by a rising clk edge and by a fab_clk
+  // edge of either kind, because no two fab_clk edges are more than 11 steps
+  // apart. A legal fab_rst_n pulse is sampled low by a rising fab_clk edge.
+  assign core_edges_ok = (core_sampled || clk_rise) && (core_fab_sampled || fab_rise || fab_clk_fall);
+  assign fab_edges_ok  = fab_sampled || fab_rise;
+
+`ifdef PULSE_BY_EDGES
+  // The proofs take the pulses by their samples alone, which allows every
+  // legal pulse and some shorter ones, and spares the two length counters.
+  always @* begin
+    if (core_release && `CORE_PULSE_SAMPLED) assume (core_edges_ok);
+    if (fab_release) assume (fab_edges_ok);
+  end
+`else
+  logic [4:0] core_low = 5'd0;
+  logic [4:0] fab_low  = 5'd0;
+
+  always @($global_clock) begin
+    core_low <= rst_n ? 5'd0 : (core_low == 5'(`CORE_PULSE_MIN)) ? core_low : core_low + 5'd1;
+    fab_low  <= fab_rst_n ? 5'd0 : (fab_low == 5'(`FAB_PULSE_MIN)) ? fab_low : fab_low + 5'd1;
+  end
+
+  always @* begin
+    if (core_release) begin
+      assume (core_low >= `CORE_PULSE_MIN);
+      if (`CORE_PULSE_SAMPLED) assume (core_sampled || clk_rise);
+    end
+    if (fab_release) begin
+      assume (fab_low >= `FAB_PULSE_MIN);
+    end
+  end
+
+`ifdef CHECK_PULSE_EDGES
+  // Legal pulses are sampled as PULSE_BY_EDGES takes them
+  always @* begin
+    if (core_release) pulse_sampled_core: assert (core_edges_ok);
+    if (fab_release) pulse_sampled_fabric: assert (fab_edges_ok);
+  end
+`endif
+`endif
+
+`ifdef WARM_START
+  // Reset state
+  initial assume (rst_n && fab_rst_n && pins_settled && core_idle && fabric_idle);
+`elsif SINGLE_PULSE
+  // One pulse on one pin
+  // The pin is chosen at step 0 and the other one stays high.
+  logic core_only;
+
+  always @($global_clock) begin
+    core_only <= core_only;
+  end
+
+  always @* begin
+    if (core_only) begin
+      assume (fab_rst_n);
+      assume (!(core_fall && core_pulsed));
+    end else begin
+      assume (rst_n);
+      assume (!(fab_fall && fab_pulsed));
+    end
+  end
+`else
+  // Power-on hold
+  // Both pins are low from step 0, and each stays low through POWER_ON_EDGES
+  // rising edges of its own clock that sample it. Any legal pulses follow.
+  logic       core_on       = 1'b1;
+  logic       fab_on        = 1'b1;
+  logic [3:0] core_on_edges = 4'd0;
+  logic [3:0] fab_on_edges  = 4'd0;
+
+  always @($global_clock) begin
+    core_on <= core_on && !core_release;
+    fab_on  <= fab_on && !fab_release;
+    if (core_on && clk_rise && !rst_n_past && core_on_edges != 4'(`POWER_ON_EDGES)) begin
+      core_on_edges <= core_on_edges + 4'd1;
+    end
+    if (fab_on && fab_rise && !fab_rst_n_past && fab_on_edges != 4'(`POWER_ON_EDGES)) begin
+      fab_on_edges <= fab_on_edges + 4'd1;
+    end
+  end
+
+  initial assume (!rst_n && !fab_rst_n);
+
+  always @* begin
+    if (core_on && core_release) assume (core_on_edges == 4'(`POWER_ON_EDGES));
+    if (fab_on && fab_release) assume (fab_on_edges == 4'(`POWER_ON_EDGES));
+  end
+`endif
+
+  // Link partner
+  // The partner neither sends on rx nor takes from tx from the assertion of
+  // fab_rst_n until rx_ready is seen at 0.
+  logic partner_quiet = 1'b0;
+
+  always @($global_clock) begin
+    partner_quiet <= (partner_quiet || fab_fall) && rx_ready;
+  end
+
+  always @* begin
+    if ((partner_quiet || fab_fall) && rx_ready) begin
+      assume (!rx_valid);
+      assume (!tx_ready);
+    end
+  end
+
+  // ==========================================================================
+  // Reset window
+  // ==========================================================================
+  // A window opens when either pin falls. It closes once both pins and their
+  // samplers are high and both sides run again, each side having been held
+  // and cleared since the last assertion and since the last beat at a port.
+  logic       busy            = 1'b0;
+  logic       closed_once     = 1'b0;
+  logic       fab_in_window   = 1'b0;
+  logic [1:0] window_edges    = 2'd0;
+  logic [1:0] rx_edges        = 2'd0;
+  logic [2:0] tx_edges        = 3'd0;
+  logic       later_assertion = 1'b0;
+  logic       core_cleared    = 1'b0;
+  logic       fab_cleared     = 1'b0;
+  logic       core_held       = 1'b0;
+  logic       fab_held        = 1'b0;
+  logic       core_seen_clear = 1'b0;
+  logic       fab_seen_clear  = 1'b0;
+  logic       core_clean      = 1'b0;
+  logic       fab_clean       = 1'b0;
+  logic       core_seen_held  = 1'b0;
+  logic       fab_seen_held   = 1'b0;
+  logic [4:0] quiet           = 5'd0;
+
+  logic core_reset_past = 1'b0;
+  logic core_clear_past = 1'b0;
+  logic fab_hold_past   = 1'b0;
+  logic fab_clear_past  = 1'b0;
+  logic rx_accept_past  = 1'b0;
+  logic tx_read_past    = 1'b0;
+
+  always @($global_clock) begin
+    core_reset_past <= core_reset;
+    core_clear_past <= core_clear;
+    fab_hold_past   <= fab_hold;
+    fab_clear_past  <= fab_clear;
+    rx_accept_past  <= rx_accept;
+    tx_read_past    <= tx_read;
+  end
+
+  logic assertion;
+  logic both_clean;
+  logic transfer;
+  logic window_grace_over;
+  logic rx_grace_over;
+  logic tx_grace_over;
+  logic close;
+
+  // A side is clean once it has cleared at an edge at which it was held, or
+  // after one, since the window opened. A tx read before both sides are
+  // clean counts as a beat of the reset, one after it as a new result.
+  assign assertion  = core_fall || fab_fall;
+  assign both_clean = core_clean && fab_clean;
+  assign transfer   = fab_rise && (rx_accept_past || (tx_read_past && !both_clean));
+
+  // Graces
+  // Every assertion gives rx_ready three rising fab_clk edges to fall, also
+  // one that comes while a window is open, because a sequence that is
+  // closing may still raise it. The order checks count from the window's
+  // first assertion. tx reads may go on for six edges after each assertion,
+  // and for three after the power-on hold, which has no open result.
+  assign window_grace_over = busy && (window_edges == 2'd3 || (window_edges == 2'd2 && fab_rise));
+  assign rx_grace_over     = busy && (rx_edges == 2'(`RX_GRACE) || (rx_edges == 2'(`RX_GRACE - 1) && fab_rise));
+`ifdef WARM_START
+  assign tx_grace_over = busy && (tx_edges == 3'(`TX_GRACE));
+`elsif SINGLE_PULSE
+  assign tx_grace_over = busy && (tx_edges == 3'(`TX_GRACE));
+`else
+  assign tx_grace_over = busy && (tx_edges == 3'(`TX_GRACE) || (!later_assertion && tx_edges >= 3'd3));
+`endif
+
+  assign close = busy && rst_n && fab_rst_n && pins_settled && core_run && fabric_run &&
+                 core_cleared && fab_cleared && core_held && fab_held;
+
+  always @($global_clock) begin
+    if (assertion && !busy) begin
+      window_edges <= 2'd0;
+    end else if (busy && fab_rise && window_edges != 2'd3) begin
+      window_edges <= window_edges + 2'd1;
+    end
+    if (assertion) begin
+      rx_edges <= 2'd0;
+      tx_edges <= 3'd0;
+    end else begin
+      if (fab_rise && rx_edges != 2'(`RX_GRACE)) begin
+        rx_edges <= rx_edges + 2'd1;
+      end
+      if (fab_rise && tx_edges != 3'(`TX_GRACE)) begin
+        tx_edges <= tx_edges + 3'd1;
+      end
+    end
+    if (assertion && (core_pulsed || fab_pulsed)) begin
+      later_assertion <= 1'b1;
+    end
+
+    if (assertion) begin
+      busy         <= 1'b1;
+      core_cleared <= 1'b0;
+      fab_cleared  <= 1'b0;
+      core_held    <= 1'b0;
+      fab_held     <= 1'b0;
+    end else begin
+      core_cleared <= (core_cleared || (clk_rise && core_clear_past)) && !transfer;
+      fab_cleared  <= (fab_rise && fab_clear_past) || (fab_cleared && !transfer);
+      core_held    <= core_held || (clk_rise && core_reset_past);
+      fab_held     <= fab_held || (fab_rise && fab_hold_past);
+    end
+    if (fab_fall) begin
+      fab_in_window <= 1'b1;
+    end else if (close) begin
+      fab_in_window <= 1'b0;
+    end
+    if (assertion && !busy) begin
+      core_seen_clear <= 1'b0;
+      fab_seen_clear  <= 1'b0;
+      core_seen_held  <= 1'b0;
+      fab_seen_held   <= 1'b0;
+      core_clean      <= 1'b0;
+      fab_clean       <= 1'b0;
+    end else begin
+      core_clean      <= core_clean || (clk_rise && core_clear_past && (core_reset_past || core_seen_held));
+      fab_clean       <= fab_clean || (fab_rise && fab_clear_past && (fab_hold_past || fab_seen_held));
+      core_seen_clear <= (core_seen_clear || (clk_rise && core_clear_past)) && !transfer;
+      fab_seen_clear  <= (fab_rise && fab_clear_past) || (fab_seen_clear && !transfer);
+      core_seen_held  <= core_seen_held || (clk_rise && core_reset_past);
+      fab_seen_held   <= fab_seen_held || (fab_rise && fab_hold_past);
+    end
+    if (close) begin
+      busy        <= 1'b0;
+      closed_once <= 1'b1;
+    end
+
+    if (!rst_n || !fab_rst_n) begin
+      quiet <= 5'd0;
+    end else if (fab_rise && quiet != 5'(`SETTLE_EDGES)) begin
+      quiet <= quiet + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @* begin
+`ifdef CHECK_RX
+    // rx closed
+    if (rx_grace_over) begin
+      rx_closed: assert (!rx_accept);
+    end
+`endif
+
+`ifdef CHECK_TX
+    // tx closed until both sides are clean
+    if (fab_rise && tx_read_past && tx_grace_over) begin
+      tx_closed: assert (both_clean);
+    end
+`endif
+
+`ifdef CHECK_PORT_BITS
+    // Packet bits cleared
+    if (close && fab_in_window) begin
+      packet_bits_clear: assert (ports_clear);
+    end
+`endif
+
+`ifdef CHECK_ORDER
+    // Clear order
+    if (window_grace_over) begin
+      clear_under_hold: assert (!core_clear || fab_hold);
+      if (clk_rise && core_reset_past && !core_reset) begin
+        core_leaves_cleared: assert (core_seen_clear && fab_seen_clear);
+      end
+      if (fab_rise && fab_hold_past && !fab_hold) begin
+        fabric_leaves_cleared: assert (core_seen_clear && fab_seen_clear);
+      end
+    end
+`endif
+
+`ifdef CHECK_SETTLE
+    // Reset state reached and kept
+    if (closed_once && !busy) begin
+      running_after_close: assert (core_run && fabric_run);
+    end
+    if ((core_pulsed || fab_pulsed) && quiet == 5'(`SETTLE_EDGES)) begin
+      reset_state_reached: assert (!busy && pins_settled && core_idle && fabric_idle);
+    end
+`endif
+  end
+
+  // ==========================================================================
+  // Reach
+  // ==========================================================================
+  // Each release order of the hold, and a later pulse on each pin, reach a
+  // closed window. A reach task fails on its assertion when the trace exists.
+`ifdef REACH
+  logic core_first = 1'b0;
+  logic fab_first  = 1'b0;
+  logic core_again = 1'b0;
+  logic fab_again  = 1'b0;
+  logic both_high  = 1'b0;
+
+  always @($global_clock) begin
+    both_high  <= both_high || (rst_n && fab_rst_n);
+    core_first <= core_first || (core_release && !fab_rst_n && !both_high);
+    fab_first  <= fab_first || (fab_release && !rst_n && !both_high);
+    core_again <= core_again || (core_fall && closed_once);
+    fab_again  <= fab_again || (fab_fall && closed_once);
+  end
+
+  always @* begin
+    case (`REACH)
+      1: core_first_closes: assert (!(close && core_first));
+      2: fab_first_closes: assert (!(close && fab_first));
+      3: core_again_closes: assert (!(close && core_again && !fab_again));
+      default: fab_again_closes: assert (!(close && fab_again && !core_again));
+    endcase
+  end
+`endif
+
+endmodule
