@@ -235,6 +235,13 @@ sign-off's check, more than the 40 s that the sign-off asks of all runs
 together. ``core_reset`` and ``fab_reset`` also passed from six random
 starts each of the RTL (``+verilator+rand+reset+2``).
 
+The four-state runs and the scan shift of the top were repeated on the
+routed top of run eco1-1 with release 1.1's tile (``make
+fourstate-cluster-eco1`` and ``make scan-cluster-eco1``, with
+``SIM_ECO1_RESULTS`` naming that run's results). Both passed. The RTL and
+the netlist from seeds 1 to 10 had every control output known by core cycle
+3 and fabric cycle 1, and a shift passed through all 12 chains.
+
 6 Bad inputs
 ============
 
