@@ -186,6 +186,11 @@ global_connect
 eco_write_list $::env(ECO_REPORTS)/added.txt $added
 eco_write_list $::env(ECO_REPORTS)/removed.txt $removed
 eco_write_list $::env(ECO_REPORTS)/nets.txt [lsort [dict keys $touched]]
+set endpoint_pins {}
+foreach endpoint $eco_endpoints {
+  lappend endpoint_pins "[lindex $endpoint 0]/[lindex $endpoint 1]"
+}
+eco_write_list $::env(ECO_REPORTS)/endpoints.txt $endpoint_pins
 puts "ECO insert: [llength $added] cells added, [llength $removed] removed,\
   [dict size $touched] nets with changed pins, $nets_removed nets removed"
 

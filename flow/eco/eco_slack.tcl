@@ -21,12 +21,29 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Summary line
 # ----------------------------------------------------------------------------
+# The registers that the ECO changed are timed apart, in both layouts.
+set in [open $::env(ECO_ENDPOINTS)]
+set names [split [string trim [read $in]] "\n"]
+close $in
+set changed_setup 1e9
+set changed_hold 1e9
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "ECO error: no pin $name"
+    exit 1
+  }
+  set changed_setup [expr {min($changed_setup, [get_property $pin slack_max])}]
+  set changed_hold [expr {min($changed_hold, [get_property $pin slack_min])}]
+}
+
 set out [open $::env(ECO_TIMING_OUT) w]
-puts $out [format "%-8s %-6s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps  tns %9.2f ps  slew %d  cap %d" \
+puts $out [format "%-8s %-6s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps  tns %9.2f ps  slew %d  cap %d  changed setup %8.2f ps  hold %8.2f ps" \
   $::env(ECO_CORNER) $::env(ECO_MODE) \
   [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  $changed_setup $changed_hold]
 close $out
 
 # ----------------------------------------------------------------------------
