@@ -20,9 +20,11 @@ $(ECO1_BUILD)/synth.settings: FORCE
 
 $(ECO1_SYNTH): $(ECO1_BUILD)/src.done $(CLUSTER_SDC) $(ECO1_BASE_SUM) $(ECO1_BUILD)/synth.settings \
                $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
-	@mkdir -p $(dir $@)
+	@mkdir -p $(dir $@) $(ECO1_STEPS)
+	start=$$(date +%s); \
 	SYNTH_MACRO_LIBS='$(TILE_SLOW_LIB)' \
-	$(call synth_run,$(CLUSTER),$(ECO1_RTL),$(CLUSTER_SDC),$@,$(ECO1_BUILD)/synth,$(CLUSTER_VT),$(CLUSTER_DONT_USE),$(ECO1_THREADS),$(ECO1_BUILD)/synth/synth.log)
+	$(call synth_run,$(CLUSTER),$(ECO1_RTL),$(CLUSTER_SDC),$@,$(ECO1_BUILD)/synth,$(CLUSTER_VT),$(CLUSTER_DONT_USE),$(ECO1_THREADS),$(ECO1_BUILD)/synth/synth.log); \
+	status=$$?; echo "0_synth $$(( $$(date +%s) - start )) s" >> $(ECO1_STEPS)/seconds.txt; exit $$status
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH)
@@ -37,8 +39,10 @@ eco1-synth: $(ECO1_SYNTH)
 # $(call eco1_step,step,script,input database,more variables)
 define eco1_step
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_STEPS)
+	start=$$(date +%s); \
 	ECO_INPUT_DB=$(3) ECO_DB=$@ ECO_REPORTS=$(ECO1_STEPS) ECO_STAGE=$(1) $(ECO1_STEP_VARIABLES) $(4) \
-	$(call pnr_run,$(ECO1_FLOWDIR)/$(2),$(ECO1_THREADS),$(ECO1_STEPS)/$(1).log)
+	$(call pnr_run,$(ECO1_FLOWDIR)/$(2),$(ECO1_THREADS),$(ECO1_STEPS)/$(1).log); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO1_STEPS)/seconds.txt; exit $$status
 	@grep '^ECO ' $(ECO1_STEPS)/$(1).log || true
 endef
 
@@ -83,11 +87,13 @@ ECO1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/eco_7_shift.odb $(ECO1_BASE_SUM) $(CLUSTER_FLOWDIR)/final_rc.tcl
 	rm -f $(ECO1_RESULTS)/5_route.* $(ECO1_RESULTS)/6_*
+	date +%s > $(ECO1_STEPS)/final.start
 	cp $< $(ECO1_RESULTS)/5_route.odb
 	cp $(ECO1_BASE_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO1_FLOW) do-gds
 	mv $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final_router.spef
+	echo "8_final $$(( $$(date +%s) - $$(cat $(ECO1_STEPS)/final.start) )) s" >> $(ECO1_STEPS)/seconds.txt
 
 # ----------------------------------------------------------------------------
 # Slack of every corner and mode
@@ -103,7 +109,7 @@ define eco1_timing
 	@rm -f $(ECO1_STEPS)/timing/$(3)_*.txt
 	@set -e; for pair in $(ECO1_CORNERS); do for mode in $(ECO1_MODES); do \
 	  corner=$${pair%:*}; view=$${pair#*:}; \
-	  ECO_INPUT_DB=$(1) ECO_SPEF=$(2) ECO_CORNER=$$corner ECO_MODE=$$mode \
+	  ECO_INPUT_DB=$(1) ECO_SPEF=$(2) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_ENDPOINTS=$(ECO1_STEPS)/endpoints.txt \
 	  ECO_TILE_LIB=$(TILE_VIEWS_DIR)/drp_tile_$$view.lib ECO_SDC=$(ROOT)/constraints/drp_cluster/$$mode.sdc \
 	  ECO_TIMING_OUT=$(ECO1_STEPS)/timing/$(3)_$${corner}_$$mode.txt FLOW_HOME=$(FLOW_HOME) TILE_COMMON=$(ROOT)/flow/common \
 	  $(PNR_EXE) -threads $(ECO1_THREADS) -exit $(ECO1_FLOWDIR)/eco_slack.tcl \
@@ -112,8 +118,9 @@ define eco1_timing
 	sed 's/^/$(3)  /' $(ECO1_STEPS)/timing/$(3)_*.txt > $@
 endef
 
-$(ECO1_STEPS)/timing_eco.txt: $(ECO1_RESULTS)/6_final.spef $(ECO1_BASE_SUM) $(ECO1_FLOWDIR)/eco_slack.tcl
+$(ECO1_STEPS)/timing_eco.txt: $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/eco_1_insert.odb $(ECO1_BASE_SUM) \
+                              $(ECO1_FLOWDIR)/eco_slack.tcl
 	$(call eco1_timing,$(ECO1_RESULTS)/6_final.odb,$<,eco)
 
-$(ECO1_STEPS)/timing_release.txt: $(ECO1_BASE_SUM) $(ECO1_FLOWDIR)/eco_slack.tcl
+$(ECO1_STEPS)/timing_release.txt: $(ECO1_RESULTS)/eco_1_insert.odb $(ECO1_BASE_SUM) $(ECO1_FLOWDIR)/eco_slack.tcl
 	$(call eco1_timing,$(ECO1_BASE_RESULTS)/6_final.odb,$(ECO1_BASE_RESULTS)/6_final.spef,release)
