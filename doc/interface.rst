@@ -460,11 +460,15 @@ release take effect two to three cycles of that clock after the pin
 changes. A reset therefore acts only while its clock runs. The fabric side
 also samples ``rst_n``, on both ``fab_clk`` edges. Each domain passes its
 own reset to the other by a request and acknowledge pair, so a pulse on
-either pin resets both sides of both FIFOs. A pulse must last at least one
-period of its own clock (1.176 ns on ``rst_n``, 2.0 ns on ``fab_rst_n``),
-and ``fab_clk`` must keep a duty cycle between 45% and 55%. The fabric side
-then sees every ``rst_n`` pulse on one of its two clock edges, since no more
-than 1.1 ns passes between them. The FIFO pointers of both sides are
+either pin resets both sides of both FIFOs. A legal pulse, at power-on and
+after it, spans at least 8 rising edges of its own clock (more than 8.2 ns
+on ``rst_n`` and 14 ns on ``fab_rst_n``), the figure of the power-on rule
+in section 2.4.1. Each side then still holds on its pin sample when a
+request or acknowledge that the other side raised for an older sequence
+reaches it, whereas a shorter pulse can leave the two sides one sequence
+apart. ``fab_clk`` must keep a duty cycle
+between 45% and 55%, because the fabric side also samples ``rst_n`` on the
+falling edge. The FIFO pointers of both sides are
 cleared only after the fabric side has stopped reading ``tx`` and accepting
 ``rx``, and neither side leaves reset before both are cleared. The steps and
 bounds below are those of the cluster from release 1.2 on, and section 2.4.3
@@ -542,7 +546,8 @@ Step   Event                                             Cycles
 Step 2 waits for two rising ``fab_clk`` edges that both see ``rst_n``
 released, so it comes exactly at the fourth rising edge after the release
 of ``rst_n``, and at the third after that of ``fab_rst_n``, when that is
-later than its other conditions. After its pin's release the core side
+later than its other conditions. For a legal pulse the release is always
+the latest of them. After its pin's release the core side
 takes step 3 only on an acknowledge that rises after it has seen the
 acknowledge low, so an acknowledge left high by an older sequence cannot
 clear it. Step 4 follows step 3 by exactly one ``clk`` cycle, and the core
@@ -556,7 +561,9 @@ The sums of the steps give the bounds in the next table, for one pulse that
 finds both sides out of reset. They run from the pin's assertion or release
 to the rising ``fab_clk`` edge at which ``rx_ready`` rises. The earliest
 rise is the later of the two earliest figures, and the latest rise is the
-later of the two latest figures. The times are those of the stated clocks.
+later of the two latest figures. A legal pulse is released more than 7
+cycles of its clock after its assertion, so the figures from the release
+are always the later ones. The times are those of the stated clocks.
 
 =============  ===================  ===================  ====================  ===================
 Pin            Earliest from        Earliest from        Latest from           Latest from
@@ -604,19 +611,35 @@ hold state, and the sequence runs again from there.
   acknowledge dropped, and keeps it there until the third after the
   release. The core side returns to ``CORE_HOLD`` on the fabric side's
   request, through ``CORE_CLEAR`` and ``CORE_DONE`` if it has already taken
-  an acknowledge.
+  an acknowledge. It is back in ``CORE_HOLD`` within 2 ``fab_clk`` + 5
+  ``clk`` cycles (9.88 ns) of the assertion, before a legal pulse is
+  released, so the fabric side's next acknowledge answers the new request.
 
-Both sides therefore clear after the release of the last pulse. For two or
-more pulses, ``rx_ready`` stays 0 from the edge at which the fabric side
-holds on the first until the last sequence ends. It rises no earlier than
-the smaller of the pulses' earliest figures from their assertions, and no
-earlier than the earliest figure of each pulse from its release. It rises
-no later than the latest figures of every
-pulse, from its assertion and from its release, extended by 7 ``clk`` +
-6 ``fab_clk`` cycles (20.23 ns), the longest run from step 2 to step 7. The
-extension allows for one more sequence, because a pulse whose samples reach
-the two sides while they change state can leave one side a sequence behind
-the other, and the handshake then runs once more to bring them together.
+Both sides therefore clear after the release of the last pulse, and the
+last sequence runs the steps of the table from the releases. For two or
+more legal pulses, ``rx_ready`` stays 0 from the edge at which the fabric
+side holds on the first until the last sequence ends. It rises no earlier
+than the earliest figure of each pulse from its release, and no later than
+the latest of the pulses' latest figures from their releases.
+
+A pulse shorter than 8 edges is outside the rule, and the cluster then
+guarantees neither the order of the clears nor the bounds above. Such a
+pulse can be released before the other side's answers to an older sequence
+have passed its side's synchronizers, and that side then takes a stale
+request or acknowledge as an answer to the new pulse. An ``rst_n`` pulse
+that arrives as the fabric side acknowledges is an example. The fabric
+side can raise that acknowledge up to 1.55 ``fab_clk`` cycles after the
+assertion, at its last rising edge before it holds, and the core side acts
+on it up to 3 ``clk`` cycles later (6.63 ns in all). If the core side's
+pin sample has been released by then, the core side has already seen the
+acknowledge low through its synchronizer, takes the arriving acknowledge as
+a new one and clears on it. The two sides then run one sequence apart, and
+``rx_ready`` can rise while the core side is still in ``CORE_CLEAR``. A
+legal ``rst_n`` pulse keeps the core side's pin sample asserted until at
+least 9 ``clk`` cycles (10.58 ns) after the assertion. A short
+``fab_rst_n`` pulse can in the same way let the fabric side acknowledge a
+request that the core side raised for the older sequence. The handshake of
+release 1.1 has the same limit.
 
 2.4.1 Power-on
 ~~~~~~~~~~~~~~
@@ -659,8 +682,11 @@ meet the rule of section 2.4.1.
 2.4.3 Release 1.1
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1 samples the pins in the same way and has the same ports, pulse
-rules and partner rules, but its handshake steps differ. The core side
+Release 1.1 samples the pins in the same way and has the same ports,
+partner rules and limit on pulse length, but its handshake steps differ.
+Its pulse rule was stated as one period of the pin's own clock, and pulses
+that short can leave its two sides one sequence apart in the same way as
+in section 2.4. The core side
 clears while its pin may still be held and leaves ``CORE_CLEAR`` at the
 pin's release. The fabric side acknowledges while its own pin is held and
 waits in ``FAB_ACK`` for the release. A pulse that reaches a running
