@@ -850,9 +850,10 @@ free and the rule that holds either way is stated.
        of the interrupted packet after the reset are accepted and discarded.
      - cluster ``core_reset``, and ``reset_pulses`` for second pulses
    * - A fabric reset against an ``rx`` beat
-     - The fabric sends nothing from the assertion of ``fab_rst_n`` until
-       ``rx_ready`` has fallen, so the two never meet, and it drops the rest
-       of a packet that the reset cut.
+     - The fabric sends nothing from the assertion of ``fab_rst_n`` through
+       the third rising ``fab_clk`` edge after it, at which ``rx_ready`` is
+       0, so the two never meet, and it drops the rest of a packet that the
+       reset cut.
      - cluster ``fab_reset``, and ``reset_pulses`` for second pulses
    * - A core reset against a ``tx`` beat
      - A beat presented is never withdrawn. The open result is closed by one
