@@ -350,8 +350,19 @@ Commit       Change                            Reason
              flip-flop, reset or port is       as a pin is held, and
              added, and the tile is            ``fab_hold`` then falls at 20.1
              unchanged. The steps, bounds and  ns before the core side has
-             power-on rule are in interface    cleared.
-             specification, section 2.4.
+             power-on rule are in interface    cleared. A pulse shorter than 8
+             specification, section 2.4. A     edges can be released before a
+             reset pulse, at power-on and      request or acknowledge of an
+             after, must span at least 8       older sequence has passed the
+             rising edges of its own clock,    other side's synchronizers. That
+             and the RTL patch of this commit  side then takes it as fresh, the
+             is kept.                          two sides run one sequence
+                                               apart, and ``rx_ready`` can rise
+                                               while the core side is in
+                                               ``CORE_CLEAR``. Release 1.1's
+                                               handshake has the same limit,
+                                               and 8 edges is the figure of the
+                                               power-on rule.
 ===========  ================================  ================================
 
 ECO 1 leaves the RTL, benches and scripts of release 1.1 as they are, so
@@ -367,7 +378,9 @@ on a chain adds no shift cycle, so the two lead chain 11 (commit
 ``ede6b4d``), and a shift passes through all twelve chains (``make
 scan-cluster`` on run cluster-route-15). The sampler needs every ``rst_n``
 pulse to last one ``clk`` period and ``fab_clk`` to keep a duty cycle
-between 45% and 55% (interface specification, section 2.4).
+between 45% and 55%, and from ECO 1 on every reset pulse must span at
+least 8 rising edges of its own clock (interface specification, section
+2.4).
 
 The tile's outline follows from the routed tile at 12 contexts (run
 tile-route-4), whose standard cells, without fill and taps, cover
