@@ -311,13 +311,16 @@ request and acknowledge pair (``rtl/cluster/drp_reset_control.sv``), so
 either pin resets both sides of both FIFOs. The chip must meet the following
 requirements, which the interface specification states in section 2.4. The
 power-on rule applies from release 1.2 on, whose handshake is that of ECO 1
-(design specification, section 9).
+(design specification, section 9). The pulse rule applies to release 1.1
+as well, because its handshake has the same limit.
 
 ======================  ===================================================
 Requirement             Value
 ======================  ===================================================
-Pulse on ``rst_n``      at least one ``clk`` period (1.176 ns)
-Pulse on ``fab_rst_n``  at least one ``fab_clk`` period (2.000 ns)
+Pulse on ``rst_n``      at least 8 rising ``clk`` edges (more than 8.2 ns),
+                        at power-on and after it
+Pulse on ``fab_rst_n``  at least 8 rising ``fab_clk`` edges (more than
+                        14 ns), at power-on and after it
 ``fab_clk`` duty cycle  between 45% and 55%
 Power-on                both clocks running, both pins low from power-on,
                         each for at least 8 rising edges of its own clock,
@@ -340,13 +343,16 @@ order during it are not guaranteed. The rule takes both clocks as running
 from power-on. A clock that starts later is not covered by it, because the
 pin samples on that clock act only once it runs.
 
-The fabric side samples ``rst_n`` on both edges of ``fab_clk``, with two
-flops on the falling edge. With the duty cycle above, no more than 1.1 ns
-passes between two edges, so every ``rst_n`` pulse of one ``clk`` period
-is seen there. A shorter pulse, or a wider spread of the duty cycle, can let
-a second pulse escape the fabric side while the core side runs its own
-sequence, and ``rx_ready`` then rises before that sequence has ended. The
-table gives what each reset does when it is asserted alone.
+The pulse rule takes the power-on rule's figure. A pulse of fewer than 8
+edges can be released before a request or acknowledge that the other side
+raised for an older sequence has passed its side's synchronizers. That
+side then takes it as an answer to the new pulse, the two sides run one
+sequence apart, and ``rx_ready`` can rise while the core side is still
+clearing. The fabric side samples ``rst_n`` on both edges of ``fab_clk``,
+with two flops on the falling edge, so it holds at the second rising edge
+after ``rst_n`` falls if the pin falls while ``fab_clk`` is high. That
+sample needs the duty cycle above. The table gives what each reset does
+when it is asserted alone.
 
 ===============  =========================================================
 Reset            Effect, asserted alone
@@ -688,10 +694,11 @@ are proved equal, 91 for resets of two cycles or more
 (``runs/mutants_cluster.rst``, section 5).
 
 The 24 registers of the reset handshake have no reset by design. A formal
-check of the RTL starts them from every value and gives each pin one legal
-pulse (``runs/reset_powerup.rst``). From some of those values one side
-finishes a sequence that the other has not joined, and an ``rx`` beat can
-be accepted, or a ``tx`` FIFO word read, before both sides have cleared.
+check of the RTL starts them from every value and gives each pin one pulse
+of at least one period of its clock (``runs/reset_powerup.rst``). From some
+of those values one side finishes a sequence that the other has not
+joined, and an ``rx`` beat can be accepted, or a ``tx`` FIFO word read,
+before both sides have cleared.
 Holding both pins asserted from power-on does not remove all of them. With both
 pins held for 4 to 16 edges of their clocks, the ``tx`` read and the early
 leave from reset remain, because a stale acknowledge from power-up keeps
