@@ -456,23 +456,22 @@ result longer than its tile's egress queue streams with gaps.
 Neither reset pin acts asynchronously. No scan flop of the kit has an
 asynchronous clear, so each pin is sampled as data by a two-stage
 synchronizer on the clock of its own domain, and both its assertion and its
-release take effect two to three cycles of that clock after the pin
-changes. A reset therefore acts only while its clock runs. The fabric side
-also samples ``rst_n``, on both ``fab_clk`` edges. Each domain passes its
-own reset to the other by a request and acknowledge pair, so a pulse on
-either pin resets both sides of both FIFOs. A legal pulse, at power-on and
-after it, spans at least 8 rising edges of its own clock (more than 8.2 ns
-on ``rst_n`` and 14 ns on ``fab_rst_n``), the figure of the power-on rule
-in section 2.4.1. Each side then still holds on its pin sample when a
-request or acknowledge that the other side raised for an older sequence
-reaches it, whereas a shorter pulse can leave the two sides one sequence
-apart. ``fab_clk`` must keep a duty cycle
-between 45% and 55%, because the fabric side also samples ``rst_n`` on the
-falling edge. The FIFO pointers of both sides are
-cleared only after the fabric side has stopped reading ``tx`` and accepting
-``rx``, and neither side leaves reset before both are cleared. The steps and
-bounds below are those of the cluster from release 1.2 on, and section 2.4.3
-gives those of release 1.1.
+release take effect two to three cycles of that clock after the pin changes.
+A reset therefore acts only while its clock runs. The fabric side also
+samples ``rst_n``, on both ``fab_clk`` edges. Each domain passes its own
+reset to the other by a request and acknowledge pair, so a pulse on either
+pin resets both sides of both FIFOs. A legal pulse, at power-on and after
+it, spans at least 8 rising edges of its own clock (more than 8.2 ns on
+``rst_n`` and 14 ns on ``fab_rst_n``), the figure of the power-on rule in
+section 2.4.1. Each side then still holds on its pin sample when a request
+or acknowledge that the other side raised for an older sequence reaches it,
+whereas a shorter pulse can leave the two sides one sequence apart.
+``fab_clk`` must keep a duty cycle between 45% and 55%, because the fabric
+side also samples ``rst_n`` on the falling edge. The FIFO pointers of both
+sides are cleared only after the fabric side has stopped reading ``tx`` and
+accepting ``rx``, and neither side leaves reset before both are cleared. The
+steps and bounds below are those of the cluster from release 1.2 on, and
+section 2.4.3 gives those of release 1.1.
 
 A reset of either domain drops every packet in flight in the core domain,
 resets every tile (so each is halted with its stores kept), and sets both
@@ -627,19 +626,20 @@ guarantees neither the order of the clears nor the bounds above. Such a
 pulse can be released before the other side's answers to an older sequence
 have passed its side's synchronizers, and that side then takes a stale
 request or acknowledge as an answer to the new pulse. An ``rst_n`` pulse
-that arrives as the fabric side acknowledges is an example. The fabric
-side can raise that acknowledge up to 1.55 ``fab_clk`` cycles after the
+that arrives as the fabric side acknowledges is an example. The fabric side
+can raise that acknowledge up to 1.55 ``fab_clk`` cycles after the
 assertion, at its last rising edge before it holds, and the core side acts
-on it up to 3 ``clk`` cycles later (6.63 ns in all). If the core side's
-pin sample has been released by then, the core side has already seen the
-acknowledge low through its synchronizer, takes the arriving acknowledge as
-a new one and clears on it. The two sides then run one sequence apart, and
-``rx_ready`` can rise while the core side is still in ``CORE_CLEAR``. A
-legal ``rst_n`` pulse keeps the core side's pin sample asserted until at
-least 9 ``clk`` cycles (10.58 ns) after the assertion. A short
-``fab_rst_n`` pulse can in the same way let the fabric side acknowledge a
-request that the core side raised for the older sequence. The handshake of
-release 1.1 has the same limit.
+on it up to 3 ``clk`` cycles later (6.63 ns in all). A legal pulse keeps
+the core side's pin sample asserted until at least 9 ``clk`` cycles (10.58
+ns) after the assertion, so the core side still holds then and waits for
+the acknowledge to drop. If a shorter pulse's sample has been released by
+then, the core side has already seen the acknowledge low through its
+synchronizer, takes the arriving acknowledge as a new one and clears on it.
+The two sides then run one sequence apart, and ``rx_ready`` can rise while
+the core side is still in ``CORE_CLEAR``. A short ``fab_rst_n`` pulse can
+in the same way let the fabric side acknowledge a request that the core
+side raised for the older sequence. The handshake of release 1.1 has the
+same limit.
 
 2.4.1 Power-on
 ~~~~~~~~~~~~~~
