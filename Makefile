@@ -22,7 +22,7 @@ SIGNOFF_CORES ?= 8
 EARLY_CORES   ?= 4
 CHECK_OUT     ?= $(ROOT)/build/check
 
-.PHONY: check bench-tile bench-cluster early-tile early-cluster contexts model signoff handoff handoff-files overlap-cluster overlap-cases kit-lef
+.PHONY: check bench-tile bench-cluster bench-eco1 early-tile early-cluster contexts model signoff handoff handoff-files overlap-cluster overlap-cases kit-lef
 
 # ----------------------------------------------------------------------------
 # Run-time technology LEF
@@ -50,6 +50,12 @@ bench-tile: $(KIT_TECH_LEF)
 bench-cluster: $(KIT_TECH_LEF)
 	$(SIGNOFF) run signoff/drp_cluster.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_cluster.bench
+
+# The ECO 1 configuration reads the patched copy of the sources
+bench-eco1: $(KIT_TECH_LEF)
+	bash $(ROOT)/eco/apply.sh $(ROOT)/eco/eco1 $(ROOT)/build/eco1/src
+	$(SIGNOFF) run signoff/drp_cluster_eco1.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/drp_cluster_eco1.bench
 
 early-tile: $(TILE_BUILD)/placed.def $(KIT_TECH_LEF)
 	$(SIGNOFF) run signoff/drp_tile.toml --early $< \
@@ -99,6 +105,16 @@ eco1-checks:
 	done; \
 	echo "eco1-checks: $$(( $(words $(ECO1_CHECKS)) - failed )) passed, $$failed failed, logs in $(ECO1_CHECKS_LOG)"; \
 	[ $$failed -eq 0 ]
+
+# Picture of the ECO's routed layout
+ECO1_PICTURE ?= $(ROOT)/build/eco1/pictures/drp_cluster_eco1_routed.png
+
+.PHONY: eco1-picture
+eco1-picture:
+	@test -f $(ECO1_RESULTS)/6_final.def || { echo "eco1-picture: no routed layout in $(ECO1_RESULTS)"; exit 1; }
+	@mkdir -p $(dir $(ECO1_PICTURE))
+	$(call cluster_picture,$(ECO1_RESULTS)/6_final.def,$(ECO1_PICTURE))
+	@test -s $(ECO1_PICTURE) || { echo "eco1-picture: no picture written"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Whole sign-off and hand-off views

@@ -39,6 +39,9 @@ step build-tile make --no-print-directory tile-final tile-views tile-picture kit
 (
   step signoff-tile signoff run signoff/drp_tile.toml -j "$tile_cores" "${record[@]}"
   own_checks scan-tile fourstate-tile metrics-tile power-tile
+
+  # Power-up proofs of ECO 1 on its patched copy, beside the top's layout
+  own_checks powerup
 ) &
 tile_lane=$!
 step build-cluster make --no-print-directory -f tools/cluster.mk cluster-final cluster-views \
@@ -56,12 +59,18 @@ own_checks flat-timing metrics-cluster
 wait "$own_lane"
 step signoff-cluster signoff run signoff/drp_cluster.toml -j "$cluster_cores" "${record[@]}"
 
+# ECO 1 on release 1.1's routed top, its own checks one at a time, and its
+# sign-off alone, for the same reason as the top's
+step build-eco1 make --no-print-directory eco1 eco1-picture ECO1_THREADS="$layout_threads"
+own_checks powerup-sim powerup-traces eco1-checks
+step signoff-eco1 signoff run signoff/drp_cluster_eco1.toml -j "$cluster_cores" "${record[@]}"
+
 # Summary in a fixed order
 failed=0
 total=0
-for name in build-tile signoff-tile scan-tile fourstate-tile metrics-tile power-tile build-cluster \
+for name in build-tile signoff-tile scan-tile fourstate-tile metrics-tile power-tile powerup build-cluster \
             signoff-cluster scan-cluster fourstate-cluster flat-timing overlap-cluster metrics-cluster \
-            power-cluster; do
+            power-cluster build-eco1 powerup-sim powerup-traces eco1-checks signoff-eco1; do
   result=FAIL
   seconds=0
   [ -f "$result_dir/$name" ] && read -r result seconds < "$result_dir/$name"
@@ -69,7 +78,7 @@ for name in build-tile signoff-tile scan-tile fourstate-tile metrics-tile power-
   total=$((total + 1))
   [ "$result" = pass ] || failed=$((failed + 1))
 done
-for name in signoff-tile signoff-cluster; do
+for name in signoff-tile signoff-cluster signoff-eco1; do
   tail -n 1 "$log_dir/$name.log" 2>/dev/null | sed "s/^/$name: /"
 done
 echo "signoff steps: $(( total - failed )) passed, $failed failed"
