@@ -84,6 +84,18 @@ module powerup_env (
   assign clk     = (clk_count >= 4'd6);
   assign fab_clk = (fab_count < {1'b0, fab_high});
 
+  // Steps before each edge
+  // clock_enables.py clocks the design registers by the solver step and
+  // lets them take their input where these are 1, which is the multiclock
+  // flow's sampling without its copies of every input and clock.
+  (* keep *) logic clk_rise_next;
+  (* keep *) logic fab_rise_next;
+  (* keep *) logic fab_fall_next;
+
+  assign clk_rise_next = (clk_count == 4'd5);
+  assign fab_rise_next = (fab_count == 5'd19);
+  assign fab_fall_next = (fab_count == {1'b0, fab_high} - 5'd1);
+
   // Edges as the registers take them
   logic clk_past     = 1'b1;
   logic fab_clk_past = 1'b1;

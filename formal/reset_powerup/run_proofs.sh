@@ -12,7 +12,7 @@ time_limit=${POWERUP_TIME_LIMIT:-3600}
 jobs=${POWERUP_JOBS:-3}
 
 # Tools
-for tool in sby yosys yosys-abc patch timeout; do
+for tool in sby yosys yosys-abc python3 patch timeout; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "run_proofs: $tool not found" >&2
         exit 1
