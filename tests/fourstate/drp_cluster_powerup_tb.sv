@@ -23,20 +23,14 @@ module drp_cluster_powerup_tb;
   localparam int RX_GRACE = 3;
   localparam int TX_GRACE = 6;
 
-  // Earliest and latest figures of section 2.4 from assertion and from
-  // release (rst_n, fab_rst_n), in clk and fab_clk cycles, and the
-  // extension for more than one pulse. After a power-on hold rx_ready first
-  // rises within the release figures, taken from each pin's release.
-  localparam int EARLY_ASSERT_CLK [2]      = '{7, 7};
-  localparam int EARLY_ASSERT_FAB_CLK [2]  = '{6, 8};
+  // Earliest and latest figures of section 2.4 from a legal pulse's
+  // release (rst_n, fab_rst_n), in clk and fab_clk cycles. They are the
+  // binding ones for one or more legal pulses, and after a power-on hold
+  // rx_ready first rises within them, taken from each pin's release.
   localparam int EARLY_RELEASE_CLK [2]     = '{5, 5};
   localparam int EARLY_RELEASE_FAB_CLK [2] = '{7, 6};
-  localparam int LATE_ASSERT_CLK [2]       = '{10, 10};
-  localparam int LATE_ASSERT_FAB_CLK [2]   = '{9, 12};
   localparam int LATE_RELEASE_CLK [2]      = '{7, 7};
   localparam int LATE_RELEASE_FAB_CLK [2]  = '{10, 9};
-  localparam int EXTEND_CLK                = 7;
-  localparam int EXTEND_FAB_CLK            = 6;
 
   localparam int SETTLE_EDGES = 64;
   localparam int TRACE_SETTLE = 30;
@@ -179,6 +173,7 @@ module drp_cluster_powerup_tb;
   bit      replay;
   bit      from_case;
   int      trials;
+  bit      close_short;
   string   case_path;
   string   run_name;
   int      failures;
@@ -417,6 +412,7 @@ module drp_cluster_powerup_tb;
     from_x = $test$plusargs("powerup_x");
     if (!$value$plusargs("powerup_seed=%d", seed)) seed = 1;
     if (!$value$plusargs("powerup_trials=%d", trials)) trials = 0;
+    close_short = $test$plusargs("powerup_close_short");
     void'($urandom(seed));
     if (from_case) begin
       read_case(case_path);
@@ -646,7 +642,11 @@ module drp_cluster_powerup_tb;
   // while the first sequence runs, and exactly one rise of rx_ready may
   // follow the first pulse's grace, the one that ends the last sequence.
   // A rise inside a later pulse's grace may still end the earlier sequence.
+  // A legal pulse spans LEGAL_EDGES rising edges of its own clock, and
+  // +powerup_close_short gives pulses of one period and up, outside the
+  // rule, as a bad input.
 
+  localparam int      LEGAL_EDGES    = 8;
   localparam int      GRACE_EDGES    = 3;
   localparam realtime CLOSE_GAP_MAX  = 15.0ns;
   localparam int      TRIAL_SETTLE   = 6;
@@ -689,30 +689,23 @@ module drp_cluster_powerup_tb;
   // The earliest end of the first pulse's sequence on its own, which a
   // rise in the second pulse's grace must still respect
   function automatic realtime first_sequence_earliest();
-    return later(trial_assert[0] + bound(EARLY_ASSERT_CLK[trial_kind[0]], EARLY_ASSERT_FAB_CLK[trial_kind[0]]),
-                 trial_release[0] + bound(EARLY_RELEASE_CLK[trial_kind[0]], EARLY_RELEASE_FAB_CLK[trial_kind[0]]));
+    return trial_release[0] + bound(EARLY_RELEASE_CLK[trial_kind[0]], EARLY_RELEASE_FAB_CLK[trial_kind[0]]);
   endfunction
 
   function automatic realtime trial_earliest();
-    realtime from_assert;
-    realtime from_release;
-    from_assert = trial_assert[0] + bound(EARLY_ASSERT_CLK[trial_kind[0]], EARLY_ASSERT_FAB_CLK[trial_kind[0]]);
-    from_release = 0.0ns;
-    for (int index = 0; index < 2; index++) begin
-      from_assert = sooner(from_assert, trial_assert[index] + bound(EARLY_ASSERT_CLK[trial_kind[index]], EARLY_ASSERT_FAB_CLK[trial_kind[index]]));
-      from_release = later(from_release, trial_release[index] + bound(EARLY_RELEASE_CLK[trial_kind[index]], EARLY_RELEASE_FAB_CLK[trial_kind[index]]));
-    end
-    return later(from_assert, from_release);
+    realtime earliest;
+    earliest = 0.0ns;
+    for (int index = 0; index < 2; index++)
+      earliest = later(earliest, trial_release[index] + bound(EARLY_RELEASE_CLK[trial_kind[index]], EARLY_RELEASE_FAB_CLK[trial_kind[index]]));
+    return earliest;
   endfunction
 
   function automatic realtime trial_latest();
     realtime latest;
     latest = 0.0ns;
-    for (int index = 0; index < 2; index++) begin
-      latest = later(latest, trial_assert[index] + bound(LATE_ASSERT_CLK[trial_kind[index]], LATE_ASSERT_FAB_CLK[trial_kind[index]]));
+    for (int index = 0; index < 2; index++)
       latest = later(latest, trial_release[index] + bound(LATE_RELEASE_CLK[trial_kind[index]], LATE_RELEASE_FAB_CLK[trial_kind[index]]));
-    end
-    return latest + bound(EXTEND_CLK, EXTEND_FAB_CLK);
+    return latest;
   endfunction
 
   task automatic trial_miss(input string message);
@@ -725,21 +718,29 @@ module drp_cluster_powerup_tb;
     else fab_rst_n = value;
   endtask
 
-  task automatic trial_pulse(input int index, input realtime width);
+  // A legal pulse is released up to 5 ns after its eighth rising edge, a
+  // short one up to 5 ns after one period
+  task automatic trial_pulse(input int index);
+    realtime period;
+    realtime extra;
+    period = (trial_kind[index] == PIN_CORE) ? CORE_PERIOD_NS * 1ns : FABRIC_PERIOD_NS * 1ns;
+    extra = 0.001ns + 5.0ns * real'($urandom_range(1000)) / 1000.0;
     trial_assert[index] = $realtime;
     trial_assert_edge[index] = fabric_edges;
     trial_pulses = index + 1;
     trial_pin(trial_kind[index], 1'b0);
-    #(width);
+    if (close_short) begin
+      #(period + extra);
+    end else begin
+      repeat (LEGAL_EDGES) begin
+        if (trial_kind[index] == PIN_CORE) @(posedge clk);
+        else @(posedge fab_clk);
+      end
+      #(extra);
+    end
     trial_release[index] = $realtime;
     trial_pin(trial_kind[index], 1'b1);
   endtask
-
-  function automatic realtime pulse_width(input int kind);
-    realtime period;
-    period = (kind == PIN_CORE) ? CORE_PERIOD_NS * 1ns : FABRIC_PERIOD_NS * 1ns;
-    return period + 0.001ns + 5.0ns * real'($urandom_range(1000)) / 1000.0;
-  endfunction
 
   // Judged just after each rising fab_clk edge
   always @(posedge fab_clk) begin
@@ -806,9 +807,9 @@ module drp_cluster_powerup_tb;
       trial_open = 1'b1;
 
       trial_gap = CLOSE_GAP_MAX * real'($urandom_range(15000)) / 15000.0;
-      trial_pulse(0, pulse_width(trial_kind[0]));
+      trial_pulse(0);
       #(trial_gap);
-      trial_pulse(1, pulse_width(trial_kind[1]));
+      trial_pulse(1);
 
       // Until rx_ready has been high, in the reset state, for TRIAL_SETTLE
       // edges after the last grace
