@@ -160,11 +160,14 @@ fourstate-cluster-eco1:
 # The handshake, the fabric ports and both FIFOs' pointers start from values
 # drawn from each seed, or from X, under the power-on rule, on the patched
 # sources of ECO 1 (make eco1-src). The close runs then give pairs of
-# pulses after the power-on sequence. POWERUP_SRC=$(ROOT) runs release 1.1,
-# and POWERUP_MODE=long the runs of the record.
-POWERUP_SRC  ?= $(ECO1_SRC)
-POWERUP_MODE ?= short
-POWERUP_JOBS ?= 3
+# legal pulses after the power-on sequence. POWERUP_SRC=$(ROOT) runs release
+# 1.1, POWERUP_MODE=long the runs of the record, and
+# POWERUP_CLOSE_ARGS=+powerup_close_short the close runs with pulses of one
+# period and up, outside the rule, as their bad input.
+POWERUP_SRC        ?= $(ECO1_SRC)
+POWERUP_MODE       ?= short
+POWERUP_JOBS       ?= 3
+POWERUP_CLOSE_ARGS ?=
 
 ifeq ($(POWERUP_MODE),long)
 POWERUP_SEEDS       ?= $(shell seq 1 200)
@@ -216,7 +219,7 @@ powerup-sim:
 	@cd $(SIM_BUILD)/$@ && { \
 	  for seed in $(POWERUP_SEEDS); do echo "seed$$seed +powerup_seed=$$seed"; done; \
 	  for seed in $(POWERUP_X_SEEDS); do echo "x$$seed +powerup_seed=$$seed +powerup_x"; done; \
-	  for seed in $(POWERUP_CLOSE_SEEDS); do echo "close$$seed +powerup_seed=$$seed +powerup_trials=$(POWERUP_TRIALS)"; done; \
+	  for seed in $(POWERUP_CLOSE_SEEDS); do echo "close$$seed +powerup_seed=$$seed +powerup_trials=$(POWERUP_TRIALS) $(POWERUP_CLOSE_ARGS)"; done; \
 	} | $(POWERUP_RUN)
 	@cd $(SIM_BUILD)/$@ && $(call powerup_verdicts,$(POWERUP_NAMES)); \
 	rises=$$(grep -h '^powerup: rx_ready rises' *.log | awk '{ print $$4 }' | sort -n | sed -n '1p;$$p' | paste -sd' ' -); \
