@@ -123,12 +123,13 @@ reports-write:
 # bench of the patched copy. The work and report folders are the ECO's own,
 # so the release's hand-off stays as it is. eco1_final is in
 # scripts/flat_timing.mk.
-REPORTS_ECO1_RUN     ?= eco-1
-REPORTS_ECO1_WORK    ?= $(ROOT)/build/eco1/reports
-REPORTS_ECO1_HANDOFF ?= $(ROOT)/build/eco1/handoff
+REPORTS_ECO1_RUN      ?= eco-1
+REPORTS_ECO1_TILE_RUN ?= tile-route-9
+REPORTS_ECO1_WORK     ?= $(ROOT)/build/eco1/reports
+REPORTS_ECO1_HANDOFF  ?= $(ROOT)/build/eco1/handoff
 
 reports-eco1:
 	$(eco1_final)
 	$(MAKE) --no-print-directory reports REPORTS_TILE_BUILD=$(TILE_BUILD) REPORTS_CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	  REPORTS_CLUSTER_RESULTS=$(ECO1_RESULTS) REPORTS_BENCH_ROOT=$(ECO1_SRC) \
-	  REPORTS_CLUSTER_RUN=$(REPORTS_ECO1_RUN) REPORTS_WORK=$(REPORTS_ECO1_WORK) HANDOFF=$(REPORTS_ECO1_HANDOFF)
+	  REPORTS_TILE_RUN=$(REPORTS_ECO1_TILE_RUN) REPORTS_CLUSTER_RUN=$(REPORTS_ECO1_RUN) REPORTS_WORK=$(REPORTS_ECO1_WORK) HANDOFF=$(REPORTS_ECO1_HANDOFF)
