@@ -344,7 +344,7 @@ def main():
     # Every flop of the routed top stays, so one that synthesis dropped or
     # joined to another would need a cone that this netlist does not give.
     if only_before:
-        fail(f"endpoints only in release 1.1's netlist, such as {only_before[:3]}: flops of the frozen netlist dropped or joined")
+        fail(f"endpoints only in the frozen netlist, such as {only_before[:3]}: flops dropped or joined")
 
     # Random signatures of every endpoint in both netlists
     sim_before = Simulator(before, PINS, functions, WIDTH)
