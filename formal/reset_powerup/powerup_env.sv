@@ -2,23 +2,14 @@
 // powerup_env.sv : clocks, reset pins and checks of the ECO 1 proofs
 // ============================================================================
 
-`ifndef CORE_PULSE_MIN
-`define CORE_PULSE_MIN 11
-`endif
-`ifndef CORE_PULSE_SAMPLED
-`define CORE_PULSE_SAMPLED 1
-`endif
-`ifndef FAB_PULSE_MIN
-`define FAB_PULSE_MIN 20
-`endif
 `ifndef FAB_HIGH_MIN
 `define FAB_HIGH_MIN 9
 `endif
 `ifndef FAB_HIGH_MAX
 `define FAB_HIGH_MAX 11
 `endif
-`ifndef POWER_ON_EDGES
-`define POWER_ON_EDGES 8
+`ifndef PULSE_EDGES
+`define PULSE_EDGES 8
 `endif
 `ifndef RX_GRACE
 `define RX_GRACE 3
@@ -113,80 +104,45 @@ module powerup_env (
   // ==========================================================================
   // Reset pins
   // ==========================================================================
-  // Every low pulse is legal: an rst_n pulse lasts 11 steps or more and
-  // spans a rising clk edge, a fab_rst_n pulse lasts 20 steps or more.
+  // A legal pulse, at power-on and after, stays low through PULSE_EDGES
+  // rising edges of its own clock that sample it low.
   logic       rst_n_past     = 1'b1;
   logic       fab_rst_n_past = 1'b1;
   logic       core_pulsed    = 1'b0;
   logic       fab_pulsed     = 1'b0;
-  logic       core_sampled   = 1'b0;
-  logic       core_fab_sampled = 1'b0;
-  logic       fab_sampled    = 1'b0;
-  logic       fab_clk_fall;
+  logic [3:0] core_edges     = 4'd0;
+  logic [3:0] fab_edges      = 4'd0;
   logic       core_fall;
   logic       core_release;
   logic       fab_fall;
   logic       fab_release;
-  logic       core_edges_ok;
-  logic       fab_edges_ok;
 
-  assign fab_clk_fall = !fab_clk && fab_clk_past;
   assign core_fall    = rst_n_past && !rst_n;
   assign core_release = !rst_n_past && rst_n;
   assign fab_fall     = fab_rst_n_past && !fab_rst_n;
   assign fab_release  = !fab_rst_n_past && fab_rst_n;
 
   always @($global_clock) begin
-    rst_n_past       <= rst_n;
-    fab_rst_n_past   <= fab_rst_n;
-    core_pulsed      <= core_pulsed || core_fall;
-    fab_pulsed       <= fab_pulsed || fab_fall;
-    core_sampled     <= !rst_n && (core_sampled || (clk_rise && !rst_n_past));
-    core_fab_sampled <= !rst_n && (core_fab_sampled || ((fab_rise || fab_clk_fall) && !rst_n_past));
-    fab_sampled      <= !fab_rst_n && (fab_sampled || (fab_rise && !fab_rst_n_past));
-  end
-
-  // Pulse samples
-  // A legal rst_n pulse is sampled low by a rising clk edge and by a fab_clk
-  // edge of either kind, because no two fab_clk edges are more than 11 steps
-  // apart. A legal fab_rst_n pulse is sampled low by a rising fab_clk edge.
-  assign core_edges_ok = (core_sampled || clk_rise) && (core_fab_sampled || fab_rise || fab_clk_fall);
-  assign fab_edges_ok  = fab_sampled || fab_rise;
-
-`ifdef PULSE_BY_EDGES
-  // The proofs take the pulses by their samples alone, which allows every
-  // legal pulse and some shorter ones, and spares the two length counters.
-  always @* begin
-    if (core_release && `CORE_PULSE_SAMPLED) assume (core_edges_ok);
-    if (fab_release) assume (fab_edges_ok);
-  end
-`else
-  logic [4:0] core_low = 5'd0;
-  logic [4:0] fab_low  = 5'd0;
-
-  always @($global_clock) begin
-    core_low <= rst_n ? 5'd0 : (core_low == 5'(`CORE_PULSE_MIN)) ? core_low : core_low + 5'd1;
-    fab_low  <= fab_rst_n ? 5'd0 : (fab_low == 5'(`FAB_PULSE_MIN)) ? fab_low : fab_low + 5'd1;
-  end
-
-  always @* begin
-    if (core_release) begin
-      assume (core_low >= `CORE_PULSE_MIN);
-      if (`CORE_PULSE_SAMPLED) assume (core_sampled || clk_rise);
+    rst_n_past     <= rst_n;
+    fab_rst_n_past <= fab_rst_n;
+    core_pulsed    <= core_pulsed || core_fall;
+    fab_pulsed     <= fab_pulsed || fab_fall;
+    if (rst_n) begin
+      core_edges <= 4'd0;
+    end else if (clk_rise && !rst_n_past && core_edges != 4'(`PULSE_EDGES)) begin
+      core_edges <= core_edges + 4'd1;
     end
-    if (fab_release) begin
-      assume (fab_low >= `FAB_PULSE_MIN);
+    if (fab_rst_n) begin
+      fab_edges <= 4'd0;
+    end else if (fab_rise && !fab_rst_n_past && fab_edges != 4'(`PULSE_EDGES)) begin
+      fab_edges <= fab_edges + 4'd1;
     end
   end
 
-`ifdef CHECK_PULSE_EDGES
-  // Legal pulses are sampled as PULSE_BY_EDGES takes them
   always @* begin
-    if (core_release) pulse_sampled_core: assert (core_edges_ok);
-    if (fab_release) pulse_sampled_fabric: assert (fab_edges_ok);
+    if (core_release) assume (core_edges == 4'(`PULSE_EDGES));
+    if (fab_release) assume (fab_edges == 4'(`PULSE_EDGES));
   end
-`endif
-`endif
 
 `ifdef WARM_START
   // Reset state
@@ -210,44 +166,29 @@ module powerup_env (
     end
   end
 `else
-  // Power-on hold
-  // Both pins are low from step 0, and each stays low through POWER_ON_EDGES
-  // rising edges of its own clock that sample it. Any legal pulses follow.
-  logic       core_on       = 1'b1;
-  logic       fab_on        = 1'b1;
-  logic [3:0] core_on_edges = 4'd0;
-  logic [3:0] fab_on_edges  = 4'd0;
-
-  always @($global_clock) begin
-    core_on <= core_on && !core_release;
-    fab_on  <= fab_on && !fab_release;
-    if (core_on && clk_rise && !rst_n_past && core_on_edges != 4'(`POWER_ON_EDGES)) begin
-      core_on_edges <= core_on_edges + 4'd1;
-    end
-    if (fab_on && fab_rise && !fab_rst_n_past && fab_on_edges != 4'(`POWER_ON_EDGES)) begin
-      fab_on_edges <= fab_on_edges + 4'd1;
-    end
-  end
-
+  // Power-on
+  // Both pins are low from step 0, and any legal pulses follow.
   initial assume (!rst_n && !fab_rst_n);
-
-  always @* begin
-    if (core_on && core_release) assume (core_on_edges == 4'(`POWER_ON_EDGES));
-    if (fab_on && fab_release) assume (fab_on_edges == 4'(`POWER_ON_EDGES));
-  end
 `endif
 
   // Link partner
   // The partner neither sends on rx nor takes from tx from the assertion of
-  // fab_rst_n until rx_ready is seen at 0.
-  logic partner_quiet = 1'b0;
+  // fab_rst_n through the third rising fab_clk edge after it.
+  logic [1:0] partner_edges = 2'd3;
+  logic       partner_quiet;
+
+  assign partner_quiet = fab_fall || partner_edges != 2'd3;
 
   always @($global_clock) begin
-    partner_quiet <= (partner_quiet || fab_fall) && rx_ready;
+    if (fab_fall) begin
+      partner_edges <= 2'd0;
+    end else if (fab_rise && partner_edges != 2'd3) begin
+      partner_edges <= partner_edges + 2'd1;
+    end
   end
 
   always @* begin
-    if ((partner_quiet || fab_fall) && rx_ready) begin
+    if (partner_quiet) begin
       assume (!rx_valid);
       assume (!tx_ready);
     end

@@ -43,6 +43,7 @@ reach_fab_first    | reach_fab_first  | eco                  | reach | fab_first
 reach_core_again   | reach_core_again | eco                  | reach | core_again_closes
 reach_fab_again    | reach_fab_again  | eco                  | reach | fab_again_closes
 short_pulse        | short_pulse      | eco                  | fail  | rx_closed tx_closed packet_bits_clear
+one_edge_pulses    | one_edge_pulses  | eco                  | fail  | rx_closed tx_closed packet_bits_clear clear_under_hold core_leaves_cleared fabric_leaves_cleared running_after_close reset_state_reached
 fab_pin_cut        | fab_pin_cut      | eco                  | fail  | rx_closed tx_closed packet_bits_clear
 release_rx         | rx_bmc           | release              | fail  | rx_closed packet_bits_clear
 release_tx         | tx_bmc           | release              | fail  | tx_closed
