@@ -195,7 +195,10 @@ define powerup_prepare
 	@echo "$(1): $(3)/rtl, commit $(SIM_COMMIT)"
 endef
 
-# Runs named on standard input, one "NAME PLUSARGS" a line, a log each
+# Runs named on standard input, one "NAME PLUSARGS" a line, a log each. A
+# line must not end in a blank, which would join it to the next.
+SIM_EMPTY :=
+SIM_SPACE := $(SIM_EMPTY) $(SIM_EMPTY)
 POWERUP_RUN = xargs -P $(POWERUP_JOBS) -L 1 sh -c 'name=$$0; \
               $(SIM_EXE) sim -f files.f $(POWERUP_BENCH) --top drp_cluster_powerup_tb $(SIM_OPTIONS) -I . "$$@" > $$name.log 2>&1; true'
 
@@ -219,7 +222,7 @@ powerup-sim:
 	@cd $(SIM_BUILD)/$@ && { \
 	  for seed in $(POWERUP_SEEDS); do echo "seed$$seed +powerup_seed=$$seed"; done; \
 	  for seed in $(POWERUP_X_SEEDS); do echo "x$$seed +powerup_seed=$$seed +powerup_x"; done; \
-	  for seed in $(POWERUP_CLOSE_SEEDS); do echo "close$$seed +powerup_seed=$$seed +powerup_trials=$(POWERUP_TRIALS) $(POWERUP_CLOSE_ARGS)"; done; \
+	  for seed in $(POWERUP_CLOSE_SEEDS); do echo "close$$seed +powerup_seed=$$seed +powerup_trials=$(POWERUP_TRIALS)$(addprefix $(SIM_SPACE),$(POWERUP_CLOSE_ARGS))"; done; \
 	} | $(POWERUP_RUN)
 	@cd $(SIM_BUILD)/$@ && $(call powerup_verdicts,$(POWERUP_NAMES)); \
 	rises=$$(grep -h '^powerup: rx_ready rises' *.log | awk '{ print $$4 }' | sort -n | sed -n '1p;$$p' | paste -sd' ' -); \
