@@ -139,6 +139,14 @@ database unchanged:
    ECO repair: shift    before     setup   460.44 ps  hold     7.03 ps  slew 0  cap 0
    ECO repair: shift needs no repair
 
+The repair path was therefore tried apart, on the filled database of run
+eco1-1 with margins raised to 100 ps of setup and 10 ps of hold. Setup
+stayed at 79.53 ps, since the four ends below 100 ps lie on paths of held
+cells. Hold rose from 7.03 to 11.47 ps with 282 buffers, spread over the
+whole die because every end under the margin is padded. Detailed routing
+of them ended with no violation, every net of two or more pins had wires,
+and fill took the gaps again. That database is no part of the ECO.
+
 4 Results
 =========
 
