@@ -9,9 +9,10 @@ module drp_cluster_powerup_tb;
   localparam real CORE_PERIOD_NS   = 1.176;
   localparam real FABRIC_PERIOD_NS = 2.0;
 
-  // Power-on rule: both pins low from power-on, each through at least
-  // this many rising edges of its own clock, then released in either order
-  localparam int POWER_ON_EDGES = 8;
+  // A legal pulse spans at least this many rising edges of its own clock.
+  // Under the power-on rule both pins are low from power-on for as long,
+  // then released in either order.
+  localparam int LEGAL_EDGES = 8;
 
   // The pin samples act by this rising fab_clk edge after power-on, and
   // the ports may show power-up values before it
@@ -359,8 +360,8 @@ module drp_cluster_powerup_tb;
     core_phase        = 0.05ns + (CORE_PERIOD_NS * 1ns - 0.1ns) * real'($urandom_range(1000)) / 1000.0;
     fabric_phase      = 0.05ns + (FABRIC_PERIOD_NS * 1ns - 0.1ns) * real'($urandom_range(1000)) / 1000.0;
     fabric_high_ns    = FABRIC_PERIOD_NS * (0.45 + 0.10 * real'($urandom_range(100)) / 100.0);
-    core_hold_edges   = POWER_ON_EDGES + $urandom_range(12);
-    fabric_hold_edges = POWER_ON_EDGES + $urandom_range(8);
+    core_hold_edges   = LEGAL_EDGES + $urandom_range(12);
+    fabric_hold_edges = LEGAL_EDGES + $urandom_range(8);
     first_release     = seed % 2;
     release_gap       = 0.1ns + 8.0ns * real'($urandom_range(1000)) / 1000.0;
     $display("powerup: seed %0d, %s start, clk first rise %0.3f ns, fab_clk first rise %0.3f ns high %0.3f ns, holds of %0d clk and %0d fab_clk edges, %s released first",
@@ -642,11 +643,9 @@ module drp_cluster_powerup_tb;
   // while the first sequence runs, and exactly one rise of rx_ready may
   // follow the first pulse's grace, the one that ends the last sequence.
   // A rise inside a later pulse's grace may still end the earlier sequence.
-  // A legal pulse spans LEGAL_EDGES rising edges of its own clock, and
   // +powerup_close_short gives pulses of one period and up, outside the
   // rule, as a bad input.
 
-  localparam int      LEGAL_EDGES    = 8;
   localparam int      GRACE_EDGES    = 3;
   localparam realtime CLOSE_GAP_MAX  = 15.0ns;
   localparam int      TRIAL_SETTLE   = 6;
