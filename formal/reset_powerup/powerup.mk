@@ -7,8 +7,8 @@ POWERUP_BUILD ?= $(ROOT)/build/powerup_eco1
 
 # Runs of a few minutes each, all of them ones that must fail on their own
 # assertions
-POWERUP_CI_RUNS = release_tx release_order fault_rx fault_tx fault_order fault_ports_warm \
-                  short_pulse fab_pin_cut
+POWERUP_CI_RUNS = release_tx release_order fault_rx fault_tx fault_order short_pulse \
+                  one_edge_pulses fab_pin_cut
 
 .PHONY: powerup formal-powerup-ci formal-powerup-1.1
 

@@ -17,6 +17,14 @@
 `ifndef TX_GRACE
 `define TX_GRACE 6
 `endif
+`ifdef CHECK_ORDER
+`define CHECK_ORDER_CLEAR
+`define CHECK_ORDER_LEAVE
+`endif
+`ifdef CHECK_SETTLE
+`define CHECK_SETTLE_RUN
+`define CHECK_SETTLE_STATE
+`endif
 `ifndef SETTLE_EDGES
 `define SETTLE_EDGES 30
 `endif
@@ -360,10 +368,16 @@ module powerup_env (
     end
 `endif
 
-`ifdef CHECK_ORDER
-    // Clear order
+`ifdef CHECK_ORDER_CLEAR
+    // Core clear under the fabric hold
     if (window_grace_over) begin
       clear_under_hold: assert (!core_clear || fab_hold);
+    end
+`endif
+
+`ifdef CHECK_ORDER_LEAVE
+    // Neither side leaves before both have cleared
+    if (window_grace_over) begin
       if (clk_rise && core_reset_past && !core_reset) begin
         core_leaves_cleared: assert (core_seen_clear && fab_seen_clear);
       end
@@ -373,11 +387,15 @@ module powerup_env (
     end
 `endif
 
-`ifdef CHECK_SETTLE
-    // Reset state reached and kept
+`ifdef CHECK_SETTLE_RUN
+    // Running after a close
     if (closed_once && !busy) begin
       running_after_close: assert (core_run && fabric_run);
     end
+`endif
+
+`ifdef CHECK_SETTLE_STATE
+    // Reset state reached
     if ((core_pulsed || fab_pulsed) && quiet == 5'(`SETTLE_EDGES)) begin
       reset_state_reached: assert (!busy && pins_settled && core_idle && fabric_idle);
     end

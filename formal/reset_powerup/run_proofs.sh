@@ -32,11 +32,16 @@ rm -f "$build"/*.result
 # taken as expected. They run BMC on the checks of their task, because PDR
 # is slow to find deep traces.
 runs='
-settle             | settle           | eco                  | pass  |
+settle_run         | settle_run       | eco                  | pass  |
+settle_state       | settle_state     | eco                  | pass  |
 rx                 | rx               | eco                  | pass  |
+rx_bits            | rx_bits          | eco                  | pass  |
 tx                 | tx               | eco                  | pass  |
-order              | order            | eco                  | pass  |
-ports_warm         | ports_warm       | eco                  | pass  |
+order_clear        | order_clear      | eco                  | pass  |
+order_leave        | order_leave      | eco                  | pass  |
+warm_rx            | warm_rx          | eco                  | pass  |
+warm_tx            | warm_tx          | eco                  | pass  |
+warm_bits          | warm_bits        | eco                  | pass  |
 single_pulse       | single_pulse     | eco                  | pass  |
 reach_core_first   | reach_core_first | eco                  | reach | core_first_closes
 reach_fab_first    | reach_fab_first  | eco                  | reach | fab_first_closes
@@ -45,14 +50,19 @@ reach_fab_again    | reach_fab_again  | eco                  | reach | fab_again
 short_pulse        | short_pulse      | eco                  | fail  | rx_closed tx_closed packet_bits_clear
 one_edge_pulses    | one_edge_pulses  | eco                  | fail  | rx_closed tx_closed packet_bits_clear clear_under_hold core_leaves_cleared fabric_leaves_cleared running_after_close reset_state_reached
 fab_pin_cut        | fab_pin_cut      | eco                  | fail  | rx_closed tx_closed packet_bits_clear
-release_rx         | rx_bmc           | release              | fail  | rx_closed packet_bits_clear
+release_rx         | rx_bmc           | release              | fail  | rx_closed
 release_tx         | tx_bmc           | release              | fail  | tx_closed
-release_order      | order_bmc        | release              | fail  | clear_under_hold core_leaves_cleared fabric_leaves_cleared
-fault_settle       | settle_bmc       | pending_kept         | fail  | running_after_close reset_state_reached
+release_order      | order_leave_bmc  | release              | fail  | core_leaves_cleared fabric_leaves_cleared
+fault_settle_run   | settle_run_bmc   | up_on_entry          | fail  | running_after_close
+fault_settle_state | settle_state_bmc | pending_kept         | fail  | reset_state_reached
 fault_rx           | rx_bmc           | enable_ignores_state | fail  | rx_closed
+fault_rx_bits      | rx_bits_bmc      | packet_bit_kept      | fail  | packet_bits_clear
 fault_tx           | tx_bmc           | read_ignores_hold    | fail  | tx_closed
-fault_order        | order_bmc        | ack_leaves_early     | fail  | clear_under_hold core_leaves_cleared fabric_leaves_cleared
-fault_ports_warm   | ports_warm_bmc   | packet_bit_kept      | fail  | packet_bits_clear
+fault_order_clear  | order_clear_bmc  | ack_leaves_early     | fail  | clear_under_hold
+fault_order_leave  | order_leave_bmc  | ack_leaves_early     | fail  | core_leaves_cleared fabric_leaves_cleared
+fault_warm_rx      | warm_rx_bmc      | enable_ignores_state | fail  | rx_closed
+fault_warm_tx      | warm_tx_bmc      | read_ignores_hold    | fail  | tx_closed
+fault_warm_bits    | warm_bits_bmc    | packet_bit_kept      | fail  | packet_bits_clear
 fault_single_pulse | single_pulse_bmc | pending_kept         | fail  | running_after_close reset_state_reached
 '
 
