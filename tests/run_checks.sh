@@ -12,10 +12,13 @@ result_dir="build/check/results"
 rm -rf "$result_dir"
 mkdir -p "$result_dir"
 
-# Two lanes side by side: the sign-off benches, and the tile's flow with the
-# checks that read its results. Each check is a make target with its own log.
+# Three lanes side by side: the sign-off benches, the tile's flow with the
+# checks that read its results, and ECO 1 on its patched copy (the sign-off
+# bench, the power-up simulation and the proofs that fit). Each check is a
+# make target with its own log.
 bench_lane=(bench-tile bench-cluster)
 flow_lane=(tile-def equiv-tile early-tile early-cluster check-floorplan overlap-cases)
+eco_lane=(bench-eco1 powerup-sim formal-powerup-ci)
 
 run_lane() {
   local name start result
@@ -32,14 +35,16 @@ run_lane() {
 
 run_lane "${bench_lane[@]}" &
 bench_pid=$!
+run_lane "${eco_lane[@]}" &
+eco_pid=$!
 run_lane "${flow_lane[@]}"
-wait "$bench_pid"
+wait "$bench_pid" "$eco_pid"
 
 # Summary in a fixed order, with the logs of failed checks in full
 passed=0
 failed=0
 failed_names=()
-for name in "${bench_lane[@]}" "${flow_lane[@]}"; do
+for name in "${bench_lane[@]}" "${flow_lane[@]}" "${eco_lane[@]}"; do
   if [ -f "$result_dir/$name" ]; then
     read -r result seconds < "$result_dir/$name"
   else
