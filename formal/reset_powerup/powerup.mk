@@ -7,7 +7,7 @@ POWERUP_BUILD ?= $(ROOT)/build/powerup_eco1
 
 # Runs of a few minutes each, all of them ones that must fail on their own
 # assertions
-POWERUP_CI_RUNS = release_tx release_order fault_rx fault_tx fault_order short_pulse \
+POWERUP_CI_RUNS = release_tx release_order fault_rx fault_tx fault_order_clear short_pulse \
                   one_edge_pulses fab_pin_cut
 
 .PHONY: powerup formal-powerup-ci formal-powerup-1.1

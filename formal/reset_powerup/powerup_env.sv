@@ -405,29 +405,26 @@ module powerup_env (
   // ==========================================================================
   // Reach
   // ==========================================================================
-  // Each release order of the hold, and a later pulse on each pin, reach a
-  // closed window. A reach task fails on its assertion when the trace exists.
+  // Each release order at power-on, and from the reset state a pulse on
+  // either pin alone, reach a closed window. A reach task fails on its
+  // assertion when the trace exists.
 `ifdef REACH
   logic core_first = 1'b0;
   logic fab_first  = 1'b0;
-  logic core_again = 1'b0;
-  logic fab_again  = 1'b0;
   logic both_high  = 1'b0;
 
   always @($global_clock) begin
     both_high  <= both_high || (rst_n && fab_rst_n);
     core_first <= core_first || (core_release && !fab_rst_n && !both_high);
     fab_first  <= fab_first || (fab_release && !rst_n && !both_high);
-    core_again <= core_again || (core_fall && closed_once);
-    fab_again  <= fab_again || (fab_fall && closed_once);
   end
 
   always @* begin
     case (`REACH)
       1: core_first_closes: assert (!(close && core_first));
       2: fab_first_closes: assert (!(close && fab_first));
-      3: core_again_closes: assert (!(close && core_again && !fab_again));
-      default: fab_again_closes: assert (!(close && fab_again && !core_again));
+      3: core_alone_closes: assert (!(close && core_pulsed && !fab_pulsed));
+      default: fab_alone_closes: assert (!(close && fab_pulsed && !core_pulsed));
     endcase
   end
 `endif

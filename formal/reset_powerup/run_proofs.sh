@@ -45,8 +45,8 @@ warm_bits          | warm_bits        | eco                  | pass  |
 single_pulse       | single_pulse     | eco                  | pass  |
 reach_core_first   | reach_core_first | eco                  | reach | core_first_closes
 reach_fab_first    | reach_fab_first  | eco                  | reach | fab_first_closes
-reach_core_again   | reach_core_again | eco                  | reach | core_again_closes
-reach_fab_again    | reach_fab_again  | eco                  | reach | fab_again_closes
+reach_core_warm    | reach_core_warm  | eco                  | reach | core_alone_closes
+reach_fab_warm     | reach_fab_warm   | eco                  | reach | fab_alone_closes
 short_pulse        | short_pulse      | eco                  | fail  | rx_closed tx_closed packet_bits_clear
 one_edge_pulses    | one_edge_pulses  | eco                  | fail  | rx_closed tx_closed packet_bits_clear clear_under_hold core_leaves_cleared fabric_leaves_cleared running_after_close reset_state_reached
 fab_pin_cut        | fab_pin_cut      | eco                  | fail  | rx_closed tx_closed packet_bits_clear
