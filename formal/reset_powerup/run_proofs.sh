@@ -53,7 +53,7 @@ fab_pin_cut        | fab_pin_cut      | eco                  | fail  | rx_closed
 release_rx         | rx_bmc           | release              | fail  | rx_closed
 release_tx         | tx_bmc           | release              | fail  | tx_closed
 release_order      | order_leave_bmc  | release              | fail  | core_leaves_cleared fabric_leaves_cleared
-fault_settle_run   | settle_run_bmc   | up_on_entry          | fail  | running_after_close
+fault_settle_run   | settle_run_bmc   | up_toggles           | fail  | running_after_close
 fault_settle_state | settle_state_bmc | pending_kept         | fail  | reset_state_reached
 fault_rx           | rx_bmc           | enable_ignores_state | fail  | rx_closed
 fault_rx_bits      | rx_bits_bmc      | packet_bit_kept      | fail  | packet_bits_clear
