@@ -11,15 +11,21 @@ target, which writes it into the build's pictures folder, and is committed
 as that target wrote it. The table gives each picture with its target and
 script.
 
-=========================  ==============================  ==============================
-Picture                    Make target                     Script
-=========================  ==============================  ==============================
-drp_tile_placed.png        ``make tile-picture``           ``scripts/layout_picture.tcl``
-drp_tile_routed.png        ``make tile-picture``           ``scripts/layout_picture.tcl``
-drp_cluster_routed.png     ``make cluster-picture``        ``scripts/layout_picture.tcl``
-drp_cluster_floorplan.png  ``make cluster-plan-pictures``  ``scripts/cluster_picture.py``
-drp_cluster_grid.png       ``make cluster-plan-pictures``  ``scripts/cluster_picture.py``
-=========================  ==============================  ==============================
+===========================  ==============================  ==============================
+Picture                      Make target                     Script
+===========================  ==============================  ==============================
+drp_tile_placed.png          ``make tile-picture``           ``scripts/layout_picture.tcl``
+drp_tile_routed.png          ``make tile-picture``           ``scripts/layout_picture.tcl``
+drp_cluster_routed.png       ``make cluster-picture``        ``scripts/layout_picture.tcl``
+drp_cluster_eco1_routed.png  ``make eco1-picture``           ``scripts/layout_picture.tcl``
+drp_cluster_floorplan.png    ``make cluster-plan-pictures``  ``scripts/cluster_picture.py``
+drp_cluster_grid.png         ``make cluster-plan-pictures``  ``scripts/cluster_picture.py``
+===========================  ==============================  ==============================
+
+``drp_cluster_eco1_routed.png`` shows the routed top of ECO 1 (run
+eco1-3), drawn as the release's routed top is. The 63 cells that the ECO
+adds are too few to be seen at this scale, and the picture is kept to show
+that the rest of the layout is release 1.1's.
 
 1 Floorplan of the top
 ======================
