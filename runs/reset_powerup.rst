@@ -16,9 +16,10 @@ seeds. The formal check in ``formal/reset_powerup`` starts instead from every
 value of every register of ``drp_reset_control``, ``drp_fabric_rx`` and
 ``drp_fabric_tx``, those with a reset included, and lets one legal pulse
 arrive on each pin at any time. It reads the RTL files unchanged.
-``make powerup`` runs its tasks through ``run_powerup.sh``, which takes the
-build folder as its argument (``build/powerup`` by default), runs three
-tasks at a time and fails unless every task ends as the next table expects.
+``make formal-powerup-1.1`` runs its tasks through ``run_powerup.sh``, which
+takes the build folder as its argument (``build/powerup`` by default), runs
+three tasks at a time and fails unless every task ends as the next table
+expects. Section 10 gives the proofs of ECO 1, which ``make powerup`` runs.
 
 The tasks are listed in the next table.
 
@@ -138,8 +139,8 @@ pulses from the later release (3 ``clk`` + 3 ``fab_clk`` to the latest step
 
 The runs of the next table are ``POWERUP_TIME_LIMIT=2400
 formal/reset_powerup/run_powerup.sh /var/cache/drp/h_powerup/final4``,
-which is what ``make powerup`` runs with another build folder and a time
-limit of 40 minutes instead of 90, on the RTL and scripts of commit
+which is what ``make formal-powerup-1.1`` runs with another build folder
+and a time limit of 40 minutes instead of 90, on the RTL and scripts of commit
 ``a00995d``. Times are wall-clock seconds, with three tasks at a time on one
 thread each. The step is that of the first failed assertion, or for
 ``cover`` the steps at which its three covers (an overlap, ``rst_n`` first,
@@ -255,7 +256,7 @@ status 1.
   dropped rather than refined.
 - The latency bounds of section 2.4.
 - The netlist. The check reads the RTL only.
-- CI does not run ``make powerup``.
+- CI does not run these tasks.
 
 8 Weaknesses
 ============
@@ -438,8 +439,8 @@ length.
 --------------
 
 - The other hold lengths and the partner variant were run from scratch
-  ``.sby`` files outside the repository, so ``make powerup`` does not repeat
-  them.
+  ``.sby`` files outside the repository, so ``make formal-powerup-1.1``
+  does not repeat them.
 - Which ``order`` assertion fails first is the solver's choice of trace.
   Another version of ABC may stop on the fall of ``core_reset`` instead of
   ``fab_hold``, which the script would report as an unexpected end.
@@ -448,4 +449,321 @@ length.
   the handshake is caught.
 - The hold counts rising edges that sample the pin low, so its length in
   nanoseconds depends on the clock phase at step 0.
-- ``rx_hold`` is slow, and adds more than 45 minutes to ``make powerup``.
+- ``rx_hold`` is slow, and adds more than 45 minutes to
+  ``make formal-powerup-1.1``.
+
+10 ECO 1
+========
+
+10.1 Check
+----------
+
+ECO 1 changes ``drp_reset_control`` so that each side of the handshake is
+held in one state while its pin sample is asserted, and interface
+specification section 2.4.1 adds a power-on rule. The proofs of this section
+start from every value of every register of ``drp_reset_control``,
+``drp_fabric_rx`` and ``drp_fabric_tx`` under that rule, and then let each
+pin give any number of further legal pulses. ``make powerup`` runs them
+through ``formal/reset_powerup/run_proofs.sh``, which takes the build folder
+as its argument (``build/powerup_eco1`` by default). The script applies the
+patches of ``eco/eco1`` to its own copy of the frozen sources with
+``eco/apply.sh``, so a new patch needs only a new run. It applies each
+planted fault to a further copy of the patched sources, runs the tasks of
+``powerup.sby`` with at most ``POWERUP_JOBS`` (3) at a time, each on one
+thread and within ``POWERUP_TIME_LIMIT`` (3,600 s), and ends with exit
+status 1 unless every run ends as expected. A time-out, an error or an
+unknown end fails the run. Release 1.1's own tasks of sections 1 to 9 run
+unchanged from ``make formal-powerup-1.1``.
+
+10.2 Model
+----------
+
+The clocks, the step and the free FIFO flags are those of section 2, and
+the window, the reset state and the checks those of section 3. The model
+differs in the following points.
+
+- Pulses. Every legal pulse, at power-on and after it, stays low through
+  8 rising edges of its own clock that sample it low (``PULSE_EDGES``), as
+  interface specification section 2.4 asks. This replaces the pulse
+  lengths of section 2.
+- Power-on. Both pins are low from step 0, as section 2.4.1 asks, and are
+  released in either order. Each pin may then give any number of further
+  legal pulses, with no least time between them.
+- Partner. The link partner neither sends on ``rx`` nor takes from ``tx``
+  from the assertion of ``fab_rst_n`` through the third rising ``fab_clk``
+  edge after it, as section 2.4 states, instead of until ``rx_ready``
+  is seen at 0.
+- Grace. The ``rx`` grace restarts at every assertion, so ``rx_ready`` has
+  three rising ``fab_clk`` edges to fall after each one, also within an
+  open window. The order checks count their three edges from the window's
+  first assertion. ``tx`` reads may go on for six edges after a later
+  assertion and for three after power-on, which has no open result. Every
+  check is therefore judged from the third rising ``fab_clk`` edge after
+  power-on.
+- Settle. The reset state must hold once both pins have been high for 30
+  rising ``fab_clk`` edges (60 ns) after a pulse, which is looser than the
+  28.23 ns that section 2.4 gives for the latest rise of ``rx_ready`` after
+  the last release.
+- Registers. ``clock_enables.py`` turns each design register into a
+  register of the solver step that takes its input in the step before its
+  clock edge, which is how the multiclock flow samples, without that flow's
+  copies of every input and clock. The model has 97 registers instead of
+  131.
+
+The ``warm`` tasks start in the reset state with both pins high, and
+``single_pulse`` from every value of every register with one legal pulse on
+one pin, chosen at step 0, while the other pin stays high.
+
+10.3 Tasks
+----------
+
+Each group of checks is proved as a task of its own, because PDR on the
+tasks that held several assertions (``settle``, ``rx``, ``order`` and
+``ports_warm``) was undecided after 3,600 s in run ``final2`` while ``tx``,
+which holds one, was proved. The proofs are listed in the next table.
+
+============  =============  ============================================
+Task          Start          Assertions
+============  =============  ============================================
+settle_run    power-on rule  ``running_after_close``
+settle_state  power-on rule  ``reset_state_reached``
+rx            power-on rule  ``rx_closed``
+rx_bits       power-on rule  ``packet_bits_clear``
+tx            power-on rule  ``tx_closed``
+order_clear   power-on rule  ``clear_under_hold``
+order_leave   power-on rule  ``core_leaves_cleared``,
+                             ``fabric_leaves_cleared``
+warm_rx       reset state    ``rx_closed``
+warm_tx       reset state    ``tx_closed``
+warm_bits     reset state    ``packet_bits_clear``
+single_pulse  one pulse      ``running_after_close``,
+                             ``reset_state_reached``
+============  =============  ============================================
+
+Every task has a BMC twin with the same checks (``rx_bmc`` for ``rx``), on
+which the runs that must fail are made. Those runs are listed in the next
+table. Each must stop on one of the assertions of its task.
+
+==================  ================  ======================================
+Run                 Task              Sources
+==================  ================  ======================================
+reach_core_first    reach             patched copy, a close after ``rst_n``
+                                      is released first at power-on
+reach_fab_first     reach             patched copy, a close after
+                                      ``fab_rst_n`` is released first
+reach_core_warm     reach             patched copy from the reset state, a
+                                      close after an ``rst_n`` pulse alone
+reach_fab_warm      reach             patched copy from the reset state, a
+                                      close after a ``fab_rst_n`` pulse
+                                      alone
+short_pulse         warm checks       patched copy, pulses that no edge
+                                      samples
+fab_pin_cut         warm checks       patched copy, fabric pin sample cut
+one_edge_pulses     every check       patched copy, pulses of one edge
+release_rx          rx_bmc            release 1.1
+release_tx          tx_bmc            release 1.1
+release_order       order_leave_bmc   release 1.1
+fault_*             twin of the task  patched copy with a planted fault
+==================  ================  ======================================
+
+A reach run has the negated cover as its assertion, so it fails where the
+environment allows the trace, and a pass would mean a model that is too
+narrow. ``short_pulse`` and ``fab_pin_cut`` start in the reset state with
+the checks of the ``warm`` tasks. ``fab_pin_cut`` ties the fabric side's pin
+sample (``u_control.fab_pin_n``) to released after elaboration.
+``make formal-powerup-ci`` runs eight of the runs that must fail and end
+within minutes: ``release_tx``, ``release_order``, ``fault_rx``,
+``fault_tx``, ``fault_order_clear``, ``short_pulse``, ``one_edge_pulses``
+and ``fab_pin_cut``. On commit ``24f1df4`` it took 208 s with
+``POWERUP_JOBS=1``, and every run ended as expected.
+
+10.4 Engines
+------------
+
+Every proof runs ABC's ``scorr`` and ``dc2`` and then ``pdr`` on one
+thread, so it ends as a proof, a trace or a time-out after 3,600 s. A
+time-out is a listed miss, never a pass. Runs that must fail use ABC's
+``bmc3`` to 1,200 steps on one thread. ``pdr`` with its options ``-n -c``
+stopped on an internal assertion of ABC (``ZPdr_ManDown``) on ``settle``
+and on a planted fault, so it is not used.
+
+10.5 Results
+------------
+
+The runs of this section were made on the RTL patch of commit ``0f670ae``,
+with at most five solver runs at a time on one thread each. Times are wall-clock seconds, and the step is that of the
+first failed assertion.
+
+Run ``final2`` is ``make powerup POWERUP_BUILD=/var/cache/drp/F/final2
+POWERUP_JOBS=5`` on the scripts of commit ``b4cc0f3``, with the tasks as
+they stood before the split. Its results are given in the next table. The
+runs of release 1.1 and of the planted faults were stopped there and made
+again in run ``final3``.
+
+==============  ==================  =============  ========
+Task            Result              Step           Time
+==============  ==================  =============  ========
+settle          time-out            none           3,600 s
+rx              time-out            none           3,600 s
+tx              proved              none           1,909 s
+order           time-out            none           3,600 s
+ports_warm      time-out            none           3,600 s
+single_pulse    time-out            none           3,601 s
+==============  ==================  =============  ========
+
+Run ``final3`` is ``run_proofs.sh`` with ``POWERUP_ONLY`` set to one or a
+few runs in each of the folders ``/var/cache/drp/F/final3/*``, and for
+``rx`` in ``/var/cache/drp/F/wA``, on the scripts of commits ``bcecbc4`` to
+``24f1df4``, which differ only in the reach runs and in the fault of
+``settle_run``.
+The proofs that were started are given in the next table. ``settle_state``
+and the three ``warm`` tasks were not started, because no proof could end
+before this record was closed, so their combined tasks of run ``final2``
+stand for them.
+
+==============  ==================  ========
+Task            Result              Time
+==============  ==================  ========
+settle_run      proved              131 s
+rx              time-out            3,600 s
+rx_bits         time-out            3,600 s
+order_clear     time-out            3,600 s
+order_leave     time-out            3,600 s
+==============  ==================  ========
+
+The reach runs reached their traces as the next table gives. A reach run
+fails on its assertion when the trace exists, which is what is expected.
+
+================  ======  ===============  ========
+Run               Run of  Step             Time
+================  ======  ===============  ========
+reach_core_first  final2  341 (34.1 ns)    162 s
+reach_fab_first   final2  361 (36.1 ns)    408 s
+reach_core_warm   final3  281 (28.1 ns)    1,097 s
+reach_fab_warm    final3  342 (34.2 ns)    213 s
+================  ======  ===============  ========
+
+10.6 Planted faults
+-------------------
+
+Each fault is a patch in ``formal/reset_powerup/faults``, applied without
+fuzz to a copy of the patched sources. A fault that no longer applies to a
+later patch stops the script. The faults and the runs that must fail on
+them are given in the next table, with the results of run ``final3``.
+
+==========================  =================================================
+Fault                       Change
+==========================  =================================================
+``up_toggles``              ``core_up`` toggles in ``CORE_RUN`` instead of
+                            staying high
+``pending_kept``            ``core_pending`` is never cleared, so the core
+                            side stays in ``CORE_HOLD``
+``enable_ignores_state``    ``rx_ready`` is enabled on ``core_up`` alone, in
+                            any fabric state
+``packet_bit_kept``         ``fab_reset`` leaves the ``rx`` packet bit as it is
+``read_ignores_hold``       the ``tx`` FIFO is read while the fabric side is
+                            held
+``ack_leaves_early``        the fabric side leaves ``FAB_ACK`` without waiting
+                            for the core request to drop
+==========================  =================================================
+
+The runs on them are given in the next table.
+
+==================  =========================  ===========  =========================  ======
+Run                 Fault                      Step         Assertion                  Time
+==================  =========================  ===========  =========================  ======
+fault_settle_run    ``up_toggles``             343          ``running_after_close``    311 s
+fault_settle_state  ``pending_kept``           742          ``reset_state_reached``    68 s
+fault_single_pulse  ``pending_kept``           660          ``reset_state_reached``    1,118 s
+fault_rx            ``enable_ignores_state``   361          ``rx_closed``              88 s
+fault_warm_rx       ``enable_ignores_state``   42           ``rx_closed``              3 s
+fault_rx_bits       ``packet_bit_kept``        341          ``packet_bits_clear``      322 s
+fault_warm_bits     ``packet_bit_kept``        342          ``packet_bits_clear``      453 s
+fault_tx            ``read_ignores_hold``      61           ``tx_closed``              4 s
+fault_warm_tx       ``read_ignores_hold``      122          ``tx_closed``              5 s
+fault_order_clear   ``ack_leaves_early``       221          ``clear_under_hold``       11 s
+fault_order_leave   ``ack_leaves_early``       221          ``fabric_leaves_cleared``  17 s
+==================  =========================  ===========  =========================  ======
+
+10.7 Release 1.1 and bad inputs
+-------------------------------
+
+The runs on release 1.1's RTL and the bad inputs are given in the next
+table. ``release_rx`` was stopped after 1,778 s in run ``final3`` with no
+failure up to step 306, so ``rx`` is not seen to fail on release 1.1 under
+the pulses of 8 edges (section 10.8).
+
+===============  ======  ==========  =========================  ========
+Run              Run of  Step        Assertion                  Time
+===============  ======  ==========  =========================  ========
+release_rx       final3  none        none, stopped at step 306  1,778 s
+release_tx       final3  221         ``tx_closed``              8 s
+release_order    final3  201         ``fabric_leaves_cleared``  125 s
+short_pulse      final2  43          ``rx_closed``              3 s
+fab_pin_cut      final2  43          ``rx_closed``              3 s
+one_edge_pulses  final2  97          ``clear_under_hold``       9 s
+===============  ======  ==========  =========================  ========
+
+In ``one_edge_pulses`` every pulse, the one at power-on included, needs
+only one edge, and the clear order fails 9.7 ns after power-on, which
+section 2.4 does not guarantee for pulses shorter than 8 edges. The two
+runs from the reset state fail on an ``rx`` beat accepted after the grace,
+because the pulse is missed.
+
+10.8 Listed misses
+------------------
+
+The proofs that did not decide are listed misses. None of them ended in a
+trace, and no BMC bound of them on the patched copy under pulses of 8 edges
+was run, so it is not known to what depth they hold. They are listed in the
+next table with the run that stands for them.
+
+==============  ===========================================  ===============
+Task            Assertions                                   Run
+==============  ===========================================  ===============
+settle_state    ``reset_state_reached``                      ``settle`` of
+                                                             ``final2``
+rx              ``rx_closed``                                ``final3``
+rx_bits         ``packet_bits_clear``                        ``final3``
+order_clear     ``clear_under_hold``                         ``final3``
+order_leave     ``core_leaves_cleared``,                     ``final3``
+                ``fabric_leaves_cleared``
+warm_rx         ``rx_closed`` from the reset state           ``ports_warm``
+                                                             of ``final2``
+warm_tx         ``tx_closed`` from the reset state           ``ports_warm``
+                                                             of ``final2``
+warm_bits       ``packet_bits_clear`` from the reset state   ``ports_warm``
+                                                             of ``final2``
+single_pulse    ``running_after_close``,                     ``final2``
+                ``reset_state_reached`` after one pulse
+==============  ===========================================  ===============
+
+``release_rx`` is a further miss, among the runs that must fail. It had no
+failure up to step 306 when it was stopped, so ``rx`` is not seen to fail
+on release 1.1 once every pulse lasts 8 edges. Its other two groups,
+``tx`` and the leave order, fail there as before.
+
+10.9 Not covered
+----------------
+
+- Metastability and clock ratios, as in section 7.
+- The FIFO pointers, the core datapath and the netlist, as in section 7.
+- The latency bounds of section 2.4 other than the settle bound of 60 ns.
+- Transfers and the clear order under a single pulse from power-up, which
+  section 2.4.2 does not promise. Only the settle checks run in that case.
+- Pulses shorter than 8 edges, which section 2.4 places outside the rule,
+  except as the bad input ``one_edge_pulses``.
+
+10.10 Weaknesses
+----------------
+
+- The window, its close and the clean sides are still this check's own
+  reading of section 2.4, as in section 8.
+- The planted faults are six changes of the reset control and the ports,
+  each chosen to fail one group of checks. They show that each check can
+  fail, not that every fault of the handshake is caught.
+- ``short_pulse`` and ``fab_pin_cut`` start in the reset state, so they
+  show that the pulse samples and the fabric pin sample matter there, not
+  under the power-on rule.
+- The runs of this record were made in several build folders, because the
+  proofs were split while the first run was going (section 10.5).
