@@ -238,7 +238,8 @@ Checks                                          Verdict   Notes
 ``lvs``                                         pass      traced to the cells' pins, as the
                                                           command runs it for ASAP7
 ``drc``                                         none      stopped after 91 of its 236
-                                                          windows (section 6)
+                                                          windows; passed in the whole
+                                                          sign-off of section 6
 ``antenna``                                     N/A       the kit has no antenna rules
 ``placement``                                   open      padding, once for each tile, as in
                                                           release 1.1
@@ -287,7 +288,21 @@ runs, and was not run again while that sign-off ran.
 
 ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power``, ``ir``,
 ``levels``, ``faults`` and ``record`` were not run in these subsets, and
-no ``SIGNOFF`` verdict of the whole configuration comes from them. The
+no ``SIGNOFF`` verdict of the whole configuration comes from them.
+
+A whole sign-off of the configuration then ran on a layout of the same
+stage in the project's build folder, whose DEF equals that of eco1-1 byte
+for byte. Its verdict was SIGNOFF FAIL. DRC, ``frozen``, ``rebuilt``,
+``goals`` and every other check passed, ``placement`` and ``macros`` were
+open on the two ``tool:`` rows, and two checks failed:
+
+.. code-block:: text
+
+   levels   drp_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   record   run: runs/signoff.csv has no row for drp_cluster_eco1: run once with --record, and commit it
+
+The first needs a whole run of the tile in the same build folder, and the
+second a recorded run of this configuration. The
 runs read the first RTL patch (``0f670ae``), and a revised patch needs a
 new run of the stage, a new copy of the frozen exceptions and new runs of
 these checks.
