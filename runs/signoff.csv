@@ -18,6 +18,25 @@ drp_cluster,setup_slack_ns,0.084949
 drp_cluster,synth_cells,26368
 drp_cluster,timed_endpoints,63484
 drp_cluster,wire_length_um,642701
+drp_cluster_eco1,bench_cycles,3881
+drp_cluster_eco1,bench_frame_rate_pct_128,70.8
+drp_cluster_eco1,bench_frame_rate_pct_1500,41.33
+drp_cluster_eco1,bench_frame_rate_pct_64,100
+drp_cluster_eco1,bench_frame_rate_pct_9000,40.89
+drp_cluster_eco1,bench_line_rate_pct,100
+drp_cluster_eco1,cell_area_um2,8066.01
+drp_cluster_eco1,core_area_um2,111258
+drp_cluster_eco1,die_area_um2,114345
+drp_cluster_eco1,excepted_endpoints,2336
+drp_cluster_eco1,exceptions,14
+drp_cluster_eco1,hold_slack_ns,0.007162
+drp_cluster_eco1,max_delays_ns,1
+drp_cluster_eco1,period_ns,1.176
+drp_cluster_eco1,power_mw,54.157
+drp_cluster_eco1,setup_slack_ns,0.08495
+drp_cluster_eco1,synth_cells,26337
+drp_cluster_eco1,timed_endpoints,63484
+drp_cluster_eco1,wire_length_um,644943
 drp_tile,bench_cycles,5486
 drp_tile,bench_line_rate_pct,100
 drp_tile,cell_area_um2,5412.8
