@@ -306,3 +306,74 @@ second a recorded run of this configuration. The
 runs read the first RTL patch (``0f670ae``), and a revised patch needs a
 new run of the stage, a new copy of the frozen exceptions and new runs of
 these checks.
+
+7 Run eco1-3
+============
+
+Run eco1-3 is the ECO's whole sign-off in the project's build folder. The
+folder held release 1.1's tile and top, rebuilt with ``make`` from the
+frozen scripts (tile-route-10 and cluster-route-16 again), and ``make
+eco1`` wrote the ECO's layout there. Its DEF and netlist equal those of
+runs eco1-1 and eco1-2 byte for byte. ``make eco1-src`` then wrote the
+copy of the sources with the bench patch of commit ``0cd1cf1``, and
+``signoff run signoff/drp_cluster_eco1.toml -j 10`` ran on that commit.
+It took 7,256 s, most of it in ``drc`` and ``mutants``, with other jobs on
+the machine.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 583 s
+   PASS  bench        16 of 16 items passed, 967 s
+   PASS  slack        36 of 36 items passed, 1056 s
+   OPEN  macros       6 of 7 items passed, 1119 s
+   PASS  mutants      2 of 2 items passed, 6186 s
+   PASS  drc          3 of 3 items passed, 7256 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail drp_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for drp_cluster_eco1: run once with --record, and commit it
+   SIGNOFF FAIL drp_cluster_eco1 (not signed off): 28 passed; failed: levels, record; open: placement, macros; not applicable: antenna, faults
+
+Every other check passed: ``lock``, ``rebuilt``, ``size``, ``design``,
+``structure``, ``crossings``, ``grid``, ``equiv``, ``parasitics``,
+``electrical``, ``corners``, ``coverage`` (99.1% of lines, 99.2% of
+branches), ``rtl``, ``routing``, ``gatesim``, ``power``, ``exceptions``,
+``clocks``, ``constrained``, ``sdc``, ``ir`` and ``lvs``. ``placement``
+and ``macros`` are open on the two ``tool:`` rows, with 8 padding failures
+and 121,394 overlaps. The mutant check caught 29 of 30 and 19 of 20, and
+its survivors are 6 and 91, which keep their proofs
+(``runs/mutants_cluster.rst``).
+
+``levels`` failed because the build folder held no whole run of the tile
+on its GDS, which ``make signoff`` makes before the top's. The same cause
+left the tiles' power out of ``power``, which counts a hardened block's
+power from its own run: the run gave 6.91 mW, the top's cells alone,
+against 54.14 mW for release 1.1, and ``ir`` judged the drop at that power
+(0.38% on VDD). ``record`` failed because ``runs/signoff.csv`` had no row
+for the ECO's configuration.
+
+The tile's whole sign-off then ran in the same build folder (run
+tile-route-10, ``signoff run signoff/drp_tile.toml -j 5``). It ended SIGNOFF PASS with 28 passed, and its
+recorded figures agreed with release 1.1's row (setup +0.041 ns, hold
++0.010 ns, 5.906 mW).
+The ECO's configuration was then run again in two parts with
+``--record``, each with an output folder of its own.
+The first took ``bench``, ``size``, ``slack``, ``exceptions`` and
+``routing``, which passed and wrote 14 figures, equal to those of run
+eco1-3. The second took ``power``, ``ir``, ``levels``, ``placement`` and
+``constrained``.
+
+==================  =============  ==================
+Figure              Run eco1-3     After the tile run
+==================  =============  ==================
+``levels``          fail           pass
+Power               6.91 mW        54.16 mW
+Drop, VDD           0.38%          0.63%
+Drop, VSS           0.35%          0.72%
+==================  =============  ==================
+
+Release 1.1's top gave 54.14 mW and a drop of 0.72%. ``placement`` stayed
+open on its ``tool:`` row. No whole run of the configuration after the
+tile's has been made, so the ECO has no single run that shows every check
+at once, and ``make signoff`` is the run that would.

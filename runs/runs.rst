@@ -58,6 +58,10 @@ tile-route-8   tile    sign-off      +0.041   0.000   +0.010   n/a       0      
 cluster-rt-15  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``ee16deb``
 tile-route-9   tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``6ae63ba``
 cluster-rt-16  top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066.5     ``6ae63ba``
+eco1-1         top     routed        +0.085   0.000   +0.007   n/a       0      8,066       ``f529719``
+eco1-2         top     routed        +0.085   0.000   +0.007   n/a       0      8,066       ``54081a7``
+tile-route-10  tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``0cd1cf1``
+eco1-3         top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066       ``0cd1cf1``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -115,8 +119,15 @@ Record                      Runs and content
 ``overlap_layer.rst``       the tile's L on a declared OVERLAP layer, judged on
                             release-1's routed top
 ``reset_powerup.rst``       the formal check of the reset handshake from every
-                            power-up value
+                            power-up value, for release 1.1 and for ECO 1
+                            (section 10)
 ``release_1_1.rst``         run release-1.1, the whole sign-off of release 1.1,
                             commit ``6ae63ba``, from a clean checkout
                             (tile-route-9, cluster-route-16)
+``eco_1.rst``               ECO 1 on release 1.1's routed top: runs eco1-1 and
+                            eco1-2 of the stage, and run eco1-3, the ECO's
+                            whole sign-off with the tile's own run
+                            (tile-route-10)
+``eco1_reset_sim.rst``      the power-up simulation of ECO 1, its close
+                            pulses, the replayed traces and the bench patch
 ==========================  ===================================================
