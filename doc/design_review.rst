@@ -512,3 +512,168 @@ each gave the same result, apart from the cluster's mutants (V5).
      - ``make signoff`` 14 of 14 steps passed in 89 minutes; tile SIGNOFF
        PASS (27, release 28), top SIGNOFF OPEN on the two ``tool:`` rows
        (28, release FAIL with 29 passed) (run release-1.1)
+
+6 ECO 1
+=======
+
+ECO 1 changes the reset handshake of release 1.1 (commit ``6ae63ba``) so
+that each reset pin brings it to a known state, as a functional ECO on
+release 1.1's routed top. Items I1 to I7 are the parts of the change,
+E1 to E5 the findings of its review, and F1 and F2 findings of its runs,
+each with the check or run that covers it. Release 1.2 (I7) has not been
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - I1
+     - serious
+     - Release 1.1's formal power-up check fails, because a held pin keeps
+       a stale request and acknowledge pair and one side can finish a
+       sequence that the other has not joined.
+     - While its pin sample is asserted, each side is held in its hold
+       state with its request, acknowledge, pending and restart bits in one
+       state (``eco/eco1/10_rtl.patch``, commit ``0f670ae``). Only the input
+       logic of 43 flops changes. Specification section 9 enters the change.
+     - ``frozen``, ``equiv`` and ``rtl`` checks of
+       ``signoff/drp_cluster_eco1.toml``; ``make scan-cluster-eco1``
+     - pass; every flop keeps its name and cell (run eco1-3); 12 of 12
+       chains shift (eco1-1)
+   * - I2
+     - serious
+     - Section 2.4 and the ``reset`` crossing's reason said that each pin is
+       asserted asynchronously, which the RTL does not do, and the section
+       gave no power-on rule.
+     - Section 2.4 states that the pins are sampled as data, the power-on
+       rule, what the cluster guarantees under it, one pulse after power-up,
+       and the re-derived steps and bounds. Both configurations give the
+       crossing's reason as the RTL does. The bench of the patched copy
+       checks the fall of ``rx_ready`` by the third rising ``fab_clk`` edge,
+       the figure of the section, which the RTL meets.
+     - ``crossings`` check; cluster bench of ``eco/eco1/20_bench.patch``
+     - pass; bench 16 of 16 items (run eco1-3)
+   * - I3
+     - serious
+     - The handshake must be proved from every power-up value, under the
+       power-on rule and then any legal pulses.
+     - Proofs by PDR in eleven groups, each with a planted fault
+       (``make powerup``).
+     - ``make powerup``, ``runs/reset_powerup.rst`` section 10
+     - ``tx`` and ``settle_run`` proved; nine groups undecided after 60
+       minutes, listed misses; the target fails
+   * - I4
+     - serious
+     - The power-up behaviour must be simulated from random and unknown
+       register values, and the traces of release 1.1's record replayed.
+     - The project's power-up simulation in ``tests/fourstate``, and
+       pin-level runs in the sign-off bench of the patched copy.
+     - ``make powerup-sim``, ``make powerup-traces``; ``bench`` and
+       ``mutants`` of the ECO configuration
+     - 200 seeded and 20 X starts pass; the six traces fail on release 1.1
+       and the three under the rule pass; mutants 29 of 30 and 19 of 20
+       (``runs/eco1_reset_sim.rst``, run eco1-3)
+   * - I5
+     - serious
+     - The ECO must change release 1.1's routed top only where the patch
+       needs, and leave release 1.1 buildable.
+     - ``make eco1`` inserts the new cones into the routed database, sweeps
+       dead gates, places the new cells with every other cell locked, routes
+       incrementally, fills and repairs. ``rtl/`` and the frozen scripts are
+       unchanged.
+     - ``goals`` and ``frozen`` of the ECO configuration;
+       ``runs/eco_1.rst``
+     - 63 cells added, 80 removed, none moved or resized, 227 nets
+       rerouted, against 95, 363, 0, 0 and 1,040 (run eco1-3)
+   * - I6
+     - serious
+     - The ECO must pass the sign-off and the project's own checks.
+     - ``signoff/drp_cluster_eco1.toml`` with the top's locked limits, a
+       ``[frozen]`` table and its own targets; ``make eco1-checks``.
+     - run eco1-3; ``make eco1-checks`` on eco1-1
+     - SIGNOFF FAIL on ``levels`` and ``record``, open on the two ``tool:``
+       rows; after the tile's run ``levels`` passes and the row is
+       recorded (section 7 of ``runs/eco_1.rst``); own checks pass
+   * - I7
+     - serious
+     - Release 1.2 must be made from a clean checkout.
+     - ``make signoff`` builds release 1.1, then the ECO, its checks and its
+       sign-off.
+     - none
+     - not made
+   * - E1
+     - serious
+     - Keeping "assertion without a clock" would need new asynchronous
+       clears, non-scan cells and a test-mode port.
+     - The hold acts through the existing pin samples. The power-on rule
+       requires running clocks, and section 2.4 and the crossing's reason
+       say that an assertion takes effect two to three edges later.
+     - ``frozen`` check and scan shift on the ECO's layout; ``crossings``
+     - pass (run eco1-3, ``make scan-cluster-eco1`` on eco1-1)
+   * - E2
+     - serious
+     - With both pins low from power-on, ``tx_valid`` can show a power-up 1
+       until the third rising ``fab_clk`` edge.
+     - The guarantee starts at that edge, and before it the link partner's
+       rule keeps any beat from being taken or sent.
+     - power-up proofs judged from that edge; ``make powerup-sim``
+     - ``tx`` proved; 200 seeded and 20 X starts pass
+   * - E3
+     - serious
+     - Runs that seed registers by name can't be built by the command's gate
+       simulation on flat netlists.
+     - Seeded, X-start and replayed runs are in the project's power-up
+       simulation, and the sign-off bench has pin-level runs only.
+     - ``make powerup-sim``, ``make powerup-traces``; cluster bench of the
+       patched copy
+     - pass (``runs/eco1_reset_sim.rst``, run eco1-3)
+   * - E4
+     - serious
+     - Not every proof task can fail on release 1.1.
+     - ``rx``, ``tx`` and ``order`` are run on release 1.1, and every task
+       also fails on a planted fault of the patched copy on its own
+       assertion.
+     - ``make powerup``, ``make formal-powerup-ci``
+     - every fault run fails on its assertion; release 1.1 fails ``tx`` and
+       the clear order, and ``rx`` was not seen to fail on it under pulses
+       of 8 edges (stopped at step 306)
+   * - E5
+     - serious
+     - The command's mutant draw can't be steered to the changed module.
+     - The draw stays as it falls, and the planted faults of E4 show that
+       the proofs catch faults in the changed logic.
+     - ``mutants`` check of the ECO configuration
+     - 29 of 30 and 19 of 20 caught; survivor 22 caught by a new bench phase
+       (run eco1-3)
+   * - F1
+     - serious
+     - Random close pulses of one period left the two sides one sequence
+       apart, with ``rx_ready`` open while the core side cleared, on the
+       patched copy and on release 1.1. Such a pulse is released before a
+       request or acknowledge of an older sequence has passed the other
+       side's synchronizers.
+     - Every legal pulse, at power-on and after, spans at least 8 rising
+       edges of its own clock (interface specification, section 2.4). The
+       RTL patch is unchanged.
+     - close runs of ``make powerup-sim POWERUP_MODE=long``, with one-period
+       pulses as the bad input
+     - 36,000 of 36,000 legal trials pass; 5,673 one-period trials miss
+   * - F2
+     - minor
+     - The ECO's sign-off counts each tile's power from the tile's own run
+       in the same build folder. Run eco1-3 had none, so it gave 6.91 mW of
+       the top's cells alone against release 1.1's 54.14 mW, and the drop
+       at that power.
+     - The tile's own sign-off runs before the ECO's, as ``make signoff``
+       orders them, and ``power``, ``ir`` and ``levels`` are run again.
+     - ``power``, ``ir``, ``levels`` of the ECO configuration after the
+       tile's run
+     - ``levels`` passes; 54.16 mW; drop 0.63% (VDD) and
+       0.72% (VSS), limit 1.8% (tile-route-10, then ``--only`` with
+       ``--record``)

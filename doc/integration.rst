@@ -676,8 +676,8 @@ Stand-in for both       0 of 165,595 cells on an L          ``make overlap-clust
 Cluster mutants         29 of 30 random and 19 of 20        sign-off of cluster-route-16
                         control caught, 6 and 91 proved
                         equal by own scripts
-Handshake registers     three misses from power-up values,  ``make powerup`` on
-                        settling not proved                 ``6ae63ba``
+Handshake registers     three misses from power-up values,  ``make formal-powerup-1.1``
+                        settling not proved                 on ``6ae63ba``
 ======================  ==================================  =============================
 
 The two ``tool:`` rows are faults of the command. With the tile's L stated
