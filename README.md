@@ -58,7 +58,7 @@ Changes from release 1.0:
   every reset. Mutant 15 is now caught, and the top's draw is 29 of 30 and
   19 of 20 (`runs/mutants_cluster.rst`, section 11).
 - A formal check starts the reset handshake from every power-up value
-  (`make powerup`, `runs/reset_powerup.rst`). It finds three cases in which
+  (`make formal-powerup-1.1`, `runs/reset_powerup.rst`). It finds three cases in which
   a side finishes a sequence that the other has not joined (listed below),
   and no hold of both pins at power-on removes two of them.
 - `make signoff` runs the top's own checks before its sign-off, which now
@@ -72,10 +72,97 @@ it still builds from `ee16deb`. Its verdicts were SIGNOFF PASS for the tile
 in both runs, and for the top SIGNOFF OPEN and a release failure on the
 same two rows.
 
+## ECO 1
+
+ECO 1 changes the reset handshake of release 1.1 so that each reset pin
+brings it to a known state. While a pin's sample is asserted, its side of
+the handshake is held in its hold state with its request, acknowledge,
+pending and restart bits in one state, whatever they held at power-up. The
+change is a functional ECO on release 1.1's routed top. The RTL and bench
+changes are patches in `eco/eco1`, which `make eco1-src` applies to a copy
+of the frozen sources, so `rtl/`, `tb/` and the frozen scripts still
+rebuild release 1.1. `make eco1` synthesizes the patched copy, brings the
+43 changed registers' new cones into release 1.1's routed database, sweeps
+the dead gates, places the 63 new cells with every other cell locked,
+routes the changed nets, fills and repairs (`runs/eco_1.rst`). The tile
+and its views are release 1.1's. Interface specification section 2.4 gives
+the power-on rule and what the cluster guarantees under it, and every
+reset pulse, at power-on and after, must now span at least 8 rising edges
+of its own clock (`runs/eco1_reset_sim.rst` gives the reason).
+
+![Routed top of ECO 1](doc/pictures/drp_cluster_eco1_routed.png)
+
+The ECO's sign-off configuration, `signoff/drp_cluster_eco1.toml`, has
+the top's locked limits, a `[frozen]` table against release 1.1's routed
+top and the ECO's own targets, set before the first layout run. Run
+eco1-3 built the ECO with `make eco1` and its copy of the sources with
+`make eco1-src` on commit `0cd1cf1`, and ran the whole configuration once
+(`runs/eco_1.rst`, section 7). Its DEF and netlist equal those of runs
+eco1-1 and eco1-2 byte for byte.
+
+| Configuration | `signoff run` (run eco1-3) |
+|---|---|
+| `drp_cluster_eco1` | SIGNOFF FAIL, 28 passed, open placement and macros, failed levels and record |
+
+Every check of the command passed on run eco1-3 but four. `placement` and
+`macros` are open on release 1.1's two `tool:` rows, restated under the
+ECO's name in `signoff/pending`. `levels` failed because no whole run of
+the tile had judged the tile's GDS in that build folder, and `record`
+because `runs/signoff.csv` had no row for the ECO. The same cause left
+the tiles' power out of `power`, which counts a hardened block's power from
+its own run, so run eco1-3 gave 6.91 mW for the top's cells alone. The
+tile's whole sign-off then ran in that build folder (tile-route-10,
+SIGNOFF PASS with 28 passed, its recorded figures equal to release 1.1's),
+and the ECO's configuration ran again in two parts with `--record`, which
+wrote its row: `levels` passes, and `power` gives 54.16 mW with the
+tiles, against 54.14 mW for release 1.1. A whole run of the configuration
+after the tile's, as `make signoff` orders them, has not been made.
+
+The table gives the ECO's figures beside release 1.1's. The sign-off
+figures are from run eco1-3. The own checks (`make eco1-checks`) ran on
+the layout of run eco1-1, whose DEF and netlist are those of eco1-3, with
+the copy of the sources of commit `c38d56a`.
+
+| Figure | Release 1.1 | ECO 1 | Run |
+|---|---|---|---|
+| Cells added, removed, resized, moved (targets 95, 363, 0, 0) | | 63, 80, 0, 0 | `goals`, eco1-3 |
+| Nets rerouted (target 1,040) | | 227 | `goals`, eco1-3 |
+| Top setup WNS, worst corner and mode | +0.085 ns | +0.085 ns | sign-off, eco1-3 |
+| Top hold WNS, worst corner and mode | +0.007 ns | +0.007 ns | sign-off, eco1-3 |
+| Power at full load, top with its eight tiles | 54.14 mW | 54.16 mW | `power`, after tile-route-10 |
+| Static IR drop of the top at full load, VDD and VSS (limit 1.8%) | 0.72% | 0.63%, 0.72% | `ir`, after tile-route-10 |
+| Mutants caught, all and control | 29/30, 19/20 | 29/30, 19/20 | sign-off, eco1-3 |
+| Bench lines and branches covered | 99.1%, 99.2% | 99.1%, 99.2% | sign-off, eco1-3 |
+| DRC windows, markers outside the stock rules | 236, none | 236, none | sign-off, eco1-3 |
+| Flat timing, top and eight tiles | +0.049 ns, +0.007 ns | +0.049 ns, +0.007 ns | `make flat-timing-eco1`, eco1-1 |
+| Cells on a tile's L | 0 of 165,595 | 0 of 165,598 | `make overlap-eco1`, eco1-1 |
+| Scan chains shifted | 12 of 12 | 12 of 12 | `make scan-cluster-eco1`, eco1-1 |
+| Gated flops, SLVT share | 99.51%, 3.29% | 99.51%, 3.29% | `make metrics-eco1`, eco1-1 |
+| Idle and two-tile power, of full load | 4.71%, 20.65% | 4.71%, 20.64% | `make reports-eco1`, eco1-1 |
+| IR per rail at 1.25 x full load, VDD and VSS | 1.07%, 1.11% | 1.07%, 1.11% | `make reports-eco1`, eco1-1 |
+
+The proofs of the handshake from every power-up value (`make powerup`,
+`runs/reset_powerup.rst`, section 10) decided two of their eleven groups:
+`tx` (no `tx` FIFO read before both sides have cleared) and `settle_run`
+are proved. The groups `rx`, `rx_bits`, `order_clear`, `order_leave`,
+`settle_state`, `warm_rx`, `warm_tx`, `warm_bits` and `single_pulse` did
+not decide within 60 minutes and are listed misses, so `make powerup`
+fails. Each group fails on its own planted fault, the bad inputs fail,
+and release 1.1 fails `tx` and the clear order. It was not seen to fail
+`rx` under pulses of 8 edges. The power-up simulation
+(`runs/eco1_reset_sim.rst`) passes 200 seeded and 20 unknown starts under
+the power-on rule and 36,000 trials of two legal pulses, and the six
+replayed traces of release 1.1's record fail on release 1.1.
+
+Release 1.2, the run of `make signoff`, `make reports`, `make handoff` and
+`signoff run --release` from a clean checkout with the ECO included, has
+not been made.
+
 ## State
 
 Every figure in the table comes from run release-1.1 on commit `6ae63ba`
-unless a row names another run. The run was `make signoff` from a clean
+unless a row names another run. The section ECO 1 gives the figures of
+the ECO's layout with the runs that gave them. The run was `make signoff` from a clean
 checkout with an empty build folder, then `make reports` and `make
 handoff`, each alone. Its layouts are runs tile-route-9 and
 cluster-route-16, whose DEF and netlist equal those of release 1.0's
@@ -115,6 +202,21 @@ does not allow.
 
 Closed, with the run that shows it:
 
+- ECO 1 on release 1.1's routed top adds 63 cells, removes 80 and moves
+  or resizes none, within the targets set before its first layout run,
+  and keeps every flop, port, pin, the outline, the placement and the
+  clock tree of release 1.1 (`frozen` and `goals`, run eco1-3). Its
+  sign-off passes every check but `levels` and `record`, which section ECO
+  1 covers, and the two `tool:` rows.
+- The project's own checks pass on the ECO's layout: flat timing with the
+  eight tiles, a shift through every scan chain, the four-state run,
+  overlap, gated flops and SLVT share, idle and two-tile power, and IR per
+  rail at 1.25 times full load (`make eco1-checks`, eco1-1).
+- In the ECO's patched copy no `tx` FIFO read comes before both sides of
+  the reset handshake have cleared, from any power-up value under the
+  power-on rule and then any legal pulses (`make powerup`, group `tx`,
+  proved), and the handshake settles in its reset state (`settle_run`,
+  proved).
 - The tile passes every check of the sign-off command at its frozen
   outline, in a normal and in a release run (tile-route-9), including
   gate-level simulation, equivalence, crossings, both modes at SS and FF,
@@ -177,25 +279,41 @@ Open in `signoff/pending`:
 
 Open, not in the command's checks:
 
-- From some power-up values of the reset handshake's registers, which have
-  no reset, one legal pulse on each pin lets one side finish a sequence
-  that the other has not joined. The formal check (`make powerup`) finds
-  an `rx` beat accepted and a `tx` FIFO read before both sides have
-  cleared, and a side leaving reset before the other has cleared
-  (`runs/reset_powerup.rst`, section 5). A hold of both pins from
-  power-on for 4 to 16 edges of their clocks leaves the `tx` read and the
-  early leave from reset in place. Its proofs that the handshake settles did not end, so the target
-  fails. A fix needs a change of the RTL, which this release does not make. The four-state run of the top seeds those registers from
-  ten seeds, and the two falling-edge samplers start unknown.
+- Release 1.2 has not been made: the run of `make signoff`, `make
+  reports`, `make handoff` and `signoff run --release` on the tile and the
+  ECO's configuration from a clean checkout.
+- Nine of the eleven groups of ECO 1's power-up proofs (`rx`, `rx_bits`,
+  `order_clear`, `order_leave`, `settle_state`, `warm_rx`, `warm_tx`,
+  `warm_bits`, `single_pulse`) did not decide within 60 minutes at one
+  thread each, so `make powerup` fails. They are listed misses, with no
+  trace found, and no bound on the patched copy was run
+  (`runs/reset_powerup.rst`, section 10.8). Release 1.1 was not seen to
+  fail `rx` under pulses of 8 edges.
+- The own checks of ECO 1 (`make eco1-checks`) ran on the layout of run
+  eco1-1 with the bench patch of commit `c38d56a`, so their power and IR
+  per rail figures come from that bench, before its last two changes.
+- In release 1.1, from some power-up values of the reset handshake's
+  registers, which have no reset, one pulse on each pin lets one side
+  finish a sequence that the other has not joined. Release 1.1's formal
+  check (`make formal-powerup-1.1`) finds an `rx` beat accepted and a `tx`
+  FIFO read before both sides have cleared, and a side leaving reset
+  before the other has cleared (`runs/reset_powerup.rst`, section 5). A
+  hold of both pins from power-on for 4 to 16 edges of their clocks leaves
+  the `tx` read and the early leave from reset in place. ECO 1 is the fix
+  (section ECO 1 above), and release 1.1 keeps the fault.
 - Mutants 6 and 91 of the top are proved equal by the project's own
   scripts, which the command does not read.
-- The falling-edge sampler needs every `rst_n` pulse to last one `clk`
-  period and `fab_clk` to keep a duty cycle between 45% and 55%
-  (interface specification, section 2.4). The stated bounds on the rise
-  of `rx_ready` hold at 850 and 500 MHz only.
-- Interface specification section 2.4 lets `rx_ready` fall within three
-  `fab_clk` cycles of either pin, and the cluster bench allows six after
-  `rst_n`.
+- Every reset pulse must span at least 8 rising edges of its own clock,
+  at power-on and after, and `fab_clk` must keep a duty cycle between 45%
+  and 55% (interface specification, section 2.4). A shorter pulse can be
+  released before a request or acknowledge of an older sequence has passed
+  the other side's synchronizers, and leave the sides one sequence apart,
+  in release 1.1 and in ECO 1 alike (`runs/eco1_reset_sim.rst`, 5,673 of
+  36,000 close trials with one-period pulses). The stated bounds on the
+  rise of `rx_ready` hold at 850 and 500 MHz only.
+- Release 1.1's cluster bench allows six `fab_clk` cycles for the fall of
+  `rx_ready` after `rst_n`, against the three of section 2.4. The bench of
+  the ECO 1 copy checks three, which the RTL meets.
 - DRC at the top runs on a drawn sample of 236 of its 1,176 windows.
 
 ## Use
@@ -205,10 +323,12 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on both levels, the tile's flow through global placement, the
+checks on both levels and on the ECO 1 configuration (with the patched
+copy of the sources), the tile's flow through global placement, the
 equivalence of the placed tile with its RTL, the sign-off command's early
-checks on both levels, the floorplan check and the overlap check's own
-cases. It closes with a line `checks: N passed, M failed`.
+checks on both levels, the floorplan check, the overlap check's own cases,
+the short power-up simulation of ECO 1 and the ECO 1 power-up proofs that
+fit in CI. It closes with a line `checks: N passed, M failed`.
 
 The other targets are these.
 
@@ -231,7 +351,13 @@ The other targets are these.
 | `make equiv-tile` | the placed tile proved equal to its RTL |
 | `make contexts` | the tile's rewrite bench at `CONTEXTS` 6, 8 and 12 |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
-| `make powerup` | the formal check of the reset handshake from every power-up value (SymbiYosys) |
+| `make eco1-src` | the frozen RTL and benches with the patches of `eco/eco1` applied, into `build/eco1/src` |
+| `make eco1`, `eco1-picture` | ECO 1 on release 1.1's routed top, into `build/eco1/drp_cluster`, and its picture |
+| `make eco1-checks` | the top's own checks on the ECO 1 layout (overlap, scan, four-state, metrics, flat timing, power and IR per rail) |
+| `make bench-eco1` | the ECO 1 configuration's lock, design, bench, coverage and mutants |
+| `make powerup` | the formal proofs of ECO 1's reset handshake from every power-up value (SymbiYosys) |
+| `make formal-powerup-1.1` | release 1.1's own formal power-up check and its listed misses |
+| `make powerup-sim`, `powerup-traces` | the power-up simulation of ECO 1 from seeded and unknown registers, close pulses, and the replayed traces |
 | `make kit-lef` | the kit's technology LEF with an OVERLAP layer, which sign-off reads, into `build/kit` |
 
 `build/` should be a link to a folder outside the checkout, for example
