@@ -32,7 +32,7 @@ gds   = "$eco/results/asap7/drp_cluster/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/drp_cluster/func.sdc"]
+sdc = ["constraints/drp_cluster_eco1/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -123,19 +123,22 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# Set from the patch before the first layout run (ECO 1 on release 1.1,
-# section 2): 43 changed registers, whose new cones hold 63 gates and whose
-# routed cones hold 363.
+# Set from the patches before the first layout run of each change (ECO 1 on
+# release 1.1, sections 2 and 8): 1,067 changed registers, 43 of the reset
+# handshake and 1,024 that take rx word 1 into the ingress queues, whose new
+# cones hold 127 gates and whose routed cones hold 690, of which 327 are the
+# buffers of the 64 word-1 nets.
 
-# the cones' gates and half as many again for repair buffers
+# the cones' gates, half as many again for repair buffers, and as many
+# buffers as the word-1 nets held in release 1.1
 [[goal]]
 figure = "cells_added"
-max = 95
+max = 518
 
 # no more than every gate of the changed registers' routed cones
 [[goal]]
 figure = "cells_removed"
-max = 363
+max = 690
 
 # release 1.1's cells are held through repair and locked through placement
 [[goal]]
@@ -146,12 +149,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# at most 519 nets with changed pins (63 new, 50 reused, 43 old inputs of
-# the registers, one for each gate that may go), and as many again that the
-# router moves aside
+# at most 2,373 nets with changed pins (127 new, 98 reused, at most 1,067
+# old inputs of the registers, one for each of the 690 gates that may go,
+# and 391 for repair buffers), and as many again that the router moves
+# aside
 [[goal]]
 figure = "nets_rerouted"
-max = 1040
+max = 4746
 
 # ----------------------------------------------------------------------------
 # Generated views
