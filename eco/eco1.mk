@@ -67,6 +67,7 @@ $(ECO1_BUILD)/src.done: $(ECO1_BUILD)/src.sum
 # ----------------------------------------------------------------------------
 # Margins, routing and fill as in the top's own flow
 closing_setting   = $(strip $(shell sed -n 's/^export $(1) *= *//p' $(CLUSTER_FLOWDIR)/closing.mk))
+ECO1_FUNC_SDC     = $(ROOT)/constraints/drp_cluster_eco1/func.sdc
 ECO1_SHIFT_SDC    = $(ROOT)/constraints/drp_cluster/shift.sdc
 ECO1_FILL_CELLS   = $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 ECO1_KIT_LEF      = $(FLOW_HOME)/platforms/asap7/lef
@@ -138,7 +139,7 @@ $(ECO1_FROZEN): $(ECO1_RESULTS)/eco_1_insert.odb $(ECO1_FLOWDIR)/frozen_except.p
 .PHONY: eco1 eco1-timing
 eco1: $(ECO1_BUILD)/final.done $(ECO1_STEPS)/timing_eco.txt $(ECO1_FROZEN)
 
-eco1-timing: $(ECO1_STEPS)/timing_eco.txt $(ECO1_STEPS)/timing_release.txt
+eco1-timing: $(ECO1_STEPS)/timing_eco.txt $(ECO1_STEPS)/timing_release.txt $(ECO1_STEPS)/timing_release_duty.txt
 	@paste -d '\n' $^
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,8 @@ FLAT_SESSIONS    ?= func_slow func_fast shift_slow shift_fast
 FLAT_TIMEOUT     ?= 5400
 FLAT_JOBS        ?=
 FLAT_TILE_COPIES ?= 8
+FLAT_FUNC_SDC    ?= $(ROOT)/constraints/drp_cluster/func.sdc
+FLAT_SHIFT_SDC   ?= $(ROOT)/constraints/drp_cluster/shift.sdc
 
 FLAT_TILE_RESULTS ?= $(ROOT)/build/drp_tile/results/asap7/drp_tile/base
 FLAT_TOP_BUILD    ?= $(ROOT)/build/drp_cluster
@@ -72,7 +74,7 @@ flat-timing:
 	FLAT_TILE_COPIES=$(FLAT_TILE_COPIES) FLAT_LIBRARIES=$(ROOT)/flow/common/libraries.tcl \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
-	FLAT_CONSTRAINTS=$(ROOT)/constraints/drp_cluster \
+	FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC) \
 	FLAT_LIMITS_func='$(FLAT_LIMITS_func)' FLAT_LIMITS_shift='$(FLAT_LIMITS_shift)' \
 	ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) bash $(ROOT)/scripts/flat_timing.sh
 
@@ -99,4 +101,5 @@ flat-timing-eco1:
 	$(eco1_final)
 	$(MAKE) --no-print-directory flat-timing FLAT_RUN=eco1 \
 	  FLAT_TILE_BUILD=$(TILE_BUILD) FLAT_TILE_RESULTS=$(TILE_RESULTS) \
-	  FLAT_TOP_BUILD=$(ECO1_BUILD) FLAT_TOP_RESULTS=$(ECO1_RESULTS) FLAT_TOP_STAMP=$(ECO1_FINAL_STAMP)
+	  FLAT_TOP_BUILD=$(ECO1_BUILD) FLAT_TOP_RESULTS=$(ECO1_RESULTS) FLAT_TOP_STAMP=$(ECO1_FINAL_STAMP) \
+	  FLAT_FUNC_SDC=$(ECO1_FUNC_SDC)

@@ -17,7 +17,7 @@ summary=$out/summary.txt
   echo "run        $FLAT_RUN"
   echo "command    $FLAT_COMMAND"
   changes=$(git -C "$ROOT" status --porcelain -- scripts/flat_timing.tcl scripts/flat_timing.sh \
-             scripts/flat_timing.mk constraints/drp_cluster flow/common/libraries.tcl)
+             scripts/flat_timing.mk constraints flow/common/libraries.tcl)
   echo "commit     $(git -C "$ROOT" rev-parse --short HEAD)${changes:+ with local changes to}"
   [ -z "$changes" ] || echo "$changes" | sed 's/^ */           /'
   echo "script     $(git -C "$ROOT" hash-object "$script" | cut -c1-12)  $script"
@@ -26,7 +26,7 @@ summary=$out/summary.txt
 
 missing=0
 for input in "$FLAT_TILE_NETLIST" "$FLAT_TILE_SPEF" "$FLAT_TOP_NETLIST" ${FLAT_TOP_SPEF:+"$FLAT_TOP_SPEF"} \
-             "$FLAT_CONSTRAINTS/func.sdc" "$FLAT_CONSTRAINTS/shift.sdc" "$FLAT_LIBRARIES"; do
+             "$FLAT_FUNC_SDC" "$FLAT_SHIFT_SDC" "$FLAT_LIBRARIES"; do
   if [ -r "$input" ]; then
     printf 'input      %s  %s  %s\n' "$(sha256sum "$input" | cut -c1-12)" \
       "$(date -u -r "$input" '+%Y-%m-%d %H:%M')" "$input" >> "$summary"
@@ -63,7 +63,7 @@ for session in $FLAT_SESSIONS; do
   limits=FLAT_LIMITS_$mode
   read -r unconstrained unclocked <<< "${!limits}"
   mkdir -p "$out/$session"
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$FLAT_CONSTRAINTS/$mode.sdc FLAT_REPORTS=$out/$session \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$([ "$mode" = shift ] && echo "$FLAT_SHIFT_SDC" || echo "$FLAT_FUNC_SDC") FLAT_REPORTS=$out/$session \
   FLAT_UNCONSTRAINED_LIMIT=$unconstrained FLAT_UNCLOCKED_LIMIT=$unclocked \
     timeout "$FLAT_TIMEOUT" "$FLAT_STA" -no_init -no_splash -threads 1 -exit "$script" \
     > "$out/$session/session.log" 2>&1 &

@@ -37,6 +37,22 @@ foreach name $names {
   set changed_hold [expr {min($changed_hold, [get_property $pin slack_min])}]
 }
 
+# Paths from the registers on the falling fab_clk edge, which have the high
+# or low phase alone, are timed apart too.
+set falling [all_registers -fall_clock fab_clk]
+if {[llength $falling] == 0} {
+  puts "ECO error: no register on the falling fab_clk edge"
+  exit 1
+}
+set half_setup 1e9
+set half_hold 1e9
+foreach path [find_timing_paths -from $falling -path_delay max -group_path_count 1] {
+  set half_setup [expr {min($half_setup, [get_property $path slack])}]
+}
+foreach path [find_timing_paths -from $falling -path_delay min -group_path_count 1] {
+  set half_hold [expr {min($half_hold, [get_property $path slack])}]
+}
+
 set out [open $::env(ECO_TIMING_OUT) w]
 puts $out [format "%-8s %-6s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps  tns %9.2f ps  slew %d  cap %d  changed setup %8.2f ps  hold %8.2f ps" \
   $::env(ECO_CORNER) $::env(ECO_MODE) \
@@ -44,6 +60,8 @@ puts $out [format "%-8s %-6s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps  tns %9
   [sta::worst_slack -min] [sta::total_negative_slack -min] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   $changed_setup $changed_hold]
+puts $out [format "%-8s %-6s falling fab_clk registers %d  setup %8.2f ps  hold %8.2f ps" \
+  $::env(ECO_CORNER) $::env(ECO_MODE) [llength $falling] $half_setup $half_hold]
 close $out
 
 # ----------------------------------------------------------------------------
@@ -54,3 +72,5 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -violators
+report_checks -from $falling -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -from $falling -path_delay min -digits 1

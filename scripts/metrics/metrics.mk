@@ -84,6 +84,7 @@ metrics-tile:
 METRICS_CLUSTER_NETLIST = $(METRICS_CLUSTER_RESULTS)/6_final.v
 METRICS_CLUSTER_DEF     = $(METRICS_CLUSTER_RESULTS)/6_final.def
 METRICS_CLUSTER_SPEF    = $(METRICS_CLUSTER_RESULTS)/6_final.spef
+METRICS_CLUSTER_SDC    ?= $(ROOT)/constraints/drp_cluster/func.sdc
 METRICS_CLUSTER_PARTS   = $(shell [ -f $(METRICS_CLUSTER_NETLIST) ] && python3 $(METRICS)/tile_paths.py \
                             --spef $(METRICS_TILE_SPEF) $(METRICS_CLUSTER_NETLIST))
 
@@ -100,7 +101,7 @@ metrics-cluster:
 	  --def $(METRICS_CLUSTER_DEF) --def '$(METRICS_TILE_DEF)*8' \
 	  $(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST) || status=1; \
 	if [ -z '$(METRICS_CLUSTER_PARTS)' ]; then echo "no tiles found in $(METRICS_CLUSTER_NETLIST)"; status=1; \
-	else $(call metrics_clock_tree,cluster,drp_cluster,$(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST),$(ROOT)/constraints/drp_cluster/func.sdc,$(METRICS_CLUSTER_SPEF),$(METRICS_CLUSTER_PARTS),clk fab_clk) \
+	else $(call metrics_clock_tree,cluster,drp_cluster,$(METRICS_CLUSTER_NETLIST) $(METRICS_TILE_NETLIST),$(METRICS_CLUSTER_SDC),$(METRICS_CLUSTER_SPEF),$(METRICS_CLUSTER_PARTS),clk fab_clk) \
 	  || status=1; fi; \
 	exit $$status
 
@@ -112,7 +113,7 @@ metrics-cluster:
 # from the patched copy of the sources, and the release's own figures stay
 # in their folders. eco1_final is in scripts/flat_timing.mk.
 METRICS_ECO1 = METRICS_TILE_BUILD=$(TILE_BUILD) METRICS_CLUSTER_BUILD=$(CLUSTER_BUILD) \
-               METRICS_CLUSTER_RESULTS=$(ECO1_RESULTS) METRICS_OUT=$(METRICS_OUT)/eco1
+               METRICS_CLUSTER_RESULTS=$(ECO1_RESULTS) METRICS_CLUSTER_SDC=$(ECO1_FUNC_SDC) METRICS_OUT=$(METRICS_OUT)/eco1
 
 metrics-eco1:
 	$(eco1_final)

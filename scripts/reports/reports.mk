@@ -97,7 +97,7 @@ reports-timing:
 	@mkdir -p $(REPORTS_WORK); status=0; \
 	$(call reports_step,python3 $(REPORTS)/timing.py --tile-build $(REPORTS_TILE_BUILD) \
 	  --cluster-build $(REPORTS_CLUSTER_BUILD) --cluster-results $(REPORTS_CLUSTER_RESULTS) \
-	  --sta $(REPORTS_STA) --threads $(REPORTS_THREADS) \
+	  $(if $(REPORTS_CLUSTER_FUNC_SDC),--cluster-func-sdc $(REPORTS_CLUSTER_FUNC_SDC)) --sta $(REPORTS_STA) --threads $(REPORTS_THREADS) \
 	  --out $(REPORTS_WORK)/timing --json $(REPORTS_WORK)/timing.json); \
 	$(reports_end)
 
@@ -131,5 +131,5 @@ REPORTS_ECO1_HANDOFF  ?= $(ROOT)/build/eco1/handoff
 reports-eco1:
 	$(eco1_final)
 	$(MAKE) --no-print-directory reports REPORTS_TILE_BUILD=$(TILE_BUILD) REPORTS_CLUSTER_BUILD=$(CLUSTER_BUILD) \
-	  REPORTS_CLUSTER_RESULTS=$(ECO1_RESULTS) REPORTS_BENCH_ROOT=$(ECO1_SRC) \
+	  REPORTS_CLUSTER_RESULTS=$(ECO1_RESULTS) REPORTS_CLUSTER_FUNC_SDC=$(ECO1_FUNC_SDC) REPORTS_BENCH_ROOT=$(ECO1_SRC) \
 	  REPORTS_TILE_RUN=$(REPORTS_ECO1_TILE_RUN) REPORTS_CLUSTER_RUN=$(REPORTS_ECO1_RUN) REPORTS_WORK=$(REPORTS_ECO1_WORK) HANDOFF=$(REPORTS_ECO1_HANDOFF)

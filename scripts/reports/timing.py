@@ -42,6 +42,12 @@ class TimingError(Exception):
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
+def constraint_file(args, design, mode):
+    if design == "drp_cluster" and mode == "func" and args.cluster_func_sdc:
+        return args.cluster_func_sdc
+    return os.path.join(ROOT, "constraints", design, f"{mode}.sdc")
+
+
 def sessions(args):
     tile = os.path.join(args.tile_build, "results", "asap7", "drp_tile", "base")
     top = args.cluster_results or os.path.join(args.cluster_build, "results", "asap7", "drp_cluster", "base")
@@ -53,7 +59,7 @@ def sessions(args):
                 design = "drp_tile" if level == "tile" else "drp_cluster"
                 session = {"level": level, "mode": mode, "corner": corner,
                            "name": f"{level}_{mode}_{CORNER_TAGS[corner]}",
-                           "sdc": os.path.join(ROOT, "constraints", design, f"{mode}.sdc")}
+                           "sdc": constraint_file(args, design, mode)}
                 if level == "tile":
                     session.update(netlists=[os.path.join(tile, "6_final.v")],
                                    spef=os.path.join(tile, "6_final.spef"))
@@ -162,6 +168,7 @@ def main():
     parser.add_argument("--tile-build", default=os.path.join(ROOT, "build", "drp_tile"))
     parser.add_argument("--cluster-build", default=os.path.join(ROOT, "build", "drp_cluster"))
     parser.add_argument("--cluster-results", help="the top's routed files, if not in the build")
+    parser.add_argument("--cluster-func-sdc", help="the top's functional constraints, if not the release's")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=5400)
@@ -183,7 +190,7 @@ def main():
         constraints = {}
         for design in ("drp_tile", "drp_cluster"):
             for mode in MODES:
-                path = os.path.join(ROOT, "constraints", design, f"{mode}.sdc")
+                path = constraint_file(args, design, mode)
                 constraints[f"{design}/{mode}"] = exceptions(path)
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
             jobs = {session["name"]: pool.submit(run, args, session) for session in chosen}
