@@ -663,7 +663,27 @@ def case_rate():
     case = Case("rate", "rate for each frame size", 12)
     case.timeout(40)
     load_rewrite(case)
-    for length, warm, measured in ((64, 24, 120), (128, 16, 64), (1500, 3, 8), (9000, 1, 3)):
+
+    # Each window opens in steady state, because the rate falls as the rx
+    # FIFO and the queues fill.
+    sizes = (
+        # No queue fills at 64 bytes, where the cluster keeps up with rx,
+        # and six packets are in flight from the sixth frame.
+        (64, 24, 120),
+        # At 128 bytes the merger falls behind, and the egress queues fill
+        # until ten packets are in flight, from about frame 75.
+        (128, 96, 64),
+        # The first 1,500-byte frame waits behind the 128-byte backlog. From
+        # the second, the rx FIFO and the ingress queue being written stay
+        # full, and eight frames reach every tile once.
+        (1500, 2, 8),
+        # Long frames leave no backlog, so one frame fills the queues. An
+        # outer tile passes a long result at eight words in nine cycles, so
+        # the four frames must reach two outer and two inner tiles, as any
+        # four in a row do.
+        (9000, 1, 4),
+    )
+    for length, warm, measured in sizes:
         frames(case, warm, (length,))
         case.window()
         frames(case, measured, (length,))
