@@ -73,7 +73,7 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=long",
-      "+test=config",
+      "+test=config_empty",
       "+test=sleep",
       "+test=programs",
       "+test=reset_pulses"

@@ -1372,6 +1372,112 @@ def case_programs():
     return case
 
 
+def empty_beat(kind, tiles, word, rng):
+    """The one beat of a packet with no payload, with word in lane 1 and
+    random bytes in lanes 2 and 3, all outside rx_keep."""
+    data = descriptor(kind, tiles, 0) | (word << 64) | (rng.getrandbits(128) << 128)
+    return (data, 0xFF, True)
+
+
+def carried_program():
+    """PEs 0 to 2 put out bytes 0 to 2 of word 0 from their operand
+    registers and write the word's own bytes there, so word 0 of every
+    result shows those bytes of the tile's packet before."""
+    wait, stream = 0, 1
+    contexts = {
+        wait: dict(flag_sel=rec.IN_AND_OUT, next_set=stream, next_clear=wait, mask=0,
+                   wait=1, start=1),
+        stream: dict(flag_sel=LAST_DETECTOR, next_set=wait, next_clear=stream,
+                     mask=rec.mask_of((0, 1, 2, LAST_DETECTOR)), feed=1),
+    }
+    elements = {(stream, LAST_DETECTOR): dict(op=rec.PASSA, all=1, flag_sel=rec.PE_LAST,
+                                              count=1)}
+    opregs = {}
+    for byte in range(3):
+        elements[(stream, byte)] = dict(op=rec.PASSA, a_byte=byte, s_src=1, s_mask=1 << byte,
+                                        index=0, reg_write=1, w_reg=byte)
+        opregs[byte] = [None] * 4
+        opregs[byte][byte] = 0x5A + 0x31 * byte
+    return Program("carried", wait, contexts, elements, None, opregs)
+
+
+def empty_data(case):
+    """An empty data packet with nonzero bytes after its descriptor."""
+    word = int.from_bytes(bytes(case.rng.randrange(1, 256) for _ in range(8)), "little")
+    case.beats([empty_beat(KIND_DATA, 0, word, case.rng)])
+
+
+def short_data(case):
+    case.data(bytes(case.rng.getrandbits(8) for _ in range(case.rng.choice((5, 8, 14, 20)))))
+
+
+def empty_packet_steps(case):
+    """Packets with no payload and nonzero bytes after the descriptor, from
+    the rewrite program on every tile and the rotation at tile 0."""
+    case.tx_mode(TX_ALWAYS)
+    to_tile(case, 0)
+    load_rewrite(case)
+
+    # An empty configuration packet for tile 0 with a HALT record after its
+    # descriptor
+    case.beats([empty_beat(KIND_CONFIG, 0x01, rec.halt_record(), case.rng)])
+    case.frame(14)
+    frames(case, 7, (64,))
+    case.sync()
+    case.cfg_check()
+
+    # An empty data packet to tile 0, between packets that show the word
+    # that the tile was given
+    case.load(carried_program(), ALL_TILES)
+    for number in range(24):
+        if number == 8:
+            empty_data(case)
+        else:
+            short_data(case)
+    case.sync()
+    case.cfg_check()
+
+    # Records after the descriptor that would set cfg_error, or halt the
+    # tile, if read
+    unknown = (0xC << 60) | case.rng.getrandbits(60)
+    for tiles, record in ((0x03, rec.element_record(1, 0, rec.pe_word(op=rec.ADD, all=1))),
+                          (0x0C, rec.control_record(0, rec.control_word(flag_sel=rec.ALWAYS))),
+                          (0x30, unknown),
+                          (0xC0, rec.start_record(7, [0]))):
+        case.beats([empty_beat(KIND_CONFIG, tiles, record, case.rng)])
+    for _ in range(8):
+        short_data(case)
+    case.sync()
+    case.cfg_check()
+
+    # A HALT record after the descriptor of a packet for every tile
+    case.beats([empty_beat(KIND_CONFIG, ALL_TILES, rec.halt_record(), case.rng)])
+    for _ in range(8):
+        short_data(case)
+    case.sync()
+    case.cfg_check()
+
+    # An empty data packet to every tile
+    for _ in range(8):
+        empty_data(case)
+    for _ in range(8):
+        short_data(case)
+    case.sync()
+    case.cfg_check()
+
+
+def case_config_empty():
+    case = case_config()
+    case.name = "config_empty"
+    case.title = "configuration, then packets with no payload"
+
+    # The watchdog counts from the start of the run, so this raises the
+    # limit that the config steps set
+    case.timeout(25)
+    empty_packet_steps(case)
+    return case
+
+
 CASES = {
     "rewrite": case_rewrite,
     "rate": case_rate,
@@ -1382,6 +1488,7 @@ CASES = {
     "fab_reset": case_fab_reset,
     "long": case_long,
     "config": case_config,
+    "config_empty": case_config_empty,
     "sleep": case_sleep,
     "programs": case_programs,
     "reset_pulses": case_reset_pulses,
