@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/cluster/config.mk",
     "sdc": [
-      "constraints/drp_cluster/func.sdc"
+      "constraints/drp_cluster_eco1/func.sdc"
     ]
   },
   "goal": null,
