@@ -215,8 +215,9 @@ The first review found the cases below. R1 to R10 and R19 to R21 are serious.
      - No fix. Line rate at 1,500 bytes needs about 860 bytes of queue per
        tile, beyond the top's size, because whole packets travel on one
        64-bit link. The rate per frame size is stated.
-     - ``cluster:long`` rate table
-     - 70.8%, 41.3% and 40.9% (run release-1), as stated
+     - ``cluster:rate``
+     - as stated in the design specification, section 4.2 (commit
+       ``1be8b41``)
    * - R22
      - minor
      - A loop exiting on its own flag runs two iterations past it.

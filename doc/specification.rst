@@ -197,6 +197,30 @@ of line rate. Line rate at 1,500 bytes would need about 860 bytes of queue per
 tile. That does not fit the top, because the architecture sends whole packets
 over one 64-bit link, and the rate for long frames is accepted as measured.
 
+The table gives the sustained rate for each frame size, measured by the
+cluster testbench's rate run (``+test=rate``) at commit ``1be8b41``. The run
+is an RTL simulation at the core and fabric clocks of section 2, with frames
+back to back and ``tx_ready`` high. Each window opens after the frames
+before it have filled the rx FIFO and the queues to their steady state.
+
+=============  =============  ==============  ==========  ===============
+Frame (bytes)  Frames before  Frames counted  Rate (% of  Core cycles
+                                              line rate)  a packet
+=============  =============  ==============  ==========  ===============
+64             24             120             100.0       5.1
+128            96             64              65.4        13.0
+1,500          2              8               41.3        197.5
+9,000          1              4               40.2        1,194
+=============  =============  ==============  ==========  ===============
+
+At 128 bytes the results back up into the egress queues. The two slots of
+a queue hold half a result, and the tile sends the second half only as the
+merger frees the slots of the first. The outer tiles (0, 3, 4 and 7) have
+one more register on each link, and their credit of two egress slots covers
+eight of the nine cycles of their credit loop. A long result therefore
+leaves an outer tile at eight words in nine core cycles, which keeps long
+frames below 42.5%.
+
 5 Floorplan
 ===========
 

@@ -192,11 +192,9 @@ measured figure.
 | Flat timing, top and eight tiles | at least 0 | setup +0.049 ns (SS), hold +0.007 ns (FF), both modes | `make flat-timing` |
 | Mutants caught, all and control | at least 85% and 70% | tile 30/30 and 20/20, cluster 29/30 and 19/20 | sign-off of both levels |
 
-Long frames pass one 64-bit tile link, so their rate falls. The cluster
-bench measures 70.8% of line rate at 128 bytes, 41.3% at 1,500 and 40.9% at
-9,000 (`+test=rate`). Line rate at 1,500 bytes would need about 860 bytes
-of queue per tile, which the architecture of whole packets on one link
-does not allow.
+Long frames pass one 64-bit tile link, so their rate falls. Section 4.2
+of the design specification gives the sustained rate for each frame size,
+with the run that measured it and the reason.
 
 ## Closed and open
 
