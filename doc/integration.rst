@@ -301,18 +301,20 @@ stages of the reset pins' synchronizers, the falling-edge sampler of
 5 Resets
 ========
 
-Both reset pins of the cluster may change with no timing relation to
-either clock, but neither acts asynchronously. No scan flop of the kit has
-an asynchronous clear, so each pin is sampled as data by a two-stage
+Both reset pins of the cluster may change with no timing relation to either
+clock, but neither acts asynchronously. No scan flop of the kit has an
+asynchronous clear, so each pin is sampled as data by a two-stage
 synchronizer on the clock of its domain, and its assertion and its release
 both take effect two to three cycles of that clock later. A reset therefore
 needs its clock running. Each domain passes its reset to the other by a
 request and acknowledge pair (``rtl/cluster/drp_reset_control.sv``), so
-either pin resets both sides of both FIFOs. The chip must meet the following
-requirements, which the interface specification states in section 2.4. The
-power-on rule applies from release 1.2 on, whose handshake is that of ECO 1
-(design specification, section 9). The pulse rule applies to release 1.1
-as well, because its handshake has the same limit.
+either pin resets both sides of both FIFOs. Cycles and times after a pin
+count as in section 2.4 of the interface specification, from the edge at
+which the pin's change reaches its first synchronizer stage. The chip must
+meet the following requirements, which that section states. The power-on
+rule applies from release 1.2 on, whose handshake is that of ECO 1 (design
+specification, section 9). The pulse rule applies to release 1.1 as well,
+because its handshake has the same limit.
 
 ======================  ===================================================
 Requirement             Value
@@ -325,9 +327,8 @@ Pulse on ``fab_rst_n``  at least 8 rising ``fab_clk`` edges (more than
 Power-on                both clocks running, both pins low from power-on,
                         each for at least 8 rising edges of its own clock,
                         then released in either order
-Link after              nothing sent on ``rx`` or taken from ``tx`` from
-``fab_rst_n``           the assertion through the third rising ``fab_clk``
-                        edge after it
+Link during             nothing sent on ``rx`` or taken from ``tx`` while
+``fab_rst_n``           the pin is low
 ======================  ===================================================
 
 The handshake's registers and synchronizers have no reset and start from any
@@ -372,16 +373,14 @@ Reset            Effect, asserted alone
                  packet, inside a ``tx`` result), which only this pin
                  clears. It is asserted only with the fabric's own reset of
                  both ends of the link, and the fabric must neither send on
-                 ``rx`` nor take from ``tx`` through the third rising
-                 ``fab_clk`` edge after the assertion, at which
-                 ``rx_ready`` has fallen.
+                 ``rx`` nor take from ``tx`` while the pin is low.
 Tile ``rst_n``   Driven by the tile's dispatch node from the core reset,
                  registered in the node. It is synchronous inside the tile.
                  In reset its root gate and element gates are on and
-                 ``in_ready``, ``out_valid`` and ``busy`` are 0. In the
-                 first cycle after it ends (the second edge after the pin
-                 rises) the tile is halted with empty buffers,
-                 ``cfg_error`` 0 and ``in_ready`` 1.
+                 ``in_ready``, ``out_valid`` and ``busy`` are 0. From the
+                 second rising edge after the pin rises the tile is halted
+                 with empty buffers, ``cfg_error`` 0 and ``in_ready`` 1, so
+                 its first word can be taken at the third edge.
 ===============  =========================================================
 
 After either pin reset the tiles are halted and keep their context stores,

@@ -120,7 +120,9 @@ Bits       Field          Meaning
 [33]       ``reg_write``  write the ALU result to operand register ``w_reg``
 [35:34]    ``w_reg``      operand register written
 [37:36]    ``flag_sel``   flag event: 0 result zero, 1 carry out, 2 edit
-                          applied, 3 edit applied to a word with ``last``
+                          applied, 3 edit applied to a word with ``last``.
+                          Events count only in cycles in which the PE
+                          applies its edit.
 [41:38]    ``count``      the flag fires on this event number (0 counts as 1)
 =========  =============  ====================================================
 
@@ -157,11 +159,13 @@ accumulator and operand registers hold.
 ------------------
 
 Each ME holds a bank of eight 64-bit words with byte write enables. Its read
-word is the row's ``S``. An access is a cycle in which the ME's mask bit is
-set, the row's input word is valid, and ``all`` is set or ``index`` equals the
-word's index. In an access with ``write`` set, the row's input word is written
-under its ``keep`` bits. The read word is the bank word at the read address
-before any write of that cycle. The ME configuration word is the following.
+word is the row's ``S``. The read word of an ME masked in the executing
+context is undefined, so a program must not take ``S`` from it. An access is
+a cycle in which the ME's mask bit is set, the row's input word is valid, and
+``all`` is set or ``index`` equals the word's index. In an access with
+``write`` set, the row's input word is written under its ``keep`` bits. The
+read word is the bank word at the read address before any write of that
+cycle. The ME configuration word is the following.
 
 =========  ==============  ===================================================
 Bits       Field           Meaning
@@ -174,7 +178,9 @@ Bits       Field           Meaning
 [14:11]    ``index``       word index that an access needs
 [16:15]    ``flag_sel``    flag event: 0 address wrapped, 1 FIFO or LIFO empty
                            after the access, 2 word written, 3 access to a
-                           word with ``last``
+                           word with ``last``. Events count only in cycles
+                           in which the ME has an access. Address wrapped
+                           occurs in STRIDE mode alone.
 [20:17]    ``count``       the flag fires on this event number (0 counts as 1)
 =========  ==============  ===================================================
 
@@ -196,6 +202,9 @@ Mode  Name      Read and write address
                 in which the ME's mask bit is set
 6-7   FIXED     as 0
 ====  ========  ===========================================================
+
+FIFO and LIFO keep separate pointers and counts. The LIFO pushes at word
+count and reads word (count - 1) mod 8.
 
 The LFSR uses the polynomial x^16 + x^14 + x^13 + x^11 + 1, shifting left with
 the feedback into bit 0, and is loaded with ``16'hACE1 xor e`` for element
@@ -259,8 +268,9 @@ Flag               Set when
                    contexts already chosen whose ``feed`` is set, and one
                    more
 ``in_and_out``     both of the above
-``in_last_taken``  a word with ``last`` has been fed and no context with
-                   ``start`` has executed since
+``in_last_taken``  a word with ``last`` has been fed, and neither a context
+                   with ``start`` has executed nor a command has acted
+                   since
 =================  ===========================================================
 
 In a cycle whose executing context has ``feed`` set, the link feeds one data
@@ -269,8 +279,10 @@ empty, the output buffer has room for it and every word in flight, and
 feeding is not blocked. A context without ``loop`` also waits while a word
 with ``ret`` is in the rows, so a later word never overtakes a looping one.
 Feeding is blocked from the cycle after a word with ``last`` is fed until a
-context with ``start`` executes, so the delay slots after ``last`` never
-take words of the next packet.
+context with ``start`` executes, which may itself feed, or a START or HALT
+command acts, so the delay slots after ``last`` never take words of the
+next packet. When a start context feeds a word with ``last``,
+``in_last_taken`` is set and feeding is blocked from the next cycle.
 
 The element's configuration register is loaded in the cycle in which a
 context is fetched, under that context's mask. Its datapath is clocked under
@@ -318,14 +330,14 @@ in-use set. The rules on records are these.
 - START replaces the running program. It discards the chosen contexts of the
   old program, sets the in-use set, and makes the entry context execute two
   cycles later. A START whose entry context is not in its set, or whose set
-  names a context of ``CONTEXTS`` or more, halts the tile and sets
-  ``cfg_error``.
-- A transition to a context outside the in-use set halts the tile and sets
-  ``cfg_error`` at the end of the cycle in which the STC decides it. The
-  context executing in that cycle completes, so of the two delay slots after
-  the flag that chose the transition only the first executes. The context
-  already fetched does not execute, no further word is fed, and the words in
-  the rows leave unedited.
+  names a context of ``CONTEXTS`` or more, halts the tile as HALT does,
+  emptying the in-use set, and sets ``cfg_error``.
+- A transition to a context outside the in-use set halts the tile as HALT
+  does, emptying the in-use set, and sets ``cfg_error`` at the end of the
+  cycle in which the STC decides it. The context executing in that cycle
+  completes, so of the two delay slots after the flag that chose the
+  transition only the first executes. The context already fetched does not
+  execute, no further word is fed, and the words in the rows leave unedited.
 - Records are discarded, never held, so a bad record cannot block the link.
   The guard compares each record with the in-use set as registered, never with
   a decision of the same cycle.
@@ -359,11 +371,12 @@ parallel registers that all load the pin, and these reset the tile, so the
 tile's reset follows the pin by one cycle. The tile is in reset in every
 cycle after an edge at which they hold 0. In reset the root clock gate and
 every element gate are forced on, ``in_ready``, ``out_valid`` and ``busy``
-are 0, and the tile accepts no transfer. In the first cycle after its reset
-ends (the second edge after ``rst_n`` rises) the tile is halted, with empty
-buffers, ``cfg_error`` 0 and an empty in-use set, and ``in_ready`` is 1.
-Context stores, control words, banks and operand registers keep their
-contents through reset, so a START resumes a program.
+are 0, and the tile accepts no transfer. From the second rising edge after
+``rst_n`` rises the tile is halted, with empty buffers, ``cfg_error`` 0 and
+an empty in-use set, and ``in_ready`` is 1, so the first word can be taken
+at the third edge. Context stores, control words, banks and operand
+registers keep their contents through reset, so a START resumes a program.
+Reset clears the PE accumulators to 0.
 
 1.9 Clocking and ``busy``
 -------------------------
@@ -487,11 +500,11 @@ that of ``rst_n`` at the limits of the duty cycle, so within three
 stays 0 until the sequence after the last pulse has ended. A rise that ends
 an earlier sequence can still come at an edge before it. A beat accepted
 after ``rst_n`` falls belongs to a packet in flight, and that packet is
-discarded through its ``rx_last``. Because ``fab_rst_n`` is asserted only
-with the fabric's own reset of both ends of the link, the fabric must
-neither send on ``rx`` nor take from ``tx`` from the assertion of
-``fab_rst_n`` through the third rising ``fab_clk`` edge after it, at which
-``rx_ready`` and ``tx_valid`` are 0.
+discarded through its ``rx_last``. ``fab_rst_n`` is asserted only with the
+fabric's own reset of both ends of the link. The fabric must neither send
+on ``rx`` nor take from ``tx`` while ``fab_rst_n`` is low. A legal pulse
+spans at least 8 rising edges, so this also covers a fall that the first
+synchronizer stage takes one edge late.
 
 The fabric side keeps two bits that only ``fab_rst_n`` clears.
 
@@ -554,7 +567,10 @@ side's clear is asserted in that cycle and in the cycle before step 3.
 Every other step is a bound with one cycle of uncertainty. Its lower end is
 reached when the event comes just before an edge of the receiving clock,
 and its upper end when it comes just after one. Edges that coincide count
-as the upper end.
+as the upper end. Cycles from a pin count from the edge at which its change
+reaches the first synchronizer stage, which the constraints place at most
+1.0 ns after the pin. A change that reaches the stage within its setup time
+of an edge counts as coinciding with that edge.
 
 The sums of the steps give the bounds in the next table, for one pulse that
 finds both sides out of reset. They run from the pin's assertion or release
@@ -654,20 +670,20 @@ rule.
   ``rst_n`` and 14 ns on ``fab_rst_n``).
 - The pins may then be released in either order.
 
-Under this rule the pin samples take effect by the third rising edge of each
-clock. Before the third rising ``fab_clk`` edge after power-on the ports may
-show power-up values, and the link partner's rule above (nothing sent on
-``rx`` or taken from ``tx`` through the third rising ``fab_clk`` edge after
-``fab_rst_n`` is asserted) keeps any beat from being taken or sent. From
-that edge ``rx_ready`` and ``tx_valid`` are 0 until the sequence ends. Both
-sides then reach their reset state, in which both are out of reset with
-both FIFOs cleared and no request or acknowledge raised. ``rx_ready`` first
-rises within the release figures of the bounds table, taken from each pin's
-release. It rises no earlier than both 5 ``clk`` + 7 ``fab_clk`` cycles
-after the release of ``rst_n`` and 5 ``clk`` + 6 ``fab_clk`` cycles after
-that of ``fab_rst_n``. It rises no later than the later of 7 ``clk`` +
-10 ``fab_clk`` cycles (28.23 ns) after the release of ``rst_n`` and 7
-``clk`` + 9 ``fab_clk`` cycles (26.23 ns) after that of ``fab_rst_n``.
+Under this rule the pin samples take effect by the third rising edge of
+each clock. Before the third rising ``fab_clk`` edge after power-on the
+ports may show power-up values, and the link partner's rule above (nothing
+sent on ``rx`` or taken from ``tx`` while ``fab_rst_n`` is low) keeps any
+beat from being taken or sent. From that edge ``rx_ready`` and ``tx_valid``
+are 0 until the sequence ends. Both sides then reach their reset state, in
+which both are out of reset with both FIFOs cleared and no request or
+acknowledge raised. ``rx_ready`` first rises within the release figures of
+the bounds table, taken from each pin's release. It rises no earlier than
+both 5 ``clk`` + 7 ``fab_clk`` cycles after the release of ``rst_n`` and 5
+``clk`` + 6 ``fab_clk`` cycles after that of ``fab_rst_n``. It rises no
+later than the later of 7 ``clk`` + 10 ``fab_clk`` cycles (28.23 ns) after
+the release of ``rst_n`` and 7 ``clk`` + 9 ``fab_clk`` cycles (26.23 ns)
+after that of ``fab_rst_n``.
 
 2.4.2 One pulse after power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,8 +799,8 @@ transfer on either of its links. ``cfg_error[i]`` is tile ``i``'s
 The cluster accepts one ``rx`` beat in every ``fab_clk`` cycle on the header
 rewrite workload of 64-byte frames (72-byte packets of three beats), with
 ``tx_ready`` high. A packet longer than about 72 bytes passes one 64-bit tile
-link, so the rate falls for long frames. The measured rate for each frame size
-is given in the design specification.
+link, so the rate falls for long frames. The sustained rate for each frame
+size is given in section 4.2 of the design specification.
 
 3 Where requests meet
 =====================
@@ -830,6 +846,11 @@ free and the rule that holds either way is stated.
        unedited, the rest of the packet is consumed, and the result is
        closed by one error word.
      - tile ``halt``
+   * - A START or HALT acting in the cycle in which the program decides a
+       transition out of its in-use set
+     - The command acts and the transition is not taken, so ``cfg_error`` is
+       set only by a bad START.
+     - none, no tile or cluster run shows it
    * - A data packet and a configuration packet for the same tile
      - The tile sees them in ``rx`` order.
      - cluster ``config``
@@ -843,6 +864,11 @@ free and the rule that holds either way is stated.
    * - A configuration packet while a named tile's ingress queue is full
      - The dispatcher waits until every named tile's queue has room.
      - cluster ``config``
+   * - A packet with no payload whose ``rx`` bytes after the descriptor are
+       not 0
+     - The tile receives ``in_data`` 0 with ``in_keep`` 0, so a
+       configuration tile reads a NOP and a program sees 0.
+     - cluster ``config_empty`` of ECO 1
    * - A core reset against an ``rx`` beat
      - Whether a beat offered as ``rst_n`` falls is accepted is free, up to
        the fall of ``rx_ready`` (section 2.4). An accepted beat belongs to a
@@ -850,10 +876,9 @@ free and the rule that holds either way is stated.
        of the interrupted packet after the reset are accepted and discarded.
      - cluster ``core_reset``, and ``reset_pulses`` for second pulses
    * - A fabric reset against an ``rx`` beat
-     - The fabric sends nothing from the assertion of ``fab_rst_n`` through
-       the third rising ``fab_clk`` edge after it, at which ``rx_ready`` is
-       0, so the two never meet, and it drops the rest of a packet that the
-       reset cut.
+     - The fabric sends nothing while ``fab_rst_n`` is low (section 2.4), so
+       the two never meet, and it drops the rest of a packet that the reset
+       cut.
      - cluster ``fab_reset``, and ``reset_pulses`` for second pulses
    * - A core reset against a ``tx`` beat
      - A beat presented is never withdrawn. The open result is closed by one

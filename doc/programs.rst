@@ -75,11 +75,12 @@ Two end conditions are safe.
   stream context executes three more cycles.
 - ``in_last_taken``, but only when another context separates the start
   context from the stream context. ``in_last_taken`` is cleared at the end of
-  the cycle in which the start context executes, and the two contexts after
-  it are chosen before that. When the wait context chooses the stream context
-  directly and the next packet is already queued, the stream context reads
-  the old value and leaves after one cycle. The test programs place a
-  one-cycle gap context between the wait and stream contexts for this reason.
+  the cycle in which the start context executes, unless that context feeds
+  a word with ``last``, and the two contexts after it are chosen before
+  that. When the wait context chooses the stream context directly and the
+  next packet is already queued, the stream context reads the old value and
+  leaves after one cycle. The test programs place a one-cycle gap context
+  between the wait and stream contexts for this reason.
   The gap context need not feed, and in the test programs it does not, so
   the stream context edits every word of the packet.
 

@@ -290,8 +290,8 @@ state of either side, the closing ones included. ``rst_n`` pulses may be of
 any length, even shorter than a period of either clock. ``fab_rst_n`` is
 held until its own sampler has caught it. The link partner is reset with it,
 so it sends and takes nothing while ``fab_rst_n`` is asserted or in its
-sampler, which covers the interface's rule that nothing passes until
-``rx_ready`` has fallen. The core datapath is abstract. It reads the rx FIFO
+sampler, which covers the interface's rule that nothing passes while
+``fab_rst_n`` is low. The core datapath is abstract. It reads the rx FIFO
 whenever it is not empty, in reset as well (the dispatcher does), and writes
 the tx FIFO whenever it is not full and the merger is not in reset. After a
 clear it writes only once it has read a beat or is back in ``CORE_RUN``,
