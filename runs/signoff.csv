@@ -1,9 +1,9 @@
 name,figure,value
 drp_cluster,bench_cycles,3881
-drp_cluster,bench_frame_rate_pct_128,70.8
+drp_cluster,bench_frame_rate_pct_128,65.44
 drp_cluster,bench_frame_rate_pct_1500,41.33
 drp_cluster,bench_frame_rate_pct_64,100
-drp_cluster,bench_frame_rate_pct_9000,40.89
+drp_cluster,bench_frame_rate_pct_9000,40.16
 drp_cluster,bench_line_rate_pct,100
 drp_cluster,cell_area_um2,8066.5
 drp_cluster,core_area_um2,111258
