@@ -90,7 +90,7 @@ eco1-src:
 # each hold several GB. Every check runs, and the target fails at the end if
 # one failed. reports-eco1 runs the power script, with its idle and two-tile
 # limits, before the drop per rail, so power-eco1 is not listed again.
-ECO1_CHECKS     ?= overlap-eco1 scan-cluster-eco1 fourstate-cluster-eco1 metrics-eco1 flat-timing-eco1 reports-eco1
+ECO1_CHECKS     ?= overlap-eco1 legal-eco1 scan-cluster-eco1 fourstate-cluster-eco1 metrics-eco1 flat-timing-eco1 reports-eco1
 ECO1_CHECKS_LOG ?= $(ROOT)/build/eco1/checks
 
 .PHONY: eco1-checks
@@ -133,6 +133,35 @@ overlap-cluster:
 # the overlap check on its own good and bad layouts
 overlap-cases:
 	bash $(ROOT)/tests/cases/overlap/check_cases.sh
+
+# The sign-off command's legality item fails its padding test at every tile,
+# which it takes as its bounding box. OpenROAD's legality check runs here on
+# the top's own cells, with each tile replaced by fixed blocks over its L.
+LEGAL_EXE     ?= openroad
+LEGAL_TIMEOUT ?= 1800
+LEGAL_OUT     ?= $(ROOT)/build/legal
+LEGAL_NAME    ?= drp_cluster
+LEGAL_LEFS     = $(CLUSTER_KIT_LEF)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,$(CLUSTER_VT),$(CLUSTER_KIT_LEF)/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+
+.PHONY: legal-cluster legal-eco1 legal-cases
+legal-cluster:
+	@mkdir -p $(LEGAL_OUT)
+	@LEGAL_LEFS='$(LEGAL_LEFS)' LEGAL_VIEW=$(TILE_VIEW) LEGAL_DEF=$(CLUSTER_RESULTS)/6_final.def \
+	timeout $(LEGAL_TIMEOUT) $(LEGAL_EXE) -no_splash -threads 1 -exit $(ROOT)/scripts/check_legality.tcl \
+	  > $(LEGAL_OUT)/$(LEGAL_NAME).log 2>&1; status=$$?; \
+	awk '/^(FIGURE|check_legality)/ || /check failed/ { print; shown = 0; next } \
+	     /^ / && shown < 10 { print; shown++ }' $(LEGAL_OUT)/$(LEGAL_NAME).log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(LEGAL_OUT)/$(LEGAL_NAME).log)" != "check_legality: pass" ]; then \
+	  echo "legal: FAIL (exit $$status), log in $(LEGAL_OUT)/$(LEGAL_NAME).log"; exit 1; fi
+
+legal-eco1:
+	$(eco1_final)
+	$(MAKE) --no-print-directory legal-cluster CLUSTER_RESULTS=$(ECO1_RESULTS) LEGAL_NAME=drp_cluster_eco1
+
+# the legality check on its own good and bad layouts
+legal-cases:
+	LEGAL_EXE=$(LEGAL_EXE) FLOW_HOME=$(FLOW_HOME) bash $(ROOT)/tests/cases/legality/check_cases.sh
 
 HANDOFF ?= $(ROOT)/build/handoff
 HANDOFF_CLUSTER_RESULTS = $(ROOT)/build/drp_cluster/results/asap7/drp_cluster/base

@@ -17,7 +17,7 @@ mkdir -p "$result_dir"
 # bench, the power-up simulation and the proofs that fit). Each check is a
 # make target with its own log.
 bench_lane=(bench-tile bench-cluster)
-flow_lane=(tile-def equiv-tile early-tile early-cluster check-floorplan overlap-cases)
+flow_lane=(tile-def equiv-tile early-tile early-cluster check-floorplan overlap-cases legal-cases)
 eco_lane=(bench-eco1 powerup-sim formal-powerup-ci)
 
 run_lane() {
