@@ -52,7 +52,7 @@ wait "$tile_lane"
 # the sign-off holds about 22 GB, and with flat timing and the metrics beside
 # it the kernel stopped the sign-off for lack of memory.
 (
-  own_checks scan-cluster fourstate-cluster overlap-cluster power-cluster
+  own_checks scan-cluster fourstate-cluster overlap-cluster legal-cluster power-cluster
 ) &
 own_lane=$!
 own_checks flat-timing metrics-cluster
@@ -69,8 +69,8 @@ step signoff-eco1 signoff run signoff/drp_cluster_eco1.toml -j "$cluster_cores" 
 failed=0
 total=0
 for name in build-tile signoff-tile scan-tile fourstate-tile metrics-tile power-tile powerup build-cluster \
-            signoff-cluster scan-cluster fourstate-cluster flat-timing overlap-cluster metrics-cluster \
-            power-cluster build-eco1 powerup-sim powerup-traces eco1-checks signoff-eco1; do
+            signoff-cluster scan-cluster fourstate-cluster flat-timing overlap-cluster legal-cluster \
+            metrics-cluster power-cluster build-eco1 powerup-sim powerup-traces eco1-checks signoff-eco1; do
   result=FAIL
   seconds=0
   [ -f "$result_dir/$name" ] && read -r result seconds < "$result_dir/$name"
