@@ -19,10 +19,10 @@ drp_cluster,synth_cells,26368
 drp_cluster,timed_endpoints,63484
 drp_cluster,wire_length_um,642701
 drp_cluster_eco1,bench_cycles,3881
-drp_cluster_eco1,bench_frame_rate_pct_128,70.8
+drp_cluster_eco1,bench_frame_rate_pct_128,65.44
 drp_cluster_eco1,bench_frame_rate_pct_1500,41.33
 drp_cluster_eco1,bench_frame_rate_pct_64,100
-drp_cluster_eco1,bench_frame_rate_pct_9000,40.89
+drp_cluster_eco1,bench_frame_rate_pct_9000,40.16
 drp_cluster_eco1,bench_line_rate_pct,100
 drp_cluster_eco1,cell_area_um2,8066.01
 drp_cluster_eco1,core_area_um2,111258
