@@ -284,6 +284,13 @@ top's clock tree is balanced against the routed tile's timing views. Every
 crossing and asynchronous input is bounded by ``set_max_delay`` of 1.0 ns,
 shorter than either period, so that no two Gray steps are in flight.
 
+Two registers sample ``rst_n`` on the falling ``fab_clk`` edge, and the
+second feeds the rising-edge handshake half a cycle later. Release 1.1's
+constraints time ``fab_clk`` at a 50% duty cycle. The functional
+constraints of the ECO 1 top let it fall at 1.1 ns, the 55% limit of
+interface specification section 2.4, so those paths are timed with the
+0.9 ns that they have at that limit.
+
 7 Power and IR
 ==============
 
@@ -387,6 +394,21 @@ Commit       Change                            Reason
                                                handshake has the same limit,
                                                and 8 edges is the figure of the
                                                power-on rule.
+``bb7638e``  ECO 1's second RTL patch of      A packet with no payload must
+             ``drp_dispatcher``, in            reach its tile as one word with
+             ``30_empty_word.patch``. A first  ``in_keep`` 0 and ``in_data`` 0
+             beat with fewer than two words    (interface specification,
+             passes beat word 1 as 0 to the    section 2.2). Release 1.1 gave
+             ingress queues, whose lane 0      that word the ``rx`` bytes after
+             then holds the one word of a      the descriptor, which section
+             packet with no payload. No        2.1 leaves free. A configuration
+             flip-flop or port is added, and   tile read them as a record, so a
+             the tile is unchanged.            HALT there halted it and an
+                                               unknown kind set ``cfg_error``,
+                                               and a program took them as
+                                               data. The ECO's bench run
+                                               ``config_empty`` fails without
+                                               the patch and passes with it.
 ===========  ================================  ================================
 
 ECO 1 leaves the RTL, benches and scripts of release 1.1 as they are, so
