@@ -394,7 +394,7 @@ Commit       Change                            Reason
                                                handshake has the same limit,
                                                and 8 edges is the figure of the
                                                power-on rule.
-``bb7638e``  ECO 1's second RTL patch of      A packet with no payload must
+``bb7638e``  ECO 1's second RTL patch of       A packet with no payload must
              ``drp_dispatcher``, in            reach its tile as one word with
              ``30_empty_word.patch``. A first  ``in_keep`` 0 and ``in_data`` 0
              beat with fewer than two words    (interface specification,
