@@ -1,8 +1,9 @@
 # ============================================================================
 # eco_repair.tcl : timing and limits of one mode repaired, placed and routed
 # ============================================================================
-# The cells of release 1.1 are held with set_dont_touch, so that the repair
-# sizes only the ECO's cells and adds buffers, and no placed cell moves.
+# The cells of release 1.1 are held with set_dont_touch and locked, so that
+# the repair sizes only the ECO's cells and adds buffers, and no placed cell
+# moves.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 source $::env(TILE_COMMON)/libraries.tcl
@@ -56,10 +57,17 @@ if {!$setup_short && !$hold_short && !$limits_broken} {
 # Cells that stay as they are
 # ----------------------------------------------------------------------------
 set added [eco_read_list $reports/added.txt]
+# The repair's own legalization moves placed neighbours of a new buffer, so
+# the held cells are also locked until the detailed placement below.
 set held 0
+set held_placed {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added [$inst getName]] < 0 && [[$inst getMaster] getType] eq "CORE"} {
     set_dont_touch [get_cells -quiet [$inst getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_placed $inst
+    }
     incr held
   }
 }
@@ -108,7 +116,7 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 check_placement -verbose
-foreach inst $locked {
+foreach inst [concat $locked $held_placed] {
   $inst setPlacementStatus PLACED
 }
 
