@@ -145,7 +145,12 @@ legal-3    legal-1, 3 planted   copy              8      165,595  in rows 1, ove
                                                                   site aligned 1
 legal-4    legal-2, 2 planted   copy              8      165,397  overlap 1, padding 1, site aligned  5 s
                                                                   1
+legal-5    ECO 1, run eco1-5    ``72d4e5ca407f``  8      165,412  none, pass                          5 s
 =========  ===================  ================  =====  =======  ==================================  ======
+
+Run legal-5 is ``make legal-eco1`` on the ECO's layout of run eco1-5
+(``runs/eco_1.rst``, section 8), which replaced the layout of legal-2, on
+commit ``818d057``.
 
 The lines of run legal-3 read:
 

@@ -62,6 +62,9 @@ eco1-1         top     routed        +0.085   0.000   +0.007   n/a       0      
 eco1-2         top     routed        +0.085   0.000   +0.007   n/a       0      8,066       ``54081a7``
 tile-route-10  tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``0cd1cf1``
 eco1-3         top     sign-off      +0.085   0.000   +0.007   n/a       0      8,066       ``0cd1cf1``
+tile-route-11  tile    sign-off      +0.041   0.000   +0.010   n/a       0      5,412.8     ``ffcb1a5``
+eco1-4         top     routed        +0.080   0.000   +0.007   n/a       0      not kept    ``e0ba185``
+eco1-5         top     sign-off      +0.085   0.000   +0.007   n/a       0      8,074.3     ``818d057``
 =============  ======  ============  =======  ======  =======  ========  =====  ==========  =============
 
 2 Records
@@ -127,7 +130,11 @@ Record                      Runs and content
 ``eco_1.rst``               ECO 1 on release 1.1's routed top: runs eco1-1 and
                             eco1-2 of the stage, and run eco1-3, the ECO's
                             whole sign-off with the tile's own run
-                            (tile-route-10)
+                            (tile-route-10); runs eco1-4 and eco1-5 with the
+                            empty-word patch and the duty-limit constraints,
+                            and eco1-5's sign-off (tile-route-11)
+``legality.rst``            the own legality check of the top, its cases, and
+                            runs legal-1 to legal-5 on both routed tops
 ``eco1_reset_sim.rst``      the power-up simulation of ECO 1, its close
                             pulses, the replayed traces and the bench patch
 ==========================  ===================================================
