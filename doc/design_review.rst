@@ -590,17 +590,17 @@ made.
        unchanged.
      - ``goals`` and ``frozen`` of the ECO configuration;
        ``runs/eco_1.rst``
-     - 63 cells added, 80 removed, none moved or resized, 227 nets
-       rerouted, against 95, 363, 0, 0 and 1,040 (run eco1-3)
+     - 285 cells added, 332 removed, none moved or resized, 899 nets
+       rerouted, against 518, 690, 0, 0 and 4,746, with the empty-word
+       patch (run eco1-5)
    * - I6
      - serious
      - The ECO must pass the sign-off and the project's own checks.
      - ``signoff/drp_cluster_eco1.toml`` with the top's locked limits, a
        ``[frozen]`` table and its own targets; ``make eco1-checks``.
-     - run eco1-3; ``make eco1-checks`` on eco1-1
-     - SIGNOFF FAIL on ``levels`` and ``record``, open on the two ``tool:``
-       rows; after the tile's run ``levels`` passes and the row is
-       recorded (section 7 of ``runs/eco_1.rst``); own checks pass
+     - run eco1-5; ``make eco1-checks`` on eco1-5
+     - SIGNOFF OPEN with 30 passed, open only on the two ``tool:`` rows
+       (section 8.5 of ``runs/eco_1.rst``); own checks pass
    * - I7
      - serious
      - Release 1.2 must be made from a clean checkout.

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. eco_1.rst : ECO 1 on release 1.1's routed top, runs eco1-1 and eco1-2
+.. eco_1.rst : ECO 1 on release 1.1's routed top, runs eco1-1 to eco1-5
 .. ==========================================================================
 
 ==========================
@@ -377,3 +377,265 @@ Release 1.1's top gave 54.14 mW and a drop of 0.72%. ``placement`` stayed
 open on its ``tool:`` row. No whole run of the configuration after the
 tile's has been made, so the ECO has no single run that shows every check
 at once, and ``make signoff`` is the run that would.
+
+8 Runs eco1-4 and eco1-5: the empty packet's word and the duty limit
+=====================================================================
+
+8.1 Change
+----------
+
+Two more changes go into the same ECO on release 1.1's routed top, so
+that the top is laid out once for both.
+
+A packet with no payload must reach its tile as one word with ``in_keep``
+0 and ``in_data`` 0 (interface specification, section 2.2). In release
+1.1 a first beat with fewer than two words takes the no-payload branch of
+the dispatcher's beat split, which writes beat words 1 to 3 into lanes 0
+to 2 of a new ingress slot and closes it at lane 0 with keep 0. The data
+of lane 0 is then ``rx`` word 1, the bytes after the descriptor, which
+section 2.1 leaves free. A configuration tile read them as a record, so a
+HALT there halted the tile and the next data packet's result was one beat
+with ``tx_error`` 1, and a program took them as its data word. The second
+RTL patch, ``eco/eco1/30_empty_word.patch`` (commit ``bb7638e``), gives
+beat word 1 to the queues as 0 for such a beat. Only that word is ever
+closed with keep 0, because every other word that the top makes up (a
+lane after the last word at ``tx``, the closing beat after a core reset)
+is already 0.
+
+The cluster bench's ``config`` run becomes ``config_empty`` in the ECO's
+configuration: the config case's steps, then empty configuration packets
+with a HALT, ELEMENT, CONTROL, unknown or bad START record in ``rx`` word
+1, to one tile and to several, and empty data packets with nonzero bytes
+after the descriptor under a program that carries bytes of word 0 into
+the tile's next result. The ECO keeps the twelve runs that the design
+check allows, and release 1.1's ``config`` case is unchanged. On the ECO's
+sources without the patch the run fails:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 56 s
+           fail run/test=config_empty: BENCH FAIL, after: 1363 script steps, 935 expected tx beats
+   [12179000] ERROR tx beat 864 (result 232, segment 0) differs
+       got      keep 00000000 last 1 error 1 data 00…00
+       expected keep 00003fff last 1 error 0 data …3f600c0b0a0054523322113e1600 compare 0000ffff
+   [13783000] ERROR cfg_error 11111111, expected 00000000
+
+With the patch the bench passes 16 of 16 items.
+
+The fabric side samples ``rst_n`` on the falling ``fab_clk`` edge, and the
+second falling-edge stage feeds the rising-edge handshake through
+``core_pin_seen``. At the 55% duty limit of section 2.4 that path has
+0.9 ns, and release 1.1's constraints time it at 1.0 ns. The ECO's
+functional constraints, ``constraints/drp_cluster_eco1/func.sdc``, create
+``fab_clk`` with its falling edge at 1.1 ns, and the ECO's synthesis,
+repair, sign-off and own timing read them. The final stage writes the same
+waveform into the routed SDC and stops if the waveform is missing, which
+it was seen to do on a copy of the constraints without it. Shift mode keeps
+release 1.1's constraints, whose 10 ns ``fab_clk`` leaves those paths 4.5
+ns at the limit.
+
+8.2 Size and targets
+--------------------
+
+``cone_patch.py`` on both patches (commit ``f606c26``) gave the figures
+below, from which the targets were set before the layout run.
+
+=======================================  ========
+Figure                                   Count
+=======================================  ========
+Endpoints compared                       16,624
+Compared over every pattern              12,881
+Changed endpoints (register data pins)   1,067
+Gates in the new cones                   127
+Routed nets reused by the new cones      98
+Gates in the changed registers' routed   690
+cones
+=======================================  ========
+
+The 1,024 new endpoints are the lane-0 data registers of both slots of the
+eight ingress queues, 64 bits each. Synthesis gives each bit one NOR2
+gate that feeds all 16 registers, so the routed buffers of the 64 word-1
+nets (327 gates) leave with the old cones.
+
+=================  ======  ================================================
+Figure             Limit   Reason
+=================  ======  ================================================
+``cells_added``    518     the 127 gates of the new cones, half as many
+                           again for repair buffers, and as many buffers
+                           as the 64 word-1 nets held in release 1.1 (327)
+``cells_removed``  690     at most every gate of the changed registers'
+                           routed cones
+``cells_resized``  0       release 1.1's cells are held through repair
+``cells_moved``    0       release 1.1's cells are locked through placement
+                           and repair
+``nets_rerouted``  4,746   at most 2,373 nets with changed pins (127 new,
+                           98 reused, at most 1,067 old data nets of the
+                           registers, one for each of the 690 gates that
+                           may go and 391 for repair buffers), and as many
+                           again that the router moves aside
+=================  ======  ================================================
+
+8.3 Stage
+---------
+
+Run eco1-4 ran ``make eco1`` on commit ``e0ba185`` in the project's build
+folder, which held release 1.1's tile and top rebuilt by ``make`` from the
+frozen scripts. Insertion added 127 cells and removed 332, and 305 nets
+had their pins changed. Placement moved no new cell more than 1.1 um, and
+detailed routing started with 81 violations and ended with none. The new
+NOR2 gates drive 16 registers each across the die, so the functional
+repair found work this time:
+
+.. code-block:: text
+
+   ECO repair: func     before     setup  -550.85 ps  hold     7.04 ps  slew 1140  cap 1
+   ECO repair: func     repaired   setup    79.52 ps  hold     7.04 ps  slew 0  cap 0
+   ECO repair: shift    before     setup   460.46 ps  hold     7.04 ps  slew 0  cap 0
+   ECO repair: shift needs no repair
+
+The whole sign-off of run eco1-4 failed its frozen check on two cells of
+release 1.1, each moved by one site:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 179 s
+           fail placement: 2 changes: _31616_ (was 246.51 92.88 MY, is 246.564 92.88 MY), _31669_ (was 245.7 91.53 R180, is 245.646 91.53 R180)
+
+The detailed placement after the repair reported no displacement, and
+both cells kept their master, so the repair's own legalization of its new
+buffers had moved them. The repair held release 1.1's cells with
+``set_dont_touch``, which keeps a cell's size but not its place, and
+locked them only for the detailed placement after it. The repair step now
+locks them before it starts (commit ``818d057``). That sign-off was
+stopped after this result.
+
+Run eco1-5 is the stage again from its step ``6_func`` on that commit.
+The repair added 158 buffers and sized 63 of the new gates, and a
+comparison of the DEF with release 1.1's finds every cell of release 1.1
+but the 332 removed ones at its place and size. The stage took 18 s of
+synthesis, 13 s from insertion to fill and 119 s of repair and final
+steps with eight threads, and the six slack sessions about 40 s.
+
+8.4 Slack
+---------
+
+``make eco1-timing`` times each corner and mode in a session of its own
+on OpenRCX's extraction. The ECO's functional sessions read the ECO's
+constraints. Release 1.1's layout is given under its own constraints and
+under the ECO's (``duty``). Setup is in ps, and the last two columns are
+the paths from the two falling-edge registers.
+
+=======  =====================  ===========  ==========  =============  ============
+Corner   Layout, constraints    Setup        Hold        Falling setup  Falling hold
+=======  =====================  ===========  ==========  =============  ============
+SS       release 1.1, 50%       +79.53       +21.21      +605.53        +33.21
+SS       release 1.1, 55%       +79.53       +21.21      +505.53        +33.21
+SS       eco1-5, 55%            +79.51       +20.56      +205.51        +33.21
+TT       release 1.1, 55%       +225.20      +14.42      +615.78        +20.49
+TT       eco1-5, 55%            +225.19      +14.55      +423.50        +20.49
+FF       release 1.1, 55%       +301.18      +6.97       +676.24        +12.64
+FF       eco1-5, 55%            +301.16      +6.82       +542.39        +12.64
+=======  =====================  ===========  ==========  =============  ============
+
+The duty limit takes 100 ps from the falling-edge paths, and the ECO 300
+ps more. The worst of them at SS runs from ``core_pin_falling_n`` through
+seven gates of the first patch's cones to ``u_tx_fifo.read_gray[2]``,
+whose clear now follows the held handshake. They meet setup
+and hold at every corner. Shift mode gives +460.46 ps of setup at SS and
+the same hold as mode ``func``.
+
+The slack session's new line was seen to fail on a bad input: given
+constraints that name the fabric clock otherwise, it stopped with ``ECO
+error: no register on the falling fab_clk edge`` and wrote no figures.
+
+8.5 Sign-off of run eco1-5
+--------------------------
+
+The tile's whole sign-off ran first in the same build folder (run
+tile-route-11, ``signoff run signoff/drp_tile.toml -j 6``: SIGNOFF PASS,
+28 passed, its record check equal to release 1.1's row). The recorded
+bench figures of the ECO's row were renewed with ``--only bench
+--record`` after the rate case's change (commit ``fcb5375``). Then
+``signoff run signoff/drp_cluster_eco1.toml -j 10`` ran on commit
+``818d057`` in 1,767 s:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 133 s
+   OPEN  macros       6 of 7 items passed, 158 s
+   PASS  bench        16 of 16 items passed, 170 s
+   PASS  mutants      2 of 2 items passed, 1486 s
+   PASS  drc          3 of 3 items passed, 1767 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN drp_cluster_eco1 (not signed off): 30 passed; open: placement, macros; not applicable: antenna, faults
+
+Every other check passed: ``lock``, ``rebuilt``, ``size``, ``structure``,
+``grid``, ``crossings``, ``design``, ``parasitics``, ``equiv``,
+``electrical``, ``corners``, ``coverage``, ``rtl``, ``routing``,
+``constrained``, ``clocks``, ``exceptions``, ``sdc``, ``gatesim``,
+``power``, ``lvs`` and ``ir``. ``placement`` and ``macros`` are open on
+the two ``tool:`` rows, with 8 padding failures and 121,169 overlaps.
+
+==================================  ==============  ==============
+Figure                              Release 1.1     Run eco1-5
+==================================  ==============  ==============
+Cells added, removed                                285, 332
+Cells resized, moved                                0, 0
+Nets rerouted                                       899
+Cells at synthesis                  26,368          26,335
+Cell area                           8,066.5 um2     8,074.3 um2
+Setup WNS, worst corner and mode    +0.0849 ns      +0.0849 ns
+Hold WNS, worst corner and mode     +0.0070 ns      +0.0071 ns
+Power at full load, with the tiles  54.14 mW        54.23 mW
+Drop at full load, VDD and VSS      0.72%           0.63%, 0.72%
+Mutants caught, all and control     29/30, 19/20    29/30, 20/20
+Lines and branches covered          99.1%, 99.2%    99.13%, 99.22%
+DRC windows, markers outside the    236, none       236, none
+stock rules
+==================================  ==============  ==============
+
+The survivor of the whole draw is 6, which keeps its proof
+(``runs/mutants_cluster.rst``). The command itself proved mutant 91 of the
+control draw equivalent this time, and set mutant 94 aside by its rule.
+The lines that the bench does not reach are those of release 1.1's bench
+on the ECO 1 copy: the close of an open packet's last beat with no word
+(``drp_dispatcher``, lines 154 to 156), and three more in the reset
+control and the tile. The worst setup path runs from a scan lockup
+latch into tile 5's ``scan_in[0]``.
+
+8.6 Own checks of run eco1-5
+----------------------------
+
+The project's own checks ran on the layout of run eco1-5 with the copy of
+the sources that ``make eco1`` wrote (all three patches), each alone or
+beside the sign-off:
+
+==================================  ===========================================
+Check                               Result
+==================================  ===========================================
+``make overlap-eco1``               0 of 165,412 cells on a tile's L
+``make legal-eco1``                 pass, 165,412 cells, no failure of any test
+``make scan-cluster-eco1``          12 of 12 chains shifted
+``make fourstate-cluster-eco1``     pass, RTL and netlist from 10 seeds
+``make metrics-eco1``               gated flops 99.51%, SLVT 3.31% of the
+                                    cluster's cells and 1.12% of the top's
+``make flat-timing-eco1``           setup +0.0489 ns (SS), hold +0.0071 ns
+                                    (FF), both modes, with the ECO's
+                                    functional constraints
+``make reports-eco1``               idle 4.71% and two tiles 20.61% of
+                                    56.21 mW, IR per rail at 1.25 x full
+                                    load VDD 1.07% and VSS 1.11%, and
+                                    timing of both modes, every target met
+==================================  ===========================================
+
+``make eco1-checks`` ran here one check at a time rather than as one
+target, so that the light checks could run beside the sign-off, and
+``make flat-timing-eco1`` ran with two sessions at a time. Every check
+ran, and each passed. ``make powerup``, the power-up proofs of the first
+patch, did not run again, because the second patch and the constraints
+do not touch the handshake. Its state is that of ``runs/reset_powerup.rst``,
+section 10, and CI's shorter task set (``make formal-powerup-ci``) passed
+on the copy with all three patches (commit ``f786011``).

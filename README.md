@@ -74,72 +74,79 @@ same two rows.
 
 ## ECO 1
 
-ECO 1 changes the reset handshake of release 1.1 so that each reset pin
-brings it to a known state. While a pin's sample is asserted, its side of
-the handshake is held in its hold state with its request, acknowledge,
-pending and restart bits in one state, whatever they held at power-up. The
-change is a functional ECO on release 1.1's routed top. The RTL and bench
-changes are patches in `eco/eco1`, which `make eco1-src` applies to a copy
-of the frozen sources, so `rtl/`, `tb/` and the frozen scripts still
-rebuild release 1.1. `make eco1` synthesizes the patched copy, brings the
-43 changed registers' new cones into release 1.1's routed database, sweeps
-the dead gates, places the 63 new cells with every other cell locked,
-routes the changed nets, fills and repairs (`runs/eco_1.rst`). The tile
-and its views are release 1.1's. Interface specification section 2.4 gives
-the power-on rule and what the cluster guarantees under it, and every
-reset pulse, at power-on and after, must now span at least 8 rising edges
-of its own clock (`runs/eco1_reset_sim.rst` gives the reason).
+ECO 1 is a functional ECO on release 1.1's routed top, with the tile and
+its views of release 1.1. It makes three changes.
+
+- The reset handshake is brought to a known state by each reset pin. While
+  a pin's sample is asserted, its side of the handshake is held in its
+  hold state with its request, acknowledge, pending and restart bits in one
+  state, whatever they held at power-up. Interface specification section
+  2.4 gives the power-on rule and what the cluster guarantees under it, and
+  every reset pulse, at power-on and after, must span at least 8 rising
+  edges of its own clock (`runs/eco1_reset_sim.rst` gives the reason).
+- A packet with no payload reaches its tile as one word with `in_keep` 0
+  and `in_data` 0, as interface specification section 2.2 states. Release
+  1.1 gave that word the `rx` bytes after the descriptor, which a
+  configuration tile could read as a HALT or another record.
+- The functional constraints (`constraints/drp_cluster_eco1/func.sdc`)
+  time `fab_clk` with its falling edge at 1.1 ns, its 55% duty limit, so
+  the paths from the falling-edge samplers of `rst_n` to the rising-edge
+  handshake have the 0.9 ns that they have there.
+
+The RTL and bench changes are patches in `eco/eco1`, which `make eco1-src`
+applies to a copy of the frozen sources, so `rtl/`, `tb/` and the frozen
+scripts still rebuild release 1.1. `make eco1` synthesizes the patched
+copy, brings the new cones of the 1,067 changed registers (43 of the
+handshake and 1,024 lane registers of the ingress queues) into release
+1.1's routed database, sweeps the dead gates, places the 127 new cells
+with every other cell locked, routes the changed nets, fills and repairs
+(`runs/eco_1.rst`, section 8).
 
 ![Routed top of ECO 1](doc/pictures/drp_cluster_eco1_routed.png)
 
 The ECO's sign-off configuration, `signoff/drp_cluster_eco1.toml`, has
 the top's locked limits, a `[frozen]` table against release 1.1's routed
-top and the ECO's own targets, set before the first layout run. Run
-eco1-3 built the ECO with `make eco1` and its copy of the sources with
-`make eco1-src` on commit `0cd1cf1`, and ran the whole configuration once
-(`runs/eco_1.rst`, section 7). Its DEF and netlist equal those of runs
-eco1-1 and eco1-2 byte for byte.
+top and the ECO's own targets, set before the layout run of each change.
+Run eco1-5 rebuilt release 1.1's tile and top with `make` in an empty
+build folder, built the ECO with `make eco1`, ran the tile's whole
+sign-off (tile-route-11, SIGNOFF PASS with 28 passed) and then the
+ECO's whole configuration on commit `818d057`
+(`runs/eco_1.rst`, section 8.5).
 
-| Configuration | `signoff run` (run eco1-3) |
+| Configuration | `signoff run` (run eco1-5) |
 |---|---|
-| `drp_cluster_eco1` | SIGNOFF FAIL, 28 passed, open placement and macros, failed levels and record |
+| `drp_cluster_eco1` | SIGNOFF OPEN, 30 passed, open placement and macros |
 
-Every check of the command passed on run eco1-3 but four. `placement` and
-`macros` are open on release 1.1's two `tool:` rows, restated under the
-ECO's name in `signoff/pending`. `levels` failed because no whole run of
-the tile had judged the tile's GDS in that build folder, and `record`
-because `runs/signoff.csv` had no row for the ECO. The same cause left
-the tiles' power out of `power`, which counts a hardened block's power from
-its own run, so run eco1-3 gave 6.91 mW for the top's cells alone. The
-tile's whole sign-off then ran in that build folder (tile-route-10,
-SIGNOFF PASS with 28 passed, its recorded figures equal to release 1.1's),
-and the ECO's configuration ran again in two parts with `--record`, which
-wrote its row: `levels` passes, and `power` gives 54.16 mW with the
-tiles, against 54.14 mW for release 1.1. A whole run of the configuration
-after the tile's, as `make signoff` orders them, has not been made.
+Every check of the command passed but `placement` and `macros`, which are
+open on release 1.1's two `tool:` rows, restated under the ECO's name in
+`signoff/pending`. The ECO is therefore not signed off, for the same
+reason as release 1.1's top.
 
 The table gives the ECO's figures beside release 1.1's. The sign-off
-figures are from run eco1-3. The own checks (`make eco1-checks`) ran on
-the layout of run eco1-1, whose DEF and netlist are those of eco1-3, with
-the copy of the sources of commit `c38d56a`.
+figures are from run eco1-5, and the own checks ran on its layout with the
+copy of the sources that `make eco1` wrote.
 
 | Figure | Release 1.1 | ECO 1 | Run |
 |---|---|---|---|
-| Cells added, removed, resized, moved (targets 95, 363, 0, 0) | | 63, 80, 0, 0 | `goals`, eco1-3 |
-| Nets rerouted (target 1,040) | | 227 | `goals`, eco1-3 |
-| Top setup WNS, worst corner and mode | +0.085 ns | +0.085 ns | sign-off, eco1-3 |
-| Top hold WNS, worst corner and mode | +0.007 ns | +0.007 ns | sign-off, eco1-3 |
-| Power at full load, top with its eight tiles | 54.14 mW | 54.16 mW | `power`, after tile-route-10 |
-| Static IR drop of the top at full load, VDD and VSS (limit 1.8%) | 0.72% | 0.63%, 0.72% | `ir`, after tile-route-10 |
-| Mutants caught, all and control | 29/30, 19/20 | 29/30, 19/20 | sign-off, eco1-3 |
-| Bench lines and branches covered | 99.1%, 99.2% | 99.1%, 99.2% | sign-off, eco1-3 |
-| DRC windows, markers outside the stock rules | 236, none | 236, none | sign-off, eco1-3 |
-| Flat timing, top and eight tiles | +0.049 ns, +0.007 ns | +0.049 ns, +0.007 ns | `make flat-timing-eco1`, eco1-1 |
-| Cells on a tile's L | 0 of 165,595 | 0 of 165,598 | `make overlap-eco1`, eco1-1 |
-| Scan chains shifted | 12 of 12 | 12 of 12 | `make scan-cluster-eco1`, eco1-1 |
-| Gated flops, SLVT share | 99.51%, 3.29% | 99.51%, 3.29% | `make metrics-eco1`, eco1-1 |
-| Idle and two-tile power, of full load | 4.71%, 20.65% | 4.71%, 20.64% | `make reports-eco1`, eco1-1 |
-| IR per rail at 1.25 x full load, VDD and VSS | 1.07%, 1.11% | 1.07%, 1.11% | `make reports-eco1`, eco1-1 |
+| Cells added, removed, resized, moved (targets 518, 690, 0, 0) | | 285, 332, 0, 0 | `goals`, eco1-5 |
+| Nets rerouted (target 4,746) | | 899 | `goals`, eco1-5 |
+| Top setup WNS, worst corner and mode | +0.085 ns | +0.085 ns | sign-off, eco1-5 |
+| Top hold WNS, worst corner and mode | +0.007 ns | +0.007 ns | sign-off, eco1-5 |
+| Setup and hold of the falling-edge paths at SS, 55% duty | +0.506 ns, +0.033 ns | +0.206 ns, +0.033 ns | `make eco1-timing`, eco1-5 |
+| Power at full load, top with its eight tiles | 54.14 mW | 54.23 mW | `power`, eco1-5 |
+| Static IR drop of the top at full load, VDD and VSS (limit 1.8%) | 0.72% | 0.63%, 0.72% | `ir`, eco1-5 |
+| Mutants caught, all and control | 29/30, 19/20 | 29/30, 20/20 | sign-off, eco1-5 |
+| Bench lines and branches covered | 99.1%, 99.2% | 99.1%, 99.2% | sign-off, eco1-5 |
+| DRC windows, markers outside the stock rules | 236, none | 236, none | sign-off, eco1-5 |
+| Flat timing, top and eight tiles | +0.049 ns, +0.007 ns | +0.049 ns, +0.007 ns | `make flat-timing-eco1`, eco1-5 |
+| Cells on a tile's L, legality of the top's cells | 0 of 165,595, pass | 0 of 165,412, pass | `make overlap-eco1`, `legal-eco1`, eco1-5 |
+| Scan chains shifted | 12 of 12 | 12 of 12 | `make scan-cluster-eco1`, eco1-5 |
+| Gated flops, SLVT share | 99.51%, 3.29% | 99.51%, 3.31% | `make metrics-eco1`, eco1-5 |
+| Idle and two-tile power, of full load | 4.71%, 20.65% | 4.71%, 20.61% | `make reports-eco1`, eco1-5 |
+| IR per rail at 1.25 x full load, VDD and VSS | 1.07%, 1.11% | 1.07%, 1.11% | `make reports-eco1`, eco1-5 |
+
+Release 1.1's falling-edge figures are its layout timed under the ECO's
+constraints. Under its own, at 50% duty, they are +0.606 ns and +0.033 ns.
 
 The proofs of the handshake from every power-up value (`make powerup`,
 `runs/reset_powerup.rst`, section 10) decided two of their eleven groups:
@@ -200,16 +207,26 @@ with the run that measured it and the reason.
 
 Closed, with the run that shows it:
 
-- ECO 1 on release 1.1's routed top adds 63 cells, removes 80 and moves
-  or resizes none, within the targets set before its first layout run,
-  and keeps every flop, port, pin, the outline, the placement and the
-  clock tree of release 1.1 (`frozen` and `goals`, run eco1-3). Its
-  sign-off passes every check but `levels` and `record`, which section ECO
-  1 covers, and the two `tool:` rows.
+- ECO 1 on release 1.1's routed top adds 285 cells, removes 332 and moves
+  or resizes none, within the targets set before its layout runs, and
+  keeps every flop, port, pin, the outline, the placement and the clock
+  tree of release 1.1 (`frozen` and `goals`, run eco1-5). Its sign-off
+  passes every check but the two `tool:` rows.
+- In ECO 1 a packet with no payload reaches its tile with `in_data` 0,
+  whatever the `rx` bytes after its descriptor hold. The ECO's bench run
+  `config_empty` sends empty configuration packets with a HALT, ELEMENT,
+  CONTROL, unknown or bad START record after the descriptor and empty data
+  packets with nonzero bytes there, fails without the patch and passes
+  with it (`runs/eco_1.rst`, section 8.1).
+- ECO 1 is timed with `fab_clk` falling at its 55% duty limit, and the
+  paths from the falling-edge samplers of `rst_n` meet setup and hold at
+  SS, TT and FF (+0.206 ns and +0.033 ns at SS, `make eco1-timing`,
+  eco1-5).
 - The project's own checks pass on the ECO's layout: flat timing with the
   eight tiles, a shift through every scan chain, the four-state run,
-  overlap, gated flops and SLVT share, idle and two-tile power, and IR per
-  rail at 1.25 times full load (`make eco1-checks`, eco1-1).
+  overlap and legality of the top's cells, gated flops and SLVT share, idle
+  and two-tile power, and IR per rail at 1.25 times full load (`make
+  eco1-checks`, eco1-5).
 - In the ECO's patched copy no `tx` FIFO read comes before both sides of
   the reset handshake have cleared, from any power-up value under the
   power-on rule and then any legal pulses (`make powerup`, group `tx`,
@@ -255,6 +272,12 @@ Closed, with the run that shows it:
   the check fails on each of its bad cases (`make overlap-cases`, in CI).
   With the OVERLAP layer declared, the overlap test of the command's
   legality check agrees and finds no cell on an L.
+- The top's own cells pass OpenROAD's legality check, run with each
+  tile's L as fixed blocks (`make legal-cluster`, run legal-1, and `make
+  legal-eco1`, run legal-5). The check fails on any failure of any of its
+  tests, and was seen to fail on 13 bad cases (`make legal-cases`, in CI)
+  and on copies of both routed tops with cells moved onto others, off
+  their rows and onto an L (`runs/legality.rst`).
 - Scan chains are stitched at both levels, and a shift passes through
   every chain of both routed netlists (`make scan-tile`, `make
   scan-cluster`).
@@ -272,8 +295,10 @@ Open in `signoff/pending`:
   tile's L stated on the OVERLAP layer that the run-time technology LEF
   declares, finds no overlap but fails its padding test once for each
   tile, because that test also scans a block's bounding box
-  (`runs/overlap_layer.rst`). The project's own check (`make
-  overlap-cluster`) stands in for both rows.
+  (`runs/overlap_layer.rst`). The project's own checks stand in: `make
+  overlap-cluster` for the macro row, and `make legal-cluster` with `make
+  overlap-cluster` for the rest of the legality item. The rows stand for
+  release 1.1 and for ECO 1 alike.
 
 Open, not in the command's checks:
 
@@ -287,9 +312,25 @@ Open, not in the command's checks:
   trace found, and no bound on the patched copy was run
   (`runs/reset_powerup.rst`, section 10.8). Release 1.1 was not seen to
   fail `rx` under pulses of 8 edges.
-- The own checks of ECO 1 (`make eco1-checks`) ran on the layout of run
-  eco1-1 with the bench patch of commit `c38d56a`, so their power and IR
-  per rail figures come from that bench, before its last two changes.
+- Release 1.1 keeps two faults that ECO 1 mends: a packet with no
+  payload reaches its tile with the `rx` bytes after the descriptor as its
+  data word, and the falling-edge paths of the fabric side are timed at a
+  50% duty cycle only.
+- The four outer tiles (0, 3, 4 and 7) pass a long result at eight words
+  in nine core cycles, because their two egress slots cover eight of the
+  nine cycles of their longer credit loop, so 9,000-byte frames run at
+  40.2% of line rate against 41.3% at 1,500 (design specification, section
+  4.2).
+- The tile's reference model sets `cfg_error` when a START or HALT acts in
+  the cycle in which a program decides a transition out of its in-use set,
+  where the RTL does not (interface specification, section 3). No run
+  reaches that cycle, and mutant 6, which changes the RTL only there, is
+  proved equal by the project's own script.
+- No bench case drives nonzero bytes outside `rx_keep` in a partial last
+  beat, which section 2.1 allows.
+- A comment in release 1.1's `drp_fabric_tx.sv` still states the fabric's
+  old quiet window after `fab_rst_n`. The frozen RTL is kept as it is, and
+  interface specification section 2.4 gives the rule.
 - In release 1.1, from some power-up values of the reset handshake's
   registers, which have no reset, one pulse on each pin lets one side
   finish a sequence that the other has not joined. Release 1.1's formal
@@ -324,7 +365,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels and on the ECO 1 configuration (with the patched
 copy of the sources), the tile's flow through global placement, the
 equivalence of the placed tile with its RTL, the sign-off command's early
-checks on both levels, the floorplan check, the overlap check's own cases,
+checks on both levels, the floorplan check, the overlap and legality checks' own cases,
 the short power-up simulation of ECO 1 and the ECO 1 power-up proofs that
 fit in CI. It closes with a line `checks: N passed, M failed`.
 
@@ -340,6 +381,7 @@ The other targets are these.
 | `make reports` | power, IR per rail and timing in both modes from the final layouts, into `build/handoff/reports` |
 | `make handoff` | databases, GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
 | `make overlap-cluster`, `overlap-cases` | no top cell on a tile's L, no L over another or past the die, and the check's own cases |
+| `make legal-cluster`, `legal-eco1`, `legal-cases` | OpenROAD's legality check on the top's own cells with each tile's L as fixed blocks, for release 1.1 and ECO 1, and the check's own cases |
 | `make scan-tile`, `scan-cluster` | a shift through every scan chain of the routed netlists |
 | `make fourstate-tile`, `fourstate-cluster` | a four-state simulation in which no control output stays unknown after reset |
 | `make flat-timing` | the top and its eight tiles timed flat, each tile with its own parasitics |
@@ -351,7 +393,8 @@ The other targets are these.
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make eco1-src` | the frozen RTL and benches with the patches of `eco/eco1` applied, into `build/eco1/src` |
 | `make eco1`, `eco1-picture` | ECO 1 on release 1.1's routed top, into `build/eco1/drp_cluster`, and its picture |
-| `make eco1-checks` | the top's own checks on the ECO 1 layout (overlap, scan, four-state, metrics, flat timing, power and IR per rail) |
+| `make eco1-timing` | the slack of each corner and mode of the ECO's layout and of release 1.1's, with the paths from the falling `fab_clk` registers |
+| `make eco1-checks` | the top's own checks on the ECO 1 layout (overlap, legality, scan, four-state, metrics, flat timing, power and IR per rail) |
 | `make bench-eco1` | the ECO 1 configuration's lock, design, bench, coverage and mutants |
 | `make powerup` | the formal proofs of ECO 1's reset handshake from every power-up value (SymbiYosys) |
 | `make formal-powerup-1.1` | release 1.1's own formal power-up check and its listed misses |
