@@ -107,11 +107,12 @@ with every other cell locked, routes the changed nets, fills and repairs
 The ECO's sign-off configuration, `signoff/drp_cluster_eco1.toml`, has
 the top's locked limits, a `[frozen]` table against release 1.1's routed
 top and the ECO's own targets, set before the layout run of each change.
-Run eco1-5 rebuilt release 1.1's tile and top with `make` in an empty
-build folder, built the ECO with `make eco1`, ran the tile's whole
-sign-off (tile-route-11, SIGNOFF PASS with 28 passed) and then the
-ECO's whole configuration on commit `818d057`
-(`runs/eco_1.rst`, section 8.5).
+Release 1.1's tile and top were rebuilt with `make` in an empty build
+folder, and the tile's whole sign-off ran there (tile-route-11, SIGNOFF
+PASS with 28 passed). `make eco1` then built the ECO (run eco1-4), and
+again from its repair step after the repair was made to lock release
+1.1's cells (run eco1-5). The ECO's whole configuration ran on eco1-5 at
+commit `818d057` (`runs/eco_1.rst`, sections 8.3 and 8.5).
 
 | Configuration | `signoff run` (run eco1-5) |
 |---|---|
